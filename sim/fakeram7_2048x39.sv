@@ -1,0 +1,23 @@
+// Simulation model of the kit's fakeram7_2048x39 macro, with plain write and hold behaviour
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0] addr_in,
+  input  logic        we_in,
+  input  logic [38:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [38:0] mem [2048];
+
+  // A write returns the old word, like the kit's view
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
