@@ -82,7 +82,146 @@ class AllocationError(Exception):
     pass
 
 
-def allocate(block):
+UNBOUNDED_BASE = 1000
+
+
+def allocate(block, sgmap=None):
+    """Give every temporary a register of the block's pool. We schedule the block once with a
+    register of its own for every temporary and pack the temporaries by the cycles in which
+    they live there, so that sharing a register adds little wait. Packing by program order is
+    tried as well, and the allocation with the shorter block is kept."""
+    if sgmap is None:
+        return allocate_by_order(block)
+    original = block_registers(block)
+    methods = [lambda: allocate_by_cycle(block, sgmap), lambda: allocate_by_cycle(block, sgmap, True),
+               lambda: allocate_by_order(block)]
+    lengths = []
+    for index, method in enumerate(methods):
+        restore_registers(block, original)
+        try:
+            method()
+        except AllocationError:
+            continue
+        lengths.append((schedule_block(block, {}, sgmap)[1], index))
+    if not lengths:
+        raise AllocationError(f"{block.label}: no allocation")
+    restore_registers(block, original)
+    return methods[min(lengths)[1]]()
+
+
+def block_registers(block):
+    ops = block.ops + ([block.terminator] if block.terminator else [])
+    return list(block.ops), [(op, dict(ra=op.ra, rb=op.rb, rc=op.rc, rd=op.rd, xd=op.xd)) for op in ops]
+
+
+def restore_registers(block, saved):
+    order, fields_list = saved
+    block.ops = list(order)
+    for op, fields in fields_list:
+        for key, value in fields.items():
+            setattr(op, key, value)
+
+
+def allocate_by_cycle(block, sgmap, by_position=False):
+    sink_constants(block)
+    ops = block.ops + ([block.terminator] if block.terminator else [])
+    names = []
+    for op in ops:
+        written = op.writes()
+        if isinstance(written, str) and written not in names:
+            names.append(written)
+    saved = block_registers(block)
+    for op in ops:
+        op.rename({name: UNBOUNDED_BASE + index for index, name in enumerate(names)})
+    placed, length, _ = schedule_block(block, {}, sgmap)
+    cycles = [cycle for cycle, _ in placed]
+    restore_registers(block, saved)
+
+    # A use of a register spans program positions and issue cycles. Two uses may share a
+    # register only where one ends before the other starts in program order, because the
+    # scheduler orders the accesses of a register by program position. Overlap in cycles is
+    # allowed but costs wait.
+    count = len(ops)
+    first = {}
+    last = {}
+    explicit = {}
+    for position, op in enumerate(ops):
+        cycle = cycles[position]
+        for register in op.reads():
+            if isinstance(register, str):
+                last[register] = (position, max(cycle, last.get(register, (0, 0))[1]))
+            elif register is not None:
+                explicit.setdefault(register, []).append((position, cycle, "r"))
+        written = op.writes()
+        if isinstance(written, str):
+            first[written] = (position, cycle)
+            last.setdefault(written, (position + 1, cycle + op.latency()))
+        elif written is not None:
+            explicit.setdefault(written, []).append((position, cycle, "w"))
+    busy = {register: [] for register in block.pool}
+    for register, references in explicit.items():
+        if register not in busy:
+            continue
+        written = any(kind == "w" for _, _, kind in references)
+        if references[0][2] == "w":
+            begin = (references[0][0], min(cycle for _, cycle, _ in references))
+        else:
+            begin = (-1, -1)
+        if written:
+            stop = (count + 1, length + 1000)
+        else:
+            stop = (max(position for position, _, _ in references), max(cycle for _, cycle, _ in references))
+        busy[register].append((begin, stop))
+
+    def wait(begin, stop, other_begin, other_stop):
+        """Cycles that sharing a register adds, or None where program positions overlap."""
+        if stop[0] <= other_begin[0]:
+            return max(0, stop[1] - other_begin[1])
+        if other_stop[0] <= begin[0]:
+            return max(0, other_stop[1] - begin[1])
+        return None
+
+    mapping = {}
+    freed_at = {register: -1 for register in block.pool}
+    if by_position:
+        names = sorted(names, key=lambda item: first[item][0])
+    else:
+        names = sorted(names, key=lambda item: (first[item][1], first[item][0]))
+    for name in names:
+        begin = first[name]
+        stop = last[name]
+        best = None
+        best_cost = None
+        for register in block.pool:
+            waits = [wait(begin, stop, other_begin, other_stop) for other_begin, other_stop in busy[register]]
+            if None in waits:
+                continue
+            cost = (max(waits + [0]), freed_at[register])
+            if best is None or cost < best_cost:
+                best = register
+                best_cost = cost
+        if best is None:
+            raise AllocationError(f"{block.label}: no register for {name} at cycle {begin[1]}")
+        mapping[name] = best
+        busy[best].append((begin, stop))
+        freed_at[best] = max(freed_at[best], stop[1])
+    for op in ops:
+        op.rename(mapping)
+    return len(mapping)
+
+
+def sink_constants(block):
+    """Move each CONST into a temporary to just before its first reader, so that it holds a
+    register for no longer than needed."""
+    moved = [op for op in block.ops if op.kind == "CONST" and isinstance(op.xd, str)]
+    ops = [op for op in block.ops if op not in moved]
+    for op in moved:
+        readers = [index for index, other in enumerate(ops) if op.xd in other.reads()]
+        ops.insert(readers[0] if readers else len(ops), op)
+    block.ops = ops
+
+
+def allocate_by_order(block):
     """Give every temporary (a string register name) a register of the block's pool."""
     ops = block.ops + ([block.terminator] if block.terminator else [])
     count = len(ops)
@@ -93,14 +232,14 @@ def allocate(block):
         for register in op.reads():
             if isinstance(register, str):
                 if register not in first_def:
-                    raise AllocationError(f"{block.label}: {register} read before written")
+                    raise ValueError(f"{block.label}: {register} read before written")
                 last_use[register] = position
             elif register is not None:
                 explicit.setdefault(register, []).append((position, "r"))
         written = op.writes()
         if isinstance(written, str):
             if written in first_def:
-                raise AllocationError(f"{block.label}: {written} written twice")
+                raise ValueError(f"{block.label}: {written} written twice")
             first_def[written] = position
         elif written is not None:
             explicit.setdefault(written, []).append((position, "w"))
@@ -137,7 +276,7 @@ def allocate(block):
 
 def expand(register, sgmap):
     """Physical registers that a register number can reach."""
-    if register is None:
+    if register is None or register >= UNBOUNDED_BASE:
         return []
     if register >= 48:
         return sorted({sgmap[sg][register - 48] for sg in range(len(sgmap))})
@@ -227,7 +366,7 @@ def assemble(blocks, sgmap, iterations=30):
     labels = {block.label: index for index, block in enumerate(blocks)}
     for block in blocks:
         if block.pool:
-            allocate(block)
+            allocate(block, sgmap)
 
     # control flow successors
     successors = []

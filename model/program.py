@@ -148,9 +148,8 @@ def log_two_minus(block, temps, uniform, neg_half, rand_reg=None):
 # staple phase
 
 def staple_first_product(block):
-    """Q(i, j) += conj(a_i) conj(b_j) for k = 0..2; a is a row chunk, b a column chunk."""
-    for register in range(18):
-        block.aux("CONST", xd=register, imm=CONST_INDEX["ZERO"])
+    """Q(i, j) += conj(a_i) conj(b_j) for k = 0..2; a is a row chunk, b a column chunk. Q is
+    zero on entry."""
     for k in range(3):
         buffers = (36, 42) if k % 2 == 0 else (42, 36)
         for base in buffers:
@@ -163,9 +162,9 @@ def staple_first_product(block):
                 qr, qi = u_reg(i, j), u_reg(i, j) + 1
                 block.fma(ar, br, qr, qr)
                 block.fma(ar, bi, qi, qi, neg_prod=1)
-        # free the buffer that the next k receives first
+        # free first the buffer that the next chunk fills
         order = [(i, j) for i in range(3) for j in range(3)]
-        if k % 2 == 0:
+        if k == 0:
             order = [(i, j) for j in range(3) for i in range(3)]
         for i, j in order:
             ar, ai = 36 + 2 * i, 37 + 2 * i
@@ -195,6 +194,10 @@ def staple_second_product(block):
                     else:
                         block.fma(si, qi, target_r, target_r, neg_prod=1)
                         block.fma(si, qr, target_i, target_i)
+
+        # row k of Q is read for the last time, so clear it for the next staple
+        for register in range(6 * k, 6 * k + 6):
+            block.aux("CONST", xd=register, imm=CONST_INDEX["ZERO"])
 
 
 # subgroup step
@@ -296,37 +299,31 @@ def quaternion_product(block, y, v, neg_half_unused=None):
 def build_blocks():
     blocks = []
 
-    # link start: zero the staple sum, counters for six staples
+    # link start: zero the staple sum and Q, counters for three upper and three lower staples
     start = Block("start", "staples")
     start.aux("CONST", xd=18, imm=CONST_INDEX["ZERO"])
-    for register in range(19, 36):
+    for register in list(range(19, 36)) + list(range(18)):
         if register % 2:
             start.fma(18, 18, 18, register)
         else:
             start.aux("CONST", xd=register, imm=CONST_INDEX["ZERO"])
-    start.aux("SETC", xd=1, imm=5)
-    start.aux("SETC", xd=2, imm=3)
+    start.aux("SETC", xd=1, imm=2)
     start.aux("SETC", xd=3, imm=1)
+    start.aux("SETSG", imm=0)
     blocks.append(start)
 
-    first = Block("staple_first", "staples")
-    staple_first_product(first)
-    first.end("LOOP", xd=2, imm="staple_upper")
-    blocks.append(first)
+    staple = Block("staple", "staples")
+    staple_first_product(staple)
+    staple_second_product(staple)
+    staple.end("LOOP", xd=1, imm="staple")
+    blocks.append(staple)
 
+    # after three upper staples, three lower ones under the transposed map
     lower = Block("staple_lower", "staples")
+    lower.aux("SETC", xd=1, imm=2)
     lower.aux("SETSG", imm=3)
-    lower.end("JMP", imm="staple_second")
+    lower.end("LOOP", xd=3, imm="staple")
     blocks.append(lower)
-
-    upper = Block("staple_upper", "staples")
-    upper.aux("SETSG", imm=0)
-    blocks.append(upper)
-
-    second = Block("staple_second", "staples")
-    staple_second_product(second)
-    second.end("LOOP", xd=1, imm="staple_first")
-    blocks.append(second)
 
     # own link, constants, subgroup counters
     load = Block("link_in", "link in")
@@ -336,6 +333,7 @@ def build_blocks():
     load.aux("CONST", xd=ONE, imm=CONST_INDEX["ONE"])
     load.aux("SETC", xd=1, imm=SUBGROUP_STEPS + 1)
     load.aux("SETC", xd=2, imm=1)
+    load.aux("SETC", xd=3, imm=1)
     load.aux("SETSG", imm=0)
     blocks.append(load)
 
@@ -385,17 +383,15 @@ def build_blocks():
     floor = Block("floor", "subgroup")
     difference = X[2]
     floor.aux("SETC", xd=0, imm=TRIES - 1)
-    floor.aux("CONST", xd=X[0], imm=CONST_INDEX["NEG_HALF"])
-    floor.aux("CONST", xd=X[1], imm=CONST_INDEX["TWO_PI"])
     floor.end("BR", xd="sign", ra=difference, imm="direct")
     blocks.append(floor)
 
     # Kennedy-Pendleton try: m = ln x1 + cos^2(2 pi x2) ln x3, g = 1 + m / (2 alpha), accept if x4^2 <= g.
     # The test is regrouped as h = (1 + L1 / 2a - x4^2) + c^2 (L3 / 2a) to shorten the cosine path.
-    attempt = Block("try", "subgroup", list(range(12, 18)) + [X[2], X[3], SCALAR])
+    attempt = Block("try", "subgroup", list(range(12, 18)) + X + [SCALAR])
     temps = Temps("k")
-    neg_half = X[0]
-    two_pi = X[1]
+    neg_half = const(attempt, temps, "NEG_HALF")
+    two_pi = const(attempt, temps, "TWO_PI")
     draw1 = attempt.aux("RAND", xd=temps("r1"))
     draw2 = attempt.aux("RAND", xd=temps("r2"))
     draw3 = attempt.aux("RAND", xd=temps("r3"))
