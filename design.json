@@ -13,7 +13,6 @@
     "rtl/gup_link_port.sv",
     "rtl/gup_tile.sv",
     "rtl/gup_sync.sv",
-    "rtl/gup_icg.sv",
     "rtl/gup_clkrst.sv",
     "rtl/gup_bank.sv",
     "rtl/gup_axi.sv",

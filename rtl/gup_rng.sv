@@ -1,7 +1,7 @@
 // Tile random numbers: xorshift128 with a nonzero reset state and host seeding
 //
 // Seed words 0 to 2 are held until word 3 commits all four. An all-zero seed would lock the generator,
-// so we force x to 1 and keep a flag until the next DONE word has carried it.
+// so we force x to 1 and keep a flag that every DONE word carries until the next commit.
 module gup_rng (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +10,6 @@ module gup_rng (
   input  logic [31:0] seed_word,
   input  logic        step,
   output logic [31:0] random,
-  input  logic        flag_clear,
   output logic        zero_seed
 );
 
@@ -68,10 +67,8 @@ module gup_rng (
   always_ff @(posedge clk) begin
     if (!rst_n)
       zero_seed <= 1'b0;
-    else if (commit_zero)
-      zero_seed <= 1'b1;
-    else if (flag_clear)
-      zero_seed <= 1'b0;
+    else if (commit)
+      zero_seed <= commit_zero;
   end
 
 endmodule

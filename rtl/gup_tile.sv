@@ -15,14 +15,12 @@ module gup_tile (
   input  logic        up_ready,
   output logic [1:0]  up_kind,
   output logic [31:0] up_data,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out
 );
 
-  // Chains are stitched by the flow
+  // Chains are stitched by the flow, so scan_en and scan_in stay unread here
   assign scan_out = 2'b00;
 
   // Reset register
@@ -181,7 +179,6 @@ module gup_tile (
     .seed_word  (seed_word),
     .step       (aux_write & aux_rand),
     .random     (random),
-    .flag_clear (queue_push & queue_done),
     .zero_seed  (zero_seed)
   );
 
