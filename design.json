@@ -3,6 +3,9 @@
   "files": [
     "rtl/gup_pkg.sv",
     "rtl/gup_chunk_pkg.sv",
+    "rtl/gup_fma_multiplier.sv",
+    "rtl/gup_fma_adder.sv",
+    "rtl/gup_fma_lzc.sv",
     "rtl/gup_fma.sv",
     "rtl/gup_rf.sv",
     "rtl/gup_rom.sv",
@@ -25,22 +28,58 @@
     "rtl/gup_cluster.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gup_cluster_tb",
-    "files": ["sim/fakeram7_2048x39.sv", "tb/gup_cluster_tb.sv"],
+    "files": [
+      "sim/fakeram7_2048x39.sv",
+      "tb/gup_cluster_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cluster.py",
-  "macros": ["fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/cluster_func.sdc"]},
-  "goal": {"figure": "subsweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "constraints/cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "subsweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,6 +2,9 @@
   "top": "gup_tile",
   "files": [
     "rtl/gup_pkg.sv",
+    "rtl/gup_fma_multiplier.sv",
+    "rtl/gup_fma_adder.sv",
+    "rtl/gup_fma_lzc.sv",
     "rtl/gup_fma.sv",
     "rtl/gup_rf.sv",
     "rtl/gup_rom.sv",
@@ -13,21 +16,49 @@
     "rtl/gup_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gup_tile_tb",
-    "files": ["tb/gup_tile_tb.sv"],
+    "files": [
+      "tb/gup_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=link", "+test=slots"]
+    "plusargs": [
+      "+test=link",
+      "+test=slots"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tile_sim.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/tile_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
