@@ -65,7 +65,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cluster.py",
   "macros": [
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "gup_tile"
   ],
   "platform": "asap7",
   "flow": {

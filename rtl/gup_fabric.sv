@@ -1,0 +1,376 @@
+// Fabric unit: fill beat decode, drain beat assembly and the row reader for LINK and DUMP
+//
+// One fill beat is held at a time and decoded by type. LOAD rows go to the scheduler's
+// write register while no sweep runs, HALO answers that carry the tag of the oldest open
+// request go to their column's staging register, and a GO for the awaited run and
+// sub-sweep starts it. Everything else is accepted, dropped and flagged. On drain, a
+// round robin serves the row reader (LINK and DUMP rows read back from the banks), the
+// halo requests and the READY or DONE beat, so that none of them can starve the others.
+module gup_fabric #(
+  parameter int LINK_DEPTH = 16
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               fill_valid,
+  output logic               fill_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0]       fill_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               drain_valid,
+  input  logic               drain_ready,
+  output logic [255:0]       drain_data,
+
+  // Scheduler state
+  input  logic               busy,
+  input  logic               waiting_go,
+  input  logic [7:0]         run_number,
+  input  logic [7:0]         subsweep_number,
+  output logic               go,
+  output logic               drop_event,
+
+  // Halo answers
+  input  logic               open_valid,
+  input  logic [3:0]         open_tile,
+  input  logic [2:0]         open_slot,
+  input  logic [15:0]        open_seq,
+  output logic               open_pop,
+  input  logic [3:0]         halo_busy,
+  output logic               halo_push,
+  output logic [3:0]         halo_tile,
+  output logic [2:0]         halo_slot,
+  output logic [191:0]       halo_data,
+
+  // LOAD rows
+  output logic               load_valid,
+  output logic [9:0]         load_link,
+  output logic [1:0]         load_row,
+  output logic [191:0]       load_data,
+  input  logic               load_taken,
+
+  // Row reader
+  output logic               row_req_valid,
+  output logic [9:0]         row_req_link,
+  output logic [1:0]         row_req_row,
+  input  logic               row_req_taken,
+  input  logic               row_elem_valid,
+  input  logic [1:0]         row_elem_index,
+  input  logic [63:0]        row_elem_data,
+  input  logic               link_job_valid,
+  input  logic [9:0]         link_job_link,
+  output logic               link_job_ready,
+  output logic               link_done,
+  output logic               link_idle,
+  input  logic               dump_start,
+  output logic               dump_active,
+
+  // Halo requests
+  input  logic               halo_req_valid,
+  output logic               halo_req_ready,
+  input  logic [11:0]        halo_req_coords,
+  input  logic [1:0]         halo_req_dir,
+  input  logic               halo_req_column,
+  input  logic [1:0]         halo_req_index,
+  input  logic [15:0]        halo_req_seq,
+
+  // READY and DONE
+  input  logic               ctrl_valid,
+  input  logic               ctrl_done,
+  output logic               ctrl_taken
+);
+
+  import gup_pkg::*;
+
+  localparam int LINK_BITS = $clog2(LINK_DEPTH);
+
+  // Fill holding register
+  // Tag bits 31:24 are reserved and not kept
+  logic         fill_held;
+  logic [247:0] fill_beat;
+  logic         fill_release;
+  logic         fill_accept;
+
+  assign fill_accept = fill_valid && fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_held <= 1'b0;
+      fill_beat <= '0;
+      fill_ready <= 1'b0;
+    end else begin
+      if (fill_accept) begin
+        fill_held <= 1'b1;
+        fill_beat <= {fill_data[255:224], fill_data[215:0]};
+      end else if (fill_release) begin
+        fill_held <= 1'b0;
+      end
+      fill_ready <= !fill_accept && (!fill_held || fill_release);
+    end
+  end
+
+  // Fill decode
+  logic [31:0] fill_header;
+  logic [23:0] fill_tag;
+  logic [3:0]  fill_type;
+  logic        halo_match;
+  logic        go_match;
+  logic        drop;
+  logic        load_started;
+
+  assign fill_header = fill_beat[247:216];
+  assign fill_tag = fill_beat[215:192];
+  assign fill_type = fill_header[3:0];
+  assign halo_match = open_valid && (fill_tag[7:0] == run_number) && (fill_tag[23:8] == open_seq);
+  assign go_match = waiting_go && (fill_header[23:16] == run_number) && (fill_header[31:24] == subsweep_number);
+
+  assign load_link = fill_header[15:6];
+  assign load_row = fill_header[5:4];
+  assign load_data = fill_beat[191:0];
+  assign halo_tile = open_tile;
+  assign halo_slot = open_slot;
+  assign halo_data = fill_beat[191:0];
+
+  always_comb begin
+    load_valid = 1'b0;
+    halo_push = 1'b0;
+    open_pop = 1'b0;
+    go = 1'b0;
+    drop = 1'b0;
+    fill_release = 1'b0;
+    if (fill_held) begin
+      case (fill_type)
+        BEAT_LOAD: begin
+          if ((busy && !load_started) || fill_header[5:4] == 2'd3) begin
+            drop = 1'b1;
+          end else begin
+            load_valid = 1'b1;
+            fill_release = load_taken;
+          end
+        end
+        BEAT_HALO: begin
+          if (!halo_match) begin
+            drop = 1'b1;
+          end else if (!halo_busy[open_tile[1:0]]) begin
+            halo_push = 1'b1;
+            open_pop = 1'b1;
+            fill_release = 1'b1;
+          end
+        end
+        BEAT_GO: begin
+          if (go_match) begin
+            go = 1'b1;
+            fill_release = 1'b1;
+          end else begin
+            drop = 1'b1;
+          end
+        end
+        default: begin
+          drop = 1'b1;
+        end
+      endcase
+      if (drop) begin
+        fill_release = 1'b1;
+      end
+    end
+  end
+
+  // A LOAD row already handed to the scheduler finishes even if a start arrives meanwhile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_event <= 1'b0;
+      load_started <= 1'b0;
+    end else begin
+      drop_event <= drop;
+      load_started <= load_valid && !load_taken;
+    end
+  end
+
+  // Written-back links waiting for their LINK beats
+  logic [9:0]           link_fifo [LINK_DEPTH];
+  logic [LINK_BITS-1:0] link_head;
+  logic [LINK_BITS-1:0] link_tail;
+  logic [LINK_BITS:0]   link_count;
+  logic                 link_pop;
+  logic [1:0]           link_row;
+
+  assign link_job_ready = (link_count != (LINK_BITS + 1)'(LINK_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < LINK_DEPTH; e++) begin
+        link_fifo[e] <= '0;
+      end
+      link_head <= '0;
+      link_tail <= '0;
+      link_count <= '0;
+    end else begin
+      if (link_job_valid) begin
+        link_fifo[link_tail] <= link_job_link;
+        link_tail <= link_tail + 1'b1;
+      end
+      if (link_pop) begin
+        link_head <= link_head + 1'b1;
+      end
+      link_count <= link_count + (LINK_BITS + 1)'(link_job_valid) - (LINK_BITS + 1)'(link_pop);
+    end
+  end
+
+  // Row reader
+  logic [9:0]   dump_link;
+  logic [1:0]   dump_row;
+  logic         dump_issuing;
+  logic         read_pending;
+  logic         read_dump;
+  logic         read_last;
+  logic [9:0]   read_link;
+  logic [1:0]   read_row;
+  logic [2:0]   element_arrived;
+  logic [191:0] element_data;
+  logic         row_beat_valid;
+  logic [255:0] row_beat_data;
+  logic         row_beat_link_last;
+  logic         row_beat_dump_last;
+  logic         row_beat_take;
+
+  assign row_req_valid = !read_pending && !row_beat_valid && (dump_issuing || (link_count != '0));
+  assign row_req_link = dump_issuing ? dump_link : link_fifo[link_head];
+  assign row_req_row = dump_issuing ? dump_row : link_row;
+  assign link_pop = row_req_taken && !dump_issuing && (link_row == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dump_link <= '0;
+      dump_row <= '0;
+      dump_issuing <= 1'b0;
+      link_row <= '0;
+      read_pending <= 1'b0;
+      read_dump <= 1'b0;
+      read_last <= 1'b0;
+      read_link <= '0;
+      read_row <= '0;
+      element_arrived <= '0;
+      element_data <= '0;
+      row_beat_valid <= 1'b0;
+      row_beat_data <= '0;
+      row_beat_link_last <= 1'b0;
+      row_beat_dump_last <= 1'b0;
+    end else begin
+      if (dump_start && !dump_active) begin
+        dump_issuing <= 1'b1;
+        dump_link <= '0;
+        dump_row <= '0;
+      end
+
+      if (row_req_taken) begin
+        read_pending <= 1'b1;
+        read_dump <= dump_issuing;
+        read_link <= row_req_link;
+        read_row <= row_req_row;
+        if (dump_issuing) begin
+          read_last <= (dump_link == 10'(LINKS - 1)) && (dump_row == 2'd2);
+          if (dump_row == 2'd2) begin
+            dump_row <= '0;
+            dump_link <= dump_link + 10'd1;
+            if (dump_link == 10'(LINKS - 1)) begin
+              dump_issuing <= 1'b0;
+            end
+          end else begin
+            dump_row <= dump_row + 2'd1;
+          end
+        end else begin
+          read_last <= (link_row == 2'd2);
+          link_row <= (link_row == 2'd2) ? 2'd0 : link_row + 2'd1;
+        end
+      end
+
+      if (row_elem_valid) begin
+        element_arrived[row_elem_index] <= 1'b1;
+        element_data[64 * row_elem_index +: 64] <= row_elem_data;
+      end
+
+      if (row_beat_take) begin
+        row_beat_valid <= 1'b0;
+      end
+      if (element_arrived == 3'b111) begin
+        element_arrived <= '0;
+        read_pending <= 1'b0;
+        row_beat_valid <= 1'b1;
+        row_beat_link_last <= !read_dump && read_last;
+        row_beat_dump_last <= read_dump && read_last;
+        if (read_dump) begin
+          row_beat_data <= {8'd0, 8'd0, read_link, read_row, BEAT_DUMP, 32'd0, element_data};
+        end else begin
+          row_beat_data <= {subsweep_number, run_number, read_link, read_row, BEAT_LINK, 32'd0, element_data};
+        end
+      end
+    end
+  end
+
+  // Drain arbitration
+  logic [1:0]   drain_last;
+  logic         drain_load;
+  logic [2:0]   source_valid;
+  logic [1:0]   source_pick;
+  logic         source_found;
+  logic         drain_link_last;
+  logic         drain_dump_last;
+  logic [255:0] halo_req_beat;
+  logic [255:0] ctrl_beat;
+
+  assign halo_req_beat = {subsweep_number, 3'd0, halo_req_dir, halo_req_coords, halo_req_index, halo_req_column,
+                          BEAT_HALO_REQ, 8'd0, halo_req_seq, run_number, 192'd0};
+  assign ctrl_beat = {subsweep_number, run_number, 12'd0, ctrl_done ? BEAT_DONE : BEAT_READY, 32'd0, 192'd0};
+  assign source_valid = {ctrl_valid, halo_req_valid, row_beat_valid};
+  assign drain_load = !drain_valid || drain_ready;
+
+  always_comb begin
+    source_found = 1'b0;
+    source_pick = '0;
+    for (int k = 1; k <= 3; k++) begin
+      if (!source_found && source_valid[(int'(drain_last) + k) % 3]) begin
+        source_found = 1'b1;
+        source_pick = 2'((int'(drain_last) + k) % 3);
+      end
+    end
+    row_beat_take = drain_load && source_found && (source_pick == 2'd0);
+    halo_req_ready = drain_load && source_found && (source_pick == 2'd1);
+    ctrl_taken = drain_load && source_found && (source_pick == 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_last <= '0;
+      drain_valid <= 1'b0;
+      drain_data <= '0;
+      drain_link_last <= 1'b0;
+      drain_dump_last <= 1'b0;
+      link_done <= 1'b0;
+      dump_active <= 1'b0;
+    end else begin
+      link_done <= drain_valid && drain_ready && drain_link_last;
+      if (dump_start) begin
+        dump_active <= 1'b1;
+      end else if (drain_valid && drain_ready && drain_dump_last) begin
+        dump_active <= 1'b0;
+      end
+      if (drain_load) begin
+        drain_valid <= source_found;
+        drain_link_last <= row_beat_take && row_beat_link_last;
+        drain_dump_last <= row_beat_take && row_beat_dump_last;
+        if (source_found) begin
+          drain_last <= source_pick;
+        end
+        if (row_beat_take) begin
+          drain_data <= row_beat_data;
+        end else if (halo_req_ready) begin
+          drain_data <= halo_req_beat;
+        end else if (ctrl_taken) begin
+          drain_data <= ctrl_beat;
+        end
+      end
+    end
+  end
+
+  assign link_idle = (link_count == '0) && !read_pending && !row_beat_valid && !(drain_valid && drain_link_last);
+
+endmodule

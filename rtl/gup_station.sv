@@ -1,0 +1,165 @@
+// Column station beside one tile: down-bus stage, tile select and upstream merge
+//
+// The column bus is registered here once and passed north, and the tile's own words are
+// registered again onto its dn_* pins. Upstream, words from the stations to the north
+// always pass, and the tile's words enter the chain only in free cycles while the column
+// is not stopped by the crossbar. The tile registers up_ready and then its output word, so
+// words keep arriving for two cycles after up_ready falls. The skid therefore has three
+// entries and up_ready is raised only when it will be empty.
+module gup_station #(
+  parameter int ROW = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        bus_in_valid,
+  input  logic [2:0]  bus_in_type,
+  input  logic [2:0]  bus_in_slot,
+  input  logic [1:0]  bus_in_elem,
+  input  logic [3:0]  bus_in_rows,
+  input  logic [63:0] bus_in_data,
+  input  logic        stop_in,
+  output logic        bus_out_valid,
+  output logic [2:0]  bus_out_type,
+  output logic [2:0]  bus_out_slot,
+  output logic [1:0]  bus_out_elem,
+  output logic [3:0]  bus_out_rows,
+  output logic [63:0] bus_out_data,
+  output logic        stop_out,
+
+  input  logic        chain_in_valid,
+  input  logic [1:0]  chain_in_row,
+  input  logic [1:0]  chain_in_kind,
+  input  logic [31:0] chain_in_data,
+  output logic        chain_out_valid,
+  output logic [1:0]  chain_out_row,
+  output logic [1:0]  chain_out_kind,
+  output logic [31:0] chain_out_data,
+
+  output logic        tile_rst_n,
+  output logic        dn_valid,
+  output logic [2:0]  dn_type,
+  output logic [2:0]  dn_slot,
+  output logic [1:0]  dn_elem,
+  output logic [63:0] dn_data,
+  input  logic        up_valid,
+  output logic        up_ready,
+  input  logic [1:0]  up_kind,
+  input  logic [31:0] up_data
+);
+
+  localparam logic [1:0] ROW_INDEX = 2'(ROW);
+
+  localparam int SKID_DEPTH = 3;
+
+  logic [1:0]  skid_kind [SKID_DEPTH];
+  logic [31:0] skid_data [SKID_DEPTH];
+  logic [1:0]  skid_head;
+  logic [1:0]  skid_tail;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        skid_push;
+  logic        skid_pop;
+  logic        stop_q;
+  logic        tile_selected;
+
+  // Tile reset copy
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+  end
+
+  // Column bus stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_out_valid <= 1'b0;
+      bus_out_type <= '0;
+      bus_out_slot <= '0;
+      bus_out_elem <= '0;
+      bus_out_rows <= '0;
+      bus_out_data <= '0;
+      stop_q <= 1'b0;
+    end else begin
+      bus_out_valid <= bus_in_valid;
+      bus_out_type <= bus_in_type;
+      bus_out_slot <= bus_in_slot;
+      bus_out_elem <= bus_in_elem;
+      bus_out_rows <= bus_in_rows;
+      bus_out_data <= bus_in_data;
+      stop_q <= stop_in;
+    end
+  end
+
+  assign stop_out = stop_q;
+
+  // Own words to the tile
+  assign tile_selected = bus_in_valid && bus_in_rows[ROW];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dn_valid <= 1'b0;
+      dn_type <= '0;
+      dn_slot <= '0;
+      dn_elem <= '0;
+      dn_data <= '0;
+    end else begin
+      dn_valid <= tile_selected;
+      if (tile_selected) begin
+        dn_type <= bus_in_type;
+        dn_slot <= bus_in_slot;
+        dn_elem <= bus_in_elem;
+        dn_data <= bus_in_data;
+      end
+    end
+  end
+
+  // Upstream skid
+  assign skid_push = up_valid;
+  assign skid_pop = (skid_count != 2'd0) && !chain_in_valid && !stop_q;
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < SKID_DEPTH; e++) begin
+        skid_kind[e] <= '0;
+        skid_data[e] <= '0;
+      end
+      skid_head <= '0;
+      skid_tail <= '0;
+      skid_count <= '0;
+      up_ready <= 1'b0;
+    end else begin
+      if (skid_push) begin
+        skid_kind[skid_tail] <= up_kind;
+        skid_data[skid_tail] <= up_data;
+        skid_tail <= (skid_tail == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_tail + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_head <= (skid_head == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_head + 2'd1;
+      end
+      skid_count <= skid_count_next;
+      up_ready <= (skid_count_next == 2'd0);
+    end
+  end
+
+  // Upstream merge, northern traffic first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_out_valid <= 1'b0;
+      chain_out_row <= '0;
+      chain_out_kind <= '0;
+      chain_out_data <= '0;
+    end else begin
+      chain_out_valid <= chain_in_valid || skid_pop;
+      if (chain_in_valid) begin
+        chain_out_row <= chain_in_row;
+        chain_out_kind <= chain_in_kind;
+        chain_out_data <= chain_in_data;
+      end else if (skid_pop) begin
+        chain_out_row <= ROW_INDEX;
+        chain_out_kind <= skid_kind[skid_head];
+        chain_out_data <= skid_data[skid_head];
+      end
+    end
+  end
+
+endmodule
