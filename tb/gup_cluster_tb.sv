@@ -1,0 +1,1035 @@
+// Cluster testbench: plays the fabric, the host and the pass-through neighbours
+`timescale 1ns/1ps
+
+module gup_cluster_tb;
+
+  // Registers
+  localparam logic [7:0] CTRL        = 8'h00;
+  localparam logic [7:0] STATUS      = 8'h04;
+  localparam logic [7:0] IRQ_ENABLE  = 8'h08;
+  localparam logic [7:0] IRQ_STATUS  = 8'h0C;
+  localparam logic [7:0] BETA        = 8'h10;
+  localparam logic [7:0] SWEEPS      = 8'h14;
+  localparam logic [7:0] RUN         = 8'h18;
+  localparam logic [7:0] TILES       = 8'h1C;
+  localparam logic [7:0] SEED_TILE   = 8'h20;
+  localparam logic [7:0] SEED0       = 8'h24;
+  localparam logic [7:0] SEED_COMMIT = 8'h34;
+  localparam logic [7:0] CYCLES      = 8'h38;
+  localparam logic [7:0] DROP_COUNT  = 8'h3C;
+  localparam logic [7:0] ECC_COUNT0  = 8'h40;
+  localparam logic [7:0] INJ_MASK    = 8'h64;
+  localparam logic [7:0] INJ_CTRL    = 8'h68;
+  localparam logic [7:0] LIMIT_COUNT = 8'h6C;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam realtime SKEW = 0.05;
+  localparam int SUBSWEEP_LIMIT = 90000;
+  localparam int TILE_COUNT = 16;
+
+  // Clocks, resets and quiet inputs
+  real     period_ns = 1.111;
+  logic    clk = 1'b0;
+  logic    rst_n = 1'b0;
+  logic    s_axi_aresetn = 1'b0;
+  logic    scan_en = 1'b0;
+  logic [9:0] scan_in = '0;
+  longint  cycle = 0;
+  string   test;
+  string   case_name;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle++;
+
+  // Design
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [255:0] fill_data;
+  logic         drain_valid;
+  logic         drain_ready;
+  logic [255:0] drain_data;
+  logic         pass_in_valid;
+  logic [255:0] pass_in_data;
+  logic         pass_out_valid;
+  logic [255:0] pass_out_data;
+  logic         s_axi_aclk;
+  logic [7:0]   s_axi_awaddr;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [7:0]   s_axi_araddr;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [3:0]   status;
+  logic         irq;
+  logic [9:0]   scan_out;
+
+  gup_cluster dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_data     (drain_data),
+    .pass_in_valid  (pass_in_valid),
+    .pass_in_data   (pass_in_data),
+    .pass_out_valid (pass_out_valid),
+    .pass_out_data  (pass_out_data),
+    .s_axi_aclk     (s_axi_aclk),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .status         (status),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  gup_fabric_model fabric (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .drain_valid (drain_valid),
+    .drain_ready (drain_ready),
+    .drain_data  (drain_data)
+  );
+
+  gup_axi_host host (
+    .aclk    (s_axi_aclk),
+    .aresetn (s_axi_aresetn),
+    .awaddr  (s_axi_awaddr),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .bresp   (s_axi_bresp),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .araddr  (s_axi_araddr),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready)
+  );
+
+  gup_pass_neighbour neighbours (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .pass_in_valid  (pass_in_valid),
+    .pass_in_data   (pass_in_data),
+    .pass_out_valid (pass_out_valid),
+    .pass_out_data  (pass_out_data)
+  );
+
+  // Run parameters: beta, tile count, then four seed words for each tile
+  logic [31:0] parameters [2 + 4 * TILE_COUNT];
+
+  int errors = 0;
+  int checks = 0;
+  int expected_checks = 0;
+  bit powered = 0;
+  bit link_needs_busy = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) $display("ERROR bench %0d: cycle %0d: %s", errors, cycle, message);
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (condition) checks++;
+    else fail(message);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(SKEW);
+  endtask
+
+  // Register access
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    bit abandoned = 0;
+    host.write(address, value, response, abandoned);
+    check(!abandoned && response == OKAY, $sformatf("write %h to %h answered %b", value, address, response));
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    bit abandoned = 0;
+    host.read(address, value, response, abandoned);
+    check(!abandoned && response == OKAY, $sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] seen;
+    reg_read(address, seen);
+    check((seen & mask) === (value & mask), $sformatf("%s: register %h reads %h, expected %h under mask %h",
+                                                      what, address, seen, value, mask));
+  endtask
+
+  // Flow steps
+  task automatic power_on();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_cycles(24);
+    s_axi_aresetn = 1'b1;
+    rst_n = 1'b1;
+    wait_cycles(16);
+    fabric.online = 1'b1;
+    powered = 1'b1;
+  endtask
+
+  // Halo data and request lists are shared by every case; parameters and results are the case's own
+  task automatic read_case(input string name);
+    case_name = name;
+    parameters[1 + 4 * TILE_COUNT] = 32'hdead_0bad;
+    $readmemh({"tests/cases/", name, "_params.hex"}, parameters);
+    if (parameters[1 + 4 * TILE_COUNT] == 32'hdead_0bad) fail({"run parameters missing for ", name});
+    check(parameters[1] == TILE_COUNT, $sformatf("case made for %0d tiles", parameters[1]));
+    fabric.load_case("tests/cases/sweep", {"tests/cases/", name});
+  endtask
+
+  task automatic commit_seed(input int tile);
+    reg_write(SEED_TILE, tile);
+    for (int w = 0; w < 4; w++) reg_write(SEED0 + 4 * w, parameters[2 + 4 * tile + w]);
+    reg_write(SEED_COMMIT, 32'h1);
+  endtask
+
+  task automatic configure(input int run);
+    reg_write(BETA, parameters[0]);
+    reg_write(SWEEPS, 32'd1);
+    reg_write(RUN, run);
+    for (int tile = 0; tile < TILE_COUNT; tile++) commit_seed(tile);
+    expect_reg(BETA, 32'hffffffff, parameters[0], "beta");
+    expect_reg(RUN, 32'hff, run, "run number");
+    expect_reg(TILES, 32'hffffffff, TILE_COUNT, "tile count");
+  endtask
+
+  task automatic load_lattice();
+    fabric.queue_load_all();
+    fabric.wait_fill_idle(20000);
+    wait_cycles(32);
+  endtask
+
+  task automatic start_run(input int run, input int subsweeps);
+    fabric.begin_run(run);
+    fabric.go_limit = subsweeps;
+    fabric.longest_fill_stall = 0;
+    fabric.longest_burst = 0;
+    reg_write(CTRL, 32'h1);
+  endtask
+
+  task automatic wait_done_subs(input int count);
+    int waited = 0;
+    while (fabric.done_subs < count && waited < count * SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(SKEW);
+    check(fabric.done_subs >= count, $sformatf("%0d of %0d sub-sweeps ended", fabric.done_subs, count));
+  endtask
+
+  // Partial runs: enough links drained to show that the sub-sweep goes on
+  task automatic wait_link_rows(input int rows);
+    int waited = 0;
+    while (fabric.link_rows_total < rows && waited < SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(SKEW);
+    check(fabric.link_rows_total >= rows, $sformatf("%0d of %0d LINK rows drained", fabric.link_rows_total, rows));
+  endtask
+
+  task automatic wait_idle(input int limit, input string what);
+    int waited = 0;
+    while (status[0] !== 1'b0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(SKEW);
+    check(status[0] === 1'b0, {what, ": busy still high"});
+  endtask
+
+  task automatic wait_running(input int after_go);
+    int waited = 0;
+    while (fabric.current_sub < 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.current_sub >= 0, "sub-sweep never granted");
+    wait_cycles(after_go);
+  endtask
+
+  task automatic abort_run(input string what);
+    reg_write(CTRL, 32'h2);
+    wait_idle(SUBSWEEP_LIMIT, what);
+  endtask
+
+  task automatic dump_check();
+    int waited = 0;
+    fabric.start_dump();
+    reg_write(CTRL, 32'h4);
+    while (fabric.dump_rows < 3072 && waited < 60000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(64);
+    check(fabric.dump_rows == 3072, $sformatf("DUMP gave %0d of 3072 rows", fabric.dump_rows));
+  endtask
+
+  // Transfers while a domain is in reset: the first edge after the asynchronous assertion is
+  // allowed, since the port flops take the reset at that edge
+  int core_reset_edges = 0;
+  int axi_reset_edges = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n && powered) begin
+      if (core_reset_edges >= 1) begin
+        if (fill_valid && fill_ready === 1'b1) fail("fill beat accepted while the core is in reset");
+        if (drain_valid === 1'b1 && drain_ready) fail("drain beat sent while the core is in reset");
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) core_reset_edges++;
+    else core_reset_edges = 0;
+  end
+
+  always @(negedge s_axi_aclk) begin
+    if (!rst_n && powered && core_reset_edges >= 2) begin
+      if (s_axi_awvalid && s_axi_awready === 1'b1) fail("AXI write address accepted while the core is in reset");
+      if (s_axi_wvalid && s_axi_wready === 1'b1) fail("AXI write data accepted while the core is in reset");
+      if (s_axi_arvalid && s_axi_arready === 1'b1) fail("AXI read address accepted while the core is in reset");
+    end
+    if (!s_axi_aresetn && powered && axi_reset_edges >= 1) begin
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI response valid while the AXI domain is in reset");
+    end
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (!s_axi_aresetn) axi_reset_edges++;
+    else axi_reset_edges = 0;
+  end
+
+  // Busy must cover every LINK beat still waiting on drain
+  always @(negedge clk) begin
+    if (link_needs_busy && rst_n && drain_valid === 1'b1 && drain_data[227:224] == 4'd8 && status[0] !== 1'b1)
+      fail("LINK beat pending with busy low");
+  end
+
+  // Workload: one full sweep with GO at once
+  task automatic run_workload();
+    logic [31:0] value;
+    read_case("sweep");
+    configure(1);
+    reg_write(IRQ_ENABLE, 32'h2);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    start_run(1, 8);
+    wait_done_subs(8);
+    wait_idle(2000, "end of sweep");
+    check(fabric.ready_seen, "no READY beat");
+    expect_reg(STATUS, 32'h15f, 32'h002, "status after the sweep");
+    reg_read(LIMIT_COUNT, value);
+    $display("rejection-limit events in the sweep %0d", value);
+    check(irq === 1'b1, "done interrupt missing");
+    reg_read(CYCLES, value);
+    check(value + 64 >= fabric.done_cycle[7] - fabric.go_cycle[7] && value <= fabric.done_cycle[7] - fabric.go_cycle[7] + 64,
+          $sformatf("CYCLES %0d against %0d seen at the ports", value, fabric.done_cycle[7] - fabric.go_cycle[7]));
+    reg_read(TILES, value);
+    $display("FIGURE subsweep_cycles %0d", fabric.longest_subsweep);
+    $display("FIGURE tiles %0d", value);
+    expect_reg(DROP_COUNT, 32'hffffffff, 32'h0, "no dropped beats");
+    reg_write(STATUS, 32'h2);
+    wait_cycles(8);
+    check(irq === 1'b0, "interrupt stays high after clearing done");
+    $display("halo answers offered up to %0d cycles after their request, fill held a beat up to %0d cycles",
+             fabric.latest_answer, fabric.longest_fill_stall);
+    check(fabric.longest_fill_stall <= 32, $sformatf("fill held a beat for %0d cycles", fabric.longest_fill_stall));
+    dump_check();
+    expected_checks = 8 * 384 + 8 * fabric.request_count[0] + 3072;
+  endtask
+
+  // GO withheld, stray grants dropped and counted
+  task automatic run_go_delay();
+    int waited = 0;
+    int beats = 0;
+    read_case("sweep");
+    configure(12);
+    load_lattice();
+    fabric.queue_dropped(fabric.go_beat(12, 0));
+    fabric.wait_fill_idle(100);
+    fabric.auto_go = 1'b0;
+    start_run(12, 2);
+    waited = 0;
+    while (!fabric.ready_seen && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.ready_seen, "no READY beat");
+    fabric.queue_dropped(fabric.go_beat(13, 0));
+    fabric.queue_dropped(fabric.go_beat(12, 1));
+    wait_cycles(200);
+    expect_reg(STATUS, 32'h11, 32'h11, "busy and waiting for GO");
+    check(status[0] === 1'b1, "busy output low while waiting for GO");
+    check(fabric.drain_beats == 1, "drain traffic before GO");
+    fabric.grant(0);
+    wait_done_subs(1);
+    wait_cycles(100);
+    expect_reg(STATUS, 32'h11, 32'h11, "waiting for the second GO");
+    reg_write(SEED_COMMIT, 32'h1);
+    expect_reg(STATUS, 32'h100, 32'h100, "seed commit refused while busy");
+    fabric.queue_dropped(fabric.go_beat(12, 0));
+    wait_cycles(300 + $urandom_range(300));
+    fabric.grant(1);
+    wait_link_rows(384 + 48);
+    abort_run("abort in sub-sweep 1");
+    beats = fabric.drain_beats;
+    fabric.queue_dropped(fabric.go_beat(12, 2));
+    fabric.wait_fill_idle(100);
+    wait_cycles(300);
+    check(fabric.drain_beats == beats && status[0] === 1'b0, "GO of the aborted run was taken");
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "dropped GO beats");
+    expect_reg(STATUS, 32'h40, 32'h40, "dropped beat flag");
+    expected_checks = 384 + 48 + fabric.request_count[0];
+  endtask
+
+  // Drain held back at random and in long stalls
+  task automatic run_drain_stall();
+    read_case("sweep");
+    configure(2);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    fabric.drain_random = 1'b1;
+    link_needs_busy = 1'b1;
+    start_run(2, 1);
+    fork
+      begin
+        while (fabric.done_subs < 1) begin
+          wait_cycles(1500 + $urandom_range(1500));
+          fabric.drain_hold = 1'b1;
+          wait_cycles(200 + $urandom_range(400));
+          fabric.drain_hold = 1'b0;
+        end
+      end
+      wait_done_subs(1);
+    join
+    fabric.drain_random = 1'b0;
+    abort_run("abort after the sub-sweep");
+    expected_checks = 384 + fabric.request_count[0];
+  endtask
+
+  // Stale answers replayed after a core reset
+  task automatic run_stale_halo();
+    int waited = 0;
+    int stale = 0;
+    read_case("sweep");
+    configure(3);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    fabric.answer_min = 60;
+    fabric.answer_max = 60;
+    start_run(3, 1);
+    wait_running(2000);
+    waited = 0;
+    while (fabric.halo_open < 3 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.halo_open >= 3, "no halo requests open before the reset");
+    fabric.hold_fill = 1'b1;
+    while (fabric.fill_valid) @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(SKEW);
+    fabric.forget_requests();
+    stale = fabric.stale_beat.size();
+    $display("core reset with %0d stale answers", stale);
+    wait_cycles(16);
+    rst_n = 1'b1;
+    fabric.hold_fill = 1'b0;
+    fabric.answer_min = 44;
+    wait_cycles(16);
+    fabric.replay_stale(1);
+    fabric.wait_fill_idle(200);
+    configure(4);
+    load_lattice();
+    start_run(4, 1);
+    wait_running(300);
+    while (fabric.stale_beat.size() != 0 && fabric.done_subs == 0) begin
+      fabric.replay_stale(1);
+      wait_cycles(150 + $urandom_range(100));
+    end
+    repeat (2) begin
+      fabric.stale_beat.push_back(fabric.answered_beat[0]);
+      fabric.replay_stale(1);
+      wait_cycles(400);
+    end
+    wait_link_rows(fabric.link_rows_total + 48);
+    check(fabric.stale_sent >= 3, "too few stale answers replayed");
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "stale answers counted");
+    expect_reg(STATUS, 32'h40, 32'h40, "dropped beat flag");
+    abort_run("abort of the second run");
+    expected_checks = 48 + 64;
+  endtask
+
+  // Link index of the n-th link of sub-sweep 0 (direction 0, even sites in site order)
+  function automatic int first_subsweep_link(input int n);
+    int count = 0;
+    for (int site = 0; site < 256; site++) begin
+      if ((((site & 3) + ((site >> 2) & 3) + ((site >> 4) & 3) + ((site >> 6) & 3)) % 2) == 0) begin
+        if (count == n) return 4 * site;
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // LOAD and unknown beats during a sweep. The refused LOADs carry altered rows of every tile's
+  // second link, whose own link is read only after them, so a LOAD that got into the banks shows
+  // up in that link's result.
+  task automatic run_load_during_sweep();
+    logic [255:0] beat;
+    int link;
+    int waited;
+    bit all_seen;
+    read_case("sweep");
+    configure(6);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    start_run(6, 1);
+    wait_running(1000);
+    for (int n = 16; n < 32; n++) begin
+      for (int row = 0; row < 3; row++) begin
+        beat = fabric.load_beat(first_subsweep_link(n), row);
+        beat[31:0] = beat[31:0] ^ 32'h0080_0000;
+        fabric.queue_dropped(beat);
+      end
+      if (n == 20) begin
+        for (int kind = 4; kind < 16; kind += 3) begin
+          beat = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+          beat[227:224] = kind;
+          fabric.queue_dropped(beat);
+        end
+        beat = '0;
+        fabric.queue_dropped(beat);
+        fabric.queue_dropped(fabric.go_beat(6, 1));
+      end
+    end
+    fabric.wait_fill_idle(2000);
+
+    // every tile's second link drained and checked
+    waited = 0;
+    do begin
+      all_seen = 1'b1;
+      for (int n = 16; n < 32; n++) begin
+        link = first_subsweep_link(n);
+        if (!(fabric.row_seen[3 * link] && fabric.row_seen[3 * link + 1] && fabric.row_seen[3 * link + 2])) all_seen = 1'b0;
+      end
+      wait_cycles(50);
+      waited += 50;
+    end while (!all_seen && waited < SUBSWEEP_LIMIT);
+    check(all_seen, "second links of the tiles not drained");
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "dropped beats counted");
+    expect_reg(STATUS, 32'h40, 32'h40, "dropped beat flag");
+    abort_run("abort in the sub-sweep");
+    expected_checks = 96 + 3;
+  endtask
+
+  // Halo answers held and sent back to back
+  task automatic run_back_to_back_halo();
+    read_case("sweep");
+    configure(7);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    fabric.answer_burst = 1'b1;
+    fabric.answer_max = 60;
+    start_run(7, 1);
+    wait_link_rows(48);
+    $display("longest run of back-to-back halo answers %0d, longest fill stall %0d cycles",
+             fabric.longest_burst, fabric.longest_fill_stall);
+    check(fabric.longest_burst >= 8, $sformatf("halo answers came at most %0d back to back", fabric.longest_burst));
+    check(fabric.longest_fill_stall <= 32, $sformatf("fill held a beat for %0d cycles", fabric.longest_fill_stall));
+    abort_run("abort in the sub-sweep");
+    expected_checks = 48 + 64;
+  endtask
+
+  // Core reset alone in mid-traffic, outstanding AXI transactions answered with SLVERR
+  task automatic run_core_reset();
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    logic [31:0] read_value;
+    bit          read_abandoned = 0;
+    bit          write_abandoned = 0;
+    bit          read_done = 0;
+    bit          write_done = 0;
+    bit          address_taken = 0;
+    bit          data_taken = 0;
+    logic [1:0]  late_write_response;
+    logic [1:0]  late_read_response;
+    logic [31:0] late_value;
+    bit          late_write_abandoned = 0;
+    bit          late_read_abandoned = 0;
+    bit          late_write_done = 0;
+    bit          late_read_done = 0;
+    int          waited = 0;
+    int          edges = 0;
+    logic [255:0] first_beat;
+    read_case("sweep");
+    configure(5);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    start_run(5, 1);
+
+    // link 0 written back first, so that the LOAD after the reset is seen in its next update
+    waited = 0;
+    while (!(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2]) && waited < SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(200);
+    while (fabric.halo_open == 0 && waited < SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.halo_open != 0 && fabric.row_seen[0], "no traffic before the reset");
+    fabric.hold_fill = 1'b1;
+    while (fabric.fill_valid) @(posedge clk);
+    fork
+      begin
+        host.read(STATUS, read_value, read_response, read_abandoned);
+        read_done = 1'b1;
+      end
+    join_none
+
+    // first reset right after the read address is taken, with a LOAD waiting on fill
+    do begin
+      @(negedge s_axi_aclk);
+      #(SKEW);
+    end while (!host.ar_take);
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    rst_n = 1'b0;
+    edges = host.clock_edges;
+    first_beat = fabric.load_beat(0, 0);
+    fabric.queue_beat(first_beat);
+    fabric.hold_fill = 1'b0;
+
+    // a drain beat may still pass at the first edge, before the port flops take the reset
+    @(posedge clk);
+    #(SKEW);
+    fabric.forget_requests();
+    fabric.stale_beat.delete();
+    wait_cycles(16);
+    check(fill_valid && neighbours.checks_in_core_reset >= 12, "fill or pass-through idle during the reset");
+    check(host.clock_edges - edges >= 6, "AXI clock stopped during the core reset");
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b1;
+    waited = 0;
+    while (!read_done && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(read_done && read_response == SLVERR && !read_abandoned,
+          $sformatf("read open across the core reset answered %b", read_response));
+    fabric.wait_fill_idle(200);
+    wait_cycles(32);
+
+    // second reset right after a write is taken
+    fork
+      begin
+        host.write(BETA, 32'h3f000000, write_response, write_abandoned);
+        write_done = 1'b1;
+      end
+    join_none
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    do begin
+      @(negedge s_axi_aclk);
+      #(SKEW);
+      if (host.aw_take) address_taken = 1'b1;
+      if (host.w_take) data_taken = 1'b1;
+    end while (!(address_taken && data_taken));
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b1;
+    waited = 0;
+    while (!write_done && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(write_done && write_response == SLVERR && !write_abandoned,
+          $sformatf("write open across the core reset answered %b", write_response));
+    wait_cycles(32);
+
+    // third reset with AXI accesses waiting, taken in the first cycle after
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b0;
+    fork
+      begin
+        host.write(RUN, 32'h21, late_write_response, late_write_abandoned);
+        late_write_done = 1'b1;
+      end
+      begin
+        host.read(TILES, late_value, late_read_response, late_read_abandoned);
+        late_read_done = 1'b1;
+      end
+    join_none
+    wait_cycles(16);
+    check(!late_write_done && !late_read_done, "AXI access answered while the core is in reset");
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b1;
+    waited = 0;
+    while (!(late_write_done && late_read_done) && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(late_write_done && late_write_response == OKAY, $sformatf("write waiting in the reset answered %b", late_write_response));
+    check(late_read_done && late_read_response == OKAY && late_value == TILE_COUNT,
+          $sformatf("read waiting in the reset answered %b %h", late_read_response, late_value));
+    expect_reg(RUN, 32'hff, 32'h21, "write taken after the reset");
+    expect_reg(STATUS, 32'h1ff, 32'h0, "status after the core reset");
+    expect_reg(DROP_COUNT, 32'hffffffff, 32'h0, "nothing dropped after the reset");
+    check(neighbours.checks_in_core_reset >= 32, "pass-through not checked across the resets");
+
+    // reload all but the row taken in the reset, then update link 0 again
+    fabric.load_case("tests/cases/sweep", {"tests/cases/", case_name});
+    for (int link = 0; link < 1024; link++)
+      for (int row = 0; row < 3; row++)
+        if (link != 0 || row != 0) fabric.queue_beat(fabric.load_beat(link, row));
+    fabric.wait_fill_idle(20000);
+    configure(6);
+    start_run(6, 1);
+    waited = 0;
+    while (!(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2]) && waited < SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2], "link 0 not updated after the resets");
+    abort_run("abort after the resets");
+    expected_checks = 3 + 40;
+  endtask
+
+  // AXI reset alone in mid-write: the sweep goes on and the registers keep their values
+  task automatic run_axi_reset();
+    logic [1:0]  response;
+    logic [31:0] value;
+    bit          abandoned = 0;
+    bit          write_done = 0;
+    int          edges = 0;
+    logic [1:0]  first_response;
+    logic [31:0] first_value;
+    bit          first_abandoned = 0;
+    read_case("sweep");
+    configure(9);
+    reg_write(IRQ_ENABLE, 32'h0c);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    start_run(9, 1);
+    wait_running(3000);
+    fork
+      begin
+        host.write(IRQ_ENABLE, 32'h1e6, response, abandoned);
+        write_done = 1'b1;
+      end
+    join_none
+
+    // reset right after the write address is taken
+    do begin
+      @(negedge s_axi_aclk);
+      #(SKEW);
+    end while (!host.aw_take);
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    s_axi_aresetn = 1'b0;
+    edges = host.clock_edges;
+    repeat (24) begin
+      @(posedge clk);
+      #(SKEW);
+      check(status[0] === 1'b1, "busy fell during the AXI reset");
+    end
+    check(host.clock_edges - edges >= 10, $sformatf("AXI clock gave %0d edges in 24 core cycles of AXI reset",
+                                                    host.clock_edges - edges));
+
+    // released on an AXI clock edge, read in the first cycle after
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    s_axi_aresetn = 1'b1;
+    host.read(RUN, first_value, first_response, first_abandoned, 1'b1);
+    check(first_response == OKAY && first_value[7:0] == 8'd9,
+          $sformatf("first read after the AXI reset: %b %h", first_response, first_value));
+    check(write_done, "write open across the AXI reset still waiting");
+    check(abandoned, "write open across the AXI reset was answered");
+    expect_reg(BETA, 32'hffffffff, parameters[0], "beta kept");
+    expect_reg(SWEEPS, 32'hffff, 32'h1, "sweeps kept");
+    expect_reg(SEED_TILE, 32'hf, TILE_COUNT - 1, "seed tile kept");
+    for (int w = 0; w < 4; w++)
+      expect_reg(SEED0 + 4 * w, 32'hffffffff, parameters[2 + 4 * (TILE_COUNT - 1) + w], "seed word kept");
+    reg_read(IRQ_ENABLE, value);
+    check(value == 32'h0c || value == 32'h1e6, $sformatf("IRQ_ENABLE %h after the AXI reset", value));
+    check(neighbours.checks_in_axi_reset >= 20, "pass-through not checked across the AXI reset");
+    wait_link_rows(fabric.link_rows_total + 48);
+    abort_run("abort in the sub-sweep");
+    expected_checks = 48 + 64;
+  endtask
+
+  // Bank error injection: single corrected and counted, double poisons its tile
+  task automatic wait_link0();
+    int waited = 0;
+    while (!(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2]) && waited < SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2], "link 0 never drained");
+  endtask
+
+  // Links that the last run wrote back are loaded again with their starting values
+  task automatic reload_updated_links();
+    int rows = 0;
+    for (int link = 0; link < 1024; link++) begin
+      if (fabric.row_seen[3 * link]) begin
+        for (int row = 0; row < 3; row++) begin
+          fabric.queue_beat(fabric.load_beat(link, row));
+          for (int w = 0; w < 6; w++) fabric.shadow[link * 18 + 6 * row + w] = fabric.sublattice[link * 18 + 6 * row + w];
+        end
+        rows += 3;
+      end
+    end
+    fabric.wait_fill_idle(4000);
+    wait_cycles(32);
+    $display("%0d rows loaded again", rows);
+  endtask
+
+  task automatic run_ecc_inject();
+    logic [31:0] value;
+    int waited = 0;
+    read_case("sweep");
+    configure(10);
+    reg_write(IRQ_ENABLE, 32'h0c);
+    load_lattice();
+
+    // single flip in link 0 row 0, read once as the own link of the first link of sub-sweep 0
+    reg_write(INJ_MASK, 32'h0000_0020);
+    reg_write(INJ_CTRL, 32'h8000_0000);
+    fabric.queue_beat(fabric.load_beat(0, 0));
+    fabric.wait_fill_idle(200);
+    wait_cycles(32);
+    expect_reg(INJ_CTRL, 32'h8000_0000, 32'h0, "injection disarmed after the write");
+    fabric.auto_go = 1'b1;
+    start_run(10, 1);
+    wait_link0();
+    expect_reg(ECC_COUNT0, 32'hffffffff, 32'h0000_0001, "one corrected word in bank 0");
+    for (int bank = 1; bank < 9; bank++) expect_reg(ECC_COUNT0 + 4 * bank, 32'hffffffff, 32'h0, "other banks clean");
+    expect_reg(STATUS, 32'h0c, 32'h04, "corrected flag");
+    check(status[2] === 1'b1 && status[3] === 1'b0, "corrected status output");
+    check(irq === 1'b1, "corrected-error interrupt");
+    abort_run("abort after link 0");
+    reg_write(STATUS, 32'h4);
+    reg_write(ECC_COUNT0, 32'h0);
+    expect_reg(ECC_COUNT0, 32'hffffffff, 32'h0, "counter cleared");
+    wait_cycles(8);
+    check(irq === 1'b0 && status[2] === 1'b0, "corrected flag cleared");
+
+    // double flip in the same word, after restoring the links that the first run updated
+    reload_updated_links();
+    configure(11);
+    reg_write(INJ_MASK, 32'h0002_0008);
+    reg_write(INJ_CTRL, 32'h8000_0000);
+    fabric.queue_beat(fabric.load_beat(0, 0));
+    fabric.wait_fill_idle(200);
+    wait_cycles(32);
+    fabric.expect_poison = 1'b1;
+    link_needs_busy = 1'b1;
+    start_run(11, 1);
+    waited = 0;
+    while (status[3] !== 1'b1 && waited < SUBSWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(status[3] === 1'b1, "uncorrectable status never rose");
+    waited = 0;
+    while (cycle - fabric.last_drain_cycle < 3000 && waited < 30000) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    check(irq === 1'b1, "uncorrectable-error interrupt");
+    check(status[0] === 1'b1, "busy fell while a tile is poisoned");
+    check(fabric.done_subs == 0, "DONE sent with a poisoned tile");
+    for (int row = 0; row < 3; row++) check(!fabric.row_seen[row], "LINK of the poisoned link sent");
+    reg_read(ECC_COUNT0, value);
+    check(value[31:16] != 16'h0, "uncorrectable word not counted");
+    abort_run("abort of the poisoned run");
+    check(fabric.done_subs == 0, "DONE sent after the abort");
+    $display("%0d LINK rows of the poisoned run drained", fabric.rows_in_sub);
+
+    // Link 0 is updated again from clean data in a third run. Its result matches the model only
+    // if rows 1 and 2 still hold the loaded values, so the poisoned write-back never reached the banks.
+    fabric.expect_poison = 1'b0;
+    reload_updated_links();
+    fabric.queue_beat(fabric.load_beat(0, 0));
+    fabric.wait_fill_idle(2000);
+    reg_write(STATUS, 32'h8);
+    configure(12);
+    start_run(12, 1);
+    wait_link0();
+    abort_run("abort of the third run");
+    expected_checks = 3 + 3 + 40;
+  endtask
+
+  // beta = 0 and a zero seed
+  task automatic run_beta0_zero_seed();
+    read_case("beta0");
+    configure(11);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    start_run(11, 1);
+    wait_link_rows(48);
+    while (!(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2]) && fabric.link_rows_total < 384)
+      wait_cycles(100);
+    check(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2], "link 0 of the zero-seeded tile never drained");
+    expect_reg(STATUS, 32'h21, 32'h21, "zero seed seen");
+    abort_run("abort in the sub-sweep");
+    expected_checks = 48;
+  endtask
+
+  // Abort in mid-sub-sweep
+  task automatic run_abort();
+    logic [255:0] beat;
+    longint fall = 0;
+    read_case("sweep");
+    configure(8);
+    load_lattice();
+    fabric.auto_go = 1'b1;
+    link_needs_busy = 1'b1;
+    start_run(8, 1);
+    wait_running(5000);
+    reg_write(CTRL, 32'h2);
+    fabric.drain_hold = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      beat = fabric.load_beat(4 * n + 1, n % 3);
+      beat[63:32] = beat[63:32] ^ 32'h0040_0000;
+      fabric.queue_dropped(beat);
+    end
+    wait_cycles(800);
+    check(status[0] === 1'b1, "busy fell with the drain held");
+    fabric.drain_hold = 1'b0;
+    wait_idle(SUBSWEEP_LIMIT, "abort");
+    fall = cycle;
+    check(fabric.halo_open == 0 && fabric.answer_beat.size() == 0, "busy fell with halo requests open");
+    for (int link = 0; link < 1024; link++)
+      check(fabric.row_seen[3 * link] == fabric.row_seen[3 * link + 1] && fabric.row_seen[3 * link] == fabric.row_seen[3 * link + 2],
+            $sformatf("link %0d drained in part", link));
+    wait_cycles(1500);
+    check(fabric.last_drain_cycle <= fall, "drain beat after busy fell");
+    check(fabric.done_subs == 0, "DONE after abort");
+    fabric.queue_dropped(fabric.go_beat(8, 0));
+    fabric.queue_dropped(fabric.go_beat(8, 1));
+    fabric.wait_fill_idle(100);
+    wait_cycles(400);
+    check(fabric.last_drain_cycle <= fall && status[0] === 1'b0, "GO of the aborted run was taken");
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "refused LOAD and GO beats counted");
+    expect_reg(STATUS, 32'h51, 32'h40, "idle after the abort");
+    $display("%0d LINK rows drained around the abort", fabric.link_rows_total);
+    dump_check();
+    expected_checks = 3072 + 1024;
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit = 0;
+    @(posedge clk);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    case (test)
+      "workload":   limit = 400000;
+      "ecc_inject": limit = 150000;
+      default:      limit = 120000;
+    endcase
+    while (cycle < limit) @(posedge clk);
+    $display("BENCH FAIL watchdog after %0d cycles in %s", cycle, test);
+    $finish;
+  end
+
+  // Test sequence
+  initial begin
+    int total_errors = 0;
+    int total_checks = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    power_on();
+    case (test)
+      "workload":          run_workload();
+      "go_delay":          run_go_delay();
+      "drain_stall":       run_drain_stall();
+      "stale_halo":        run_stale_halo();
+      "load_during_sweep": run_load_during_sweep();
+      "back_to_back_halo": run_back_to_back_halo();
+      "core_reset":        run_core_reset();
+      "axi_reset":         run_axi_reset();
+      "ecc_inject":        run_ecc_inject();
+      "beta0_zero_seed":   run_beta0_zero_seed();
+      "abort":             run_abort();
+      default:             fail({"unknown test ", test});
+    endcase
+    wait_cycles(16);
+    total_errors = errors + fabric.errors + host.errors + neighbours.errors;
+    total_checks = checks + fabric.checks + host.checks;
+    $display("%s: %0d checks, %0d errors, %0d cycles, %0d pass-through words checked", test, total_checks,
+             total_errors, cycle, neighbours.checks);
+    if (total_errors != 0) $display("BENCH FAIL %0d errors", total_errors);
+    else if (total_checks < expected_checks)
+      $display("BENCH FAIL only %0d of %0d checks ran", total_checks, expected_checks);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
