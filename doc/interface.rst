@@ -1,0 +1,677 @@
+===============================
+Gauge-update cluster interface
+===============================
+
+The cluster (module ``gup_cluster``) talks to the HBM fabric through two 256-bit valid/ready ports, fill and
+drain, and to the host through an AXI4-Lite slave on a clock that it divides from its own core clock and
+forwards on ``s_axi_aclk``. The chip's halo-exchange bus crosses it in two register stages. Inside, sixteen
+tiles (module ``gup_tile``) hang off four column buses. This document gives what is seen at those ports and
+in the registers, in enough detail to verify from. The design behind it is described in the Gauge-update
+cluster specification.
+
+A normal run looks like this from the outside. The fabric writes the 1,024 links of the sublattice with LOAD
+beats. The host writes BETA, SWEEPS and RUN, commits one seed per tile and writes START. The cluster sends
+beta to every tile and a READY beat on drain. For each sub-sweep the fabric sends a GO beat, the cluster
+sends HALO_REQ beats and gets HALO answers, drains three LINK beats for every updated link and ends with a
+DONE beat. After the last sub-sweep of the last sweep, STATUS.DONE is set and busy falls. For example, run 5
+with SWEEPS = 1 gives READY (run 5, sub-sweep 0) and then, for q = 0 to 7, GO (5, q) on fill followed by
+DONE (5, q) on drain. The host can then read the whole link store back with DUMP.
+
+Cluster ports
+=============
+
+Every output except ``s_axi_aclk`` comes straight from a register. The clock column names the clock that
+times the port in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 14 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz (1.111 ns).
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core-domain reset, active low. See Resets.
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - Fill beat valid.
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - Fill beat ready. Registered, and low in the cycle after every accepted beat, so fill takes at
+       most one beat every two cycles.
+   * - ``fill_data``
+     - in
+     - 256
+     - ``clk``
+     - Fill beat, see Fill and drain beats.
+   * - ``drain_valid``
+     - out
+     - 1
+     - ``clk``
+     - Drain beat valid. Held with its data until ``drain_ready``.
+   * - ``drain_ready``
+     - in
+     - 1
+     - ``clk``
+     - Drain beat ready. May be low for any number of cycles.
+   * - ``drain_data``
+     - out
+     - 256
+     - ``clk``
+     - Drain beat.
+   * - ``pass_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - Halo-exchange bus valid from the west neighbour.
+   * - ``pass_in_data``
+     - in
+     - 256
+     - ``clk``
+     - Halo-exchange bus data from the west neighbour.
+   * - ``pass_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - ``pass_in_valid`` two cycles later, to the east neighbour.
+   * - ``pass_out_data``
+     - out
+     - 256
+     - ``clk``
+     - ``pass_in_data`` two cycles later.
+   * - ``s_axi_aclk``
+     - out
+     - 1
+     -
+     - AXI clock, ``clk`` divided by two (450 MHz), for the host's AXI master.
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - asynchronous
+     - AXI-domain reset, active low. See Resets.
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     - ``s_axi_aclk``
+     - Write address (byte offset).
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - ``s_axi_aclk``
+     - Write address handshake.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``s_axi_aclk``
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``s_axi_aclk``
+     - Byte strobes, honoured by every read-write register.
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - ``s_axi_aclk``
+     - Write data handshake.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``s_axi_aclk``
+     - Write response, OKAY (00) or SLVERR (10).
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - ``s_axi_aclk``
+     - Write response handshake.
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     - ``s_axi_aclk``
+     - Read address (byte offset).
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - ``s_axi_aclk``
+     - Read address handshake.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``s_axi_aclk``
+     - Read data, zero with SLVERR.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``s_axi_aclk``
+     - Read response, OKAY or SLVERR.
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - ``s_axi_aclk``
+     - Read data handshake.
+   * - ``status``
+     - out
+     - 4
+     - ``clk``
+     - STATUS bits 3:0 (uncorrectable, corrected, done, busy), registered one cycle after the register.
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - Interrupt, level high. See Interrupt.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan enable. Must be low in functional mode.
+   * - ``scan_in``
+     - in
+     - 10
+     - ``clk``, bit 9 ``axi_clk``
+     - Scan inputs. Chain k (k = 0 to 7) runs through tiles 2k and 2k + 1, chain 8 through the top's
+       core-clock flops and chain 9 through its AXI-clock flops.
+   * - ``scan_out``
+     - out
+     - 10
+     - ``clk``, bit 9 ``axi_clk``
+     - Scan outputs. Chains 8 and 9 are stitched after placement, so the RTL ties those two bits low.
+
+There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
+transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
+AXI protocol allows. When a read and a write wait together they are taken in turn, a write first after
+reset. An offset that is not listed under Registers, including any offset that is not a multiple of four,
+reads as zero and ignores writes, with an OKAY response.
+
+Fill and drain beats
+====================
+
+A beat is eight 32-bit words. Word w sits in bits 32w + 31 to 32w. Word 7 (bits 255:224) is the header,
+word 6 (bits 223:192) the tag, and words 0 to 5 carry one chunk, a row or column of three complex elements
+in the order re0, im0, re1, im1, re2, im2. Element n of a row i chunk is (i, n), and of a column j chunk
+(n, j). Bits 3:0 of the header give the type.
+
+Header and tag fields by beat type (fields not listed are ignored on fill and zero on drain):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 40 32
+
+   * - type
+     - code
+     - port
+     - header (word 7)
+     - tag (word 6) and data
+   * - LOAD
+     - 1
+     - fill
+     - [5:4] row (0 to 2, 3 is dropped), [15:6] link L
+     - words 0 to 5 hold the row of link L
+   * - HALO
+     - 2
+     - fill
+     - type only
+     - [7:0] run, [23:8] sequence, [31:24] ignored, words 0 to 5 hold the requested chunk
+   * - GO
+     - 3
+     - fill
+     - [23:16] run, [31:24] sub-sweep number
+     - ignored
+   * - LINK
+     - 8
+     - drain
+     - [5:4] row, [15:6] link L, [23:16] run, [31:24] sub-sweep number
+     - tag zero, words 0 to 5 hold the row of the written-back link
+   * - HALO_REQ
+     - 9
+     - drain
+     - [4] column (1) or row (0), [6:5] index, [9:7] x0 + 1, [12:10] x1 + 1, [15:13] x2 + 1,
+       [18:16] x3 + 1, [20:19] direction, [23:21] zero, [31:24] sub-sweep number
+     - [7:0] run, [23:8] sequence, [31:24] zero, words 0 to 5 zero
+   * - DONE
+     - 10
+     - drain
+     - [23:16] run, [31:24] sub-sweep number
+     - zero
+   * - DUMP
+     - 11
+     - drain
+     - [5:4] row, [15:6] link L, [31:16] zero
+     - tag zero, words 0 to 5 hold the row of link L
+   * - READY
+     - 12
+     - drain
+     - [23:16] run, [31:24] zero
+     - zero
+
+A link is L = 4s + mu with site s = x0 + 4 x1 + 16 x2 + 64 x3. The sub-sweep number is
+8 (sweep mod 32) + q, where q = 2 mu + parity, even sites first. HALO_REQ coordinates are sublattice
+coordinates from -1 to 4, sent plus one (0 to 5), and at least one of them is -1 or 4. For example, the
+direction 0 link at (3, 1, 3, 1) is updated in sub-sweep 0 and needs row 2 of the direction 1 link at
+(4, 0, 3, 1). In the first sweep that request has the header 0x000A_86C9: sub-sweep 0, direction 1,
+coordinates (5, 1, 4, 2), index 2, row, type 9.
+
+The sequence number counts the HALO_REQ beats of a run from zero. The fabric must answer every HALO_REQ
+with one HALO beat, in request order, echoing the tag. The throughput figures assume the answer is offered
+within R = 64 cycles of the request leaving drain.
+
+Fill beats are decoded one at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - type
+     - taken when, otherwise dropped
+   * - LOAD
+     - busy is low and the row is 0 to 2. A row is written as two bank writes (real words, then imaginary
+       words), so LOAD beats are taken at most one every three cycles. A LOAD row already half written
+       when START arrives is completed.
+   * - HALO
+     - an open request exists and the tag matches the oldest open request. A matching answer waits on fill
+       while its column's staging register still holds the previous halo chunk of that column.
+   * - GO
+     - STATUS.WAIT_GO is set and both the run and the sub-sweep number match the awaited sub-sweep.
+   * - other
+     - never.
+
+A dropped beat is accepted, increments DROP_COUNT and sets STATUS.DROPPED. Fill never waits on the type of
+a beat, only on the staging register of a matching HALO answer.
+
+On drain the cluster sends, in round robin between the three sources, the row beats (LINK and DUMP), the
+HALO_REQ beats and the READY or DONE beat. Within each source the order is kept. The three LINK rows of a
+link are read one after the other, in row order, and links are drained in the order their tiles finished.
+READY is sent once after each START that runs (SWEEPS not zero). DONE for a sub-sweep is sent after every
+LINK beat of its 128 links has been accepted. A run of SWEEPS sweeps sends 8 x SWEEPS DONE beats and
+3 x 128 LINK beats for each. DUMP sends 3,072 beats, links 0 to 1,023, rows 0 to 2.
+
+Registers
+=========
+
+Offsets are bytes. Reset values apply after a core reset. Bits not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 8 58
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - CTRL
+     - W, reads 0
+     - 0
+     - [0] START, [1] ABORT, [2] DUMP. Writing 1 issues the command once (byte strobe 0 needed).
+       START and DUMP are ignored unless the cluster is idle, and ABORT is ignored while idle.
+   * - 0x04
+     - STATUS
+     - R, W1C
+     - 0
+     - [0] BUSY (read only), [1] DONE, [2] CORRECTED, [3] UNCORRECTABLE, [4] WAIT_GO (read only),
+       [5] ZERO_SEED, [6] DROPPED, [7] LIMIT, [8] SEED_REFUSED. Bits 1 to 3 and 5 to 8 are sticky and
+       cleared by writing 1.
+   * - 0x08
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - One enable for each sticky STATUS bit, at the same position. Bits 0 and 4 read 0.
+   * - 0x0C
+     - IRQ_STATUS
+     - R
+     - 0
+     - STATUS AND IRQ_ENABLE.
+   * - 0x10
+     - BETA
+     - RW
+     - 0
+     - [31:0] beta, binary32. Copied at START.
+   * - 0x14
+     - SWEEPS
+     - RW
+     - 0
+     - [15:0] sweeps in a run. Copied at START. A START with 0 sets STATUS.DONE at once and sends no
+       beat.
+   * - 0x18
+     - RUN
+     - RW
+     - 0
+     - [7:0] run number, copied at START into every READY, GO, LINK, DONE, HALO_REQ and HALO check.
+   * - 0x1C
+     - TILES
+     - R
+     - 16
+     - Number of tiles (parameter ``TILES``).
+   * - 0x20
+     - SEED_TILE
+     - RW
+     - 0
+     - [3:0] tile that the next seed commit writes.
+   * - 0x24 to 0x30
+     - SEED0 to SEED3
+     - RW
+     - 0
+     - Generator state words x, y, z and w for the next commit.
+   * - 0x34
+     - SEED_COMMIT
+     - W, reads 0
+     - 0
+     - [0] writing 1 sends SEED0 to SEED3 to tile SEED_TILE. While busy the commit is refused and
+       STATUS.SEED_REFUSED is set.
+   * - 0x38
+     - CYCLES
+     - R
+     - 0
+     - Cycles from the accepted GO to the accepted DONE beat of the last finished sub-sweep.
+   * - 0x3C
+     - DROP_COUNT
+     - R, write clears
+     - 0
+     - [31:0] dropped fill beats, saturating.
+   * - 0x40 + 4k
+     - ECC_COUNTk, k = 0 to 8
+     - R, write clears
+     - 0
+     - [15:0] corrected reads of bank k, [31:16] uncorrectable reads of bank k, each saturating at
+       0xFFFF.
+   * - 0x64
+     - INJ_MASK
+     - RW
+     - 0
+     - [31:0] data bits flipped in the next injected write.
+   * - 0x68
+     - INJ_CTRL
+     - RW
+     - 0
+     - [6:0] check bits 38:32 flipped, [11:8] bank, [31] ARM. Writing 1 to ARM (byte strobe 3 needed)
+       flips the chosen bits of the next write to that bank, once. ARM reads 1 until that write has
+       happened, and writing 0 disarms.
+   * - 0x6C
+     - LIMIT_COUNT
+     - R, write clears
+     - 0
+     - [31:0] subgroup updates that used all 64 heat-bath tries and kept the old element, saturating.
+
+A write to a clear-on-write register clears it whatever the data and strobes. An event in the cycle of a
+clear counts as the first event after it, and an event in the cycle of a W1C write to STATUS leaves its bit
+set. The commands take effect in the core domain about two core cycles after the AXI handshake, and the
+response follows once the core has returned the access's tag.
+
+The STATUS events are set as follows. DONE is set when the DONE beat of the last sub-sweep of a run has been
+accepted, or at once by a START with SWEEPS = 0. CORRECTED and UNCORRECTABLE are set by any bank read with a
+single or a double error. ZERO_SEED is set by a tile whose committed seed was all zero, at every link it
+finishes until its next commit. DROPPED is set with each DROP_COUNT increment, and LIMIT with each LIMIT_COUNT
+increase. WAIT_GO is high from the cycle after a READY or DONE beat is accepted until a matching GO arrives.
+
+Interrupt
+=========
+
+``irq`` is high while any sticky STATUS bit is set and enabled in IRQ_ENABLE. It is registered, so it rises
+two core cycles after the event and falls two cycles after the write that clears the bit or its enable. It
+has no edge mode and no separate pending register.
+
+Resets
+======
+
+The core domain holds the tiles, banks, scheduler, crossbar, stations, fabric unit and registers. The AXI
+domain holds only the AXI front end. Both resets assert asynchronously and are released through a
+two-flop synchronizer of each domain that they reach, and the logic behind them resets synchronously. The
+AXI clock divider stops only while both resets are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - what is reset
+     - what is seen at the ports
+   * - ``rst_n`` alone
+     - Scheduler, fabric unit, crossbar, stations, bank logic and registers at the first ``clk`` edge,
+       the tiles two edges later. The link store keeps its contents, including links already written back
+       by an interrupted sub-sweep, and open halo requests are forgotten.
+     - ``fill_ready`` and ``drain_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A beat
+       whose handshake completes at that edge is lost. The AXI slave takes no new access, answers an
+       access already taken with SLVERR and does not execute it after the reset. ``s_axi_aclk`` keeps
+       running. ``status`` and ``irq`` are low, and the pass-through stages carry on.
+   * - ``s_axi_aresetn`` alone
+     - The AXI front end.
+     - The AXI outputs go idle (every ready and valid low). An access in flight gets no response. If its
+       handshake had completed, the core may still execute it, so its effect is unknown. A sweep goes on,
+       and the registers keep their values. The first access after the release is accepted.
+   * - both
+     - Everything above, and the divider is held, so ``s_axi_aclk`` stops low.
+     - The two may be released in either order. ``s_axi_aclk`` starts with the first release, and the AXI
+       slave waits until the core domain is out of reset before it takes an access. The AXI front end
+       resets on ``s_axi_aclk``, so its outputs keep their old state (unknown at power-up) until the first
+       ``s_axi_aclk`` edge after the first release.
+
+The pass-through stages have no reset. They load every cycle, so their outputs are valid two cycles after
+the clock starts and no reset of this cluster drops a neighbour's beat.
+
+After a core reset the host must commit the seeds and write BETA, SWEEPS and RUN again, and should reload
+the links of any sub-sweep that was running, because the link store is not rolled back. The tiles'
+generators restart from their nonzero reset state.
+
+Tile ports
+==========
+
+The tile is hardened once and placed sixteen times. Every input goes into a register on its first edge and
+every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 66
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Synchronous reset, active low, registered in the tile before use.
+   * - ``dn_valid``
+     - in
+     - 1
+     - ``clk``
+     - Down word valid. There is no back pressure.
+   * - ``dn_type``
+     - in
+     - 3
+     - ``clk``
+     - Down word type, see the table below.
+   * - ``dn_slot``
+     - in
+     - 3
+     - ``clk``
+     - Receive slot of a CHUNK word, 0 to 4.
+   * - ``dn_elem``
+     - in
+     - 2
+     - ``clk``
+     - Element (0 to 2) of a CHUNK word, or word index (0 to 3) of a SEED word.
+   * - ``dn_data``
+     - in
+     - 64
+     - ``clk``
+     - [31:0] real part or configuration word, [63:32] imaginary part.
+   * - ``up_valid``
+     - out
+     - 1
+     - ``clk``
+     - Up word valid. High in cycle n only if ``up_ready`` was high in cycle n - 2.
+   * - ``up_ready``
+     - in
+     - 1
+     - ``clk``
+     - Up word ready, registered in the tile. The station has three skid entries for the words still on
+       their way after it falls.
+   * - ``up_kind``
+     - out
+     - 2
+     - ``clk``
+     - Up word kind, see the table below.
+   * - ``up_data``
+     - out
+     - 32
+     - ``clk``
+     - Up word data.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan enable.
+   * - ``scan_in``
+     - in
+     - 2
+     - ``clk``
+     - Scan chain inputs, stitched after placement.
+   * - ``scan_out``
+     - out
+     - 2
+     - ``clk``
+     - Scan chain outputs, tied low in the RTL and driven by the chains after stitching.
+
+Down word types (``dn_type``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - type
+     - code
+     - use
+   * - CHUNK
+     - 0
+     - One complex element of a chunk into slot ``dn_slot``, element ``dn_elem``. Elements arrive in any
+       order. Chunk i of a link uses slot i mod 5 and may be sent only after the FREE word of chunk i - 5.
+   * - BETA
+     - 1
+     - ``dn_data[31:0]`` is beta. Kept until the next BETA word.
+   * - SEED
+     - 2
+     - Generator word ``dn_elem`` (0 = x to 3 = w). Word 3 commits all four. An all-zero seed sets x to 1
+       and raises the zero-seed flag in every DONE word until the next commit.
+   * - START
+     - 3
+     - Starts the update program of one link and empties the receive buffer. Sent only to an idle tile,
+       after BETA and before the first CHUNK of the link.
+   * - 4 to 7
+     -
+     - Ignored, as are CHUNK words with a slot above 4 or element 3.
+
+Up word kinds (``up_kind``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - kind
+     - code
+     - data
+   * - WB
+     - 0
+     - One word of the updated link. Eighteen per link, element k = 3i + j in order 0 to 8, real part
+       before imaginary part.
+   * - FREE
+     - 1
+     - [2:0] slot just emptied. Slots are freed in order 0, 1, 2, 3, 4, 0 and so on from START, 57 per
+       link. FREE words go before any waiting WB or DONE word.
+   * - DONE
+     - 2
+     - [15:0] subgroup updates of this link that used all 64 tries, [16] zero-seed flag, [31:17] zero.
+       Sent after the 18th WB word. The tile is then idle.
+
+Where requests meet
+===================
+
+Every place where two requests can meet on one address or resource is listed here, with its outcome or the
+statement that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - Bank read (tile chunk, LINK or DUMP row) and a write-back word or LOAD row on one bank
+     - The write waits in the scheduler's write register until no read is presented to its banks in the
+       next cycle, and no new read is issued onto the banks of a waiting write, so the write goes within
+       four cycles. Neither is lost. Within a sub-sweep no read and write meet on one link, because no
+       link of a sub-sweep is a staple link of another, and a link's own rows are read before it is
+       written back.
+   * - LINK row read of a link and its own write-back
+     - The row read is issued only after the tile's DONE, which follows its 18th WB word, and never onto a
+       bank with a waiting write. LINK beats carry the written-back values.
+   * - Write-back word and LOAD row for the write register
+     - The write-back word goes first. They can meet only right after a START, when a half-written LOAD
+       row is completed, because LOAD is refused while busy.
+   * - LINK or DUMP row read and a tile chunk read in one cycle
+     - The row read goes first.
+   * - LOAD during a sweep, during DUMP or during an abort
+     - Dropped and counted (busy is high in all three).
+   * - Halo answer and bank chunk for one slot
+     - Cannot happen. A slot is reserved before its bank read or halo request is issued, so exactly one
+       chunk is on its way to it.
+   * - Bank element, configuration word and halo element on one column bus in one cycle
+     - The bank element goes first, then BETA, SEED or START, then the staged halo element. The order in
+       which chunks reach different slots is free. The tile consumes slots in list order.
+   * - HALO answer while its column's staging register is busy
+     - The beat waits on fill (``fill_ready`` low) until the register has sent its three elements, which
+       takes three cycles when no bank element competes for the column. The workload run measured at most
+       11 cycles.
+   * - HALO answers out of request order, or with an old tag
+     - An answer whose tag is not that of the oldest open request is dropped and counted, and that request
+       stays open. The fabric must answer in request order.
+   * - AXI write of BETA, SWEEPS or RUN during a run
+     - The register takes the new value and reads it back. The run keeps the values copied at START and
+       the tiles keep the beta sent then. The new values apply from the next START.
+   * - SEED_COMMIT while busy
+     - Refused, STATUS.SEED_REFUSED set. Writes of SEED_TILE and SEED0 to SEED3 only change the registers.
+   * - INJ_CTRL write and the injected write in one cycle
+     - The host write wins, so a new arming is never cleared by the old injection.
+   * - START while busy or during DUMP, DUMP while busy, ABORT while idle
+     - Ignored. START and ABORT in one write while idle start a run.
+   * - ABORT with links in flight and halo requests open
+     - No new link is handed out. Tiles with a link keep receiving its chunks, including new halo requests,
+       and finish it. Answers to open requests are taken. Busy stays high until no tile has a link, every
+       LINK beat of the finished links is accepted, no halo request is open or waiting, and the write
+       register is empty. The aborted sub-sweep sends no DONE. A READY or DONE beat already due is still
+       sent. GO beats of the aborted run are dropped and counted.
+   * - Uncorrectable word read by a tile
+     - The tile is poisoned until the next START. Its WB words and LINK beats are discarded, no new link is
+       handed to any tile, and DONE is withheld. The host must abort (or reset the core).
+   * - Uncorrectable word in a LINK or DUMP row read
+     - The beat is sent with the uncorrected word. During a run, dispatch stops and DONE is withheld as
+       above. Corrected words are never written back to the bank.
+   * - Core reset and AXI reset
+     - See Resets. Either may be asserted or released first.
+   * - GO with a stale run number, the wrong sub-sweep number, or while WAIT_GO is low
+     - Dropped and counted. A GO for sub-sweep 0 must wait for READY, and any later GO for the DONE beat
+       of the sub-sweep before it.
+   * - HALO with no open request, stale run or sequence
+     - Dropped and counted. Because the sequence restarts at every START, the host must change RUN between
+       runs for stale answers and GO beats to be recognised.
+   * - Drain sources competing for drain
+     - Round robin between row beats, HALO_REQ and READY or DONE. The order between the sources is free.
