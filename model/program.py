@@ -661,15 +661,14 @@ def emit(root, words, labels):
                "// [2] column, [1:0] row or column index.",
                "package gup_chunk_pkg;",
                "",
-               "  localparam logic [12:0] CHUNK_LIST [4][57] = '{"]
+               "  // A case table rather than an array parameter, which Icarus can't take",
+               "  function automatic logic [12:0] chunk_entry(input logic [1:0] mu, input logic [5:0] index);",
+               "    case ({mu, index})"]
     for mu in range(4):
-        codes = [f"13'h{chunk_code(chunk):04x}" for chunk in chunk_list(mu)]
-        rows = [", ".join(codes[start:start + 8]) for start in range(0, 57, 8)]
-        body = (",\n      ").join(rows)
-        package.append("    '{" if mu == 0 else "    '{")
-        package.append("      " + body)
-        package.append("    }" + ("," if mu < 3 else ""))
-    package += ["  };", "", "endpackage"]
+        for index, chunk in enumerate(chunk_list(mu)):
+            package.append(f"      8'd{mu * 64 + index}: return 13'h{chunk_code(chunk):04x};")
+    package += ["      default: return 13'h0000;", "    endcase", "  endfunction"]
+    package += ["", "endpackage"]
     (root / "rtl" / "gup_chunk_pkg.sv").write_text("\n".join(package) + "\n")
 
 

@@ -48,6 +48,19 @@ module gup_axi (
 
   state_t state;
 
+  // Ready and response flags, held low at the ports from the moment the AXI reset asserts
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_awready = awready_q & rst_n;
+  assign s_axi_wready = wready_q & rst_n;
+  assign s_axi_arready = arready_q & rst_n;
+  assign s_axi_bvalid = bvalid_q & rst_n;
+  assign s_axi_rvalid = rvalid_q & rst_n;
+
   // The synchronizer output asserts asynchronously, so we register it before any decision uses it
   logic core_held;
 
@@ -78,12 +91,12 @@ module gup_axi (
     if (!rst_n) begin
       state <= IDLE;
       prefer_write <= 1'b1;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= '0;
       req_tag <= 2'd0;
@@ -96,11 +109,11 @@ module gup_axi (
         IDLE: begin
           if (!core_held) begin
             if (s_axi_awvalid && s_axi_wvalid && (prefer_write || !s_axi_arvalid)) begin
-              s_axi_awready <= 1'b1;
-              s_axi_wready <= 1'b1;
+              awready_q <= 1'b1;
+              wready_q <= 1'b1;
               state <= TAKE_WRITE;
             end else if (s_axi_arvalid) begin
-              s_axi_arready <= 1'b1;
+              arready_q <= 1'b1;
               state <= TAKE_READ;
             end
           end
@@ -108,15 +121,15 @@ module gup_axi (
 
         TAKE_WRITE: begin
           if (write_taken) begin
-            s_axi_awready <= 1'b0;
-            s_axi_wready <= 1'b0;
+            awready_q <= 1'b0;
+            wready_q <= 1'b0;
             prefer_write <= 1'b0;
             req_write <= 1'b1;
             req_addr <= s_axi_awaddr;
             req_wdata <= s_axi_wdata;
             req_wstrb <= s_axi_wstrb;
             if (core_held) begin
-              s_axi_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
               s_axi_bresp <= RESP_SLVERR;
               state <= RESPOND;
             end else begin
@@ -128,12 +141,12 @@ module gup_axi (
 
         TAKE_READ: begin
           if (read_taken) begin
-            s_axi_arready <= 1'b0;
+            arready_q <= 1'b0;
             prefer_write <= 1'b1;
             req_write <= 1'b0;
             req_addr <= s_axi_araddr;
             if (core_held) begin
-              s_axi_rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
               s_axi_rresp <= RESP_SLVERR;
               s_axi_rdata <= '0;
               state <= RESPOND;
@@ -146,9 +159,9 @@ module gup_axi (
 
         WAIT_CORE: begin
           if (core_held || resp_tag == req_tag) begin
-            s_axi_bvalid <= req_write;
+            bvalid_q <= req_write;
             s_axi_bresp <= core_held ? RESP_SLVERR : RESP_OKAY;
-            s_axi_rvalid <= ~req_write;
+            rvalid_q <= ~req_write;
             s_axi_rresp <= core_held ? RESP_SLVERR : RESP_OKAY;
             s_axi_rdata <= core_held ? 32'd0 : resp_rdata;
             state <= RESPOND;
@@ -157,8 +170,8 @@ module gup_axi (
 
         RESPOND: begin
           if (response_taken) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
             state <= IDLE;
           end
         end

@@ -4,47 +4,239 @@
 // [2] column, [1:0] row or column index.
 package gup_chunk_pkg;
 
-  localparam logic [12:0] CHUNK_LIST [4][57] = '{
-    '{
-      13'h0080, 13'h0804, 13'h0805, 13'h0081, 13'h0082, 13'h0806, 13'h0a04, 13'h0a05,
-      13'h0a06, 13'h0020, 13'h1004, 13'h1005, 13'h0021, 13'h0022, 13'h1006, 13'h1204,
-      13'h1205, 13'h1206, 13'h0008, 13'h1804, 13'h1805, 13'h0009, 13'h000a, 13'h1806,
-      13'h1a04, 13'h1a05, 13'h1a06, 13'h0184, 13'h0b80, 13'h0b81, 13'h0185, 13'h0186,
-      13'h0b82, 13'h0980, 13'h0981, 13'h0982, 13'h0064, 13'h1260, 13'h1261, 13'h0065,
-      13'h0066, 13'h1262, 13'h1060, 13'h1061, 13'h1062, 13'h001c, 13'h1a18, 13'h1a19,
-      13'h001d, 13'h001e, 13'h1a1a, 13'h1818, 13'h1819, 13'h181a, 13'h0000, 13'h0001,
-      13'h0002
-    },
-    '{
-      13'h0a00, 13'h0004, 13'h0005, 13'h0a01, 13'h0a02, 13'h0006, 13'h0084, 13'h0085,
-      13'h0086, 13'h0820, 13'h1004, 13'h1005, 13'h0821, 13'h0822, 13'h1006, 13'h1084,
-      13'h1085, 13'h1086, 13'h0808, 13'h1804, 13'h1805, 13'h0809, 13'h080a, 13'h1806,
-      13'h1884, 13'h1885, 13'h1886, 13'h0e04, 13'h0680, 13'h0681, 13'h0e05, 13'h0e06,
-      13'h0682, 13'h0600, 13'h0601, 13'h0602, 13'h0864, 13'h10e0, 13'h10e1, 13'h0865,
-      13'h0866, 13'h10e2, 13'h1060, 13'h1061, 13'h1062, 13'h081c, 13'h1898, 13'h1899,
-      13'h081d, 13'h081e, 13'h189a, 13'h1818, 13'h1819, 13'h181a, 13'h0800, 13'h0801,
-      13'h0802
-    },
-    '{
-      13'h1200, 13'h0004, 13'h0005, 13'h1201, 13'h1202, 13'h0006, 13'h0024, 13'h0025,
-      13'h0026, 13'h1080, 13'h0804, 13'h0805, 13'h1081, 13'h1082, 13'h0806, 13'h0824,
-      13'h0825, 13'h0826, 13'h1008, 13'h1804, 13'h1805, 13'h1009, 13'h100a, 13'h1806,
-      13'h1824, 13'h1825, 13'h1826, 13'h1604, 13'h0620, 13'h0621, 13'h1605, 13'h1606,
-      13'h0622, 13'h0600, 13'h0601, 13'h0602, 13'h1184, 13'h09a0, 13'h09a1, 13'h1185,
-      13'h1186, 13'h09a2, 13'h0980, 13'h0981, 13'h0982, 13'h101c, 13'h1838, 13'h1839,
-      13'h101d, 13'h101e, 13'h183a, 13'h1818, 13'h1819, 13'h181a, 13'h1000, 13'h1001,
-      13'h1002
-    },
-    '{
-      13'h1a00, 13'h0004, 13'h0005, 13'h1a01, 13'h1a02, 13'h0006, 13'h000c, 13'h000d,
-      13'h000e, 13'h1880, 13'h0804, 13'h0805, 13'h1881, 13'h1882, 13'h0806, 13'h080c,
-      13'h080d, 13'h080e, 13'h1820, 13'h1004, 13'h1005, 13'h1821, 13'h1822, 13'h1006,
-      13'h100c, 13'h100d, 13'h100e, 13'h1e04, 13'h0608, 13'h0609, 13'h1e05, 13'h1e06,
-      13'h060a, 13'h0600, 13'h0601, 13'h0602, 13'h1984, 13'h0988, 13'h0989, 13'h1985,
-      13'h1986, 13'h098a, 13'h0980, 13'h0981, 13'h0982, 13'h1864, 13'h1068, 13'h1069,
-      13'h1865, 13'h1866, 13'h106a, 13'h1060, 13'h1061, 13'h1062, 13'h1800, 13'h1801,
-      13'h1802
-    }
-  };
+  // A case table rather than an array parameter, which Icarus can't take
+  function automatic logic [12:0] chunk_entry(input logic [1:0] mu, input logic [5:0] index);
+    case ({mu, index})
+      8'd0: return 13'h0080;
+      8'd1: return 13'h0804;
+      8'd2: return 13'h0805;
+      8'd3: return 13'h0081;
+      8'd4: return 13'h0082;
+      8'd5: return 13'h0806;
+      8'd6: return 13'h0a04;
+      8'd7: return 13'h0a05;
+      8'd8: return 13'h0a06;
+      8'd9: return 13'h0020;
+      8'd10: return 13'h1004;
+      8'd11: return 13'h1005;
+      8'd12: return 13'h0021;
+      8'd13: return 13'h0022;
+      8'd14: return 13'h1006;
+      8'd15: return 13'h1204;
+      8'd16: return 13'h1205;
+      8'd17: return 13'h1206;
+      8'd18: return 13'h0008;
+      8'd19: return 13'h1804;
+      8'd20: return 13'h1805;
+      8'd21: return 13'h0009;
+      8'd22: return 13'h000a;
+      8'd23: return 13'h1806;
+      8'd24: return 13'h1a04;
+      8'd25: return 13'h1a05;
+      8'd26: return 13'h1a06;
+      8'd27: return 13'h0184;
+      8'd28: return 13'h0b80;
+      8'd29: return 13'h0b81;
+      8'd30: return 13'h0185;
+      8'd31: return 13'h0186;
+      8'd32: return 13'h0b82;
+      8'd33: return 13'h0980;
+      8'd34: return 13'h0981;
+      8'd35: return 13'h0982;
+      8'd36: return 13'h0064;
+      8'd37: return 13'h1260;
+      8'd38: return 13'h1261;
+      8'd39: return 13'h0065;
+      8'd40: return 13'h0066;
+      8'd41: return 13'h1262;
+      8'd42: return 13'h1060;
+      8'd43: return 13'h1061;
+      8'd44: return 13'h1062;
+      8'd45: return 13'h001c;
+      8'd46: return 13'h1a18;
+      8'd47: return 13'h1a19;
+      8'd48: return 13'h001d;
+      8'd49: return 13'h001e;
+      8'd50: return 13'h1a1a;
+      8'd51: return 13'h1818;
+      8'd52: return 13'h1819;
+      8'd53: return 13'h181a;
+      8'd54: return 13'h0000;
+      8'd55: return 13'h0001;
+      8'd56: return 13'h0002;
+      8'd64: return 13'h0a00;
+      8'd65: return 13'h0004;
+      8'd66: return 13'h0005;
+      8'd67: return 13'h0a01;
+      8'd68: return 13'h0a02;
+      8'd69: return 13'h0006;
+      8'd70: return 13'h0084;
+      8'd71: return 13'h0085;
+      8'd72: return 13'h0086;
+      8'd73: return 13'h0820;
+      8'd74: return 13'h1004;
+      8'd75: return 13'h1005;
+      8'd76: return 13'h0821;
+      8'd77: return 13'h0822;
+      8'd78: return 13'h1006;
+      8'd79: return 13'h1084;
+      8'd80: return 13'h1085;
+      8'd81: return 13'h1086;
+      8'd82: return 13'h0808;
+      8'd83: return 13'h1804;
+      8'd84: return 13'h1805;
+      8'd85: return 13'h0809;
+      8'd86: return 13'h080a;
+      8'd87: return 13'h1806;
+      8'd88: return 13'h1884;
+      8'd89: return 13'h1885;
+      8'd90: return 13'h1886;
+      8'd91: return 13'h0e04;
+      8'd92: return 13'h0680;
+      8'd93: return 13'h0681;
+      8'd94: return 13'h0e05;
+      8'd95: return 13'h0e06;
+      8'd96: return 13'h0682;
+      8'd97: return 13'h0600;
+      8'd98: return 13'h0601;
+      8'd99: return 13'h0602;
+      8'd100: return 13'h0864;
+      8'd101: return 13'h10e0;
+      8'd102: return 13'h10e1;
+      8'd103: return 13'h0865;
+      8'd104: return 13'h0866;
+      8'd105: return 13'h10e2;
+      8'd106: return 13'h1060;
+      8'd107: return 13'h1061;
+      8'd108: return 13'h1062;
+      8'd109: return 13'h081c;
+      8'd110: return 13'h1898;
+      8'd111: return 13'h1899;
+      8'd112: return 13'h081d;
+      8'd113: return 13'h081e;
+      8'd114: return 13'h189a;
+      8'd115: return 13'h1818;
+      8'd116: return 13'h1819;
+      8'd117: return 13'h181a;
+      8'd118: return 13'h0800;
+      8'd119: return 13'h0801;
+      8'd120: return 13'h0802;
+      8'd128: return 13'h1200;
+      8'd129: return 13'h0004;
+      8'd130: return 13'h0005;
+      8'd131: return 13'h1201;
+      8'd132: return 13'h1202;
+      8'd133: return 13'h0006;
+      8'd134: return 13'h0024;
+      8'd135: return 13'h0025;
+      8'd136: return 13'h0026;
+      8'd137: return 13'h1080;
+      8'd138: return 13'h0804;
+      8'd139: return 13'h0805;
+      8'd140: return 13'h1081;
+      8'd141: return 13'h1082;
+      8'd142: return 13'h0806;
+      8'd143: return 13'h0824;
+      8'd144: return 13'h0825;
+      8'd145: return 13'h0826;
+      8'd146: return 13'h1008;
+      8'd147: return 13'h1804;
+      8'd148: return 13'h1805;
+      8'd149: return 13'h1009;
+      8'd150: return 13'h100a;
+      8'd151: return 13'h1806;
+      8'd152: return 13'h1824;
+      8'd153: return 13'h1825;
+      8'd154: return 13'h1826;
+      8'd155: return 13'h1604;
+      8'd156: return 13'h0620;
+      8'd157: return 13'h0621;
+      8'd158: return 13'h1605;
+      8'd159: return 13'h1606;
+      8'd160: return 13'h0622;
+      8'd161: return 13'h0600;
+      8'd162: return 13'h0601;
+      8'd163: return 13'h0602;
+      8'd164: return 13'h1184;
+      8'd165: return 13'h09a0;
+      8'd166: return 13'h09a1;
+      8'd167: return 13'h1185;
+      8'd168: return 13'h1186;
+      8'd169: return 13'h09a2;
+      8'd170: return 13'h0980;
+      8'd171: return 13'h0981;
+      8'd172: return 13'h0982;
+      8'd173: return 13'h101c;
+      8'd174: return 13'h1838;
+      8'd175: return 13'h1839;
+      8'd176: return 13'h101d;
+      8'd177: return 13'h101e;
+      8'd178: return 13'h183a;
+      8'd179: return 13'h1818;
+      8'd180: return 13'h1819;
+      8'd181: return 13'h181a;
+      8'd182: return 13'h1000;
+      8'd183: return 13'h1001;
+      8'd184: return 13'h1002;
+      8'd192: return 13'h1a00;
+      8'd193: return 13'h0004;
+      8'd194: return 13'h0005;
+      8'd195: return 13'h1a01;
+      8'd196: return 13'h1a02;
+      8'd197: return 13'h0006;
+      8'd198: return 13'h000c;
+      8'd199: return 13'h000d;
+      8'd200: return 13'h000e;
+      8'd201: return 13'h1880;
+      8'd202: return 13'h0804;
+      8'd203: return 13'h0805;
+      8'd204: return 13'h1881;
+      8'd205: return 13'h1882;
+      8'd206: return 13'h0806;
+      8'd207: return 13'h080c;
+      8'd208: return 13'h080d;
+      8'd209: return 13'h080e;
+      8'd210: return 13'h1820;
+      8'd211: return 13'h1004;
+      8'd212: return 13'h1005;
+      8'd213: return 13'h1821;
+      8'd214: return 13'h1822;
+      8'd215: return 13'h1006;
+      8'd216: return 13'h100c;
+      8'd217: return 13'h100d;
+      8'd218: return 13'h100e;
+      8'd219: return 13'h1e04;
+      8'd220: return 13'h0608;
+      8'd221: return 13'h0609;
+      8'd222: return 13'h1e05;
+      8'd223: return 13'h1e06;
+      8'd224: return 13'h060a;
+      8'd225: return 13'h0600;
+      8'd226: return 13'h0601;
+      8'd227: return 13'h0602;
+      8'd228: return 13'h1984;
+      8'd229: return 13'h0988;
+      8'd230: return 13'h0989;
+      8'd231: return 13'h1985;
+      8'd232: return 13'h1986;
+      8'd233: return 13'h098a;
+      8'd234: return 13'h0980;
+      8'd235: return 13'h0981;
+      8'd236: return 13'h0982;
+      8'd237: return 13'h1864;
+      8'd238: return 13'h1068;
+      8'd239: return 13'h1069;
+      8'd240: return 13'h1865;
+      8'd241: return 13'h1866;
+      8'd242: return 13'h106a;
+      8'd243: return 13'h1060;
+      8'd244: return 13'h1061;
+      8'd245: return 13'h1062;
+      8'd246: return 13'h1800;
+      8'd247: return 13'h1801;
+      8'd248: return 13'h1802;
+      default: return 13'h0000;
+    endcase
+  endfunction
 
 endpackage

@@ -242,11 +242,11 @@ module gup_cluster #(
   logic             row_poison;
   logic [3:0]       free_valid;
   logic [3:0][1:0]  free_row;
-  logic             up_valid;
-  logic [3:0]       up_tile;
-  logic [1:0]       up_kind;
-  logic [31:0]      up_data;
-  logic             up_ready;
+  logic [3:0]       up_valid;
+  logic [3:0][1:0]  up_row;
+  logic [3:0][1:0]  up_kind;
+  logic [3:0][31:0] up_data;
+  logic [3:0]       up_ready;
   logic             load_valid;
   logic [9:0]       load_link;
   logic [1:0]       load_row;
@@ -326,7 +326,7 @@ module gup_cluster #(
     .free_valid      (free_valid),
     .free_row        (free_row),
     .up_valid        (up_valid),
-    .up_tile         (up_tile),
+    .up_row          (up_row),
     .up_kind         (up_kind),
     .up_data         (up_data),
     .up_ready        (up_ready),
@@ -481,7 +481,7 @@ module gup_cluster #(
     .free_valid     (free_valid),
     .free_row       (free_row),
     .up_valid       (up_valid),
-    .up_tile        (up_tile),
+    .up_row         (up_row),
     .up_kind        (up_kind),
     .up_data        (up_data),
     .up_ready       (up_ready),

@@ -216,26 +216,49 @@ module gup_fabric #(
   end
 
   // Row reader
-  logic [9:0]   dump_link;
-  logic [1:0]   dump_row;
-  logic         dump_issuing;
-  logic         read_pending;
-  logic         read_dump;
-  logic         read_last;
-  logic [9:0]   read_link;
-  logic [1:0]   read_row;
-  logic [2:0]   element_arrived;
-  logic [191:0] element_data;
-  logic         row_beat_valid;
-  logic [255:0] row_beat_data;
-  logic         row_beat_link_last;
-  logic         row_beat_dump_last;
-  logic         row_beat_take;
+  // Two row reads can be open at once, so a link's three rows are read back to back instead of
+  // one per bank round trip. Requests are spaced three cycles apart because the crossbar returns
+  // one row element a cycle, so the elements of consecutive rows arrive in order and never meet.
+  localparam int ROW_SPACING = 3;
 
-  assign row_req_valid = !read_pending && !row_beat_valid && (dump_issuing || (link_count != '0));
+  logic [9:0]       dump_link;
+  logic [1:0]       dump_row;
+  logic             dump_issuing;
+  logic [1:0]       spacing;
+  logic [1:0]       read_busy;
+  logic [1:0]       read_full;
+  logic [1:0]       read_dump;
+  logic [1:0]       read_last;
+  logic [9:0]       read_link [2];
+  logic [1:0]       read_row  [2];
+  logic [191:0]     read_data [2];
+  logic             issue_entry;
+  logic             fill_entry;
+  logic             send_entry;
+  logic             row_beat_valid;
+  logic [255:0]     row_beat_data;
+  logic             row_beat_link_last;
+  logic             row_beat_dump_last;
+  logic             row_beat_take;
+
+  assign row_req_valid = !read_busy[issue_entry] && (spacing == 2'd0) && (dump_issuing || (link_count != '0));
   assign row_req_link = dump_issuing ? dump_link : link_fifo[link_head];
   assign row_req_row = dump_issuing ? dump_row : link_row;
   assign link_pop = row_req_taken && !dump_issuing && (link_row == 2'd2);
+
+  // Finished rows leave in read order
+  assign row_beat_valid = read_full[send_entry];
+  assign row_beat_link_last = !read_dump[send_entry] && read_last[send_entry];
+  assign row_beat_dump_last = read_dump[send_entry] && read_last[send_entry];
+
+  always_comb begin
+    if (read_dump[send_entry]) begin
+      row_beat_data = {8'd0, 8'd0, read_link[send_entry], read_row[send_entry], BEAT_DUMP, 32'd0, read_data[send_entry]};
+    end else begin
+      row_beat_data = {subsweep_number, run_number, read_link[send_entry], read_row[send_entry], BEAT_LINK, 32'd0,
+                       read_data[send_entry]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,17 +266,19 @@ module gup_fabric #(
       dump_row <= '0;
       dump_issuing <= 1'b0;
       link_row <= '0;
-      read_pending <= 1'b0;
-      read_dump <= 1'b0;
-      read_last <= 1'b0;
-      read_link <= '0;
-      read_row <= '0;
-      element_arrived <= '0;
-      element_data <= '0;
-      row_beat_valid <= 1'b0;
-      row_beat_data <= '0;
-      row_beat_link_last <= 1'b0;
-      row_beat_dump_last <= 1'b0;
+      spacing <= '0;
+      read_busy <= '0;
+      read_full <= '0;
+      read_dump <= '0;
+      read_last <= '0;
+      issue_entry <= 1'b0;
+      fill_entry <= 1'b0;
+      send_entry <= 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        read_link[e] <= '0;
+        read_row[e] <= '0;
+        read_data[e] <= '0;
+      end
     end else begin
       if (dump_start && !dump_active) begin
         dump_issuing <= 1'b1;
@@ -261,13 +286,19 @@ module gup_fabric #(
         dump_row <= '0;
       end
 
+      if (spacing != 2'd0) begin
+        spacing <= spacing - 2'd1;
+      end
+
       if (row_req_taken) begin
-        read_pending <= 1'b1;
-        read_dump <= dump_issuing;
-        read_link <= row_req_link;
-        read_row <= row_req_row;
+        spacing <= 2'(ROW_SPACING - 1);
+        issue_entry <= !issue_entry;
+        read_busy[issue_entry] <= 1'b1;
+        read_dump[issue_entry] <= dump_issuing;
+        read_link[issue_entry] <= row_req_link;
+        read_row[issue_entry] <= row_req_row;
         if (dump_issuing) begin
-          read_last <= (dump_link == 10'(LINKS - 1)) && (dump_row == 2'd2);
+          read_last[issue_entry] <= (dump_link == 10'(LINKS - 1)) && (dump_row == 2'd2);
           if (dump_row == 2'd2) begin
             dump_row <= '0;
             dump_link <= dump_link + 10'd1;
@@ -278,30 +309,24 @@ module gup_fabric #(
             dump_row <= dump_row + 2'd1;
           end
         end else begin
-          read_last <= (link_row == 2'd2);
+          read_last[issue_entry] <= (link_row == 2'd2);
           link_row <= (link_row == 2'd2) ? 2'd0 : link_row + 2'd1;
         end
       end
 
+      // The elements of a row return in order, so element 2 completes it
       if (row_elem_valid) begin
-        element_arrived[row_elem_index] <= 1'b1;
-        element_data[64 * row_elem_index +: 64] <= row_elem_data;
+        read_data[fill_entry][64 * row_elem_index +: 64] <= row_elem_data;
+        if (row_elem_index == 2'd2) begin
+          read_full[fill_entry] <= 1'b1;
+          fill_entry <= !fill_entry;
+        end
       end
 
       if (row_beat_take) begin
-        row_beat_valid <= 1'b0;
-      end
-      if (element_arrived == 3'b111) begin
-        element_arrived <= '0;
-        read_pending <= 1'b0;
-        row_beat_valid <= 1'b1;
-        row_beat_link_last <= !read_dump && read_last;
-        row_beat_dump_last <= read_dump && read_last;
-        if (read_dump) begin
-          row_beat_data <= {8'd0, 8'd0, read_link, read_row, BEAT_DUMP, 32'd0, element_data};
-        end else begin
-          row_beat_data <= {subsweep_number, run_number, read_link, read_row, BEAT_LINK, 32'd0, element_data};
-        end
+        read_full[send_entry] <= 1'b0;
+        read_busy[send_entry] <= 1'b0;
+        send_entry <= !send_entry;
       end
     end
   end
@@ -321,7 +346,10 @@ module gup_fabric #(
                           BEAT_HALO_REQ, 8'd0, halo_req_seq, run_number, 192'd0};
   assign ctrl_beat = {subsweep_number, run_number, 12'd0, ctrl_done ? BEAT_DONE : BEAT_READY, 32'd0, 192'd0};
   assign source_valid = {ctrl_valid, halo_req_valid, row_beat_valid};
-  assign drain_load = !drain_valid || drain_ready;
+  // A new beat is loaded only into an empty output register, so drain_ready drives nothing but that
+  // register's valid and the completion flags. This keeps the port inside its input budget and
+  // halves the drain rate, which stays well above the traffic of a sub-sweep.
+  assign drain_load = !drain_valid;
 
   always_comb begin
     source_found = 1'b0;
@@ -353,6 +381,9 @@ module gup_fabric #(
       end else if (drain_valid && drain_ready && drain_dump_last) begin
         dump_active <= 1'b0;
       end
+      if (drain_ready) begin
+        drain_valid <= 1'b0;
+      end
       if (drain_load) begin
         drain_valid <= source_found;
         drain_link_last <= row_beat_take && row_beat_link_last;
@@ -371,6 +402,6 @@ module gup_fabric #(
     end
   end
 
-  assign link_idle = (link_count == '0) && !read_pending && !row_beat_valid && !(drain_valid && drain_link_last);
+  assign link_idle = (link_count == '0) && (read_busy == '0) && !(drain_valid && drain_link_last);
 
 endmodule

@@ -7,8 +7,8 @@
 // stage sends one bank chunk and one halo request a cycle, each only into a free receive
 // slot. Bank use is planned a few cycles ahead in a reservation table, since the three
 // reads of a chunk are staggered by one cycle so that its elements reach the column bus
-// back to back. Write-back words and LOAD rows go through one write register that takes
-// priority over new reads. The sub-sweep ends with a DONE beat once all 128 links are back
+// back to back. Write-back words come in from the four columns at once, one write register
+// each, and LOAD rows use three of those registers. Writes take priority over new reads. The sub-sweep ends with a DONE beat once all 128 links are back
 // in the banks and their LINK beats are accepted.
 module gup_sched
   import gup_pkg::*;
@@ -62,11 +62,11 @@ module gup_sched
   input  logic               row_poison,
   input  logic [3:0]         free_valid,
   input  logic [3:0][1:0]    free_row,
-  input  logic               up_valid,
-  input  logic [3:0]         up_tile,
-  input  logic [1:0]         up_kind,
-  input  logic [31:0]        up_data,
-  output logic               up_ready,
+  input  logic [3:0]         up_valid,
+  input  logic [3:0][1:0]    up_row,
+  input  logic [3:0][1:0]    up_kind,
+  input  logic [3:0][31:0]   up_data,
+  output logic [3:0]         up_ready,
 
   // Fabric unit
   input  logic               load_valid,
@@ -231,7 +231,7 @@ module gup_sched
       b_valid <= a_valid;
       b_tile <= a_tile;
       b_site <= a_site;
-      b_entry <= CHUNK_LIST[mu][a_cursor];
+      b_entry <= chunk_entry(mu, a_cursor);
     end
   end
 
@@ -269,21 +269,23 @@ module gup_sched
   logic [8:0][2:0]  pend_slot  [4];
   logic [8:0][1:0]  pend_elem  [4];
 
-  // Write register
-  logic             write_valid;
-  logic [10:0]      write_addr;
-  logic [8:0]       write_bank [3];
-  logic [2:0]       write_used;
-  logic [31:0]      write_data [3];
+  // Write registers, one for each column
+  logic [3:0]       write_valid;
+  logic [10:0]      write_addr [4];
+  logic [8:0]       write_bank [4];
+  logic [31:0]      write_data [4];
   logic [8:0]       write_mask;
-  logic             write_go;
-  logic             write_free;
+  logic [3:0]       write_go;
+  logic [3:0]       write_free;
+  logic [8:0]       write_hit;
+  logic [8:0][10:0] write_hit_addr;
+  logic [8:0][31:0] write_hit_data;
 
   always_comb begin
     write_mask = '0;
-    for (int e = 0; e < 3; e++) begin
-      if (write_valid && write_used[e]) begin
-        write_mask = write_mask | write_bank[e];
+    for (int w = 0; w < 4; w++) begin
+      if (write_valid[w]) begin
+        write_mask = write_mask | write_bank[w];
       end
     end
   end
@@ -310,8 +312,28 @@ module gup_sched
     issue_reserved[4] = issue_valid ? issue_bank[2] : '0;
   end
 
-  assign write_go = write_valid && ((write_mask & (pend_valid[1] | issue_reserved[1])) == '0);
-  assign write_free = !write_valid || write_go;
+  // A write goes when no read holds its bank next cycle, lower columns first on a shared bank
+  always_comb begin
+    logic [8:0] bank_taken;
+    bank_taken = pend_valid[1] | issue_reserved[1];
+    write_hit = '0;
+    write_hit_addr = '0;
+    write_hit_data = '0;
+    for (int w = 0; w < 4; w++) begin
+      write_go[w] = write_valid[w] && ((write_bank[w] & bank_taken) == '0);
+      write_free[w] = !write_valid[w] || write_go[w];
+      if (write_go[w]) begin
+        bank_taken = bank_taken | write_bank[w];
+        write_hit = write_hit | write_bank[w];
+        for (int b = 0; b < BANKS; b++) begin
+          if (write_bank[w][b]) begin
+            write_hit_addr[b] = write_addr[w];
+            write_hit_data[b] = write_data[w];
+          end
+        end
+      end
+    end
+  end
 
   // Issue checks for a read decided now, which reads element e at k = 2 + e and 3 + e
   logic [8:0] read_block [3];
@@ -512,15 +534,11 @@ module gup_sched
         bank_req_valid[b] <= 1'b0;
         bank_req_write[b] <= 1'b0;
         tag_valid[b] <= 1'b0;
-        if (write_go && write_mask[b]) begin
+        if (write_hit[b]) begin
           bank_req_valid[b] <= 1'b1;
           bank_req_write[b] <= 1'b1;
-          bank_req_addr[b] <= write_addr;
-          for (int e = 0; e < 3; e++) begin
-            if (write_used[e] && write_bank[e][b]) begin
-              bank_req_wdata[b] <= write_data[e];
-            end
-          end
+          bank_req_addr[b] <= write_hit_addr[b];
+          bank_req_wdata[b] <= write_hit_data[b];
         end else if (pend_valid[1][b]) begin
           bank_req_valid[b] <= 1'b1;
           bank_req_addr[b] <= pend_addr[1][b];
@@ -631,41 +649,52 @@ module gup_sched
     end
   end
 
-  // Up words from the tiles
-  logic             up_take;
-  logic [3:0]       up_wb_element;
-  logic [1:0]       up_wb_i;
-  logic [1:0]       up_wb_j;
-  logic             up_wb_write;
+  // Up words from the tiles, one column each, and at most one DONE a cycle with column 0 first
+  logic [3:0][3:0]  up_tile;
+  logic [3:0][3:0]  up_wb_element;
+  logic [3:0][1:0]  up_wb_i;
+  logic [3:0][1:0]  up_wb_j;
+  logic [3:0]       up_wb_write;
+  logic [3:0]       up_take;
   logic             up_done;
-
-  assign up_wb_element = 4'(wb_count[up_tile][4:1]);
+  logic [3:0]       done_tile;
+  logic [16:0]      done_data;
 
   always_comb begin
-    up_wb_i = (up_wb_element >= 4'd6) ? 2'd2 : (up_wb_element >= 4'd3) ? 2'd1 : 2'd0;
-    up_wb_j = 2'(up_wb_element - 4'(3 * up_wb_i));
-    up_wb_write = 1'b0;
     up_done = 1'b0;
-    up_ready = 1'b1;
-    case (up_kind)
-      UP_WB: begin
-        if (!poison[up_tile]) begin
-          up_ready = write_free;
-          up_wb_write = up_valid && write_free;
+    done_tile = '0;
+    done_data = '0;
+    for (int c = 0; c < 4; c++) begin
+      up_tile[c] = {up_row[c], 2'(c)};
+      up_wb_element[c] = 4'(wb_count[up_tile[c]][4:1]);
+      up_wb_i[c] = (up_wb_element[c] >= 4'd6) ? 2'd2 : (up_wb_element[c] >= 4'd3) ? 2'd1 : 2'd0;
+      up_wb_j[c] = 2'(up_wb_element[c] - 4'(3 * up_wb_i[c]));
+      up_wb_write[c] = 1'b0;
+      up_ready[c] = 1'b1;
+      case (up_kind[c])
+        UP_WB: begin
+          if (!poison[up_tile[c]]) begin
+            up_ready[c] = write_free[c];
+            up_wb_write[c] = up_valid[c] && write_free[c];
+          end
         end
-      end
-      UP_DONE: begin
-        up_ready = link_job_ready || poison[up_tile];
-        up_done = up_valid && up_ready;
-      end
-      default: begin
-      end
-    endcase
-    up_take = up_valid && up_ready;
+        UP_DONE: begin
+          up_ready[c] = !up_done && (link_job_ready || poison[up_tile[c]]);
+          if (up_valid[c] && up_ready[c]) begin
+            up_done = 1'b1;
+            done_tile = up_tile[c];
+            done_data = up_data[c][16:0];
+          end
+        end
+        default: begin
+        end
+      endcase
+      up_take[c] = up_valid[c] && up_ready[c];
+    end
   end
 
-  assign link_job_valid = up_done && !poison[up_tile];
-  assign link_job_link = {site[up_tile], mu};
+  assign link_job_valid = up_done && !poison[done_tile];
+  assign link_job_link = {site[done_tile], mu};
 
   // Write register loading, write-back words first
   logic load_phase;
@@ -673,37 +702,36 @@ module gup_sched
   logic [1:0] load_rotation;
 
   assign load_rotation = rotation_of(load_link[9:2]);
-  assign load_write = load_valid && !up_wb_write && write_free;
+  assign load_write = load_valid && (up_wb_write == '0) && (write_free[2:0] == 3'b111);
   assign load_taken = load_write && load_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_addr <= '0;
-      write_used <= '0;
-      for (int e = 0; e < 3; e++) begin
-        write_bank[e] <= '0;
-        write_data[e] <= '0;
+      write_valid <= '0;
+      for (int w = 0; w < 4; w++) begin
+        write_addr[w] <= '0;
+        write_bank[w] <= '0;
+        write_data[w] <= '0;
       end
       load_phase <= 1'b0;
     end else begin
-      if (write_go) begin
-        write_valid <= 1'b0;
-      end
-      if (up_wb_write) begin
-        write_valid <= 1'b1;
-        write_addr <= {site[up_tile], mu, wb_count[up_tile][0]};
-        write_used <= 3'b001;
-        write_bank[0] <= bank_onehot(up_wb_i, up_wb_j, rotation[up_tile]);
-        write_data[0] <= up_data;
-      end else if (load_write) begin
-        write_valid <= 1'b1;
-        write_addr <= {load_link, load_phase};
-        write_used <= 3'b111;
-        for (int e = 0; e < 3; e++) begin
-          write_bank[e] <= bank_onehot(load_row, 2'(e), load_rotation);
-          write_data[e] <= load_data[64 * e + 32 * int'(load_phase) +: 32];
+      for (int w = 0; w < 4; w++) begin
+        if (write_go[w]) begin
+          write_valid[w] <= 1'b0;
         end
+        if (up_wb_write[w]) begin
+          write_valid[w] <= 1'b1;
+          write_addr[w] <= {site[up_tile[w]], mu, wb_count[up_tile[w]][0]};
+          write_bank[w] <= bank_onehot(up_wb_i[w], up_wb_j[w], rotation[up_tile[w]]);
+          write_data[w] <= up_data[w];
+        end else if (load_write && w < 3) begin
+          write_valid[w] <= 1'b1;
+          write_addr[w] <= {load_link, load_phase};
+          write_bank[w] <= bank_onehot(load_row, 2'(w), load_rotation);
+          write_data[w] <= load_data[64 * w + 32 * int'(load_phase) +: 32];
+        end
+      end
+      if (load_write) begin
         load_phase <= !load_phase;
       end
       if (!load_valid) begin
@@ -719,9 +747,9 @@ module gup_sched
       limit_count_add <= '0;
       zero_seed_event <= 1'b0;
     end else begin
-      limit_event <= up_done && (up_data[15:0] != 16'd0);
-      limit_count_add <= up_data[15:0];
-      zero_seed_event <= up_done && up_data[16];
+      limit_event <= up_done && (done_data[15:0] != 16'd0);
+      limit_count_add <= done_data[15:0];
+      zero_seed_event <= up_done && done_data[16];
     end
   end
 
@@ -802,11 +830,11 @@ module gup_sched
           wb_count[t] <= '0;
         end
 
-        if (up_done && up_tile == TILE_BITS'(t)) begin
+        if (up_done && done_tile == TILE_BITS'(t)) begin
           active[t] <= 1'b0;
         end
 
-        if (up_take && up_kind == UP_WB && up_tile == TILE_BITS'(t)) begin
+        if (up_take[t % 4] && up_kind[t % 4] == UP_WB && up_row[t % 4] == 2'(t / 4)) begin
           wb_count[t] <= wb_count[t] + 5'd1;
         end
 
@@ -912,7 +940,7 @@ module gup_sched
   end
 
   // Run sequence
-  assign quiet = (active == '0) && link_idle && !open_valid && !write_valid && !halo_req_valid;
+  assign quiet = (active == '0) && link_idle && !open_valid && (write_valid == '0) && !halo_req_valid;
   assign waiting_go = (state == S_WAIT_GO);
   assign ctrl_valid = (state == S_READY) || (state == S_DONE);
   assign ctrl_done = (state == S_DONE);

@@ -3,9 +3,11 @@
 // The column bus is registered here once and passed north, and the tile's own words are
 // registered again onto its dn_* pins. Upstream, words from the stations to the north
 // always pass, and the tile's words enter the chain only in free cycles while the column
-// is not stopped by the crossbar. The tile registers up_ready and then its output word, so
-// words keep arriving for two cycles after up_ready falls. The skid therefore has three
-// entries and up_ready is raised only when it will be empty.
+// is not stopped by the crossbar. A tile word that finds the skid empty and the chain free
+// goes straight onto the chain, so a write-back burst streams at one word a cycle. The tile
+// registers up_ready and then its output word, so words keep arriving for two cycles after
+// up_ready falls. The skid therefore has three entries and up_ready is raised only when it
+// will be empty.
 module gup_station #(
   parameter int ROW = 0
 ) (
@@ -113,8 +115,13 @@ module gup_station #(
   end
 
   // Upstream skid
-  assign skid_push = up_valid;
-  assign skid_pop = (skid_count != 2'd0) && !chain_in_valid && !stop_q;
+  logic chain_free;
+  logic tile_direct;
+
+  assign chain_free = !chain_in_valid && !stop_q;
+  assign tile_direct = up_valid && chain_free && (skid_count == 2'd0);
+  assign skid_push = up_valid && !tile_direct;
+  assign skid_pop = (skid_count != 2'd0) && chain_free;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
@@ -149,7 +156,7 @@ module gup_station #(
       chain_out_kind <= '0;
       chain_out_data <= '0;
     end else begin
-      chain_out_valid <= chain_in_valid || skid_pop;
+      chain_out_valid <= chain_in_valid || skid_pop || tile_direct;
       if (chain_in_valid) begin
         chain_out_row <= chain_in_row;
         chain_out_kind <= chain_in_kind;
@@ -158,6 +165,10 @@ module gup_station #(
         chain_out_row <= ROW_INDEX;
         chain_out_kind <= skid_kind[skid_head];
         chain_out_data <= skid_data[skid_head];
+      end else if (tile_direct) begin
+        chain_out_row <= ROW_INDEX;
+        chain_out_kind <= up_kind;
+        chain_out_data <= up_data;
       end
     end
   end

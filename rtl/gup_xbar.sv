@@ -7,8 +7,8 @@
 // the elements of the column's staged halo chunk. Upstream, FREE words are passed to the
 // scheduler as they arrive, four a cycle, because they return credits and must not wait
 // behind write-back bursts. WB and DONE words fill a small FIFO per column that stops the
-// chain early enough to absorb the words still in flight, and a round robin merges the
-// four FIFOs into one word a cycle.
+// chain early enough to absorb the words still in flight, and the scheduler takes the head
+// of every column's FIFO in the same cycle.
 module gup_xbar #(
   parameter int READ_LATENCY = 3,
   parameter int UP_DEPTH = 12
@@ -56,11 +56,11 @@ module gup_xbar #(
   output logic [3:0]        free_valid,
   output logic [3:0][1:0]   free_row,
 
-  output logic              up_valid,
-  output logic [3:0]        up_tile,
-  output logic [1:0]        up_kind,
-  output logic [31:0]       up_data,
-  input  logic              up_ready,
+  output logic [3:0]        up_valid,
+  output logic [3:0][1:0]   up_row,
+  output logic [3:0][1:0]   up_kind,
+  output logic [3:0][31:0]  up_data,
+  input  logic [3:0]        up_ready,
 
   output logic              row_elem_valid,
   output logic [1:0]        row_elem_index,
@@ -351,44 +351,14 @@ module gup_xbar #(
     end
   end
 
-  // Round-robin merge
-  logic [1:0] merge_last;
-  logic       merge_take;
-  logic [1:0] merge_pick;
-  logic       merge_found;
-
-  assign merge_take = !up_valid || up_ready;
-
+  // FIFO heads to the scheduler
   always_comb begin
-    merge_found = 1'b0;
-    merge_pick = '0;
-    for (int k = 1; k <= 4; k++) begin
-      if (!merge_found && (fifo_count[2'(merge_last + 2'(k))] != '0)) begin
-        merge_found = 1'b1;
-        merge_pick = 2'(merge_last + 2'(k));
-      end
-    end
-    fifo_pop = '0;
-    if (merge_take && merge_found) begin
-      fifo_pop[merge_pick] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_last <= '0;
-      up_valid <= 1'b0;
-      up_tile <= '0;
-      up_kind <= '0;
-      up_data <= '0;
-    end else if (merge_take) begin
-      up_valid <= merge_found;
-      if (merge_found) begin
-        merge_last <= merge_pick;
-        up_tile <= {fifo_row[fifo_head[merge_pick]][merge_pick], merge_pick};
-        up_kind <= fifo_kind[fifo_head[merge_pick]][merge_pick];
-        up_data <= fifo_data[fifo_head[merge_pick]][merge_pick];
-      end
+    for (int c = 0; c < 4; c++) begin
+      up_valid[c] = (fifo_count[c] != '0);
+      up_row[c] = fifo_row[fifo_head[c]][c];
+      up_kind[c] = fifo_kind[fifo_head[c]][c];
+      up_data[c] = fifo_data[fifo_head[c]][c];
+      fifo_pop[c] = up_valid[c] && up_ready[c];
     end
   end
 
