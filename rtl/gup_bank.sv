@@ -1,5 +1,6 @@
 // One link-store bank: a 2048 x 39 SRAM with a (39,32) Hsiao SEC-DED code.
 // Every write is encoded, and every read is corrected and flagged three cycles after its request.
+// The error flags are gated by the read, and the data is valid only in the scheduled return cycle.
 // We register the SRAM's address, data, write enable and chip enable, and the corrected output.
 // H matrix: data bit i has the i-th weight-3 column in ascending order (7'h07, 7'h38 and 7'h61 left out),
 // check bit r has column 1 << r, so the rows carry 14 or 15 ones.
@@ -12,7 +13,6 @@ module gup_bank (
   input  logic [10:0] req_addr,
   input  logic [31:0] req_wdata,
 
-  output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic        rd_single,
   output logic        rd_double,
@@ -136,11 +136,9 @@ module gup_bank (
   // Output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
       rd_single <= 1'b0;
       rd_double <= 1'b0;
     end else begin
-      rd_valid <= read_returned;
       rd_single <= read_returned & single;
       rd_double <= read_returned & double;
     end

@@ -8,6 +8,7 @@ module gup_clkrst (
   output logic axi_clk,
   output logic s_axi_aclk,
   output logic rst_core_n,
+  output logic port_rst_n,
   output logic rst_axi_n,
   output logic core_reset_axi
 );
@@ -48,6 +49,15 @@ module gup_clkrst (
     .clear_n (s_axi_aresetn),
     .d       (1'b1),
     .q       (rst_axi_n)
+  );
+
+  // Port reset for the fill and drain handshakes. It mirrors u_sync_core, but drives only two
+  // gates, so the asynchronous assertion reaches the port outputs before the next clock edge.
+  gup_sync u_sync_port (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .d       (1'b1),
+    .q       (port_rst_n)
   );
 
   // Core reset as seen by the AXI domain. It is asserted together with rst_core_n and released

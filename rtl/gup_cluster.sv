@@ -59,6 +59,7 @@ module gup_cluster #(
   // Clocks and resets
   logic axi_clk;
   logic rst_core_n;
+  logic port_rst_n;
   logic rst_axi_n;
   logic core_reset_axi;
 
@@ -69,6 +70,7 @@ module gup_cluster #(
     .axi_clk        (axi_clk),
     .s_axi_aclk     (s_axi_aclk),
     .rst_core_n     (rst_core_n),
+    .port_rst_n     (port_rst_n),
     .rst_axi_n      (rst_axi_n),
     .core_reset_axi (core_reset_axi)
   );
@@ -193,7 +195,6 @@ module gup_cluster #(
   logic [8:0]       bank_req_write;
   logic [8:0][10:0] bank_req_addr;
   logic [8:0][31:0] bank_req_wdata;
-  logic [8:0]       bank_rd_valid;
   logic [8:0][31:0] bank_rd_data;
   logic [8:0]       bank_rd_single;
   logic [8:0]       bank_rd_double;
@@ -207,7 +208,6 @@ module gup_cluster #(
       .req_write    (bank_req_write[k]),
       .req_addr     (bank_req_addr[k]),
       .req_wdata    (bank_req_wdata[k]),
-      .rd_valid     (bank_rd_valid[k]),
       .rd_data      (bank_rd_data[k]),
       .rd_single    (bank_rd_single[k]),
       .rd_double    (bank_rd_double[k]),
@@ -225,20 +225,19 @@ module gup_cluster #(
   assign inj_done = |bank_inj_done;
 
   // Scheduler
-  logic [8:0]       tag_valid;
-  logic [8:0]       tag_row_read;
-  logic [8:0][3:0]  tag_tile;
-  logic [8:0][2:0]  tag_slot;
-  logic [8:0][1:0]  tag_elem;
-  logic [8:0]       tag_im;
+  logic             read_valid;
+  logic             read_row;
+  logic [3:0]       read_tile;
+  logic [2:0]       read_slot;
+  logic [2:0][8:0]  read_bank;
   logic [3:0]       cfg_valid;
   logic [3:0][2:0]  cfg_type;
   logic [3:0][3:0]  cfg_rows;
-  logic [3:0][1:0]  cfg_elem;
-  logic [3:0][31:0] cfg_data;
+  logic [1:0]       cfg_elem;
+  logic [31:0]      cfg_data;
   logic [3:0]       cfg_taken;
   logic [3:0]       halo_busy;
-  logic [15:0]      poison_tiles;
+  logic [TILES-1:0] poison_tiles;
   logic             row_poison;
   logic [3:0]       free_valid;
   logic [3:0][1:0]  free_row;
@@ -308,12 +307,11 @@ module gup_cluster #(
     .bank_req_write  (bank_req_write),
     .bank_req_addr   (bank_req_addr),
     .bank_req_wdata  (bank_req_wdata),
-    .tag_valid       (tag_valid),
-    .tag_row_read    (tag_row_read),
-    .tag_tile        (tag_tile),
-    .tag_slot        (tag_slot),
-    .tag_elem        (tag_elem),
-    .tag_im          (tag_im),
+    .read_valid      (read_valid),
+    .read_row        (read_row),
+    .read_tile       (read_tile),
+    .read_slot       (read_slot),
+    .read_bank       (read_bank),
     .cfg_valid       (cfg_valid),
     .cfg_type        (cfg_type),
     .cfg_rows        (cfg_rows),
@@ -367,7 +365,8 @@ module gup_cluster #(
   );
 
   // Fill and drain
-  logic         halo_push;
+  logic         halo_valid;
+  logic         halo_taken;
   logic [3:0]   halo_tile;
   logic [2:0]   halo_slot;
   logic [191:0] halo_data;
@@ -378,6 +377,7 @@ module gup_cluster #(
   gup_fabric u_fabric (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .port_rst_n      (port_rst_n),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
     .fill_data       (fill_data),
@@ -395,8 +395,8 @@ module gup_cluster #(
     .open_slot       (open_slot),
     .open_seq        (open_seq),
     .open_pop        (open_pop),
-    .halo_busy       (halo_busy),
-    .halo_push       (halo_push),
+    .halo_valid      (halo_valid),
+    .halo_taken      (halo_taken),
     .halo_tile       (halo_tile),
     .halo_slot       (halo_slot),
     .halo_data       (halo_data),
@@ -444,28 +444,29 @@ module gup_cluster #(
   logic [3:0][1:0]  chain_kind;
   logic [3:0][31:0] chain_data;
 
-  gup_xbar u_xbar (
+  gup_xbar #(
+    .TILES (TILES)
+  ) u_xbar (
     .clk            (clk),
     .rst_n          (rst_core_n),
-    .bank_rd_valid  (bank_rd_valid),
     .bank_rd_data   (bank_rd_data),
     .bank_rd_double (bank_rd_double),
-    .tag_valid      (tag_valid),
-    .tag_row_read   (tag_row_read),
-    .tag_tile       (tag_tile),
-    .tag_slot       (tag_slot),
-    .tag_elem       (tag_elem),
-    .tag_im         (tag_im),
+    .read_valid     (read_valid),
+    .read_row       (read_row),
+    .read_tile      (read_tile),
+    .read_slot      (read_slot),
+    .read_bank      (read_bank),
     .cfg_valid      (cfg_valid),
     .cfg_type       (cfg_type),
     .cfg_rows       (cfg_rows),
     .cfg_elem       (cfg_elem),
     .cfg_data       (cfg_data),
     .cfg_taken      (cfg_taken),
-    .halo_push      (halo_push),
+    .halo_valid     (halo_valid),
     .halo_tile      (halo_tile),
     .halo_slot      (halo_slot),
     .halo_data      (halo_data),
+    .halo_taken     (halo_taken),
     .halo_busy      (halo_busy),
     .col_valid      (col_valid),
     .col_type       (col_type),
@@ -500,7 +501,6 @@ module gup_cluster #(
   logic [15:0][1:0]  bus_elem;
   logic [15:0][3:0]  bus_rows;
   logic [15:0][63:0] bus_data;
-  logic [15:0]       stop;
   logic [15:0]       link_valid;
   logic [15:0][1:0]  link_row;
   logic [15:0][1:0]  link_kind;
@@ -526,7 +526,6 @@ module gup_cluster #(
     logic [1:0]  south_elem;
     logic [3:0]  south_rows;
     logic [63:0] south_data;
-    logic        south_stop;
     logic        north_valid;
     logic [1:0]  north_row;
     logic [1:0]  north_kind;
@@ -539,7 +538,6 @@ module gup_cluster #(
       assign south_elem = col_elem[t];
       assign south_rows = col_rows[t];
       assign south_data = col_data[t];
-      assign south_stop = col_stop[t];
       assign chain_valid[t] = link_valid[t];
       assign chain_row[t] = link_row[t];
       assign chain_kind[t] = link_kind[t];
@@ -551,7 +549,6 @@ module gup_cluster #(
       assign south_elem = bus_elem[t - 4];
       assign south_rows = bus_rows[t - 4];
       assign south_data = bus_data[t - 4];
-      assign south_stop = stop[t - 4];
     end
 
     if (t + 4 < TILES) begin : g_above
@@ -577,14 +574,13 @@ module gup_cluster #(
       .bus_in_elem     (south_elem),
       .bus_in_rows     (south_rows),
       .bus_in_data     (south_data),
-      .stop_in         (south_stop),
+      .stop_in         (col_stop[t % 4]),
       .bus_out_valid   (bus_valid[t]),
       .bus_out_type    (bus_type[t]),
       .bus_out_slot    (bus_slot[t]),
       .bus_out_elem    (bus_elem[t]),
       .bus_out_rows    (bus_rows[t]),
       .bus_out_data    (bus_data[t]),
-      .stop_out        (stop[t]),
       .chain_in_valid  (north_valid),
       .chain_in_row    (north_row),
       .chain_in_kind   (north_kind),
@@ -630,7 +626,6 @@ module gup_cluster #(
     assign bus_elem[t] = '0;
     assign bus_rows[t] = '0;
     assign bus_data[t] = '0;
-    assign stop[t] = 1'b0;
     assign link_valid[t] = 1'b0;
     assign link_row[t] = '0;
     assign link_kind[t] = '0;

@@ -3,14 +3,16 @@
 // One fill beat is held at a time and decoded by type. LOAD rows go to the scheduler's
 // write register while no sweep runs, HALO answers that carry the tag of the oldest open
 // request go to their column's staging register, and a GO for the awaited run and
-// sub-sweep starts it. Everything else is accepted, dropped and flagged. On drain, a
+// sub-sweep starts it. A HALO answer waits in the fill register until one of the crossbar's
+// staging registers is free. Everything else is accepted, dropped and flagged. On drain, a
 // round robin serves the row reader (LINK and DUMP rows read back from the banks), the
 // halo requests and the READY or DONE beat, so that none of them can starve the others.
 module gup_fabric #(
-  parameter int LINK_DEPTH = 16
+  parameter int LINK_DEPTH = 4
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
 
   input  logic               fill_valid,
   output logic               fill_ready,
@@ -35,8 +37,8 @@ module gup_fabric #(
   input  logic [2:0]         open_slot,
   input  logic [15:0]        open_seq,
   output logic               open_pop,
-  input  logic [3:0]         halo_busy,
-  output logic               halo_push,
+  output logic               halo_valid,
+  input  logic               halo_taken,
   output logic [3:0]         halo_tile,
   output logic [2:0]         halo_slot,
   output logic [191:0]       halo_data,
@@ -83,6 +85,15 @@ module gup_fabric #(
 
   localparam int LINK_BITS = $clog2(LINK_DEPTH);
 
+  // Port handshakes
+  // The port reset asserts asynchronously, so fill_ready and drain_valid fall as soon as rst_n
+  // does and no beat is exchanged at the edge that resets the logic behind them.
+  logic fill_ready_q;
+  logic drain_valid_q;
+
+  assign fill_ready = fill_ready_q && port_rst_n;
+  assign drain_valid = drain_valid_q && port_rst_n;
+
   // Fill holding register
   // Tag bits 31:24 are reserved and not kept
   logic         fill_held;
@@ -95,16 +106,20 @@ module gup_fabric #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_held <= 1'b0;
-      fill_beat <= '0;
-      fill_ready <= 1'b0;
+      fill_ready_q <= 1'b0;
     end else begin
       if (fill_accept) begin
         fill_held <= 1'b1;
-        fill_beat <= {fill_data[255:224], fill_data[215:0]};
       end else if (fill_release) begin
         fill_held <= 1'b0;
       end
-      fill_ready <= !fill_accept && (!fill_held || fill_release);
+      fill_ready_q <= !fill_accept && (!fill_held || fill_release);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      fill_beat <= {fill_data[255:224], fill_data[215:0]};
     end
   end
 
@@ -132,7 +147,7 @@ module gup_fabric #(
 
   always_comb begin
     load_valid = 1'b0;
-    halo_push = 1'b0;
+    halo_valid = 1'b0;
     open_pop = 1'b0;
     go = 1'b0;
     drop = 1'b0;
@@ -150,10 +165,10 @@ module gup_fabric #(
         BEAT_HALO: begin
           if (!halo_match) begin
             drop = 1'b1;
-          end else if (!halo_busy[open_tile[1:0]]) begin
-            halo_push = 1'b1;
-            open_pop = 1'b1;
-            fill_release = 1'b1;
+          end else begin
+            halo_valid = 1'b1;
+            open_pop = halo_taken;
+            fill_release = halo_taken;
           end
         end
         BEAT_GO: begin
@@ -197,21 +212,23 @@ module gup_fabric #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < LINK_DEPTH; e++) begin
-        link_fifo[e] <= '0;
-      end
       link_head <= '0;
       link_tail <= '0;
       link_count <= '0;
     end else begin
       if (link_job_valid) begin
-        link_fifo[link_tail] <= link_job_link;
         link_tail <= link_tail + 1'b1;
       end
       if (link_pop) begin
         link_head <= link_head + 1'b1;
       end
       link_count <= link_count + (LINK_BITS + 1)'(link_job_valid) - (LINK_BITS + 1)'(link_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_job_valid) begin
+      link_fifo[link_tail] <= link_job_link;
     end
   end
 
@@ -274,11 +291,6 @@ module gup_fabric #(
       issue_entry <= 1'b0;
       fill_entry <= 1'b0;
       send_entry <= 1'b0;
-      for (int e = 0; e < 2; e++) begin
-        read_link[e] <= '0;
-        read_row[e] <= '0;
-        read_data[e] <= '0;
-      end
     end else begin
       if (dump_start && !dump_active) begin
         dump_issuing <= 1'b1;
@@ -295,8 +307,6 @@ module gup_fabric #(
         issue_entry <= !issue_entry;
         read_busy[issue_entry] <= 1'b1;
         read_dump[issue_entry] <= dump_issuing;
-        read_link[issue_entry] <= row_req_link;
-        read_row[issue_entry] <= row_req_row;
         if (dump_issuing) begin
           read_last[issue_entry] <= (dump_link == 10'(LINKS - 1)) && (dump_row == 2'd2);
           if (dump_row == 2'd2) begin
@@ -316,7 +326,6 @@ module gup_fabric #(
 
       // The elements of a row return in order, so element 2 completes it
       if (row_elem_valid) begin
-        read_data[fill_entry][64 * row_elem_index +: 64] <= row_elem_data;
         if (row_elem_index == 2'd2) begin
           read_full[fill_entry] <= 1'b1;
           fill_entry <= !fill_entry;
@@ -328,6 +337,17 @@ module gup_fabric #(
         read_busy[send_entry] <= 1'b0;
         send_entry <= !send_entry;
       end
+    end
+  end
+
+  // Row address and data
+  always_ff @(posedge clk) begin
+    if (row_req_taken) begin
+      read_link[issue_entry] <= row_req_link;
+      read_row[issue_entry] <= row_req_row;
+    end
+    if (row_elem_valid) begin
+      read_data[fill_entry][64 * row_elem_index +: 64] <= row_elem_data;
     end
   end
 
@@ -349,7 +369,7 @@ module gup_fabric #(
   // A new beat is loaded only into an empty output register, so drain_ready drives nothing but that
   // register's valid and the completion flags. This keeps the port inside its input budget and
   // halves the drain rate, which stays well above the traffic of a sub-sweep.
-  assign drain_load = !drain_valid;
+  assign drain_load = !drain_valid_q;
 
   always_comb begin
     source_found = 1'b0;
@@ -368,8 +388,7 @@ module gup_fabric #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_last <= '0;
-      drain_valid <= 1'b0;
-      drain_data <= '0;
+      drain_valid_q <= 1'b0;
       drain_link_last <= 1'b0;
       drain_dump_last <= 1'b0;
       link_done <= 1'b0;
@@ -382,26 +401,29 @@ module gup_fabric #(
         dump_active <= 1'b0;
       end
       if (drain_ready) begin
-        drain_valid <= 1'b0;
+        drain_valid_q <= 1'b0;
       end
       if (drain_load) begin
-        drain_valid <= source_found;
+        drain_valid_q <= source_found;
         drain_link_last <= row_beat_take && row_beat_link_last;
         drain_dump_last <= row_beat_take && row_beat_dump_last;
         if (source_found) begin
           drain_last <= source_pick;
         end
-        if (row_beat_take) begin
-          drain_data <= row_beat_data;
-        end else if (halo_req_ready) begin
-          drain_data <= halo_req_beat;
-        end else if (ctrl_taken) begin
-          drain_data <= ctrl_beat;
-        end
       end
     end
   end
 
-  assign link_idle = (link_count == '0) && (read_busy == '0) && !(drain_valid && drain_link_last);
+  always_ff @(posedge clk) begin
+    if (row_beat_take) begin
+      drain_data <= row_beat_data;
+    end else if (halo_req_ready) begin
+      drain_data <= halo_req_beat;
+    end else if (ctrl_taken) begin
+      drain_data <= ctrl_beat;
+    end
+  end
+
+  assign link_idle = (link_count == '0) && (read_busy == '0) && !(drain_valid_q && drain_link_last);
 
 endmodule

@@ -1,11 +1,11 @@
 // Column station beside one tile: down-bus stage, tile select and upstream merge
 //
-// The column bus is registered here once and passed north, and the tile's own words are
-// registered again onto its dn_* pins. Upstream, words from the stations to the north
-// always pass, and the tile's words enter the chain only in free cycles while the column
-// is not stopped by the crossbar. A tile word that finds the skid empty and the chain free
-// goes straight onto the chain, so a write-back burst streams at one word a cycle. The tile
-// registers up_ready and then its output word, so words keep arriving for two cycles after
+// The column bus is registered here once and passed north, and the same register drives the
+// tile's dn_* pins, with dn_valid as the only extra flop. Upstream, words from the stations to
+// the north always pass, and the tile's words enter the chain only in free cycles. The crossbar's
+// stop freezes every chain register of the column in the same cycle. A tile word that finds the skid empty and the chain
+// free goes straight onto the chain, so a write-back burst streams at one word a cycle. The
+// tile registers up_ready and then its output word, so words keep arriving for two cycles after
 // up_ready falls. The skid therefore has three entries and up_ready is raised only when it
 // will be empty.
 module gup_station #(
@@ -27,7 +27,6 @@ module gup_station #(
   output logic [1:0]  bus_out_elem,
   output logic [3:0]  bus_out_rows,
   output logic [63:0] bus_out_data,
-  output logic        stop_out,
 
   input  logic        chain_in_valid,
   input  logic [1:0]  chain_in_row,
@@ -54,6 +53,37 @@ module gup_station #(
 
   localparam int SKID_DEPTH = 3;
 
+  // Tile reset copy
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+  end
+
+  // Column bus stage
+  // Only the valid and the tile select are reset. The tile reads its pins only with dn_valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_out_valid <= 1'b0;
+      dn_valid <= 1'b0;
+    end else begin
+      bus_out_valid <= bus_in_valid;
+      dn_valid <= bus_in_valid && bus_in_rows[ROW];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_out_type <= bus_in_type;
+    bus_out_slot <= bus_in_slot;
+    bus_out_elem <= bus_in_elem;
+    bus_out_rows <= bus_in_rows;
+    bus_out_data <= bus_in_data;
+  end
+
+  assign dn_type = bus_out_type;
+  assign dn_slot = bus_out_slot;
+  assign dn_elem = bus_out_elem;
+  assign dn_data = bus_out_data;
+
+  // Upstream skid
   logic [1:0]  skid_kind [SKID_DEPTH];
   logic [31:0] skid_data [SKID_DEPTH];
   logic [1:0]  skid_head;
@@ -62,63 +92,10 @@ module gup_station #(
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
-  logic        stop_q;
-  logic        tile_selected;
+  logic        chain_free;
+  logic        tile_direct;
 
-  // Tile reset copy
-  always_ff @(posedge clk) begin
-    tile_rst_n <= rst_n;
-  end
-
-  // Column bus stage
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_out_valid <= 1'b0;
-      bus_out_type <= '0;
-      bus_out_slot <= '0;
-      bus_out_elem <= '0;
-      bus_out_rows <= '0;
-      bus_out_data <= '0;
-      stop_q <= 1'b0;
-    end else begin
-      bus_out_valid <= bus_in_valid;
-      bus_out_type <= bus_in_type;
-      bus_out_slot <= bus_in_slot;
-      bus_out_elem <= bus_in_elem;
-      bus_out_rows <= bus_in_rows;
-      bus_out_data <= bus_in_data;
-      stop_q <= stop_in;
-    end
-  end
-
-  assign stop_out = stop_q;
-
-  // Own words to the tile
-  assign tile_selected = bus_in_valid && bus_in_rows[ROW];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dn_valid <= 1'b0;
-      dn_type <= '0;
-      dn_slot <= '0;
-      dn_elem <= '0;
-      dn_data <= '0;
-    end else begin
-      dn_valid <= tile_selected;
-      if (tile_selected) begin
-        dn_type <= bus_in_type;
-        dn_slot <= bus_in_slot;
-        dn_elem <= bus_in_elem;
-        dn_data <= bus_in_data;
-      end
-    end
-  end
-
-  // Upstream skid
-  logic chain_free;
-  logic tile_direct;
-
-  assign chain_free = !chain_in_valid && !stop_q;
+  assign chain_free = !chain_in_valid && !stop_in;
   assign tile_direct = up_valid && chain_free && (skid_count == 2'd0);
   assign skid_push = up_valid && !tile_direct;
   assign skid_pop = (skid_count != 2'd0) && chain_free;
@@ -126,18 +103,12 @@ module gup_station #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < SKID_DEPTH; e++) begin
-        skid_kind[e] <= '0;
-        skid_data[e] <= '0;
-      end
       skid_head <= '0;
       skid_tail <= '0;
       skid_count <= '0;
       up_ready <= 1'b0;
     end else begin
       if (skid_push) begin
-        skid_kind[skid_tail] <= up_kind;
-        skid_data[skid_tail] <= up_data;
         skid_tail <= (skid_tail == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_tail + 2'd1;
       end
       if (skid_pop) begin
@@ -148,15 +119,24 @@ module gup_station #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_kind[skid_tail] <= up_kind;
+      skid_data[skid_tail] <= up_data;
+    end
+  end
+
   // Upstream merge, northern traffic first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_out_valid <= 1'b0;
-      chain_out_row <= '0;
-      chain_out_kind <= '0;
-      chain_out_data <= '0;
-    end else begin
+    end else if (!stop_in) begin
       chain_out_valid <= chain_in_valid || skid_pop || tile_direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stop_in) begin
       if (chain_in_valid) begin
         chain_out_row <= chain_in_row;
         chain_out_kind <= chain_in_kind;
@@ -165,7 +145,7 @@ module gup_station #(
         chain_out_row <= ROW_INDEX;
         chain_out_kind <= skid_kind[skid_head];
         chain_out_data <= skid_data[skid_head];
-      end else if (tile_direct) begin
+      end else begin
         chain_out_row <= ROW_INDEX;
         chain_out_kind <= up_kind;
         chain_out_data <= up_data;
