@@ -346,8 +346,13 @@ module gup_fabric #(
       read_link[issue_entry] <= row_req_link;
       read_row[issue_entry] <= row_req_row;
     end
-    if (row_elem_valid) begin
-      read_data[fill_entry][64 * row_elem_index +: 64] <= row_elem_data;
+    // Constant selects only: Yosys read the variable part-select into an array entry as element 0 alone
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int element = 0; element < 3; element++) begin
+        if (row_elem_valid && fill_entry == 1'(entry) && row_elem_index == 2'(element)) begin
+          read_data[entry][64 * element +: 64] <= row_elem_data;
+        end
+      end
     end
   end
 

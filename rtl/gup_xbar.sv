@@ -451,6 +451,8 @@ module gup_xbar #(
   end
 
   // FIFO heads to the scheduler
+  // The FIFO words have no reset, so an empty head reads as WB. Its kind would otherwise be unknown after
+  // reset and reach the scheduler's decode.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       up_valid[c] = (fifo_count[c] != '0);
@@ -460,7 +462,7 @@ module gup_xbar #(
       for (int e = 0; e < UP_DEPTH; e++) begin
         if (fifo_head[c] == PTR_BITS'(e)) begin
           up_row[c] = fifo_row[c][e];
-          up_kind[c] = fifo_done[c][e] ? UP_DONE : UP_WB;
+          up_kind[c] = (up_valid[c] && fifo_done[c][e]) ? UP_DONE : UP_WB;
           up_data[c] = fifo_data[c][e];
         end
       end
