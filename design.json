@@ -51,6 +51,9 @@
     "top": "gup_cluster_tb",
     "files": [
       "sim/fakeram7_2048x39.sv",
+      "tb/gup_fabric_model.sv",
+      "tb/gup_axi_host.sv",
+      "tb/gup_pass_neighbour.sv",
       "tb/gup_cluster_tb.sv"
     ],
     "inc": [],
@@ -59,7 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=go_delay",
+      "+test=drain_stall",
+      "+test=stale_halo",
+      "+test=load_during_sweep",
+      "+test=back_to_back_halo",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=pass_reset",
+      "+test=ecc_inject",
+      "+test=beta0_zero_seed",
+      "+test=abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,7 +40,15 @@
     "seconds": 20,
     "plusargs": [
       "+test=link",
-      "+test=slots"
+      "+test=slots",
+      "+test=beta0",
+      "+test=limit",
+      "+test=huge",
+      "+test=tiny",
+      "+test=zeros",
+      "+test=inf",
+      "+test=reset",
+      "+test=relink"
     ]
   },
   "spec": "doc/specification.rst",

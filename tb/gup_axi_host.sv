@@ -37,6 +37,7 @@ module gup_axi_host (
   int reads_open = 0;
   int clock_edges = 0;
   bit random_ready = 0;
+  logic [3:0] strobe = 4'hf;
 
   // Sampled at the falling edge: these transfers happen at the next rising edge
   bit          aw_take = 0;
@@ -120,7 +121,7 @@ module gup_axi_host (
     awaddr  = address;
     awvalid = 1'b1;
     wdata   = value;
-    wstrb   = 4'hf;
+    wstrb   = strobe;
     wvalid  = 1'b1;
     bready  = 1'b1;
     forever begin

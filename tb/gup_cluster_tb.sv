@@ -253,12 +253,12 @@ module gup_cluster_tb;
     wait_cycles(32);
   endtask
 
-  task automatic start_run(input int run, input int subsweeps);
+  task automatic start_run(input int run, input int subsweeps, input logic [31:0] command = 32'h1);
     fabric.begin_run(run);
     fabric.go_limit = subsweeps;
     fabric.longest_fill_stall = 0;
     fabric.longest_burst = 0;
-    reg_write(CTRL, 32'h1);
+    reg_write(CTRL, command);
   endtask
 
   task automatic wait_done_subs(input int count);
@@ -386,8 +386,8 @@ module gup_cluster_tb;
     reg_write(STATUS, 32'h2);
     wait_cycles(8);
     check(irq === 1'b0, "interrupt stays high after clearing done");
-    $display("halo answers offered up to %0d cycles after their request, fill held a beat up to %0d cycles",
-             fabric.latest_answer, fabric.longest_fill_stall);
+    $display("halo answers offered up to %0d cycles after their request, fill held a beat up to %0d cycles, longest back-to-back answers to one column %0d",
+             fabric.latest_answer, fabric.longest_fill_stall, fabric.longest_column_run);
     check(fabric.longest_fill_stall <= 32, $sformatf("fill held a beat for %0d cycles", fabric.longest_fill_stall));
     dump_check();
     expected_checks = 8 * 384 + 8 * fabric.request_count[0] + 3072;
@@ -410,6 +410,7 @@ module gup_cluster_tb;
       waited++;
     end
     check(fabric.ready_seen, "no READY beat");
+    fabric.queue_dropped(fabric.go_beat(11, 0));
     fabric.queue_dropped(fabric.go_beat(13, 0));
     fabric.queue_dropped(fabric.go_beat(12, 1));
     wait_cycles(200);
@@ -446,6 +447,15 @@ module gup_cluster_tb;
     fabric.drain_random = 1'b1;
     link_needs_busy = 1'b1;
     start_run(2, 1);
+
+    // register writes and commands while busy: the run keeps the values copied at START
+    wait_running(500);
+    reg_write(BETA, 32'h0);
+    reg_write(RUN, 32'h66);
+    reg_write(CTRL, 32'h1);
+    reg_write(CTRL, 32'h4);
+    expect_reg(BETA, 32'hffffffff, 32'h0, "BETA written during the run");
+    expect_reg(RUN, 32'hffffffff, 32'h66, "RUN written during the run");
     fork
       begin
         while (fabric.done_subs < 1) begin
@@ -459,7 +469,8 @@ module gup_cluster_tb;
     join
     fabric.drain_random = 1'b0;
     abort_run("abort after the sub-sweep");
-    expected_checks = 384 + fabric.request_count[0];
+    check(fabric.dump_rows == 0, "DUMP taken while busy");
+    expected_checks = 384 + fabric.request_count[0] + 2;
   endtask
 
   // Stale answers replayed after a core reset
@@ -580,8 +591,11 @@ module gup_cluster_tb;
     expected_checks = 96 + 3;
   endtask
 
-  // Halo answers held and sent back to back
+  // Halo answers held and sent back to back. Within the round trip they come in long bursts, but the
+  // scheduler interleaves the columns' requests, so eight in a row for one column need longer holds,
+  // which let the tiles of a column fall into step.
   task automatic run_back_to_back_halo();
+    int waited = 0;
     read_case("sweep");
     configure(7);
     load_lattice();
@@ -590,12 +604,26 @@ module gup_cluster_tb;
     fabric.answer_max = 60;
     start_run(7, 1);
     wait_link_rows(48);
-    $display("longest run of back-to-back halo answers %0d, longest fill stall %0d cycles",
-             fabric.longest_burst, fabric.longest_fill_stall);
     check(fabric.longest_burst >= 8, $sformatf("halo answers came at most %0d back to back", fabric.longest_burst));
+
+    fabric.answer_max = 700;
+    while (fabric.first_column_eight < 0 && waited < 40000) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    fabric.answer_burst = 1'b0;
+    $display("longest run of back-to-back halo answers %0d, %0d of them to column %0d; eight in %0d cycles at cycle %0d of the sub-sweep",
+             fabric.longest_burst, fabric.longest_column_run, fabric.longest_column, fabric.column_eight_span,
+             fabric.first_column_eight - fabric.go_cycle[0]);
+    check(fabric.longest_column_run >= 8, $sformatf("at most %0d halo answers to one column back to back",
+                                                    fabric.longest_column_run));
+    check(fabric.column_eight_span <= 8 * 4, $sformatf("eight answers to one column took %0d cycles",
+                                                       fabric.column_eight_span));
     check(fabric.longest_fill_stall <= 32, $sformatf("fill held a beat for %0d cycles", fabric.longest_fill_stall));
+    check(fabric.unknown_tiles == 0, $sformatf("%0d halo requests of no known tile", fabric.unknown_tiles));
+    wait_link_rows(fabric.link_rows_total + 48);
     abort_run("abort in the sub-sweep");
-    expected_checks = 48 + 64;
+    expected_checks = 96 + 64;
   endtask
 
   // Core reset alone in mid-traffic, outstanding AXI transactions answered with SLVERR
@@ -761,6 +789,138 @@ module gup_cluster_tb;
     expected_checks = 3 + 40;
   endtask
 
+  // Pass-through across core resets
+  task automatic reset_pulse(input int length, input real phase, input bit both);
+    #(period_ns * phase);
+    rst_n = 1'b0;
+    if (both) s_axi_aresetn = 1'b0;
+    repeat (length) @(posedge clk);
+    #(period_ns * (1.0 - phase) / 2.0);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    #(SKEW);
+  endtask
+
+  task automatic run_pass_reset();
+    int waited = 0;
+    read_case("sweep");
+
+    // short pulses between clock edges while LOAD beats stream in
+    fabric.queue_load_all();
+    wait_cycles(200);
+    reset_pulse(1, 0.3, 1'b0);
+    wait_cycles(150);
+    reset_pulse(2, 0.7, 1'b0);
+    wait_cycles(150);
+    neighbours.pattern = 1;
+    reset_pulse(5, 0.45, 1'b0);
+    wait_cycles(20);
+    neighbours.pattern = 0;
+    fabric.wait_fill_idle(20000);
+
+    // a row taken just before a reset may be lost, so the rows of the pulses are loaded again
+    for (int link = 0; link < 150; link++)
+      for (int row = 0; row < 3; row++) fabric.queue_beat(fabric.load_beat(link, row));
+    fabric.wait_fill_idle(2000);
+    wait_cycles(32);
+
+    // a longer one in the middle of a DUMP, then both resets together
+    fabric.start_dump();
+    reg_write(CTRL, 32'h4);
+    wait_cycles(500);
+    check(fabric.dump_rows > 20, "DUMP not under way before the reset");
+    reset_pulse(40, 0.2, 1'b0);
+    wait_cycles(200);
+    neighbours.pattern = 1;
+    reset_pulse(300, 0.6, 1'b1);
+    neighbours.pattern = 0;
+    wait_cycles(64);
+    expect_reg(STATUS, 32'h1ff, 32'h0, "status after the resets");
+    expect_reg(DROP_COUNT, 32'hffffffff, 32'h0, "nothing dropped across the resets");
+    $display("pass-through: %0d words checked in core reset, %0d across a reset edge, %0d in AXI reset",
+             neighbours.checks_in_core_reset, neighbours.checks_across_reset, neighbours.checks_in_axi_reset);
+    check(neighbours.checks_in_core_reset >= 340, "too few pass-through words checked in core reset");
+    check(neighbours.checks_across_reset >= 10, "too few pass-through words checked across reset edges");
+    check(neighbours.checks_in_axi_reset >= 290, "too few pass-through words checked in AXI reset");
+
+    // the cluster works on after the resets
+    fabric.start_dump();
+    reg_write(CTRL, 32'h4);
+    waited = 0;
+    while (fabric.dump_rows < 150 && waited < 5000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    check(fabric.dump_rows >= 150, $sformatf("DUMP gave %0d rows after the resets", fabric.dump_rows));
+    expected_checks = 150 + 8;
+  endtask
+
+  // Register map rules on an idle cluster
+  task automatic register_checks();
+    logic [7:0] unmapped [5] = '{8'h70, 8'h80, 8'hfc, 8'h12, 8'h3d};
+    int beats = 0;
+
+    // offsets off the map read zero and ignore writes
+    reg_write(BETA, 32'h1122_3344);
+    foreach (unmapped[n]) begin
+      reg_write(unmapped[n], 32'hffff_ffff);
+      expect_reg(unmapped[n], 32'hffffffff, 32'h0, "offset off the map");
+    end
+    expect_reg(BETA, 32'hffffffff, 32'h1122_3344, "BETA after writes off the map");
+
+    // byte strobes
+    host.strobe = 4'b0100;
+    reg_write(BETA, 32'haabb_ccdd);
+    host.strobe = 4'b1001;
+    reg_write(RUN, 32'hffff_ff77);
+    host.strobe = 4'b1111;
+    expect_reg(BETA, 32'hffffffff, 32'h11bb_3344, "BETA written with one byte strobe");
+    expect_reg(RUN, 32'hffffffff, 32'h77, "RUN written with byte strobes 0 and 3");
+    host.strobe = 4'b1110;
+    reg_write(CTRL, 32'h1);
+    host.strobe = 4'b1111;
+    expect_reg(STATUS, 32'h1ff, 32'h0, "START without byte strobe 0");
+
+    // commands and enables
+    expect_reg(CTRL, 32'hffffffff, 32'h0, "CTRL reads zero");
+    expect_reg(SEED_COMMIT, 32'hffffffff, 32'h0, "SEED_COMMIT reads zero");
+    expect_reg(TILES, 32'hffffffff, TILE_COUNT, "tile count");
+    reg_write(IRQ_ENABLE, 32'hffff_ffff);
+    expect_reg(IRQ_ENABLE, 32'hffffffff, 32'h1ee, "IRQ_ENABLE bits");
+    reg_write(CTRL, 32'h2);
+    expect_reg(STATUS, 32'h1ff, 32'h0, "ABORT while idle");
+    check(irq === 1'b0, "interrupt with nothing pending");
+
+    // START with SWEEPS = 0: DONE at once and no beat
+    beats = fabric.drain_beats;
+    reg_write(SWEEPS, 32'h0);
+    reg_write(CTRL, 32'h1);
+    wait_cycles(8);
+    expect_reg(STATUS, 32'h1ff, 32'h2, "DONE after a START with no sweeps");
+    expect_reg(IRQ_STATUS, 32'hffffffff, 32'h2, "IRQ_STATUS");
+    check(irq === 1'b1 && status === 4'b0010, "done interrupt and status output");
+    check(fabric.drain_beats == beats, "beat sent for a START with no sweeps");
+    reg_write(STATUS, 32'h0000_01fd);
+    expect_reg(STATUS, 32'h1ff, 32'h2, "DONE kept by a write without its bit");
+    reg_write(STATUS, 32'h2);
+    wait_cycles(2);
+    check(irq === 1'b0 && status === 4'b0000, "interrupt and status after clearing DONE");
+
+    // dropped beat counted, flagged and cleared
+    fabric.queue_dropped(fabric.go_beat(0, 0));
+    fabric.wait_fill_idle(100);
+    wait_cycles(8);
+    expect_reg(DROP_COUNT, 32'hffffffff, 32'h1, "GO while idle");
+    expect_reg(STATUS, 32'h1ff, 32'h40, "DROPPED");
+    check(irq === 1'b1, "dropped-beat interrupt");
+    reg_write(DROP_COUNT, 32'h0);
+    reg_write(STATUS, 32'h40);
+    expect_reg(DROP_COUNT, 32'hffffffff, 32'h0, "DROP_COUNT cleared");
+    expect_reg(IRQ_STATUS, 32'hffffffff, 32'h0, "IRQ_STATUS after clearing");
+    fabric.dropped_sent = 0;
+    reg_write(IRQ_ENABLE, 32'h0);
+  endtask
+
   // AXI reset alone in mid-write: the sweep goes on and the registers keep their values
   task automatic run_axi_reset();
     logic [1:0]  response;
@@ -771,12 +931,15 @@ module gup_cluster_tb;
     logic [1:0]  first_response;
     logic [31:0] first_value;
     bit          first_abandoned = 0;
+    logic [1:0]  second_response;
+    bit          second_abandoned = 0;
     read_case("sweep");
+    register_checks();
     configure(9);
     reg_write(IRQ_ENABLE, 32'h0c);
     load_lattice();
     fabric.auto_go = 1'b1;
-    start_run(9, 1);
+    start_run(9, 1, 32'h3);
     wait_running(3000);
     fork
       begin
@@ -802,13 +965,18 @@ module gup_cluster_tb;
     check(host.clock_edges - edges >= 10, $sformatf("AXI clock gave %0d edges in 24 core cycles of AXI reset",
                                                     host.clock_edges - edges));
 
-    // released on an AXI clock edge, read in the first cycle after
+    // Released on an AXI clock edge. A write and a read of RUN wait together in the first cycle
+    // after, and the write goes first. The run keeps the run number copied at START.
     @(posedge s_axi_aclk);
     #(SKEW);
     s_axi_aresetn = 1'b1;
-    host.read(RUN, first_value, first_response, first_abandoned, 1'b1);
-    check(first_response == OKAY && first_value[7:0] == 8'd9,
-          $sformatf("first read after the AXI reset: %b %h", first_response, first_value));
+    fork
+      host.write(RUN, 32'h5a, second_response, second_abandoned, 1'b1);
+      host.read(RUN, first_value, first_response, first_abandoned, 1'b1);
+    join
+    check(second_response == OKAY && !second_abandoned, $sformatf("first write after the AXI reset: %b", second_response));
+    check(first_response == OKAY && first_value[7:0] == 8'h5a,
+          $sformatf("first read after the AXI reset: %b %h, the write should go first", first_response, first_value));
     check(write_done, "write open across the AXI reset still waiting");
     check(abandoned, "write open across the AXI reset was answered");
     expect_reg(BETA, 32'hffffffff, parameters[0], "beta kept");
@@ -929,6 +1097,9 @@ module gup_cluster_tb;
 
   // beta = 0 and a zero seed
   task automatic run_beta0_zero_seed();
+    logic [31:0] event_list [256];
+    int limit_events = 0;
+    int links = 0;
     read_case("beta0");
     configure(11);
     load_lattice();
@@ -940,7 +1111,34 @@ module gup_cluster_tb;
     check(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2], "link 0 of the zero-seeded tile never drained");
     expect_reg(STATUS, 32'h21, 32'h21, "zero seed seen");
     abort_run("abort in the sub-sweep");
-    expected_checks = 48;
+    expect_reg(LIMIT_COUNT, 32'hffffffff, 32'h0, "no rejection limit at beta 0");
+
+    // a beta where every try is rejected, with tile 0 seeded again
+    reg_write(STATUS, 32'h20);
+    read_case("limit");
+    foreach (event_list[n]) event_list[n] = 32'hdead_0bad;
+    $readmemh("tests/cases/limit_events.hex", event_list);
+    if (event_list[255] == 32'hdead_0bad) fail("rejection-limit events missing or short");
+    reload_updated_links();
+    configure(12);
+    reg_write(IRQ_ENABLE, 32'h80);
+    start_run(12, 1);
+    wait_running(100);
+    wait_link_rows(fabric.link_rows_total + 48);
+    abort_run("abort in the sub-sweep at small beta");
+    for (int n = 0; n < 128; n++)
+      if (fabric.row_seen[3 * event_list[2 * n]]) begin
+        limit_events += event_list[2 * n + 1];
+        links++;
+      end
+    $display("%0d links at small beta with %0d rejection-limit events", links, limit_events);
+    check(limit_events > 0, "no rejection-limit events in the drained links");
+    expect_reg(LIMIT_COUNT, 32'hffffffff, limit_events, "LIMIT_COUNT");
+    expect_reg(STATUS, 32'ha0, 32'h80, "LIMIT set and ZERO_SEED clear after the new seed");
+    check(irq === 1'b1, "rejection-limit interrupt");
+    reg_write(LIMIT_COUNT, 32'h0);
+    expect_reg(LIMIT_COUNT, 32'hffffffff, 32'h0, "LIMIT_COUNT cleared");
+    expected_checks = 96 + 4;
   endtask
 
   // Abort in mid-sub-sweep
@@ -981,8 +1179,34 @@ module gup_cluster_tb;
     expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "refused LOAD and GO beats counted");
     expect_reg(STATUS, 32'h51, 32'h40, "idle after the abort");
     $display("%0d LINK rows drained around the abort", fabric.link_rows_total);
+
+    // once busy is low a LOAD is taken again, and repeated answers of the aborted run are dropped
+    beat = fabric.load_beat(9, 1);
+    beat[95:64] = beat[95:64] ^ 32'h0100_0000;
+    fabric.queue_beat(beat);
+    for (int w = 0; w < 6; w++) fabric.shadow[9 * 18 + 6 + w] = beat[32 * w +: 32];
+    while (fabric.answered_beat.size() != 0) fabric.stale_beat.push_back(fabric.answered_beat.pop_front());
+    fabric.replay_stale(2);
+    fabric.wait_fill_idle(200);
+    wait_cycles(16);
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "LOAD taken after the abort");
     dump_check();
-    expected_checks = 3072 + 1024;
+
+    // a new run with the rest of the aborted run's answers replayed while its own requests are open
+    fabric.queue_beat(fabric.load_beat(9, 1));
+    reload_updated_links();
+    configure(9);
+    start_run(9, 1);
+    wait_running(300);
+    while (fabric.stale_beat.size() != 0) begin
+      fabric.replay_stale(1);
+      wait_cycles(150 + $urandom_range(100));
+    end
+    wait_link_rows(fabric.link_rows_total - fabric.rows_in_sub + 48);
+    check(fabric.stale_sent >= 6, $sformatf("%0d answers of the aborted run replayed", fabric.stale_sent));
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "stale answers of the aborted run counted");
+    abort_run("abort of the second run");
+    expected_checks = 3072 + 1024 + 48;
   endtask
 
   // Watchdog
@@ -1015,6 +1239,7 @@ module gup_cluster_tb;
       "back_to_back_halo": run_back_to_back_halo();
       "core_reset":        run_core_reset();
       "axi_reset":         run_axi_reset();
+      "pass_reset":        run_pass_reset();
       "ecc_inject":        run_ecc_inject();
       "beta0_zero_seed":   run_beta0_zero_seed();
       "abort":             run_abort();

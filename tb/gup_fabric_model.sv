@@ -36,10 +36,12 @@ module gup_fabric_model (
   logic [31:0] sublattice [LINKS * 18];
   logic [31:0] halo_links [HALO_LINKS * 19];
   logic [31:0] request_list [REQUESTS];
+  logic [31:0] tile_list [REQUESTS];
   logic [31:0] expected_list [8 * 128 * 19];
   logic [31:0] updated [LINKS * 18];
   logic [31:0] shadow  [LINKS * 18];
   int          halo_entry [int];
+  int          request_tile [int];
   int          request_start [8];
   int          request_count [8];
 
@@ -89,6 +91,14 @@ module gup_fabric_model (
   int         stale_sent = 0;
   int         longest_burst = 0;
   int         burst_run = 0;
+  int         column_run = 0;
+  int         run_column = -1;
+  int         longest_column_run = 0;
+  int         longest_column = -1;
+  longint     first_column_eight = -1;
+  longint     column_run_start = 0;
+  int         column_eight_span = 0;
+  int         unknown_tiles = 0;
   int         longest_fill_stall = 0;
   int         fill_stall = 0;
   int         latest_answer = 0;
@@ -99,6 +109,7 @@ module gup_fabric_model (
   logic [255:0] answer_beat [$];
   longint       answer_due [$];
   longint       answer_asked [$];
+  int           answer_tile [$];
   logic [255:0] other_beat [$];
   bit           other_real_go [$];
   logic [255:0] stale_beat [$];
@@ -106,6 +117,7 @@ module gup_fabric_model (
   logic [255:0] held_beat;
   bit           held_is_answer = 0;
   bit           held_real_go = 0;
+  int           held_tile = -1;
   longint       held_asked = 0;
   longint       held_since = 0;
   longint       burst_window = -1;
@@ -115,6 +127,10 @@ module gup_fabric_model (
   bit           fill_take = 0;
   bit           drain_take = 0;
   logic [255:0] drain_seen;
+  bit           drain_waiting = 0;
+  int           link_next = -1;
+  int           link_next_row = 0;
+  int           dump_next = 0;
 
   initial begin
     fill_valid  = 1'b0;
@@ -186,10 +202,15 @@ module gup_fabric_model (
   function automatic void expect_halo(input int sub);
     int q = sub % 8;
     halo_expect.delete();
+    request_tile.delete();
     for (int n = 0; n < request_count[q]; n++) begin
       int key = request_list[request_start[q] + n];
       if (halo_expect.exists(key)) halo_expect[key] = halo_expect[key] + 1;
       else halo_expect[key] = 1;
+    end
+    for (int n = 0; n < request_count[q]; n++) begin
+      logic [31:0] word = tile_list[request_start[q] + n];
+      request_tile[int'(word & 32'h001f_fff0)] = int'(word[27:24]);
     end
   endfunction
 
@@ -214,11 +235,13 @@ module gup_fabric_model (
     int links = 0;
     foreach (halo_links[n]) halo_links[n] = FILLER;
     foreach (request_list[n]) request_list[n] = FILLER;
+    foreach (tile_list[n]) tile_list[n] = FILLER;
     sublattice[LINKS * 18 - 1] = FILLER;
     foreach (expected_list[n]) expected_list[n] = FILLER;
     $readmemh({prefix, "_sublattice.hex"}, sublattice);
     $readmemh({prefix, "_halo.hex"}, halo_links);
     $readmemh({prefix, "_halo_requests.hex"}, request_list);
+    $readmemh({prefix, "_request_tiles.hex"}, tile_list);
     $readmemh({expected_prefix, "_expected.hex"}, expected_list);
     if (sublattice[LINKS * 18 - 1] == FILLER) fail({"sublattice missing or short: ", prefix});
 
@@ -239,6 +262,8 @@ module gup_fabric_model (
       position += 1 + request_count[q];
       if (request_count[q] == 0 || position > REQUESTS || request_list[position - 1] == FILLER)
         fail($sformatf("halo request list of sub-sweep %0d missing or short", q));
+      if (tile_list[request_start[q] - 1] != request_list[request_start[q] - 1] || tile_list[position - 1] == FILLER)
+        fail($sformatf("requesting tiles of sub-sweep %0d missing or short", q));
     end
 
     // expected links; a case may cover fewer sub-sweeps than eight
@@ -306,6 +331,7 @@ module gup_fabric_model (
       stale_beat.push_back(answer_beat.pop_front());
       void'(answer_due.pop_front());
       void'(answer_asked.pop_front());
+      void'(answer_tile.pop_front());
     end
     while (answered_beat.size() != 0) stale_beat.push_back(answered_beat.pop_front());
     run_open    = 1'b0;
@@ -324,6 +350,7 @@ module gup_fabric_model (
 
   task automatic start_dump();
     dump_rows = 0;
+    dump_next = 0;
     foreach (dump_seen[row]) dump_seen[row] = 1'b0;
   endtask
 
@@ -343,6 +370,11 @@ module gup_fabric_model (
       fail($sformatf("LINK %0d with row %0d", link, row));
       return;
     end
+    if (link_next >= 0 && (link != link_next || row != link_next_row))
+      fail($sformatf("LINK %0d row %0d while row %0d of link %0d is due", link, row, link_next_row, link_next));
+    else if (link_next < 0 && row != 0) fail($sformatf("LINK %0d starts with row %0d", link, row));
+    link_next = row == 2 ? -1 : link;
+    link_next_row = row + 1;
     if (row_seen[3 * link + row]) fail($sformatf("LINK %0d row %0d twice", link, row));
     row_seen[3 * link + row] = 1'b1;
     rows_in_sub++;
@@ -374,6 +406,7 @@ module gup_fabric_model (
     if (tag[23:8] != next_sequence[15:0]) fail($sformatf("HALO_REQ sequence %0d, expected %0d", tag[23:8], next_sequence));
     next_sequence++;
     if (word[23:21] != 3'd0) fail("HALO_REQ header bits 23:21 not zero");
+    if (tag[31:24] != 8'd0 || beat[191:0] != '0) fail("HALO_REQ tag bits 31:24 or data words not zero");
     key = word & 32'h001f_fff0;
     if (!halo_expect.exists(key) || halo_expect[key] == 0)
       fail($sformatf("HALO_REQ not in the staple list: x %0d %0d %0d %0d dir %0d %s %0d",
@@ -397,6 +430,11 @@ module gup_fabric_model (
     answer_beat.push_back(answer);
     answer_due.push_back(due);
     answer_asked.push_back(cycle);
+    if (request_tile.exists(key)) answer_tile.push_back(request_tile[key]);
+    else begin
+      answer_tile.push_back(-1);
+      unknown_tiles++;
+    end
     halo_open++;
   endtask
 
@@ -409,6 +447,7 @@ module gup_fabric_model (
     end
     if (word[23:16] != run_number) fail($sformatf("DONE run %0d, expected %0d", word[23:16], run_number));
     if (word[31:24] != current_sub[7:0]) fail($sformatf("DONE sub-sweep %0d, expected %0d", word[31:24], current_sub));
+    if (beat[223:0] != '0 || word[15:4] != 12'h0) fail($sformatf("DONE beat with nonzero fields %h", beat));
     if (rows_in_sub != 384) fail($sformatf("DONE after %0d of 384 LINK beats", rows_in_sub));
     else pass_check();
     if (halo_left() != 0) fail($sformatf("DONE with %0d expected halo chunks never requested", halo_left()));
@@ -430,6 +469,7 @@ module gup_fabric_model (
     if (!run_open || ready_seen) fail("READY without a start");
     if (word[23:16] != run_number) fail($sformatf("READY run %0d, expected %0d", word[23:16], run_number));
     if (word[31:24] != 8'd0) fail($sformatf("READY sub-sweep %0d", word[31:24]));
+    if (beat[223:0] != '0 || word[15:4] != 12'h0) fail($sformatf("READY beat with nonzero fields %h", beat));
     ready_seen = 1'b1;
     pass_check();
     if (auto_go && go_limit > 0) begin
@@ -446,6 +486,10 @@ module gup_fabric_model (
       fail($sformatf("DUMP header %h", word));
       return;
     end
+    if (link_next >= 0) fail($sformatf("DUMP %0d row %0d while LINK %0d row %0d is due", link, row, link_next, link_next_row));
+    if (3 * link + row != dump_next) fail($sformatf("DUMP %0d row %0d out of order", link, row));
+    dump_next = 3 * link + row + 1;
+    if (beat[223:192] != 32'h0) fail("DUMP tag not zero");
     if (3 * link + row == dump_skip) return;
     if (dump_seen[3 * link + row]) fail($sformatf("DUMP %0d row %0d twice", link, row));
     dump_seen[3 * link + row] = 1'b1;
@@ -487,15 +531,26 @@ module gup_fabric_model (
     end
   endtask
 
-  // Falling edge: what the next rising edge transfers
+  // Falling edge: what the next rising edge transfers. Fill takes at most every other cycle, and a
+  // drain beat stays with its data until it is taken.
   always @(negedge clk) begin
-    fill_take  = fill_valid && fill_ready;
-    drain_take = drain_valid && drain_ready;
-    drain_seen = drain_data;
+    if (rst_n && online) begin
+      if (fill_take && fill_ready === 1'b1) fail("fill_ready high in the cycle after a taken beat");
+      if (drain_waiting && (drain_valid !== 1'b1 || drain_data !== drain_seen))
+        fail("drain beat withdrawn or changed before it was taken");
+    end
+    fill_take     = fill_valid && fill_ready;
+    drain_take    = drain_valid && drain_ready;
+    drain_waiting = rst_n && drain_valid === 1'b1 && !drain_ready;
+    drain_seen    = drain_data;
   end
 
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n) begin
+      drain_waiting = 1'b0;
+      link_next = -1;
+    end
     #(SKEW);
 
     if (drain_take) take_drain(drain_seen);
@@ -505,6 +560,21 @@ module gup_fabric_model (
     if (fill_stall > longest_fill_stall) longest_fill_stall = fill_stall;
 
     if (fill_take) begin
+      // answers to tiles of one column, each offered in the cycle after the last was taken
+      if (held_is_answer && held_tile >= 0 && burst_run > 0 && held_tile % 4 == run_column) column_run++;
+      else if (held_is_answer && held_tile >= 0) begin
+        column_run = 1;
+        run_column = held_tile % 4;
+        column_run_start = cycle;
+      end else column_run = 0;
+      if (column_run > longest_column_run) begin
+        longest_column_run = column_run;
+        longest_column = run_column;
+      end
+      if (column_run == 8 && first_column_eight < 0) begin
+        first_column_eight = cycle;
+        column_eight_span = int'(cycle - column_run_start);
+      end
       if (held_is_answer) burst_run++;
       else burst_run = 0;
       if (burst_run > longest_burst) longest_burst = burst_run;
@@ -512,6 +582,7 @@ module gup_fabric_model (
       fill_valid = 1'b0;
     end else if (!fill_valid) begin
       burst_run = 0;
+      column_run = 0;
     end
 
     if (go_at >= 0 && cycle >= go_at) begin
@@ -524,6 +595,7 @@ module gup_fabric_model (
         held_beat      = answer_beat.pop_front();
         void'(answer_due.pop_front());
         held_asked     = answer_asked.pop_front();
+        held_tile      = answer_tile.pop_front();
         held_is_answer = 1'b1;
         held_real_go   = 1'b0;
         if (cycle - held_asked > latest_answer) latest_answer = int'(cycle - held_asked);
@@ -532,6 +604,7 @@ module gup_fabric_model (
         held_beat      = other_beat.pop_front();
         held_real_go   = other_real_go.pop_front();
         held_is_answer = 1'b0;
+        held_tile      = -1;
         fill_valid     = 1'b1;
       end
       fill_data = held_beat;

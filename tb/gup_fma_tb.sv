@@ -93,14 +93,17 @@ module gup_fma_tb;
     end
   end
 
+  string vector_file;
+
   initial begin
     longint limit = 0;
+    if (!$value$plusargs("vectors=%s", vector_file)) vector_file = "tests/cases/fma_vectors.hex";
     foreach (vectors[n]) vectors[n] = FILLER;
-    $readmemh("tests/cases/fma_vectors.hex", vectors);
+    $readmemh(vector_file, vectors);
     cases = 0;
     while (cases < MAX_CASES && !(vectors[6 * cases] == FILLER && vectors[6 * cases + 5] == FILLER)) cases++;
     if (cases == 0) begin
-      $display("BENCH FAIL no vectors in tests/cases/fma_vectors.hex");
+      $display("BENCH FAIL no vectors in %s", vector_file);
       $finish;
     end
     repeat (4) @(posedge clk);
@@ -136,7 +139,7 @@ module gup_fma_tb;
       limit++;
     end
     repeat (8) @(posedge clk);
-    $display("%0d FMA cases, %0d results checked, %0d errors", cases, checks, errors);
+    $display("%s: %0d FMA cases, %0d results checked, %0d errors", vector_file, cases, checks, errors);
     if (errors != 0) $display("BENCH FAIL %0d errors", errors);
     else if (checks != cases || expected_next != issued) $display("BENCH FAIL %0d of %0d results came back", checks, cases);
     else $display("BENCH PASS");

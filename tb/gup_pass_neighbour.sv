@@ -17,20 +17,28 @@ module gup_pass_neighbour (
   int checks = 0;
   int checks_in_core_reset = 0;
   int checks_in_axi_reset = 0;
+  int checks_across_reset = 0;
   int driven = 0;
+  int pattern = 0;
 
   logic [256:0] history [3];
+  logic [2:0]   reset_history = '0;
 
   initial begin
     pass_in_valid = 1'b0;
     pass_in_data  = '0;
   end
 
-  // New word every cycle
+  // New word every cycle: random, or all ones and all zeros by turns
   always @(posedge clk) begin
     #(SKEW);
-    pass_in_valid = $urandom_range(1);
-    for (int w = 0; w < 8; w++) pass_in_data[32 * w +: 32] = $urandom;
+    if (pattern == 1) begin
+      pass_in_valid = driven % 2 == 0;
+      pass_in_data  = driven % 2 == 0 ? '1 : '0;
+    end else begin
+      pass_in_valid = $urandom_range(1);
+      for (int w = 0; w < 8; w++) pass_in_data[32 * w +: 32] = $urandom;
+    end
     history[2] = history[1];
     history[1] = history[0];
     history[0] = {pass_in_valid, pass_in_data};
@@ -49,8 +57,12 @@ module gup_pass_neighbour (
         checks++;
         if (!rst_n) checks_in_core_reset++;
         if (!s_axi_aresetn) checks_in_axi_reset++;
+        if (reset_history != 3'b000 && reset_history != 3'b111) checks_across_reset++;
       end
     end
   end
+
+  // Core reset level at the last three edges, for words whose two stages saw it change
+  always @(posedge clk) reset_history <= {reset_history[1:0], rst_n};
 
 endmodule

@@ -72,8 +72,11 @@ module gup_tile_tb;
   int freed = 0;
   bit done_seen = 0;
   int late_words = 0;
-  int words_while_held = 0;
   bit random_ready = 0;
+  bit ready_before [2] = '{1'b1, 1'b1};
+  int reset_edges = 0;
+  int links_checked = 0;
+  int words_seen = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -89,15 +92,19 @@ module gup_tile_tb;
     for (int n = 0; n < 19; n++) expected[n] = case_words[6 * CHUNKS + 5 + n];
   endtask
 
-  // Up words, sampled mid-cycle
+  // Up words, sampled mid-cycle. The rst_n input is registered in the tile, so words may still
+  // leave at the first two edges of a reset.
+  always @(posedge clk) begin
+    if (!rst_n) reset_edges++;
+    else reset_edges = 0;
+  end
+
   always @(negedge clk) begin
     if (!rst_n) begin
-      if (up_valid === 1'b1 && cycle > 4) fail("up word during reset");
+      if (up_valid === 1'b1 && reset_edges >= 2) fail("up word during reset");
     end else if (up_valid === 1'b1) begin
-      if (!up_ready) begin
-        words_while_held++;
-        if (words_while_held > 2) fail("tile kept sending with up_ready low");
-      end
+      if (!ready_before[1]) fail("up word two cycles after up_ready was low");
+      words_seen++;
       case (up_kind)
         WB: begin
           if (done_seen || result_words >= 18) fail("write-back word after the link");
@@ -124,7 +131,8 @@ module gup_tile_tb;
       endcase
       if (done_seen && up_kind != DONE) late_words++;
     end
-    if (up_ready) words_while_held = 0;
+    ready_before[1] = ready_before[0];
+    ready_before[0] = up_ready;
   end
 
   always @(posedge clk) begin
@@ -204,42 +212,84 @@ module gup_tile_tb;
     if (late_words != 0) fail("up words after DONE");
   endtask
 
+  task automatic check_link(input string name, input bit shuffled, input int limit);
+    result_words = 0;
+    freed = 0;
+    done_seen = 1'b0;
+    late_words = 0;
+    read_case(name);
+    configure();
+    if (shuffled) stream_shuffled();
+    else stream_in_order();
+    wait_done(limit);
+    links_checked++;
+  endtask
+
+  // Synchronous reset in the middle of a link: no word may come out of the old link afterwards
+  task automatic reset_in_link();
+    int words_before = 0;
+    result_words = 0;
+    freed = 0;
+    done_seen = 1'b0;
+    read_case("tile_link");
+    configure();
+    for (int chunk = 0; chunk < 30; chunk++) begin
+      while (chunk >= freed + 5) idle(1);
+      for (int element = 0; element < 3; element++) send(CHUNK, chunk % 5, element, element_word(chunk, element));
+    end
+    idle(300);
+    rst_n = 1'b0;
+    idle(3);
+    rst_n = 1'b1;
+    words_before = words_seen;
+    idle(40);
+    if (freed == 0) fail("no slot freed before the reset");
+    if (words_seen != words_before) fail("up words of the old link after the reset");
+  endtask
+
   initial begin
-    #(period_ns * 60000);
+    #(period_ns * 120000);
     $display("BENCH FAIL watchdog after %0d cycles", cycle);
     $finish;
   end
 
   initial begin
-    int expected_checks = 0;
+    int expected_links = 1;
     if (!$value$plusargs("test=%s", test)) test = "link";
     idle(8);
     rst_n = 1'b1;
     idle(4);
     case (test)
-      "link": begin
-        read_case("tile_link");
-        configure();
-        stream_in_order();
-      end
+      "link":  check_link("tile_link", 1'b0, 40000);
       "slots": begin
-        read_case("tile_link");
         random_ready = 1'b1;
-        configure();
-        stream_shuffled();
+        check_link("tile_link", 1'b1, 40000);
       end
-      "fma": begin
-        read_case("tile_beta0");
-        configure();
-        stream_in_order();
+      "beta0": check_link("tile_beta0", 1'b0, 40000);
+      "limit": begin
+        random_ready = 1'b1;
+        check_link("tile_limit", 1'b0, 40000);
+      end
+      "huge":  check_link("tile_huge", 1'b0, 40000);
+      "tiny":  check_link("tile_tiny", 1'b1, 40000);
+      "zeros": check_link("tile_zeros", 1'b0, 40000);
+      "inf":   check_link("tile_inf", 1'b0, 40000);
+      "reset": begin
+        random_ready = 1'b1;
+        reset_in_link();
+        check_link("tile_link", 1'b0, 40000);
+      end
+      "relink": begin
+        check_link("tile_beta0", 1'b0, 40000);
+        check_link("tile_link", 1'b1, 40000);
+        expected_links = 2;
       end
       default: fail({"unknown test ", test});
     endcase
-    wait_done(40000);
-    expected_checks = 18 + CHUNKS + 1;
-    $display("%s: %0d checks, %0d errors, %0d cycles", test, checks, errors, cycle);
+    $display("%s: %0d links, %0d checks, %0d errors, %0d cycles", test, links_checked, checks, errors, cycle);
     if (errors != 0) $display("BENCH FAIL %0d errors", errors);
-    else if (checks < expected_checks) $display("BENCH FAIL only %0d of %0d checks ran", checks, expected_checks);
+    else if (links_checked != expected_links || checks < expected_links * (18 + CHUNKS + 1))
+      $display("BENCH FAIL only %0d of %0d checks ran", checks, expected_links * (18 + CHUNKS + 1));
     else $display("BENCH PASS");
     $finish;
   end

@@ -4,12 +4,15 @@
 module reset_x_tb;
 
   localparam int RESET_CYCLES = 24;
-  localparam int CHECK_FROM = 12;
   localparam int RUN_CYCLES = 400;
 
+  // The AXI front end resets on its own clock, which the divider holds while both resets are
+  // low, so its outputs are known only after two AXI edges past the release.
+  localparam int CHECK_FROM = RESET_CYCLES + 6;
+
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         s_axi_aresetn = 1'b0;
+  logic         rst_n;
+  logic         s_axi_aresetn;
   logic         fill_valid = 1'b0;
   logic         fill_ready;
   logic [255:0] fill_data = '0;
@@ -100,25 +103,58 @@ module reset_x_tb;
     if (cycle >= CHECK_FROM) begin
       samples = samples + 1;
       if (^{status, irq, fill_ready, drain_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-            s_axi_arready, s_axi_rvalid, s_axi_aclk} === 1'bx) begin
+            s_axi_arready, s_axi_rvalid, s_axi_aclk, scan_out} === 1'bx) begin
         unknown = unknown + 1;
         if (unknown <= 10)
-          $display("unknown control output at cycle %0d: status %b irq %b fill_ready %b drain_valid %b awready %b wready %b bvalid %b arready %b rvalid %b aclk %b",
+          $display("unknown control output at cycle %0d: status %b irq %b fill_ready %b drain_valid %b awready %b wready %b bvalid %b arready %b rvalid %b aclk %b scan_out %b",
                    cycle, status, irq, fill_ready, drain_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-                   s_axi_arready, s_axi_rvalid, s_axi_aclk);
+                   s_axi_arready, s_axi_rvalid, s_axi_aclk, scan_out);
       end
     end
   end
 
+  // Both resets fall from unknown at power-up, which gives the asynchronous clears their edge
   initial begin
+    #0.2;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
     #0.1;
     s_axi_aresetn = 1'b1;
     rst_n = 1'b1;
-    repeat (RUN_CYCLES) @(posedge clk);
+`ifdef XCHECK_BAD_INPUT
+    // Seen to fail once: an unknown fill_valid makes fill_ready unknown
+    fill_valid = 1'bx;
+`endif
+
+    // one register write and read, and a GO beat that is dropped
+    repeat (40) @(posedge s_axi_aclk);
+    #0.1;
+    s_axi_awaddr = 8'h10;
+    s_axi_wdata = 32'h3f80_0000;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    do @(posedge s_axi_aclk); while (s_axi_awready !== 1'b1 && cycle < 300);
+    #0.1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_araddr = 8'h04;
+    s_axi_arvalid = 1'b1;
+    do @(posedge s_axi_aclk); while (s_axi_arready !== 1'b1 && cycle < 300);
+    #0.1;
+    s_axi_arvalid = 1'b0;
+`ifndef XCHECK_BAD_INPUT
+    fill_data = {32'h0000_0003, 224'h0};
+    fill_valid = 1'b1;
+    do @(posedge clk); while (fill_ready !== 1'b1 && cycle < 300);
+    #0.1;
+    fill_valid = 1'b0;
+`endif
+    while (cycle < RESET_CYCLES + RUN_CYCLES) @(posedge clk);
     #0.1;
     $display("%0d samples, %0d unknown", samples, unknown);
-    if (unknown == 0 && samples > RUN_CYCLES) $display("XCHECK PASS");
+    if (unknown == 0 && samples >= RESET_CYCLES + RUN_CYCLES - CHECK_FROM) $display("XCHECK PASS");
     else $display("XCHECK FAIL");
     $finish;
   end

@@ -1,6 +1,9 @@
-"""Vectors for beta = 0 with a zero seed on tile 0: its first link for the tile bench and
-sub-sweep 0 of the cluster, in the layouts of model/make_vectors.py."""
+"""Corner-case vectors: beta = 0 with a zero seed on tile 0 (its first link for the tile bench and
+sub-sweep 0 of the cluster), a beta small enough that every heat-bath try is rejected, links with
+extreme staple data for the tile bench, FMA operands aimed at its special-value, zero and cancellation
+logic, and the tile behind every halo request of a sweep."""
 
+import random
 import sys
 from pathlib import Path
 
@@ -8,14 +11,19 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import cluster  # noqa: E402
+import fma  # noqa: E402
 import seeds  # noqa: E402
 import tile_sim  # noqa: E402
-from make_vectors import TILES, link_words  # noqa: E402
-from report import tile_seeds  # noqa: E402
+from make_vectors import TILES, link_words, request_code  # noqa: E402
+from report import BETA, tile_seeds  # noqa: E402
 from rng import Xorshift128  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+CHUNKS = 57
 BETA_WORD = 0x00000000
+LIMIT_BETA = 0.01
+TILE_LAYOUT = ("342 chunk words (57 chunks of re0, im0, re1, im1, re2, im2 in list order), beta, "
+               "seed x, y, z, w, 18 write-back words, DONE word")
 
 
 def write(name, header, words):
@@ -23,7 +31,132 @@ def write(name, header, words):
     (CASES / name).write_text("\n".join(lines) + "\n")
 
 
+def request_tiles():
+    """Every halo chunk of a sub-sweep is asked for by exactly one link, so its key names the tile."""
+    words = []
+    for q in range(8):
+        owners = {}
+        for tile, links in enumerate(cluster.assignment(q, TILES)):
+            for x, mu in links:
+                for halo, site, direction, column, index in cluster.link_chunks(x, mu):
+                    if halo:
+                        code = request_code(site, direction, column, index)
+                        if code in owners:
+                            raise SystemExit(f"sub-sweep {q}: halo key {code:06x} asked for twice")
+                        owners[code] = tile
+        words += [len(owners)] + [code | (tile << 24) for code, tile in sorted(owners.items())]
+    write("sweep_request_tiles.hex", "per sub-sweep q = 0..7: a count, then each HALO_REQ key "
+          "([4] column, [6:5] index, [9:7] x0+1, [12:10] x1+1, [15:13] x2+1, [18:16] x3+1, [20:19] mu) "
+          "with the requesting tile in [27:24]", words)
+
+
+def scaled(word, shift):
+    """Binary32 word with its exponent moved by shift; zeros and subnormals stay as they are."""
+    exponent = (word >> 23) & 0xFF
+    if exponent == 0:
+        return word
+    return (word & 0x807FFFFF) | ((exponent + shift) << 23)
+
+
+def tile_case(name, note, chunks, beta_word, seed):
+    tile, _ = tile_sim.load_tile()
+    tile.commit_seed(*seed)
+    result = tile.run_link(chunks, beta_word)
+    done = result["limit_events"] | (int(result["zero_seed"]) << 16)
+    write(name, f"{note}; {TILE_LAYOUT}",
+          [word for chunk in chunks for word in chunk] + [beta_word] + list(seed) + result["words"] + [done])
+    return result
+
+
+def tile_cases(lattice):
+    """First link of tile 0 in sub-sweep 0 with beta and staple data pushed to the FMA's edges."""
+    seed = tile_seeds(TILES)[0]
+    x, mu = cluster.assignment(0, TILES)[0][0]
+    chunks = [cluster.chunk_words(lattice, site, direction, column, index)
+              for _, site, direction, column, index in cluster.link_chunks(x, mu)]
+    own = range(CHUNKS - 3, CHUNKS)
+    beta_word = seeds.to_word(BETA)
+
+    # alpha just above the floor, so each subgroup runs out of tries
+    result = tile_case("tile_limit.hex", f"beta {LIMIT_BETA}", chunks, seeds.to_word(LIMIT_BETA), seed)
+    assert result["limit_events"] == 3, result["limit_events"]
+
+    # staples scaled by 2^20: 4 alpha^2 overflows, two subgroups take the not-finite branch
+    huge = [chunk if n in own else [scaled(word, 20) for word in chunk] for n, chunk in enumerate(chunks)]
+    result = tile_case("tile_huge.hex", "staple links scaled by 2^20", huge, beta_word, seed)
+    assert result["visits"].get("direct", 0) >= 1 and all((word >> 23) & 0xFF != 0xFF for word in result["words"])
+
+    # staples scaled by 2^-20: products flush to zero and alpha falls below the floor
+    tiny = [chunk if n in own else [scaled(word, -20) for word in chunk] for n, chunk in enumerate(chunks)]
+    tile_case("tile_tiny.hex", "staple links scaled by 2^-20", tiny, beta_word, seed)
+
+    # zeros of both signs and subnormal inputs in a few staple chunks
+    mixed = [list(chunk) for chunk in chunks]
+    for n in range(3, CHUNKS - 3):
+        if n % 5 == 0:
+            mixed[n] = [0x00000000] * 6
+        elif n % 7 == 0:
+            mixed[n] = [0x00000001, 0x80000001, 0x007FFFFF, 0x80400000, 0x00000000, 0x80000000]
+    tile_case("tile_zeros.hex", "staple chunks 5, 10, ... zero and 7, 14, ... subnormal or signed zero",
+              mixed, beta_word, seed)
+
+    # one infinite staple word turns the whole update into NaN
+    infinite = [list(chunk) for chunk in chunks]
+    infinite[12][1] = 0x7F800000
+    infinite[30][4] = 0xFF800000
+    tile_case("tile_inf.hex", "word 1 of chunk 12 +Inf, word 4 of chunk 30 -Inf", infinite, beta_word, seed)
+
+
+def fma_cases():
+    """Operands for the FMA alone, checked against the model's FMA and its rational reference."""
+    rng = random.Random(4099)
+    cases = []
+
+    # infinite and NaN addends, with every fraction bit of the NaN tried on its own
+    for bit in range(23):
+        nan = 0x7F800000 | (1 << bit)
+        cases.append((0x3F800000, 0x40000000, nan | (rng.randint(0, 1) << 31), 0, 0))
+        cases.append((0x5F800000, 0xDF800000, 0x7F800000, 0, rng.randint(0, 1)))
+    for _ in range(40):
+        a = fma.word(rng.randint(0, 1), rng.randint(100, 254), rng.getrandbits(23))
+        b = fma.word(rng.randint(0, 1), rng.randint(100, 200), rng.getrandbits(23))
+        cases.append((a, b, rng.choice([0x7F800000, 0xFF800000]), rng.randint(0, 1), rng.randint(0, 1)))
+
+    # products of zero or subnormal operands with addends of every size
+    for _ in range(120):
+        a = rng.choice([0x00000000, 0x80000000, fma.word(rng.randint(0, 1), 0, rng.getrandbits(23))])
+        b = fma.word(rng.randint(0, 1), rng.randint(0, 254), rng.getrandbits(23))
+        if rng.randint(0, 1):
+            a, b = b, a
+        c = rng.choice([0x00000000, 0x80000000, fma.word(rng.randint(0, 1), rng.randint(0, 254), rng.getrandbits(23))])
+        cases.append((a, b, c, rng.randint(0, 1), rng.randint(0, 1)))
+
+    # cancellation that leaves one to 48 leading zeros
+    for _ in range(400):
+        a = fma.word(rng.randint(0, 1), rng.randint(100, 150), rng.getrandbits(23))
+        b = fma.word(rng.randint(0, 1), rng.randint(110, 140), rng.getrandbits(23))
+        exact = fma.to_fraction(a) * fma.to_fraction(b)
+        c = fma.round_fraction(exact, 0) ^ rng.getrandbits(rng.randint(0, 23))
+        cases.append((a, b, c, 0, 1))
+
+    # random operands
+    for _ in range(1500):
+        a = fma.word(rng.randint(0, 1), rng.randint(90, 164), rng.getrandbits(23))
+        b = fma.word(rng.randint(0, 1), rng.randint(90, 164), rng.getrandbits(23))
+        c = fma.word(rng.randint(0, 1), rng.randint(60, 194), rng.getrandbits(23))
+        cases.append((a, b, c, rng.randint(0, 1), rng.randint(0, 1)))
+
+    words = []
+    for a, b, c, neg_prod, neg_add in cases:
+        result = fma.fma(a, b, c, neg_prod, neg_add)
+        assert result == fma.reference_fma(a, b, c, neg_prod, neg_add), (a, b, c, neg_prod, neg_add)
+        words += [a, b, c, neg_prod, neg_add, result]
+    write("fma_extra.hex", "per case six words: a, b, c, neg_prod, neg_add, expected result", words)
+
+
 def main():
+    fma_cases()
+    request_tiles()
     lattice = cluster.warm_lattice()
     seed_words = tile_seeds(TILES)
     seed_words[0] = (0, 0, 0, 0)
@@ -36,17 +169,12 @@ def main():
         states.append(((generator.x, generator.y, generator.z, generator.w), flag))
 
     # tile bench: first link of tile 0 in sub-sweep 0
-    tile, _ = tile_sim.load_tile()
-    tile.commit_seed(*seed_words[0])
+    tile_cases(lattice)
     x, mu = cluster.assignment(0, TILES)[0][0]
     chunks = [cluster.chunk_words(lattice, site, direction, column, index)
               for _, site, direction, column, index in cluster.link_chunks(x, mu)]
-    result = tile.run_link(chunks, BETA_WORD)
+    result = tile_case("tile_beta0.hex", "beta 0, zero seed", chunks, BETA_WORD, seed_words[0])
     done = result["limit_events"] | (int(result["zero_seed"]) << 16)
-    write("tile_beta0.hex", "beta 0, zero seed; 342 chunk words (57 chunks of re0, im0, re1, im1, re2, im2 "
-          "in list order), beta, seed x, y, z, w, 18 write-back words, DONE word",
-          [word for chunk in chunks for word in chunk] + [BETA_WORD] + list(seed_words[0])
-          + result["words"] + [done])
 
     # cluster: sub-sweep 0 only
     write("beta0_params.hex", "beta 0, TILES, then seed words x, y, z, w of tiles 0..15 (tile 0 all zero)",
@@ -58,7 +186,27 @@ def main():
         expected += link_words(lattice, x, mu)
     write("beta0_expected.hex", "beta 0, zero seed on tile 0; sub-sweep 0 only, 128 links in site order: "
           "link index L, then 18 words", expected)
-    print(f"wrote tests/cases/tile_beta0.hex (DONE {done:05x}), beta0_params.hex, beta0_expected.hex")
+
+    # cluster: sub-sweep 0 at a beta where every try is rejected, from the same warm start
+    lattice = cluster.warm_lattice()
+    seed_words = tile_seeds(TILES)
+    write("limit_params.hex", f"beta {LIMIT_BETA}, TILES, then seed words x, y, z, w of tiles 0..15",
+          [seeds.to_word(LIMIT_BETA), TILES] + [word for words in seed_words for word in words])
+    states = [(state, False) for state in seed_words]
+    per_tile = cluster.run_subsweep(lattice, 0, seeds.to_word(LIMIT_BETA), states, TILES)
+    limits = sum(result["limit_events"] for results in per_tile for _, result in results)
+    expected = []
+    for x, mu in cluster.subsweep_links(0):
+        expected.append(4 * cluster.site_index(x) + mu)
+        expected += link_words(lattice, x, mu)
+    write("limit_expected.hex", f"beta {LIMIT_BETA}, {limits} rejection-limit events; sub-sweep 0 only, "
+          "128 links in site order: link index L, then 18 words", expected)
+    events = {link: result["limit_events"] for results in per_tile for link, result in results}
+    write("limit_events.hex", f"beta {LIMIT_BETA}; sub-sweep 0, 128 links in site order: link index L, then "
+          "its rejection-limit events", [word for x, mu in cluster.subsweep_links(0)
+                                         for word in (4 * cluster.site_index(x) + mu, events[(x, mu)])])
+    print(f"wrote tests/cases/tile_beta0.hex (DONE {done:05x}), tile_limit, tile_huge, tile_tiny, tile_zeros, "
+          "tile_inf, beta0 and limit params and expected links, sweep_request_tiles.hex, fma_extra.hex")
 
 
 if __name__ == "__main__":
