@@ -11,7 +11,7 @@ import seeds  # noqa: E402
 import tile_sim  # noqa: E402
 from report import BETA, tile_seeds  # noqa: E402
 
-TILES = 16
+TILES = 12
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
@@ -62,7 +62,7 @@ def main():
     write("sweep_halo.hex", f"{len(halo_links)} halo links, each a key word (HALO_REQ header layout: "
           "[9:7] x0+1, [12:10] x1+1, [15:13] x2+1, [18:16] x3+1, [20:19] mu) and 18 link words", halo_words)
     params = [seeds.to_word(BETA), TILES] + [word for seed in seeds_list for word in seed]
-    write("sweep_params.hex", "beta, TILES, then seed words x, y, z, w of tiles 0..15", params)
+    write("sweep_params.hex", "beta, TILES, then seed words x, y, z, w of tiles 0 to TILES - 1", params)
 
     # halo requests per sub-sweep, as a sorted multiset
     requests = []

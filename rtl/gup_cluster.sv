@@ -7,7 +7,7 @@
 // unit formats the fill and drain beats, the AXI front end and the register file form the
 // host interface, and the halo-exchange bus crosses the block in two register stages.
 module gup_cluster #(
-  parameter int TILES = 16
+  parameter int TILES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@
 module gup_regs
   import gup_pkg::*;
 #(
-  parameter int TILES = 16
+  parameter int TILES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

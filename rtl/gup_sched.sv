@@ -15,7 +15,7 @@ module gup_sched
   import gup_pkg::*;
   import gup_chunk_pkg::*;
 #(
-  parameter int TILES = 16
+  parameter int TILES = 12
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -9,7 +9,7 @@
 // fill can take the next HALO beat while a chunk is still going out. Upstream, FREE words are
 // passed to the scheduler at once, and WB and DONE words fill a four-entry FIFO per column.
 module gup_xbar #(
-  parameter int TILES = 16
+  parameter int TILES = 12
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

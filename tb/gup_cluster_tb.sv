@@ -27,7 +27,7 @@ module gup_cluster_tb;
 
   localparam realtime SKEW = 0.05;
   localparam int SUBSWEEP_LIMIT = 90000;
-  localparam int TILE_COUNT = 16;
+  localparam int TILE_COUNT = 12;
 
   // Clocks, resets and quiet inputs
   real     period_ns = 1.111;

@@ -177,7 +177,7 @@ def main():
     done = result["limit_events"] | (int(result["zero_seed"]) << 16)
 
     # cluster: sub-sweep 0 only
-    write("beta0_params.hex", "beta 0, TILES, then seed words x, y, z, w of tiles 0..15 (tile 0 all zero)",
+    write("beta0_params.hex", "beta 0, TILES, then seed words x, y, z, w of tiles 0 to TILES - 1 (tile 0 all zero)",
           [BETA_WORD, TILES] + [word for words in seed_words for word in words])
     cluster.run_subsweep(lattice, 0, BETA_WORD, states, TILES)
     expected = []
@@ -190,7 +190,7 @@ def main():
     # cluster: sub-sweep 0 at a beta where every try is rejected, from the same warm start
     lattice = cluster.warm_lattice()
     seed_words = tile_seeds(TILES)
-    write("limit_params.hex", f"beta {LIMIT_BETA}, TILES, then seed words x, y, z, w of tiles 0..15",
+    write("limit_params.hex", f"beta {LIMIT_BETA}, TILES, then seed words x, y, z, w of tiles 0 to TILES - 1",
           [seeds.to_word(LIMIT_BETA), TILES] + [word for words in seed_words for word in words])
     states = [(state, False) for state in seed_words]
     per_tile = cluster.run_subsweep(lattice, 0, seeds.to_word(LIMIT_BETA), states, TILES)
