@@ -48,7 +48,8 @@
       "+test=zeros",
       "+test=inf",
       "+test=reset",
-      "+test=relink"
+      "+test=relink",
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",

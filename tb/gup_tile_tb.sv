@@ -284,6 +284,13 @@ module gup_tile_tb;
         check_link("tile_link", 1'b1, 40000);
         expected_links = 2;
       end
+      "extremes": begin
+        check_link("tile_cancel", 1'b0, 40000);
+        check_link("tile_overflow", 1'b1, 40000);
+        random_ready = 1'b1;
+        check_link("tile_zero_product", 1'b0, 40000);
+        expected_links = 3;
+      end
       default: fail({"unknown test ", test});
     endcase
     $display("%s: %0d links, %0d checks, %0d errors, %0d cycles", test, links_checked, checks, errors, cycle);

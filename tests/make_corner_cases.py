@@ -58,6 +58,17 @@ def scaled(word, shift):
     return (word & 0x807FFFFF) | ((exponent + shift) << 23)
 
 
+def power(exponent, negative=False):
+    return (int(negative) << 31) | ((exponent + 127) << 23)
+
+
+def staple_operands(staple):
+    """List positions of the a and b chunks of one staple's first product, k = 0..2. For odd k the
+    b chunk comes first."""
+    base = 9 * staple
+    return [base, base + 3, base + 4], [base + 1, base + 2, base + 5]
+
+
 def tile_case(name, note, chunks, beta_word, seed):
     tile, _ = tile_sim.load_tile()
     tile.commit_seed(*seed)
@@ -105,6 +116,39 @@ def tile_cases(lattice):
     infinite[12][1] = 0x7F800000
     infinite[30][4] = 0xFF800000
     tile_case("tile_inf.hex", "word 1 of chunk 12 +Inf, word 4 of chunk 30 -Inf", infinite, beta_word, seed)
+
+    # Q(0, 0) of the first staple is 2^120 - 2^120, which cancels exactly at a large exponent
+    left, right = staple_operands(0)
+    cancel = [list(chunk) for chunk in chunks]
+    for n in left + right:
+        cancel[n] = [0] * 6
+    cancel[left[0]][0] = cancel[left[1]][0] = cancel[right[0]][0] = power(60)
+    cancel[right[1]][0] = power(60, negative=True)
+    tile_case("tile_cancel.hex", "first staple: element 0 of a chunks k = 0, 1 and of b chunk k = 0 2^60, "
+              "of b chunk k = 1 -2^60, its other a and b words zero", cancel, beta_word, seed)
+
+    # the same with 2^64, so Q(0, 0) overflows to +Inf and then takes a finite -2^128
+    overflow = [list(chunk) for chunk in chunks]
+    for n in left + right:
+        overflow[n] = [0] * 6
+    overflow[left[0]][0] = overflow[left[1]][0] = overflow[right[0]][0] = power(64)
+    overflow[right[1]][0] = power(64, negative=True)
+    result = tile_case("tile_overflow.hex", "first staple: element 0 of a chunks k = 0, 1 and of b chunk "
+                       "k = 0 2^64, of b chunk k = 1 -2^64, its other a and b words zero", overflow, beta_word, seed)
+    assert all(fma.is_nan(word) for word in result["words"])
+
+    # Every first product is an exact zero times a large word, so the staple sum stays zero. The
+    # heat-bath then takes the direct branch, and overrelaxation leaves the link alone.
+    product = [list(chunk) for chunk in chunks]
+    for staple in range(6):
+        left, right = staple_operands(staple)
+        for n in left:
+            product[n] = [0] * 6
+        for n in right:
+            product[n] = [scaled(word, 100) for word in chunks[n]]
+    result = tile_case("tile_zero_product.hex", "a chunks of every staple zero, b chunks scaled by 2^100",
+                       product, beta_word, seed)
+    assert result["visits"].get("direct", 0) == 3, result["visits"]
 
 
 def fma_cases():
@@ -206,7 +250,8 @@ def main():
           "its rejection-limit events", [word for x, mu in cluster.subsweep_links(0)
                                          for word in (4 * cluster.site_index(x) + mu, events[(x, mu)])])
     print(f"wrote tests/cases/tile_beta0.hex (DONE {done:05x}), tile_limit, tile_huge, tile_tiny, tile_zeros, "
-          "tile_inf, beta0 and limit params and expected links, sweep_request_tiles.hex, fma_extra.hex")
+          "tile_inf, tile_cancel, tile_overflow, tile_zero_product, beta0 and limit params and expected links, "
+          "sweep_request_tiles.hex, fma_extra.hex")
 
 
 if __name__ == "__main__":
