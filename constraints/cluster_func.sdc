@@ -1,0 +1,106 @@
+# gup_cluster, functional mode (times in ps, capacitance in fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+
+# AXI clock
+# Defined on the buffer after the divide-by-two flop, because a generated clock on the flop's own output
+# stops the clock tree builder.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+    [get_pins -hierarchical *u_axi_clk_buf/Y]
+
+# Forwarded AXI clock
+# The host's AXI master runs on s_axi_aclk, so the AXI port budgets count from this pin.
+create_generated_clock -name axi_clk_out -source [get_pins -hierarchical *u_axi_clk_buf/Y] -divide_by 1 \
+    [get_ports s_axi_aclk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan held off
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # Functional mode shifts nothing. The flow sets SCAN_EN_FREE instead, so that shift paths get hold repair.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # In the flow the enable itself gets no setup repair. It is constant in both sign-off modes, and at the
+    # functional budget its tree to every scan flop read 650 ps short after placement.
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Boundary cells
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The banks have a typical view only, so they get twice the derate of the other cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+
+set core [at_mean_arrival clk]
+set host [at_mean_arrival axi_clk_out]
+set axi [at_mean_arrival axi_clk]
+
+# Fabric fill and drain
+set fabric_in [get_ports {fill_valid fill_data[*] drain_ready}]
+set fabric_out [get_ports {fill_ready drain_valid drain_data[*]}]
+set_input_delay {*}$core -max 555 $fabric_in
+set_input_delay {*}$core -min 0 $fabric_in
+set_output_delay {*}$core -max 555 $fabric_out
+set_output_delay {*}$core -min 0 $fabric_out
+
+# Pass-through bus
+set pass_in [get_ports {pass_in_valid pass_in_data[*]}]
+set pass_out [get_ports {pass_out_valid pass_out_data[*]}]
+set_input_delay {*}$core -max 445 $pass_in
+set_input_delay {*}$core -min 0 $pass_in
+set_output_delay {*}$core -max 445 $pass_out
+set_output_delay {*}$core -min 0 $pass_out
+
+# AXI4-Lite against the forwarded clock
+set axi_in [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
+    s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*]
+    s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$host -max 1000 $axi_in
+set_input_delay {*}$host -min 0 $axi_in
+set_output_delay {*}$host -max 1000 $axi_out
+set_output_delay {*}$host -min 0 $axi_out
+
+# Status and interrupt
+set_output_delay {*}$core -max 600 [get_ports {status[*] irq}]
+set_output_delay {*}$core -min 0 [get_ports {status[*] irq}]
+
+# Scan ports
+# Chain 9 shifts through the AXI domain, so its ports are timed against axi_clk.
+set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 555 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 555 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$axi -max 555 [get_ports {scan_in[9]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$axi -max 555 [get_ports {scan_out[9]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[9]}]
+
+# Reset inputs
+set resets [get_ports {rst_n s_axi_aresetn}]
+set_input_delay {*}$core -max 0 $resets
+set_input_delay {*}$core -min 0 $resets
+# Both resets assert asynchronously, and the divider's clear is the two combined. Their paths are bounded
+# to one core cycle from the pin.
+set_max_delay 1111 -ignore_clock_latency -from $resets
+# Removal is not checked, because a two-flop synchronizer in each domain takes the release.
+set_false_path -hold -from $resets

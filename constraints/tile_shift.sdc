@@ -1,0 +1,32 @@
+# gup_tile, scan shift mode (times in ps, capacitance in fF)
+
+source /opt/signoff/sdc.tcl
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enabled
+# The mode holds scan_en high for its whole length, so only the chains are timed at the shift clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# Boundary cells
+set_load 10 [all_outputs]
+if {![info exists ::env(WRITE_TIMING_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Every port at the shift budget
+set outside [at_mean_arrival clk]
+set inputs [get_ports {rst_n dn_* up_ready scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

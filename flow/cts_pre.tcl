@@ -1,0 +1,22 @@
+# Ahead of the clock tree
+
+# Clock wires on M5
+# The platform estimates clock wires at 51 ohm/um, which M5 beats by more than half.
+set_wire_rc -clock -layer M5
+
+# Bank clocks off the tree
+# The tree builder would give the banks a macro tree of their own, clocked well ahead of their registers.
+# Their clock pins are taken off here and hung on the register tree once it stands.
+set ::bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "clock tree: [$inst getName] has no clock"
+        }
+        lappend ::bank_clock_pins [list $pin [$net getName]]
+        $pin disconnect
+    }
+}
+puts "clock tree: [llength $::bank_clock_pins] bank clock pins held off the tree"
