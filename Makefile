@@ -1,0 +1,109 @@
+# Gauge-update cluster: generation, benches, flow and sign-off
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 4
+
+.PHONY: all generate vectors model lint fma-test xcheck bench mutants early ci signoff own-checks handoff clean
+
+all: bench
+
+# Generated RTL and vectors
+# The ROM, subgroup map, chunk list and seed tables come from the program source in model/.
+generate:
+	$(PYTHON) model/seeds.py
+	$(PYTHON) model/program.py
+
+vectors: generate
+	$(PYTHON) model/fma.py
+	$(PYTHON) model/make_vectors.py
+
+# Protocol models, outside CI
+model:
+	bash model/murphi/run.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module gup_cluster \
+		$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') sim/fakeram7_2048x39.sv \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v -Wno-SPECIFYIGN
+
+# Own benches and checks
+fma-test:
+	bash tb/run_fma.sh
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# Benches through sign-off
+bench:
+	signoff run signoff/tile.toml --only lock,design,bench -j $(JOBS) --out build/signoff/tile.bench
+	signoff run signoff/cluster.toml --only lock,design,bench -j $(JOBS) --out build/signoff/cluster.bench
+
+mutants:
+	signoff run signoff/tile.toml --only mutants -j $(JOBS) --out build/signoff/tile.mutants
+	signoff run signoff/cluster.toml --only mutants -j $(JOBS) --out build/signoff/cluster.mutants
+
+include flow/flow.mk
+
+# Early constraint checks on the placed tile and the synthesized top
+early: tile-place cluster-synth
+	signoff run signoff/tile.toml --early $(FLOW_WORK_tile)/results/asap7/gup_tile/base/3_place.odb -j $(JOBS) --out build/signoff/tile.early
+	signoff run signoff/cluster.toml --early $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base/1_synth.v -j $(JOBS) --out build/signoff/cluster.early
+
+ci: bench xcheck fma-test tile-place early check-floorplan
+
+# Full sign-off from a clean checkout
+# Both levels are built to GDS, the tile's final views feed the top, and every check runs to the end, so that
+# one failure does not hide the next. The target fails if any of them failed.
+TILE_FINAL := $(FLOW_WORK_tile)/results/asap7/gup_tile/base
+CLUSTER_FINAL := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
+
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views VIEW_STAGE=6_final
+	$(MAKE) cluster-final VIEW_STAGE=6_final
+	@failed=""; \
+	signoff run signoff/tile.toml -j $(JOBS) || failed="$$failed tile"; \
+	signoff run signoff/cluster.toml -j $(JOBS) || failed="$$failed cluster"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# Own checks on the sign-off runs' final netlists and parasitics
+own-checks:
+	@failed=""; \
+	for corner in slow fast; do \
+		CORNER=$$corner TOP_DIR=build/signoff/cluster TILE_DIR=build/signoff/tile \
+			sta -no_init -no_splash -exit scripts/flat_sta.tcl || failed="$$failed flat_sta_$$corner"; \
+	done; \
+	bash scripts/scan/scan_shift.sh tile build/signoff/tile/layout/final.v || failed="$$failed scan_tile"; \
+	bash scripts/scan/scan_shift.sh cluster build/signoff/cluster/layout/final.v build/signoff/tile/layout/final.v \
+		|| failed="$$failed scan_cluster"; \
+	XCHECK_DIR=build/xcheck-final bash scripts/xcheck.sh --netlist build/signoff/cluster/layout/final.v \
+		build/signoff/tile/layout/final.v || failed="$$failed xcheck_final"; \
+	for level in tile cluster; do \
+		ODB=$(FLOW_WORK_$$level)/results/asap7/gup_$$level/base/6_final.odb \
+			openroad -exit -no_init -no_splash scripts/vt_share.tcl || failed="$$failed vt_share_$$level"; \
+	done; \
+	LEVEL=tile ODB=$(TILE_FINAL)/6_final.odb CONFIG=flow/tile/config.mk \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_tile"; \
+	LEVEL=cluster ODB=$(CLUSTER_FINAL)/6_final.odb CONFIG=flow/cluster/config.mk \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_cluster"; \
+	ODB=$(TILE_FINAL)/6_final.odb SDC=constraints/tile_func.sdc SPEF=build/signoff/tile/parasitics/slow.spef \
+		OUT=build/handoff/rf_table.rst openroad -exit -no_init -no_splash scripts/rf_table.tcl || failed="$$failed rf_table"; \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+# Hand-off views for chip integration
+handoff:
+	mkdir -p build/handoff
+	cp $(TILE_FINAL)/6_final.gds build/handoff/gup_tile.gds
+	cp $(TILE_FINAL)/6_final.v build/handoff/gup_tile.v
+	cp $(TILE_FINAL)/6_final.spef build/handoff/gup_tile.spef
+	cp $(VIEWS_DIR)/gup_tile.lef $(VIEWS_DIR)/gup_tile_*.lib build/handoff/
+	cp $(CLUSTER_FINAL)/6_final.gds build/handoff/gup_cluster.gds
+	cp $(CLUSTER_FINAL)/6_final.v build/handoff/gup_cluster.v
+	cp $(CLUSTER_FINAL)/6_final.spef build/handoff/gup_cluster.spef
+	cp $(CLUSTER_FINAL)/6_final.sdc build/handoff/gup_cluster.sdc
+	$(MAKE) cluster-views
+
+clean:
+	rm -rf build/signoff build/flow-tile build/flow-cluster build/views build/handoff build/scan build/xcheck*

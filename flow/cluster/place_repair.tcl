@@ -1,0 +1,13 @@
+# Setup repair after legalization
+
+# The stock flow repairs timing only once the tree stands. The top's reset and scheduler nets reach most of
+# the die, so they are buffered and sized here already, against the constraints read afresh.
+source $::env(GUP_SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
