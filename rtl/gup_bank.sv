@@ -1,9 +1,11 @@
 // One link-store bank: a 2048 x 39 SRAM with a (39,32) Hsiao SEC-DED code.
-// Every write is encoded, and every read is corrected and flagged three cycles after its request.
+// Words arrive encoded from the scheduler's write registers, and every read is corrected and flagged
+// three cycles after its request.
 // The error flags are gated by the read, and the data is valid only in the scheduled return cycle.
 // We register the SRAM's address, data, write enable and chip enable, and the corrected output.
 // H matrix: data bit i has the i-th weight-3 column in ascending order (7'h07, 7'h38 and 7'h61 left out),
-// check bit r has column 1 << r, so the rows carry 14 or 15 ones.
+// check bit r has column 1 << r, so the rows carry 14 or 15 ones. The scheduler's encoder uses the same
+// columns.
 module gup_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,7 +13,7 @@ module gup_bank (
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [10:0] req_addr,
-  input  logic [31:0] req_wdata,
+  input  logic [38:0] req_wdata,
 
   output logic [31:0] rd_data,
   output logic        rd_single,
@@ -21,8 +23,8 @@ module gup_bank (
   input  logic [38:0] inj_mask,
   output logic        inj_done,
 
-  output logic [15:0] corr_count,
-  output logic [15:0] uncorr_count,
+  output logic [7:0]  corr_count,
+  output logic [7:0]  uncorr_count,
   input  logic        count_clear
 );
 
@@ -34,21 +36,13 @@ module gup_bank (
     7'h1A, 7'h19, 7'h16, 7'h15, 7'h13, 7'h0E, 7'h0D, 7'h0B
   };
 
-  // Encoder
-  logic [6:0] write_check;
-
-  always_comb begin
-    write_check = '0;
-    for (int i = 0; i < 32; i++) begin
-      write_check = write_check ^ (DATA_COLUMNS[7 * i +: 7] & {7{req_wdata[i]}});
-    end
-  end
-
   // Error injection, once per arming
   logic inject;
+  logic inj_live;
   logic inj_taken;
 
-  assign inject = req_valid & req_write & inj_armed & ~inj_taken;
+  assign inj_live = inj_armed & ~inj_taken;
+  assign inject = req_valid & req_write & inj_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,10 +73,11 @@ module gup_bank (
     end
   end
 
-  // Address and write word carry no reset, since the chip enable guards them
+  // Address and write word carry no reset, since the chip enable guards them. The mask is applied
+  // whenever an injection is armed, because the write enable alone decides whether the word is used.
   always_ff @(posedge clk) begin
     ram_addr <= req_addr;
-    ram_wdata <= {write_check, req_wdata} ^ (inject ? inj_mask : 39'd0);
+    ram_wdata <= req_wdata ^ (inj_live ? inj_mask : 39'd0);
   end
 
   // SRAM
@@ -148,22 +143,23 @@ module gup_bank (
     rd_data <= ram_rdata[31:0] ^ data_flip;
   end
 
-  // Saturating error counters. An event in the clearing cycle counts as the first one.
+  // Saturating error counters. An event in the clearing cycle counts as the first one. Eight bits are
+  // enough, because a bank that fills them has a fault that the host must act on whatever the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corr_count <= '0;
       uncorr_count <= '0;
     end else begin
       if (count_clear) begin
-        corr_count <= 16'(rd_single);
-      end else if (rd_single && corr_count != 16'hFFFF) begin
-        corr_count <= corr_count + 16'd1;
+        corr_count <= 8'(rd_single);
+      end else if (rd_single && corr_count != 8'hFF) begin
+        corr_count <= corr_count + 8'd1;
       end
 
       if (count_clear) begin
-        uncorr_count <= 16'(rd_double);
-      end else if (rd_double && uncorr_count != 16'hFFFF) begin
-        uncorr_count <= uncorr_count + 16'd1;
+        uncorr_count <= 8'(rd_double);
+      end else if (rd_double && uncorr_count != 8'hFF) begin
+        uncorr_count <= uncorr_count + 8'd1;
       end
     end
   end

@@ -146,7 +146,7 @@ module gup_cluster #(
   logic         cycles_valid;
   logic [8:0]   corr_event;
   logic [8:0]   uncorr_event;
-  logic [287:0] ecc_counts;
+  logic [143:0] ecc_counts;
   logic         inj_done;
 
   gup_regs #(
@@ -194,7 +194,7 @@ module gup_cluster #(
   logic [8:0]       bank_req_valid;
   logic [8:0]       bank_req_write;
   logic [8:0][10:0] bank_req_addr;
-  logic [8:0][31:0] bank_req_wdata;
+  logic [8:0][38:0] bank_req_wdata;
   logic [8:0][31:0] bank_rd_data;
   logic [8:0]       bank_rd_single;
   logic [8:0]       bank_rd_double;
@@ -214,8 +214,8 @@ module gup_cluster #(
       .inj_armed    (inj_armed_bank[k]),
       .inj_mask     (inj_mask),
       .inj_done     (bank_inj_done[k]),
-      .corr_count   (ecc_counts[32 * k +: 16]),
-      .uncorr_count (ecc_counts[32 * k + 16 +: 16]),
+      .corr_count   (ecc_counts[16 * k +: 8]),
+      .uncorr_count (ecc_counts[16 * k + 8 +: 8]),
       .count_clear  (ecc_clear[k])
     );
   end
@@ -253,7 +253,7 @@ module gup_cluster #(
   logic             load_taken;
   logic             row_req_valid;
   logic [9:0]       row_req_link;
-  logic [1:0]       row_req_row;
+  logic [2:0][8:0]  row_req_bank;
   logic             row_req_taken;
   logic             link_job_valid;
   logic [9:0]       link_job_link;
@@ -335,7 +335,7 @@ module gup_cluster #(
     .load_taken      (load_taken),
     .row_req_valid   (row_req_valid),
     .row_req_link    (row_req_link),
-    .row_req_row     (row_req_row),
+    .row_req_bank    (row_req_bank),
     .row_req_taken   (row_req_taken),
     .link_job_valid  (link_job_valid),
     .link_job_link   (link_job_link),
@@ -407,7 +407,7 @@ module gup_cluster #(
     .load_taken      (load_taken),
     .row_req_valid   (row_req_valid),
     .row_req_link    (row_req_link),
-    .row_req_row     (row_req_row),
+    .row_req_bank    (row_req_bank),
     .row_req_taken   (row_req_taken),
     .row_elem_valid  (row_elem_valid),
     .row_elem_index  (row_elem_index),

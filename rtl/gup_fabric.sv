@@ -53,7 +53,7 @@ module gup_fabric #(
   // Row reader
   output logic               row_req_valid,
   output logic [9:0]         row_req_link,
-  output logic [1:0]         row_req_row,
+  output logic [2:0][8:0]    row_req_bank,
   input  logic               row_req_taken,
   input  logic               row_elem_valid,
   input  logic [1:0]         row_elem_index,
@@ -95,9 +95,12 @@ module gup_fabric #(
   assign drain_valid = drain_valid_q && port_rst_n;
 
   // Fill holding register
-  // Tag bits 31:24 are reserved and not kept
+  // The tag is compared with the oldest open request as the beat is taken, and only the result is
+  // kept. Only a taken answer moves the sequence number, and a new run number comes with a START,
+  // when no request is open, so the result holds for as long as the beat is held.
   logic         fill_held;
-  logic [247:0] fill_beat;
+  logic [223:0] fill_beat;
+  logic         fill_tag_match;
   logic         fill_release;
   logic         fill_accept;
 
@@ -119,23 +122,22 @@ module gup_fabric #(
 
   always_ff @(posedge clk) begin
     if (fill_accept) begin
-      fill_beat <= {fill_data[255:224], fill_data[215:0]};
+      fill_beat <= {fill_data[255:224], fill_data[191:0]};
+      fill_tag_match <= (fill_data[199:192] == run_number) && (fill_data[215:200] == open_seq);
     end
   end
 
   // Fill decode
   logic [31:0] fill_header;
-  logic [23:0] fill_tag;
   logic [3:0]  fill_type;
   logic        halo_match;
   logic        go_match;
   logic        drop;
   logic        load_started;
 
-  assign fill_header = fill_beat[247:216];
-  assign fill_tag = fill_beat[215:192];
+  assign fill_header = fill_beat[223:192];
   assign fill_type = fill_header[3:0];
-  assign halo_match = open_valid && (fill_tag[7:0] == run_number) && (fill_tag[23:8] == open_seq);
+  assign halo_match = open_valid && fill_tag_match;
   assign go_match = waiting_go && (fill_header[23:16] == run_number) && (fill_header[31:24] == subsweep_number);
 
   assign load_link = fill_header[15:6];
@@ -236,6 +238,8 @@ module gup_fabric #(
   // Two row reads can be open at once, so a link's three rows are read back to back instead of
   // one per bank round trip. Requests are spaced three cycles apart because the crossbar returns
   // one row element a cycle, so the elements of consecutive rows arrive in order and never meet.
+  // A row claims its read entry when it is loaded into the request register, which also holds the
+  // row's three banks, so the scheduler's bank check starts from flops.
   localparam int ROW_SPACING = 3;
 
   logic [9:0]       dump_link;
@@ -250,6 +254,11 @@ module gup_fabric #(
   logic [1:0]       read_row  [2];
   logic [191:0]     read_data [2];
   logic             issue_entry;
+  logic             row_load;
+  logic [9:0]       next_link;
+  logic [1:0]       next_row;
+  logic [1:0]       next_rotation;
+  logic             row_req_held;
   logic             fill_entry;
   logic             send_entry;
   logic             row_beat_valid;
@@ -258,10 +267,31 @@ module gup_fabric #(
   logic             row_beat_dump_last;
   logic             row_beat_take;
 
-  assign row_req_valid = !read_busy[issue_entry] && (spacing == 2'd0) && (dump_issuing || (link_count != '0));
-  assign row_req_link = dump_issuing ? dump_link : link_fifo[link_head];
-  assign row_req_row = dump_issuing ? dump_row : link_row;
-  assign link_pop = row_req_taken && !dump_issuing && (link_row == 2'd2);
+  assign row_load = (!row_req_held || row_req_taken) && !read_busy[issue_entry] && (dump_issuing || (link_count != '0));
+  assign next_link = dump_issuing ? dump_link : link_fifo[link_head];
+  assign next_row = dump_issuing ? dump_row : link_row;
+  assign next_rotation = rotation_of(next_link[9:2]);
+  assign link_pop = row_load && !dump_issuing && (link_row == 2'd2);
+  assign row_req_valid = row_req_held && (spacing == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_req_held <= 1'b0;
+    end else if (row_load) begin
+      row_req_held <= 1'b1;
+    end else if (row_req_taken) begin
+      row_req_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      row_req_link <= next_link;
+      for (int e = 0; e < 3; e++) begin
+        row_req_bank[e] <= 9'(1) << bank_of(next_row, 2'(e), next_rotation);
+      end
+    end
+  end
 
   // Finished rows leave in read order
   assign row_beat_valid = read_full[send_entry];
@@ -304,6 +334,9 @@ module gup_fabric #(
 
       if (row_req_taken) begin
         spacing <= 2'(ROW_SPACING - 1);
+      end
+
+      if (row_load) begin
         issue_entry <= !issue_entry;
         read_busy[issue_entry] <= 1'b1;
         read_dump[issue_entry] <= dump_issuing;
@@ -342,9 +375,9 @@ module gup_fabric #(
 
   // Row address and data
   always_ff @(posedge clk) begin
-    if (row_req_taken) begin
-      read_link[issue_entry] <= row_req_link;
-      read_row[issue_entry] <= row_req_row;
+    if (row_load) begin
+      read_link[issue_entry] <= next_link;
+      read_row[issue_entry] <= next_row;
     end
     // Constant selects only: Yosys read the variable part-select into an array entry as element 0 alone
     for (int entry = 0; entry < 2; entry++) begin

@@ -46,7 +46,7 @@ module gup_regs
   input  logic         cycles_valid,
   input  logic [8:0]   corr_event,
   input  logic [8:0]   uncorr_event,
-  input  logic [287:0] ecc_counts,
+  input  logic [143:0] ecc_counts,
   input  logic         inj_done,
 
   output logic [3:0]   status,
@@ -362,7 +362,7 @@ module gup_regs
       default: begin
         for (int k = 0; k < BANKS; k++) begin
           if (offset == REG_ECC_COUNT0 + 8'(4 * k)) begin
-            read_word = ecc_counts[32 * k +: 32];
+            read_word = {8'd0, ecc_counts[16 * k + 8 +: 8], 8'd0, ecc_counts[16 * k +: 8]};
           end
         end
       end

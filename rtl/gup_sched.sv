@@ -8,8 +8,9 @@
 // stage sends one bank chunk and one halo request a cycle. A chunk that finds its pool full is
 // dropped and its tile picked again later. The three reads of a bank chunk are staggered by one cycle so that
 // its elements reach the column bus back to back, and the last four issued reads are kept to plan
-// the bank use. Write-back words come in from the four columns at once, one write register each,
-// and LOAD rows use three of those registers. The sub-sweep ends with a DONE beat once all 128
+// the bank use. Write-back words from the four columns and the words of LOAD rows share one write
+// register, write-back first, and are encoded as they enter it, so the bank path after the write
+// decision carries no encoder. The sub-sweep ends with a DONE beat once all 128
 // links are back in the banks and their LINK beats are accepted.
 module gup_sched
   import gup_pkg::*;
@@ -43,7 +44,7 @@ module gup_sched
   output logic [8:0]         bank_req_valid,
   output logic [8:0]         bank_req_write,
   output logic [8:0][10:0]   bank_req_addr,
-  output logic [8:0][31:0]   bank_req_wdata,
+  output logic [8:0][38:0]   bank_req_wdata,
   output logic               read_valid,
   output logic               read_row,
   output logic [3:0]         read_tile,
@@ -76,7 +77,7 @@ module gup_sched
   output logic               load_taken,
   input  logic               row_req_valid,
   input  logic [9:0]         row_req_link,
-  input  logic [1:0]         row_req_row,
+  input  logic [2:0][8:0]    row_req_bank,
   output logic               row_req_taken,
   output logic               link_job_valid,
   output logic [9:0]         link_job_link,
@@ -106,18 +107,23 @@ module gup_sched
 );
 
   localparam int LINKS_PER_SUBSWEEP = 128;
-  // Halo requests leave at most one every two cycles on drain and are answered within R = 64
-  // cycles, so 32 open requests cover a round trip. Further requests wait while it is full.
-  localparam int OPEN_DEPTH = 32;
+  // In the staple phase a tile takes a chunk about every 27 cycles and about a quarter of the staple
+  // chunks are halo chunks, so twelve to sixteen tiles open a request every seven to ten cycles. An
+  // answer comes R = 64 cycles after its request, plus a few cycles on each side, so eight to ten
+  // requests are open. Sixteen entries leave room for the start of a link, whose first five chunks
+  // are requested together. Further requests wait while the queue is full.
+  localparam int OPEN_DEPTH = 16;
   localparam int OPEN_BITS = $clog2(OPEN_DEPTH);
-  localparam int HALO_DEPTH = 4;
+  // Drain takes a HALO_REQ beat at most every other cycle, so two queued requests keep it busy
+  localparam int HALO_DEPTH = 2;
   localparam int TILE_BITS = 4;
   localparam logic [5:0] LAST_CURSOR = 6'(CHUNKS_PER_LINK);
 
-  // Chunks waiting for the issue stage. Eight bank chunks give two for each column, since a column
-  // bus takes one bank chunk every three cycles and bank conflicts hold some back. Halo requests
-  // leave at most one every two cycles on drain, so two halo chunks are enough.
-  localparam int BANK_POOL = 8;
+  // Chunks waiting for the issue stage. A column bus takes one bank chunk every three cycles, so
+  // four bank chunks keep the buses busy while a bank conflict holds one back. Halo requests leave
+  // at most one every two cycles on drain, so two halo chunks are enough.
+  localparam int BANK_POOL = 4;
+  localparam int POOL_BITS = $clog2(BANK_POOL);
   localparam int HALO_POOL = 2;
 
   typedef enum logic [2:0] {
@@ -129,6 +135,24 @@ module gup_sched
     S_DONE,
     S_DRAIN
   } state_t;
+
+  // Check bits of the (39,32) Hsiao code. The columns are those of gup_bank's decoder, data bit 31
+  // first, and every bench run fails on a mismatch because each read would then be flagged.
+  localparam logic [223:0] DATA_COLUMNS = {
+    7'h70, 7'h68, 7'h64, 7'h62, 7'h58, 7'h54, 7'h52, 7'h51,
+    7'h4C, 7'h4A, 7'h49, 7'h46, 7'h45, 7'h43, 7'h34, 7'h32,
+    7'h31, 7'h2C, 7'h2A, 7'h29, 7'h26, 7'h25, 7'h23, 7'h1C,
+    7'h1A, 7'h19, 7'h16, 7'h15, 7'h13, 7'h0E, 7'h0D, 7'h0B
+  };
+
+  function automatic logic [6:0] check_bits(input logic [31:0] data);
+    logic [6:0] check;
+    check = '0;
+    for (int i = 0; i < 32; i++) begin
+      check = check ^ (DATA_COLUMNS[7 * i +: 7] & {7{data[i]}});
+    end
+    return check;
+  endfunction
 
   function automatic logic [8:0] bank_onehot(input logic [1:0] i, input logic [1:0] j, input logic [1:0] r);
     return 9'(1) << bank_of(i, j, r);
@@ -185,15 +209,16 @@ module gup_sched
   logic [2:0]           halo_pool_slot   [HALO_POOL];
   logic [16:0]          halo_pool_fields [HALO_POOL];
 
-  // Pipeline stage A: pick a tile with a free slot, counting a slot freed in this cycle
+  // Pipeline stage A: pick a tile with a free slot, counting a slot freed in this cycle. The round
+  // robin starts above the last pick and wraps to the lowest eligible tile.
   logic [TILES-1:0]     eligible;
-  logic [TILE_BITS-1:0] pick_last;
+  logic [TILES-1:0]     pick_above;
+  logic [TILES-1:0]     pick_upper;
+  logic [TILES-1:0]     pick_onehot;
+  logic [TILES-1:0]     pick_after;
   logic                 pick_found;
-  logic [TILE_BITS-1:0] pick_tile;
   logic                 a_valid;
-  logic [TILE_BITS-1:0] a_tile;
-  logic [7:0]           a_site;
-  logic [5:0]           a_cursor;
+  logic [TILES-1:0]     a_select;
   logic                 b_valid;
 
   always_comb begin
@@ -201,39 +226,62 @@ module gup_sched
       eligible[t] = active[t] && !queued[t] && (cursor[t] != LAST_CURSOR)
                     && ((credit[t] != 3'd0) || (free_valid[t % 4] && free_row[t % 4] == 2'(t / 4)));
     end
-    pick_found = 1'b0;
-    pick_tile = '0;
-    for (int k = 1; k <= TILES; k++) begin
-      if (!pick_found && eligible[(int'(pick_last) + k) % TILES]) begin
-        pick_found = 1'b1;
-        pick_tile = TILE_BITS'((int'(pick_last) + k) % TILES);
+    pick_upper = eligible & pick_above;
+    pick_found = (eligible != '0);
+    pick_onehot = '0;
+    for (int t = TILES - 1; t >= 0; t--) begin
+      if ((pick_upper != '0) ? pick_upper[t] : eligible[t]) begin
+        pick_onehot = TILES'(1) << t;
+      end
+    end
+    begin
+      logic below;
+      below = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        pick_after[t] = below;
+        below = below || pick_onehot[t];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_last <= '0;
+      pick_above <= '0;
       a_valid <= 1'b0;
     end else begin
       a_valid <= pick_found;
       if (pick_found) begin
-        pick_last <= pick_tile;
+        pick_above <= pick_after;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    a_tile <= pick_tile;
-    a_site <= site_of(link_n[pick_tile][6:0], parity);
-    a_cursor <= cursor[pick_tile];
+    a_select <= pick_onehot;
   end
 
-  // Stage B: chunk list
+  // Stage B: the picked tile's link and cursor, and the chunk list. Neither changes while the tile
+  // is queued, so they are read here rather than in the pick cycle.
+  logic [TILE_BITS-1:0] a_tile;
+  logic [7:0]           a_link;
+  logic [5:0]           a_cursor;
   logic [TILE_BITS-1:0] b_tile;
   logic [7:0]           b_site;
   logic [2:0]           b_slot;
   logic [12:0]          b_entry;
+
+  always_comb begin
+    a_tile = '0;
+    a_link = '0;
+    a_cursor = '0;
+    for (int t = 0; t < TILES; t++) begin
+      if (a_select[t]) begin
+        a_tile = a_tile | TILE_BITS'(t);
+        a_link = a_link | link_n[t];
+        a_cursor = a_cursor | cursor[t];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,7 +293,7 @@ module gup_sched
 
   always_ff @(posedge clk) begin
     b_tile <= a_tile;
-    b_site <= a_site;
+    b_site <= site_of(a_link[6:0], parity);
     b_slot <= 3'(a_cursor % 6'd5);
     b_entry <= chunk_entry(mu, a_cursor);
   end
@@ -332,48 +380,27 @@ module gup_sched
   assign read_slot = read_hist_slot[3];
   assign read_bank = read_hist_bank[3];
 
-  // Write registers, one for each column
-  logic [3:0]       write_valid;
-  logic [10:0]      write_addr [4];
-  logic [8:0]       write_bank [4];
-  logic [31:0]      write_data [4];
-  logic [8:0]       write_mask;
-  logic [3:0]       write_go;
-  logic [3:0]       write_free;
-  logic [8:0]       write_hit;
-  logic [8:0][10:0] write_hit_addr;
-  logic [8:0][31:0] write_hit_data;
+  // Write registers, holding encoded words. Write-back words use register 0, and a LOAD row goes
+  // through both, two words a cycle.
+  logic [1:0]  write_valid;
+  logic [10:0] write_addr [2];
+  logic [8:0]  write_bank [2];
+  logic [38:0] write_word [2];
+  logic [8:0]  write_mask;
+  logic [1:0]  write_go;
+  logic [1:0]  write_free;
+  logic [8:0]  write_hit;
+  logic [8:0]  write_second;
 
+  // A write goes when no read holds its bank now, register 0 first on a shared bank
   always_comb begin
-    write_mask = '0;
-    for (int w = 0; w < 4; w++) begin
-      if (write_valid[w]) begin
-        write_mask = write_mask | write_bank[w];
-      end
-    end
-  end
-
-  // A write goes when no read holds its bank now, lower columns first on a shared bank
-  always_comb begin
-    logic [8:0] bank_taken;
-    bank_taken = use_now;
-    write_hit = '0;
-    write_hit_addr = '0;
-    write_hit_data = '0;
-    for (int w = 0; w < 4; w++) begin
-      write_go[w] = write_valid[w] && ((write_bank[w] & bank_taken) == '0);
-      write_free[w] = !write_valid[w] || write_go[w];
-      if (write_go[w]) begin
-        bank_taken = bank_taken | write_bank[w];
-        write_hit = write_hit | write_bank[w];
-        for (int b = 0; b < BANKS; b++) begin
-          if (write_bank[w][b]) begin
-            write_hit_addr[b] = write_addr[w];
-            write_hit_data[b] = write_data[w];
-          end
-        end
-      end
-    end
+    write_mask = (write_valid[0] ? write_bank[0] : 9'd0) | (write_valid[1] ? write_bank[1] : 9'd0);
+    write_go[0] = write_valid[0] && ((write_bank[0] & use_now) == '0);
+    write_go[1] = write_valid[1] && ((write_bank[1] & use_now) == '0)
+                  && !(write_valid[0] && ((write_bank[0] & write_bank[1]) != '0));
+    write_free = ~write_valid | write_go;
+    write_second = write_go[1] ? write_bank[1] : 9'd0;
+    write_hit = (write_go[0] ? write_bank[0] : 9'd0) | write_second;
   end
 
   // Bank requests, registered in the banks
@@ -393,11 +420,17 @@ module gup_sched
 
   assign bank_req_valid = use_now | write_hit;
   assign bank_req_write = write_hit;
-  assign bank_req_wdata = write_hit_data;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_req_addr[b] = write_hit[b] ? write_hit_addr[b] : read_addr[b];
+      bank_req_wdata[b] = write_second[b] ? write_word[1] : write_word[0];
+      if (write_second[b]) begin
+        bank_req_addr[b] = write_addr[1];
+      end else if (write_hit[b]) begin
+        bank_req_addr[b] = write_addr[0];
+      end else begin
+        bank_req_addr[b] = read_addr[b];
+      end
     end
   end
 
@@ -413,7 +446,7 @@ module gup_sched
   logic [2:0][8:0] read_block;
   logic [3:0]      column_block;
   logic [3:0][1:0] column_count;
-  logic [2:0]      halo_count;
+  logic [1:0]      halo_count;
   logic [BANK_POOL-1:0] bank_ready;
   logic [HALO_POOL-1:0] halo_ready;
   logic            request_valid;
@@ -438,31 +471,23 @@ module gup_sched
     for (int p = 0; p < HALO_POOL; p++) begin
       logic [1:0] column;
       column = 2'(halo_pool_tile[p]);
-      halo_ready[p] = halo_pool_valid[p] && !cfg_valid[column] && ((halo_count + 3'(request_valid)) < 3'(HALO_DEPTH))
+      halo_ready[p] = halo_pool_valid[p] && !cfg_valid[column] && ((halo_count + 2'(request_valid)) < 2'(HALO_DEPTH))
                       && ((open_count + (OPEN_BITS + 1)'(request_valid)) < (OPEN_BITS + 1)'(OPEN_DEPTH));
     end
   end
 
-  // Row reads of the fabric unit go first
-  logic [1:0]      row_rotation;
-  logic [2:0][8:0] row_bank;
-  logic            row_win;
+  // Row reads of the fabric unit go first. Their banks come worked out from the fabric unit.
+  logic row_win;
 
-  always_comb begin
-    row_rotation = rotation_of(row_req_link[9:2]);
-    for (int e = 0; e < 3; e++) begin
-      row_bank[e] = bank_onehot(row_req_row, 2'(e), row_rotation);
-    end
-    row_win = row_req_valid && banks_free(row_bank, read_block);
-  end
+  assign row_win = row_req_valid && banks_free(row_req_bank, read_block);
 
   assign row_req_taken = row_win;
 
   // Round-robin pick of one bank chunk and one halo request
-  logic [2:0]           bank_last;
+  logic [POOL_BITS-1:0] bank_last;
   logic                 halo_last;
   logic                 bank_win;
-  logic [2:0]           bank_entry;
+  logic [POOL_BITS-1:0] bank_entry;
   logic                 halo_win;
   logic                 halo_entry;
   logic [TILE_BITS-1:0] bank_tile;
@@ -476,7 +501,7 @@ module gup_sched
     for (int k = 1; k <= BANK_POOL; k++) begin
       if (!bank_win && bank_ready[(int'(bank_last) + k) % BANK_POOL]) begin
         bank_win = 1'b1;
-        bank_entry = 3'((int'(bank_last) + k) % BANK_POOL);
+        bank_entry = POOL_BITS'((int'(bank_last) + k) % BANK_POOL);
       end
     end
     for (int k = 1; k <= HALO_POOL; k++) begin
@@ -507,7 +532,7 @@ module gup_sched
         halo_last <= halo_entry;
       end
       for (int p = 0; p < BANK_POOL; p++) begin
-        if (bank_win && bank_entry == 3'(p)) begin
+        if (bank_win && bank_entry == POOL_BITS'(p)) begin
           bank_pool_valid[p] <= 1'b0;
         end
         if (c_bank_place[p]) begin
@@ -565,7 +590,7 @@ module gup_sched
     read_hist_slot[0] <= bank_pool_slot[bank_entry];
     if (row_win) begin
       read_hist_link[0] <= row_req_link;
-      read_hist_bank[0] <= row_bank;
+      read_hist_bank[0] <= row_req_bank;
     end else begin
       read_hist_link[0] <= bank_pool_link[bank_entry];
       read_hist_bank[0] <= bank_pool_bank[bank_entry];
@@ -608,14 +633,14 @@ module gup_sched
 
   // Halo request FIFO
   logic [32:0] halo_fifo [HALO_DEPTH];
-  logic [1:0]  halo_head;
-  logic [1:0]  halo_tail;
+  logic        halo_head;
+  logic        halo_tail;
   logic [15:0] issue_seq;
   logic        halo_pop;
 
   assign halo_pop = halo_req_valid && halo_req_ready;
-  assign halo_req_valid = (halo_count != 3'd0);
-  assign {halo_req_seq, halo_req_index, halo_req_column, halo_req_dir, halo_req_coords} = halo_fifo[halo_head];
+  assign halo_req_valid = (halo_count != 2'd0);
+  assign {halo_req_seq, halo_req_index, halo_req_column, halo_req_dir, halo_req_coords} = halo_head ? halo_fifo[1] : halo_fifo[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -624,18 +649,22 @@ module gup_sched
       halo_count <= '0;
     end else begin
       if (request_valid) begin
-        halo_tail <= halo_tail + 2'd1;
+        halo_tail <= !halo_tail;
       end
       if (halo_pop) begin
-        halo_head <= halo_head + 2'd1;
+        halo_head <= !halo_head;
       end
-      halo_count <= halo_count + 3'(request_valid) - 3'(halo_pop);
+      halo_count <= halo_count + 2'(request_valid) - 2'(halo_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      halo_fifo[halo_tail] <= {issue_seq, request_fields};
+      if (halo_tail) begin
+        halo_fifo[1] <= {issue_seq, request_fields};
+      end else begin
+        halo_fifo[0] <= {issue_seq, request_fields};
+      end
     end
   end
 
@@ -676,56 +705,107 @@ module gup_sched
     end
   end
 
-  // Up words from the tiles, one column each, and at most one DONE a cycle with column 0 first
-  logic [3:0][1:0]           up_wb_i;
-  logic [3:0][1:0]           up_wb_j;
-  logic [3:0]                up_wb_low;
-  logic [3:0][7:0]           up_site;
-  logic [3:0]                up_wb_write;
-  logic [3:0]                up_take;
-  logic                      up_done;
-  logic [TILE_BITS-1:0]      done_tile;
-  logic [16:0]               done_data;
+  // Up words from the tiles, one column a cycle in round robin, into a register that the write
+  // register and the DONE handling read in the next cycle. A DONE word waits in its column while the
+  // fabric unit's link queue is full, and the round robin passes over it meanwhile.
+  logic [3:0]           up_eligible;
+  logic [3:0]           up_select;
+  logic [3:0]           up_above;
+  logic                 up_found;
+  logic [1:0]           up_column;
+  logic [1:0]           up_pick_row;
+  logic [1:0]           up_pick_kind;
+  logic [31:0]          up_pick_data;
+  logic                 up_load;
+  logic                 up_held;
+  logic [TILE_BITS-1:0] up_tile;
+  logic [1:0]           up_kind_q;
+  logic [31:0]          up_data_q;
+  logic                 up_poisoned;
+  logic                 up_take;
+  logic                 up_wb_write;
+  logic                 up_done;
+  logic [1:0]           up_wb_i;
+  logic [1:0]           up_wb_j;
+  logic                 up_wb_low;
+  logic [7:0]           up_site;
+  logic [TILE_BITS-1:0] done_tile;
+  logic [16:0]          done_data;
 
   always_comb begin
-    up_done = 1'b0;
-    done_tile = '0;
-    done_data = '0;
+    logic [3:0] upper;
     for (int c = 0; c < 4; c++) begin
       logic [TILE_BITS-1:0] tile;
-      logic [4:0]           count;
-      logic [3:0]           element;
-      logic [16:0]          word;
       tile = {up_row[c], 2'(c)};
-      count = wb_count[tile];
-      element = count[4:1];
-      word = 17'(up_data[c]);
-      up_wb_low[c] = count[0];
-      up_site[c] = site_of(link_n[tile][6:0], parity);
-      up_wb_i[c] = (element >= 4'd6) ? 2'd2 : (element >= 4'd3) ? 2'd1 : 2'd0;
-      up_wb_j[c] = 2'(element - 4'(3 * up_wb_i[c]));
-      up_wb_write[c] = 1'b0;
-      up_ready[c] = 1'b1;
-      case (up_kind[c])
-        UP_WB: begin
-          if (!poison[tile]) begin
-            up_ready[c] = write_free[c];
-            up_wb_write[c] = up_valid[c] && write_free[c];
-          end
-        end
-        UP_DONE: begin
-          up_ready[c] = !up_done && (link_job_ready || poison[tile]);
-          if (up_valid[c] && up_ready[c]) begin
-            up_done = 1'b1;
-            done_tile = tile;
-            done_data = word[16:0];
-          end
-        end
-        default: begin
-        end
-      endcase
-      up_take[c] = up_valid[c] && up_ready[c];
+      up_eligible[c] = up_valid[c] && ((up_kind[c] != UP_DONE) || link_job_ready || poison[tile]);
     end
+    upper = up_eligible & up_above;
+    up_found = (up_eligible != '0);
+    up_select = '0;
+    up_column = '0;
+    for (int c = 3; c >= 0; c--) begin
+      if ((upper != '0) ? upper[c] : up_eligible[c]) begin
+        up_select = 4'(1) << c;
+        up_column = 2'(c);
+      end
+    end
+    up_pick_row = '0;
+    up_pick_kind = '0;
+    up_pick_data = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (up_select[c]) begin
+        up_pick_row = up_pick_row | up_row[c];
+        up_pick_kind = up_pick_kind | up_kind[c];
+        up_pick_data = up_pick_data | up_data[c];
+      end
+    end
+  end
+
+  assign up_load = up_found && (!up_held || up_take);
+  assign up_ready = up_load ? up_select : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_held <= 1'b0;
+      up_above <= '0;
+    end else begin
+      if (up_load) begin
+        up_held <= 1'b1;
+        up_above <= {|up_select[2:0], |up_select[1:0], up_select[0], 1'b0};
+      end else if (up_take) begin
+        up_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_load) begin
+      up_tile <= {up_pick_row, up_column};
+      up_kind_q <= up_pick_kind;
+      up_data_q <= up_pick_data;
+    end
+  end
+
+  // Held word
+  always_comb begin
+    logic [4:0] count;
+    logic [3:0] element;
+    up_poisoned = poison[up_tile];
+    count = wb_count[up_tile];
+    element = count[4:1];
+    up_wb_low = count[0];
+    up_site = site_of(link_n[up_tile][6:0], parity);
+    up_wb_i = (element >= 4'd6) ? 2'd2 : (element >= 4'd3) ? 2'd1 : 2'd0;
+    up_wb_j = 2'(element - 4'(3 * up_wb_i));
+    case (up_kind_q)
+      UP_WB: up_take = up_held && (up_poisoned || write_free[0]);
+      UP_DONE: up_take = up_held && (up_poisoned || link_job_ready);
+      default: up_take = up_held;
+    endcase
+    up_wb_write = up_take && (up_kind_q == UP_WB) && !up_poisoned;
+    up_done = up_take && (up_kind_q == UP_DONE);
+    done_tile = up_tile;
+    done_data = up_data_q[16:0];
   end
 
   assign link_job_valid = up_done && !poison[done_tile];
@@ -749,48 +829,86 @@ module gup_sched
     end
   end
 
-  // Write register loading, write-back words first
-  logic       load_phase;
-  logic       load_write;
-  logic [1:0] load_rotation;
+  // Write register loading, write-back words first. A LOAD row goes in three pairs of words from
+  // different elements: real 0 and 1, real 2 and imaginary 0, imaginary 1 and 2.
+  logic [1:0]  load_pair;
+  logic        load_write;
+  logic [1:0]  load_rotation;
+  logic [1:0]  load_phase;
+  logic [1:0][1:0] load_element;
+  logic [1:0][31:0] load_word;
 
   assign load_rotation = rotation_of(load_link[9:2]);
-  assign load_write = load_valid && (up_wb_write == '0) && (write_free[2:0] == 3'b111);
-  assign load_taken = load_write && load_phase;
+
+  always_comb begin
+    case (load_pair)
+      2'd0: begin
+        load_word[0] = load_data[31:0];
+        load_word[1] = load_data[95:64];
+        load_element[0] = 2'd0;
+        load_element[1] = 2'd1;
+        load_phase[0] = 1'b0;
+        load_phase[1] = 1'b0;
+      end
+      2'd1: begin
+        load_word[0] = load_data[159:128];
+        load_word[1] = load_data[63:32];
+        load_element[0] = 2'd2;
+        load_element[1] = 2'd0;
+        load_phase[0] = 1'b0;
+        load_phase[1] = 1'b1;
+      end
+      default: begin
+        load_word[0] = load_data[127:96];
+        load_word[1] = load_data[191:160];
+        load_element[0] = 2'd1;
+        load_element[1] = 2'd2;
+        load_phase[0] = 1'b1;
+        load_phase[1] = 1'b1;
+      end
+    endcase
+  end
+
+  assign load_write = load_valid && !up_wb_write && (write_free == 2'b11);
+  assign load_taken = load_write && (load_pair == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= '0;
-      load_phase <= 1'b0;
+      load_pair <= '0;
     end else begin
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < 2; w++) begin
         if (write_go[w]) begin
           write_valid[w] <= 1'b0;
         end
-        if (up_wb_write[w] || (load_write && w < 3)) begin
-          write_valid[w] <= 1'b1;
-        end
+      end
+      if (up_wb_write || load_write) begin
+        write_valid[0] <= 1'b1;
       end
       if (load_write) begin
-        load_phase <= !load_phase;
+        write_valid[1] <= 1'b1;
+        load_pair <= (load_pair == 2'd2) ? 2'd0 : load_pair + 2'd1;
       end
       if (!load_valid) begin
-        load_phase <= 1'b0;
+        load_pair <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < 4; w++) begin
-      if (up_wb_write[w]) begin
-        write_addr[w] <= {up_site[w], mu, up_wb_low[w]};
-        write_bank[w] <= bank_onehot(up_wb_i[w], up_wb_j[w], rotation_of(up_site[w]));
-        write_data[w] <= up_data[w];
-      end else if (load_write && w < 3) begin
-        write_addr[w] <= {load_link, load_phase};
-        write_bank[w] <= bank_onehot(load_row, 2'(w), load_rotation);
-        write_data[w] <= load_data[64 * w + 32 * int'(load_phase) +: 32];
-      end
+    if (up_wb_write) begin
+      write_addr[0] <= {up_site, mu, up_wb_low};
+      write_bank[0] <= bank_onehot(up_wb_i, up_wb_j, rotation_of(up_site));
+      write_word[0] <= {check_bits(up_data_q), up_data_q};
+    end else if (load_write) begin
+      write_addr[0] <= {load_link, load_phase[0]};
+      write_bank[0] <= bank_onehot(load_row, load_element[0], load_rotation);
+      write_word[0] <= {check_bits(load_word[0]), load_word[0]};
+    end
+    if (load_write) begin
+      write_addr[1] <= {load_link, load_phase[1]};
+      write_bank[1] <= bank_onehot(load_row, load_element[1], load_rotation);
+      write_word[1] <= {check_bits(load_word[1]), load_word[1]};
     end
   end
 
@@ -863,7 +981,7 @@ module gup_sched
           active[t] <= 1'b0;
         end
 
-        if (up_take[t % 4] && up_kind[t % 4] == UP_WB && up_row[t % 4] == 2'(t / 4)) begin
+        if (up_take && up_kind_q == UP_WB && up_tile == TILE_BITS'(t)) begin
           wb_count[t] <= wb_count[t] + 5'd1;
         end
 
@@ -872,7 +990,7 @@ module gup_sched
                      - 3'(bank_issue || halo_issue);
 
         // Cursor
-        if (pick_found && pick_tile == TILE_BITS'(t)) begin
+        if (pick_onehot[t]) begin
           queued[t] <= 1'b1;
         end
         if (c_drop && b_tile == TILE_BITS'(t)) begin

@@ -4,10 +4,13 @@
 // tile's dn_* pins, with dn_valid as the only extra flop. Upstream, words from the stations to
 // the north always pass, and the tile's words enter the chain only in free cycles. The crossbar's
 // stop freezes every chain register of the column in the same cycle. A tile word that finds the skid empty and the chain
-// free goes straight onto the chain, so a write-back burst streams at one word a cycle. The
-// tile registers up_ready and then its output word, so words keep arriving for two cycles after
-// up_ready falls. The skid therefore has three entries and up_ready is raised only when it
-// will be empty.
+// free goes straight onto the chain.
+//
+// The tile registers up_ready and then its output word, so a word may arrive two cycles after each
+// cycle of up_ready, and the two words granted before up_ready falls are still on their way. We keep
+// a two-entry skid and raise up_ready only when the skid count plus the words granted in the last two
+// cycles is at most one, so even a chain stopped for good never overflows it. A write-back burst then
+// streams at two words in three cycles, which costs a few cycles a link against a three-entry skid.
 module gup_station #(
   parameter int ROW = 0
 ) (
@@ -51,7 +54,7 @@ module gup_station #(
 
   localparam logic [1:0] ROW_INDEX = 2'(ROW);
 
-  localparam int SKID_DEPTH = 3;
+  localparam int SKID_DEPTH = 2;
 
   // Tile reset copy
   always_ff @(posedge clk) begin
@@ -86,14 +89,15 @@ module gup_station #(
   // Upstream skid
   logic [1:0]  skid_kind [SKID_DEPTH];
   logic [31:0] skid_data [SKID_DEPTH];
-  logic [1:0]  skid_head;
-  logic [1:0]  skid_tail;
+  logic        skid_head;
+  logic        skid_tail;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
   logic        chain_free;
   logic        tile_direct;
+  logic        ready_past;
 
   assign chain_free = !chain_in_valid && !stop_in;
   assign tile_direct = up_valid && chain_free && (skid_count == 2'd0);
@@ -103,26 +107,31 @@ module gup_station #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_head <= '0;
-      skid_tail <= '0;
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
       skid_count <= '0;
       up_ready <= 1'b0;
+      ready_past <= 1'b0;
     end else begin
       if (skid_push) begin
-        skid_tail <= (skid_tail == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_tail + 2'd1;
+        skid_tail <= !skid_tail;
       end
       if (skid_pop) begin
-        skid_head <= (skid_head == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_head + 2'd1;
+        skid_head <= !skid_head;
       end
       skid_count <= skid_count_next;
-      up_ready <= (skid_count_next == 2'd0);
+      ready_past <= up_ready;
+      up_ready <= ((skid_count_next == 2'd0) && !(up_ready && ready_past))
+                  || ((skid_count_next == 2'd1) && !up_ready && !ready_past);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_kind[skid_tail] <= up_kind;
-      skid_data[skid_tail] <= up_data;
+    for (int e = 0; e < SKID_DEPTH; e++) begin
+      if (skid_push && skid_tail == 1'(e)) begin
+        skid_kind[e] <= up_kind;
+        skid_data[e] <= up_data;
+      end
     end
   end
 
@@ -143,8 +152,8 @@ module gup_station #(
         chain_out_data <= chain_in_data;
       end else if (skid_pop) begin
         chain_out_row <= ROW_INDEX;
-        chain_out_kind <= skid_kind[skid_head];
-        chain_out_data <= skid_data[skid_head];
+        chain_out_kind <= skid_head ? skid_kind[1] : skid_kind[0];
+        chain_out_data <= skid_head ? skid_data[1] : skid_data[0];
       end else begin
         chain_out_row <= ROW_INDEX;
         chain_out_kind <= up_kind;

@@ -7,7 +7,7 @@
 // column bus or to the fabric unit's row buffer. Free bus cycles carry configuration words first
 // and then the elements of a staged halo chunk. Two staging registers serve all four columns, so
 // fill can take the next HALO beat while a chunk is still going out. Upstream, FREE words are
-// passed to the scheduler at once, and WB and DONE words fill a four-entry FIFO per column.
+// passed to the scheduler at once, and WB and DONE words wait in a one-entry FIFO per column.
 module gup_xbar #(
   parameter int TILES = 12
 ) (
@@ -73,10 +73,12 @@ module gup_xbar #(
   // Upstream FIFO depth
   // The stop register freezes every chain register of the column in the cycle it is high, and
   // no word is taken from the chain meanwhile. It rises when the FIFO will be full, so no word is
-  // ever in flight towards a full FIFO. Four entries ride out a write that waits up to four
-  // cycles for the bank reads, without holding up the FREE words behind it.
-  localparam int UP_DEPTH = 4;
-  localparam int PTR_BITS = $clog2(UP_DEPTH);
+  // ever in flight towards a full FIFO. WB and DONE words take about two percent of a column's
+  // cycles, and the scheduler holds the word it takes in a register of its own, so one entry is
+  // enough. A column then passes one WB word every two cycles, which adds a few cycles to each
+  // write-back burst.
+  localparam int UP_DEPTH = 1;
+  localparam int PTR_BITS = (UP_DEPTH > 1) ? $clog2(UP_DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(UP_DEPTH + 1);
 
   // Read chunks by age
@@ -272,6 +274,18 @@ module gup_xbar #(
   logic [3:0][3:0]  stage_hit_rows;
   logic [3:0][63:0] stage_hit_data;
   logic [STAGES-1:0] stage_send;
+  logic [STAGES-1:0][63:0] stage_element;
+
+  // Next element of each staging register, chosen once for whichever column it serves
+  always_comb begin
+    for (int k = 0; k < STAGES; k++) begin
+      case (stage_next[k])
+        2'd0: stage_element[k] = stage_data[k][63:0];
+        2'd1: stage_element[k] = stage_data[k][127:64];
+        default: stage_element[k] = stage_data[k][191:128];
+      endcase
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -300,17 +314,13 @@ module gup_xbar #(
       for (int k = 0; k < STAGES; k++) begin
         logic [STAGES-1:0] select;
         logic [1:0]        row;
-        logic [1:0]        next;
-        logic [191:0]      chunk;
         select = column_stage[c];
         row = 2'(stage_tile[k] >> 2);
-        next = stage_next[k];
-        chunk = stage_data[k];
         if (select[k]) begin
           stage_hit_slot[c] = stage_slot[k];
-          stage_hit_elem[c] = next;
+          stage_hit_elem[c] = stage_next[k];
           stage_hit_rows[c] = 4'(1) << row;
-          stage_hit_data[c] = (next == 2'd0) ? chunk[63:0] : (next == 2'd1) ? chunk[127:64] : chunk[191:128];
+          stage_hit_data[c] = stage_element[k];
         end
       end
     end
@@ -466,8 +476,9 @@ module gup_xbar #(
           up_data[c] = fifo_data[c][e];
         end
       end
-      fifo_pop[c] = up_valid[c] && up_ready[c];
     end
   end
+
+  assign fifo_pop = up_valid & up_ready;
 
 endmodule
