@@ -2,15 +2,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the requirements
-and the plan. They worked concrete cases through it (ordinary operation, limits, errors and mode changes,
-and budgets) and reported only faults they could show. Findings R1 to B3 come from that review. A second
-review of the rules for runs, aborts and errors gave S1 to S5. Each fix is now part of the Gauge-update
+The plan was checked before design work against concrete cases (ordinary operation, limits, errors and mode
+changes, and budgets), and only faults that a case could show were kept. Findings R1 to B3 come from that
+check. A second pass over the rules for runs, aborts and errors gave S1 to S5. Later changes to the
+architecture were put through the same check and gave A1 to A4. Each fix is now part of the Gauge-update
 cluster specification.
 
-In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. The sign-off bench
-configuration runs ``workload`` (cluster) and ``link`` and ``slots`` (tile). The other named runs exist in
-the benches with no recorded result yet, and "planned" marks a check that does not exist yet.
+In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
+the sign-off bench configuration, and all of them pass (cluster runs at commit 9119c8f, tile runs at commit
+8b40b6f). The message model is ``model/murphi/messages.m``. A check that has not been run is said to be so.
 
 .. list-table::
    :header-rows: 1
@@ -34,50 +34,51 @@ the benches with no recorded result yet, and "planned" marks a check that does n
      - high
      - Round trip fixed at R = 64 cycles, receive buffer of five chunks, assignment
        (n + 5 floor(n / TILES)) mod TILES.
-     - ``python3 model/report.py`` (max 126 halo chunks per tile, 29,381 cycles), ``+test=workload``
-       (30,208 cycles, misses 30,000)
+     - ``python3 model/report.py`` (at most 186 halo chunks per tile, 40,379 cycles at 12 tiles),
+       ``+test=workload`` (41,064 cycles against 42,000)
    * - R3
      - Cluster A starts (mu 0, odd) while its +x1 neighbour is still updating (mu 0, even). A reads the
        neighbour's link before or after its update depending on fabric latency, so two links of one
        plaquette move at once.
      - high
      - DONE beat on drain after the local barrier, GO beat on fill before the next sub-sweep, sub-sweep
-       number in every header.
-     - message model, ``+test=go_delay``
+       number in every header. The fabric waits for this cluster's own DONE as well.
+     - message model, ``+test=go_delay``, ``+test=load_during_sweep``
    * - R4
      - All 16 tiles start a sub-sweep on the same chunk index, so 32 reads fall on each of three banks, and a
        32-bit column bus is 98% busy in the staple phase.
      - medium
      - Bank map rotated with the site, 64-bit column buses.
-     - ``python3 model/report.py`` (worst bank load 14 rotated against 32), ``+test=workload``
+     - ``python3 model/report.py`` (worst bank load 12 rotated against 24 at 12 tiles), ``+test=workload``
    * - R5
      - Eight halo answers for one column arrive back to back. A 32-bit column takes 48 cycles to pass them
        on, so either fill stalls or each column head holds eight chunks (about 6,000 flops).
      - medium
-     - One staging register per column, a HALO beat may wait a few cycles on fill while it is busy,
-       counted in the top's estimate.
-     - ``+test=back_to_back_halo``, first synthesis of the top (planned)
+     - Two halo staging registers shared by the four columns. A HALO beat waits on fill while both are
+       busy, and a column with a staged chunk takes no bank chunk.
+     - ``+test=back_to_back_halo`` (eight answers to one column within 32 cycles), top synthesis at
+       commit 9119c8f
    * - L1
      - The host asserts ``s_axi_aresetn`` in mid-write. The divider stops, ``s_axi_aclk`` has no edge, and
        the host's reset bridge never releases.
      - high
      - The divider is held only while both resets are asserted.
-     - ``+test=axi_reset``
+     - ``+test=axi_reset`` (AXI clock edges counted in the reset)
    * - L2
      - Five halo requests are open when ``rst_n`` or an abort clears the queue, and their late answers are
        taken for the next run's requests. A LOAD queued ahead of HALO answers during a sweep deadlocks
        fill.
      - high
      - Request tags (run and sequence) echoed by the fabric, an answer that is not for the oldest open
-       request dropped and counted, fill never stalls on type, abort waits for open requests.
+       request dropped and counted, fill never stalls on type, abort waits for open requests. The host
+       writes a new run number before every start.
      - ``+test=stale_halo``, ``+test=load_during_sweep``, ``+test=abort``, message model
    * - L3
      - The host resets this cluster after an uncorrectable error while its neighbours exchange halos
        through it. The beats in the two stages and every beat during the reset are lost.
      - high
      - The pass-through stages have no reset and load every cycle.
-     - pass-through checked in ``+test=core_reset`` and ``+test=axi_reset``, ``+test=pass_reset``
-       (planned)
+     - ``+test=pass_reset``, pass-through checked in ``+test=core_reset`` and ``+test=axi_reset``
    * - L4
      - A tile seeded with zero draws zeros forever, beta = 0 makes alpha = 0 and nothing is accepted, and a
        double error gives Inf, then NaN, which reads as a reject. One tile then holds the barrier for ever.
@@ -85,40 +86,43 @@ the benches with no recorded result yet, and "planned" marks a check that does n
      - Nonzero reset seed and a forced bit on a zero seed, uniforms that never reach zero, a floor on
        alpha with a direct alpha = 0 draw, at most 64 tries and then the old element kept and counted, an
        uncorrectable error stops dispatch and interrupts.
-     - ``+test=beta0_zero_seed``, tile ``+test=fma`` (the beta = 0 link), ``+test=ecc_inject``,
-       bit-exact LINK checks in ``+test=workload``
+     - ``+test=beta0_zero_seed``, tile ``+test=beta0``, tile ``+test=limit``, tile ``+test=inf``,
+       ``+test=ecc_inject``
    * - L5
      - The kit's fakeram7_2048x39 model ORs a write into the old word and reads X while not enabled, so a
        second sweep sees double errors and status bits go X.
      - medium
      - Own bank model with plain write and hold, ECC flags gated by a read valid.
-     - four-state run ``make xcheck`` (does not build in Icarus yet), two-sweep workload (planned)
+     - ``scripts/xcheck.sh``, ``+test=workload`` (later sub-sweeps read rewritten words with no flagged
+       read in STATUS, and the final DUMP checks every word)
    * - B1
      - The top needs about 25,000 cells once ECC (about 4,500), bank-input hold buffers (about 2,300),
        stations and staging are counted, against the 15,000 estimate.
      - high
-     - Counted at the first synthesis, and the planned size corrected in the specification if it stays
-       off. The cell limit is twice the estimate, so size is not the constraint.
-     - first synthesis of the top and placed cell count (planned)
+     - Counted at the first synthesis and the planned size corrected in the specification. The top came
+       out at 98,507 cells, was cut to 41,951, and the tile count fell to 12.
+     - top synthesis by commit (98,507 at the first, 41,951 at commit 9119c8f), top run P6 (43,229 placed)
    * - B2
      - Chunk delivery, not the FMA, sets the staple phase, with 1,296 bus cycles for 1,296 FMA cycles on a
        32-bit bus, plus about 175 cycles a link of exposed halo latency.
      - high
      - As R2 and R4.
-     - ``+test=workload`` (30,208 cycles), ``python3 model/report.py`` (12.5 stall cycles a link)
+     - ``+test=workload`` (41,064 cycles), ``python3 model/report.py`` (12.5 stall cycles a link)
    * - B3
      - The 257-bit pass-through bus in one 12 um channel needs 79% of its derated M4 and M6 tracks, before
        the stage flops' pin access.
      - medium
-     - The bus is split over the three horizontal channels, 86 bits each, with a stage pair in each.
-     - global-route overflow and congestion map of the top (planned, the top's flow stops before routing)
+     - The bus is split over three channels, 86, 86 and 85 bits, with a stage pair in each.
+     - ``scripts/check_floorplan.tcl`` (stages in their channel and third, passes on top run P6). The
+       top's global route has not been run.
    * - S1
      - After an abort and a restart, a GO that the fabric issued for the old run arrives and starts the
        new run's first sub-sweep before the neighbours are ready, and the fabric cannot tell when a
        restarted cluster is ready at all.
      - high
      - A READY beat with the run number after each start. GO and DONE carry the run and sub-sweep number,
-       and a GO with another number, or one that comes when none is awaited, is dropped and counted.
+       and a GO with another number, or one that comes when none is awaited, is dropped and counted. The
+       host writes a new run number before every start.
      - ``+test=go_delay``, ``+test=abort``, message model
    * - S2
      - Busy falls as soon as abort is written while tiles still hold links. Their write-backs land after
@@ -126,7 +130,7 @@ the benches with no recorded result yet, and "planned" marks a check that does n
      - high
      - Abort stops dispatch, lets the links in flight finish and keeps busy high until every tile is idle,
        its write-back is in the banks, its LINK beats are accepted and no halo request is open. LOAD is
-       refused meanwhile.
+       refused meanwhile, and the host waits for busy to fall.
      - ``+test=abort``, ``+test=drain_stall``
    * - S3
      - A bench that plays a periodic 4^4 lattice answers a request for x = -1 with the data of x = 3, which
@@ -143,7 +147,7 @@ the benches with no recorded result yet, and "planned" marks a check that does n
      - high
      - The tile is poisoned. Its write-back and LINK beats are discarded and DONE is withheld until the host
        aborts. A new START clears the poison.
-     - ``+test=ecc_inject``
+     - ``+test=ecc_inject``, message model
    * - S5
      - The core domain is reset while the AXI side waits for the answer to an accepted access. The host
        waits for ever, or a response from before the reset is taken for a later access.
@@ -151,6 +155,40 @@ the benches with no recorded result yet, and "planned" marks a check that does n
      - A core reset completes every accepted access with SLVERR, and a response with an old tag is
        ignored.
      - ``+test=core_reset``
-
-One remark was not taken as a fault. A reviewer read the cell limit as the planned size, but the limits
-carry twice each estimate on purpose, because synthesis settings alone move the count by half.
+   * - A1
+     - ``TILES`` = 12 in a 4 x 3 array. A next-link step left at the 16-tile values (n + 11 or n + 27) skips
+       links or gives one link to two tiles, so a sub-sweep never reaches 128 links. Tile numbers 12 to 15
+       and chains 6 and 7 point at tiles that do not exist.
+     - high
+     - The step follows ``TILES`` (n + TILES - 5 or n + 2 TILES - 5), stations exist only for present
+       tiles, chains 6 and 7 are tied low and their ports join the north group, and the floorplan takes the
+       row count from the netlist.
+     - ``+test=workload`` (vectors for 12 tiles, all 128 links of every sub-sweep checked,
+       ``FIGURE tiles 12``), ``scripts/check_floorplan.tcl`` on top run P6
+   * - A2
+     - Two-entry up skid in the station. The tile registers ``up_ready`` and then its word, so two granted
+       words still arrive after ``up_ready`` falls. With ``up_ready`` high whenever the skid has room, a
+       chain stopped in a write-back burst gets a third word with nowhere to go, and a WB word is lost.
+     - high
+     - ``up_ready`` is raised only while the skid count plus the words granted in the last two cycles is at
+       most one. Bursts slow to two words in three cycles.
+     - ``+test=workload`` (every WB word checked through LINK rows and DUMP), ``+test=drain_stall`` (chains
+       stopped for long while DONE words wait), tile ``+test=slots``
+   * - A3
+     - Merged write-back, one word a cycle from four columns. A DONE word that cannot go because the LINK
+       queue is full would hold the merge, and every column's write-back stops behind it. A DONE taken
+       before its link's last WB word reached a bank would let the LINK row read see the old word.
+     - high
+     - Round robin over the columns that passes over a DONE word that cannot go. WB and DONE of one column
+       stay in order, and a row read keeps off the bank of a waiting write.
+     - ``+test=workload``, ``+test=drain_stall``, ``+test=abort``
+   * - A4
+     - ECC encoding moved from the banks into the scheduler's write registers. If the encoder and the bank's
+       decoder differ in one column of the code, every word with that bit set reads as a corrected error,
+       so results stay right while the counters climb. The injection must still flip exactly one encoded
+       write.
+     - medium
+     - The encoder uses the decoder's columns, and the bank applies the injection mask to the encoded word
+       of the next write to it while armed.
+     - ``+test=workload`` (no corrected or uncorrectable read in a whole sweep), ``+test=ecc_inject`` (one
+       corrected read, in bank 0 only, and a double flip detected)

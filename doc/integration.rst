@@ -2,14 +2,19 @@
 Integration notes
 ==================
 
-The cluster is handed over as one hard block, ``gup_cluster``, which contains sixteen placements of the
-hard tile ``gup_tile`` and nine fakeram7_2048x39 banks. The chip places 24 of them around four HBM3E
-stacks, with the halo-exchange bus running from each cluster's west edge to its east edge and on into the
-next cluster. This note lists the views and what the chip must provide. Ports, beats and registers are
-specified in the Gauge-update cluster interface, and the design in the Gauge-update cluster specification.
+The cluster is handed over as one hard block, ``gup_cluster``, which contains twelve placements of the hard
+tile ``gup_tile`` in an array of four columns and three rows, and nine fakeram7_2048x39 banks. The chip
+places 24 of them around four HBM3E stacks, with the halo-exchange bus running from each cluster's west edge
+to its east edge and on into the next cluster. This note lists the views and what the chip must provide.
+Ports, beats and registers are specified in the Gauge-update cluster interface, and the design in the
+Gauge-update cluster specification.
 
-The block is not signed off. Both levels currently run through clock-tree synthesis only, so the views that
-need a routed database are not built yet.
+The block is not signed off. The tile is routed and has been through the full sign-off (tile run 2). It
+passes the layout, timing, equivalence and gate-level checks except one electrical item, a constant net
+whose 30 pins are over the slow corner's slew limit, and the sign-off record has no row for it yet. Tile
+run 3 carries the fix for the slew and is still routing. The top is synthesized at commit
+9119c8f and has been placed at 12 tiles (top run P6, on slightly earlier RTL). The top's clock tree,
+routing, GDS, final views and full sign-off are not built or run yet.
 
 Views
 =====
@@ -25,41 +30,39 @@ The views are built by ``make`` with the installed tools, into ``build/``.
      - location
      - status
    * - tile LEF
-     - ``tile-views``
+     - ``tile-views VIEW_STAGE=6_final``
      - ``build/views/gup_tile.lef``
-     - built from the placed tile (``VIEW_STAGE=3_place``, or ``4_cts``), routed version planned
+     - built from the routed tile of run 2
    * - tile Liberty, slow, fast and typical
-     - ``tile-views``
+     - ``tile-views VIEW_STAGE=6_final``
      - ``build/views/gup_tile_{slow,fast,typical}.lib``
-     - as the LEF, with estimated parasitics
-   * - tile netlist
-     - ``tile-synth``
-     - ``build/flow-tile/results/asap7/gup_tile/base/1_synth.v``
-     - synthesized netlist, final netlist planned
-   * - tile GDS, SPEF
-     -
-     - ``build/flow-tile/results/asap7/gup_tile/base/6_final.gds``
-     - planned
+     - as the LEF, one corner a session, with extracted parasitics
+   * - tile netlist, GDS, SPEF
+     - ``tile-final``
+     - ``build/flow-tile/results/asap7/gup_tile/base/6_final.{v,gds,spef}``
+     - built in tile run 2, to be replaced by run 3
    * - top netlist
      - ``cluster-synth``
-     - ``build/flow-cluster/results/asap7/gup_cluster/base/1_synth.v``
-     - synthesized netlist with the tile as a black box, final netlist planned
-   * - top LEF, Liberty, GDS, SPEF
+     - ``build/flow-cluster/results/asap7/gup_cluster/base/1_2_yosys.v``
+     - synthesized netlist with the tile as a black box
+   * - top LEF, Liberty, GDS, SPEF, final netlist
      -
      - ``build/flow-cluster/results/asap7/gup_cluster/base/``
-     - planned
+     - not built, the top's flow stages end at the clock tree
    * - SDC
      -
      - ``constraints/cluster_func.sdc``, ``cluster_shift.sdc``, ``tile_func.sdc``, ``tile_shift.sdc``
      - in the repository
    * - register file table (area, worst slack per read port)
-     -
-     -
-     - planned, from the routed tile
+     - ``own-checks``
+     - ``build/handoff/rf_table.rst``
+     - not run, ``scripts/rf_table.tcl`` reads the routed tile of a sign-off run
 
-The Makefile names ``views`` and ``signoff`` targets, but neither has a recipe yet. The top's SDC times the
-tile through its Liberty view, and the tile's own port budgets (600 ps outside on every port) are in the tile
-SDC. No PDK file, GDS, netlist or SPEF is kept in the repository.
+``make signoff`` builds both levels to GDS and runs every check, and ``make handoff`` collects the views.
+Both call the targets ``cluster-final`` and ``cluster-views``, which the top's flow does not define yet, so
+neither can run to the end today. The top's SDC times the tile through its Liberty view, and the tile's own
+port budgets (667 ps outside on every port) are in the tile SDC. No PDK file, GDS, netlist or SPEF is kept
+in the repository.
 
 Clocks
 ======
@@ -74,7 +77,7 @@ Clocks
    * - ``clk``
      - 1.111 ns
      - From the chip, pin at the middle of the north edge. Setup uncertainty 33 ps, hold 8 ps, 5% OCV
-       derate. 10 ns in scan shift.
+       derate (10% on the banks, which have a typical view only). 10 ns in scan shift.
    * - ``axi_clk``
      - 2.222 ns
      - ``clk`` divided by two inside the block. The SDC defines it on the output of
@@ -89,16 +92,17 @@ port, so the chip sees an ordinary synchronous interface at it. The three clocks
 paths between them are timed, not cut. The divider stops only while ``rst_n`` and ``s_axi_aresetn`` are
 both low. There is no clock gating in the block.
 
-Inside the top, the clock tree is built to reach each tile's clock pin early by the tile's own insertion
-delay, so that tile and station registers see the same clock. The bank clock pins hang on the register
-tree.
+Inside the top, the clock tree is to reach each tile's clock pin early by the tile's own insertion delay
+(182 ps at SS in tile run 2), so that tile and station registers see the same clock, and the bank clock
+pins hang on the register tree. The top's tree has not been built yet, so its latency and skew at the
+``s_axi_aclk`` and port registers are not known.
 
 Ports and budgets
 =================
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 26 28
+   :widths: 28 20 24 28
 
    * - ports
      - edge
@@ -117,26 +121,34 @@ Ports and budgets
      - 445 out
      - ``clk``
    * - ``s_axi_*``
-     - north, west half
+     - north, west of the clock
      - 1,000 in, 1,000 out
      - ``axi_clk_out`` (``s_axi_aclk``)
    * - ``status[3:0]``, ``irq``
-     - north, east half
+     - north, east of the clock
      - 600 out
      - ``clk``
-   * - ``scan_*``
-     - north, east half
+   * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 5
+     - beside tile row k / 2, west for even k, east for odd k
+     - 555 in and out in ``func``, 4,000 in ``shift``
+     - ``clk``
+   * - ``scan_en``, ``scan_*[9:6]``
+     - north, east of the clock
      - 555 in and out in ``func``, 4,000 in ``shift``
      - ``clk``, bit 9 ``axi_clk``
    * - ``rst_n``, ``s_axi_aresetn``
-     - north, west half
+     - north, west of the clock
      - asynchronous
      - bounded to 1,111 ps from the pin
 
-Every input is modelled as driven by BUFx4_ASAP7_75t_L and every output as loading 10 fF. Every output
-except ``s_axi_aclk`` comes straight from a register. Fill takes at most one beat every two cycles, and a
-matching HALO beat can be held for a few cycles while its column is busy. Drain may be stalled for any time
-without loss.
+Every input is modelled as driven by BUFx4_ASAP7_75t_L and every output as loading 10 fF. Every output comes
+from a register except ``s_axi_aclk`` and the handshake outputs ``fill_ready``, ``drain_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, which pass
+one AND gate with their domain's reset synchronizer so that they fall as soon as the reset is asserted. Fill
+takes at most one beat every two cycles, holds a matching HALO beat while both halo staging registers are
+busy (the benches fail beyond 32 cycles) and takes a LOAD beat at most every four cycles. Drain sends at
+most one beat every two cycles and may be stalled for any time without loss. The host and the fabric must
+keep the rules in the Gauge-update cluster specification, section Rules for the host and the fabric.
 
 Pass-through bus
 ================
@@ -144,8 +156,7 @@ Pass-through bus
 ``pass_out_valid`` and ``pass_out_data`` are ``pass_in_valid`` and ``pass_in_data`` delayed by exactly two
 ``clk`` cycles. The two stages have no reset and load every cycle, so they carry on through either reset of
 the cluster and are valid two cycles after the clock starts. The bus is split into three groups, each
-entering the west edge and leaving the east edge at the height of one horizontal channel of the tile array,
-on M4 and M6.
+entering the west edge and leaving the east edge at the height of its channel, on M4 and M6.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +169,11 @@ on M4 and M6.
    * - data 171:86
      - between tile rows 1 and 2
    * - valid, data 255:172
-     - between tile rows 2 and 3
+     - the lower 12 um of the host band above tile row 2
 
 Neighbouring clusters should abut so that these pins line up. The stages sit at one third and two thirds of
-the block's width. Each stage is timed inside the block, and the fabric's timing plan counts both.
+the block's width (411.3 um). Each stage is timed inside the block, and the fabric's timing plan counts
+both.
 
 Power
 =====
@@ -170,22 +182,25 @@ The chip supplies power on M9 at bump positions, which the flow takes as the gri
 carries M8 and M9 straps for power only and M7 straps that land on the tiles' M6 supply pins. The banks'
 M4 rails are crossed by M5 straps. The static IR-drop budget of 3% is shared as 1% inside the tile and 2% in
 the top. The grid's sources are the M9 bump positions, so the chip's own drop up to the bumps lies outside
-this budget. Each SRAM is assumed to draw 3 mW
-(27 mW for the nine), an estimate, because the kit's bank has an abstract model only. The block's own power
-from the workload activity is planned.
+this budget. The bump positions in the sign-off configuration follow the 411.3 x 503.3 um die and must be
+redone if the die changes. Each SRAM is assumed to draw 3 mW (27 mW for the nine), an estimate, because the
+kit's bank has an abstract model only. The routed tile (run 2) draws 13.0 mW and drops 0.28%. The top's
+drop and the block's power from the workload activity have not been analysed yet.
 
 Scan
 ====
 
-The block has ten chains. Chain k (k = 0 to 7) runs from ``scan_in[k]`` through both chains of tiles 2k and
-2k + 1 to ``scan_out[k]``. Chain 8 holds the top's core-clock flops, including the pass-through stages, and
-chain 9 the AXI-clock flops. No chain mixes two clocks. ``scan_en`` must be held low in functional mode. The
-core chains shift at 100 MHz and chain 9 at 50 MHz, because the AXI clock keeps dividing in shift. Every
+The block has ten chains. Chain k (k = 0 to 5) runs from ``scan_in[k]`` through both chains of tiles 2k and
+2k + 1 to ``scan_out[k]``. Chains 6 and 7 have no tiles at 12 tiles, so ``scan_in[7:6]`` are unused and
+``scan_out[7:6]`` are tied low. Chain 8 holds the top's core-clock flops, including the pass-through stages,
+and chain 9 the AXI-clock flops. No chain mixes two clocks. ``scan_en`` must be held low in functional mode.
+The core chains shift at 100 MHz and chain 9 at 50 MHz, because the AXI clock keeps dividing in shift. Every
 scan stage is an SDFHx flop, which drives only QN, so each stage inverts the shifted bit, and the pattern
 generator must work from the stitched netlist. The divider and the reset synchronizers are left out of the
 chains, so ``rst_n`` and ``s_axi_aresetn`` must be held high while shifting. Chain lengths come from the
-stitched netlist (at 4,317 flops a tile, chains 0 to 7 hold about 8,600 each). A shift simulation through
-every chain is planned.
+stitched netlist. A tile holds about 4,100 flops, so chains 0 to 5 hold about 8,200 each. The shift
+simulation through every chain (``scripts/scan/scan_shift.sh``) needs the final netlists and has not been
+run.
 
 Reset sequencing
 ================
@@ -195,15 +210,17 @@ to one core cycle, and their release is taken by two-flop synchronizers inside t
 
 #. At power-up, hold ``rst_n`` and ``s_axi_aresetn`` low with ``clk`` running. The tiles need three rising
    edges of ``clk`` with ``rst_n`` low, and the benches hold both resets for 24 cycles.
-#. Release them in either order. ``s_axi_aclk`` starts with the first release. The AXI outputs are defined
-   from the first ``s_axi_aclk`` edge after it, so the host's AXI master should stay in reset until then,
-   which holding it on ``s_axi_aresetn`` gives.
+#. Release them in either order. ``s_axi_aclk`` starts with the first release. The AXI ready and valid
+   outputs are low while ``s_axi_aresetn`` is low, and the other AXI outputs are defined from the first
+   ``s_axi_aclk`` edge after its release, so the host's AXI master should stay in reset until then, which
+   holding it on ``s_axi_aresetn`` gives.
 #. The core domain leaves reset two ``clk`` edges after ``rst_n`` rises and the tiles two edges later.
    ``fill_ready`` rises then, and the AXI slave takes an access once the core is out of reset.
-#. ``rst_n`` alone may be applied at any time, for example after an uncorrectable error. The sweep, the
-   registers and the tile seeds are lost, the link store is kept, and accesses in flight on AXI end with
-   SLVERR. Halo answers still on their way are dropped by their tags. The host then writes the registers
-   and seeds again and reloads the links of the interrupted sub-sweep.
+#. ``rst_n`` alone may be applied at any time, for example after an uncorrectable error. ``fill_ready`` and
+   ``drain_valid`` fall at once. The sweep, the registers and the tile seeds are lost, the link store is
+   kept, and accesses in flight on AXI end with SLVERR. Halo answers still on their way are dropped by their
+   tags and counted. The host then commits the seeds, writes the registers with a new RUN value and
+   reloads the links of the interrupted sub-sweep from its own copy.
 #. ``s_axi_aresetn`` alone affects only the AXI slave. A sweep goes on.
 
 What a reset of each domain does at every port is given in the Gauge-update cluster interface, section

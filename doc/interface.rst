@@ -4,24 +4,25 @@ Gauge-update cluster interface
 
 The cluster (module ``gup_cluster``) talks to the HBM fabric through two 256-bit valid/ready ports, fill and
 drain, and to the host through an AXI4-Lite slave on a clock that it divides from its own core clock and
-forwards on ``s_axi_aclk``. The chip's halo-exchange bus crosses it in two register stages. Inside, sixteen
-tiles (module ``gup_tile``) hang off four column buses. This document gives what is seen at those ports and
-in the registers, in enough detail to verify from. The design behind it is described in the Gauge-update
-cluster specification.
+forwards on ``s_axi_aclk``. The chip's halo-exchange bus crosses it in two register stages. Inside, twelve
+tiles (module ``gup_tile``) hang off four column buses, three to a column. This document gives what is seen
+at those ports and in the registers, in enough detail to verify from. The design behind it is described in
+the Gauge-update cluster specification.
 
 A normal run looks like this from the outside. The fabric writes the 1,024 links of the sublattice with LOAD
-beats. The host writes BETA, SWEEPS and RUN, commits one seed per tile and writes START. The cluster sends
-beta to every tile and a READY beat on drain. For each sub-sweep the fabric sends a GO beat, the cluster
-sends HALO_REQ beats and gets HALO answers, drains three LINK beats for every updated link and ends with a
-DONE beat. After the last sub-sweep of the last sweep, STATUS.DONE is set and busy falls. For example, run 5
-with SWEEPS = 1 gives READY (run 5, sub-sweep 0) and then, for q = 0 to 7, GO (5, q) on fill followed by
-DONE (5, q) on drain. The host can then read the whole link store back with DUMP.
+beats. The host writes BETA, SWEEPS and a new RUN value, commits one seed per tile and writes START. The
+cluster sends beta to every tile and a READY beat on drain. For each sub-sweep the fabric sends a GO beat,
+the cluster sends HALO_REQ beats and gets HALO answers, drains three LINK beats for every updated link and
+ends with a DONE beat. After the last sub-sweep of the last sweep, STATUS.DONE is set and busy falls. For
+example, run 5 with SWEEPS = 1 gives READY (run 5, sub-sweep 0) and then, for q = 0 to 7, GO (5, q) on fill
+followed by DONE (5, q) on drain. The host can then read the whole link store back with DUMP.
 
 Cluster ports
 =============
 
-Every output except ``s_axi_aclk`` comes straight from a register. The clock column names the clock that
-times the port in functional mode.
+The clock column names the clock that times the port in functional mode. Every output comes from a register,
+except ``s_axi_aclk`` and the handshake outputs noted below, which are a register ANDed with the output of a
+reset synchronizer so that they fall as soon as their reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +52,8 @@ times the port in functional mode.
      - out
      - 1
      - ``clk``
-     - Fill beat ready. Registered, and low in the cycle after every accepted beat, so fill takes at
-       most one beat every two cycles.
+     - Fill beat ready. Low in the cycle after every accepted beat, so fill takes at most one beat every two
+       cycles. Gated by the core reset.
    * - ``fill_data``
      - in
      - 256
@@ -62,7 +63,8 @@ times the port in functional mode.
      - out
      - 1
      - ``clk``
-     - Drain beat valid. Held with its data until ``drain_ready``.
+     - Drain beat valid, held with its data until ``drain_ready``. A new beat is loaded only into an empty
+       drain register, so beats leave at most one every two cycles. Gated by the core reset.
    * - ``drain_ready``
      - in
      - 1
@@ -112,7 +114,7 @@ times the port in functional mode.
      - in, out
      - 1, 1
      - ``s_axi_aclk``
-     - Write address handshake.
+     - Write address handshake. AWREADY is gated by the AXI reset.
    * - ``s_axi_wdata``
      - in
      - 32
@@ -127,7 +129,7 @@ times the port in functional mode.
      - in, out
      - 1, 1
      - ``s_axi_aclk``
-     - Write data handshake.
+     - Write data handshake. WREADY is gated by the AXI reset.
    * - ``s_axi_bresp``
      - out
      - 2
@@ -137,7 +139,7 @@ times the port in functional mode.
      - out, in
      - 1, 1
      - ``s_axi_aclk``
-     - Write response handshake.
+     - Write response handshake. BVALID is gated by the AXI reset.
    * - ``s_axi_araddr``
      - in
      - 8
@@ -147,7 +149,7 @@ times the port in functional mode.
      - in, out
      - 1, 1
      - ``s_axi_aclk``
-     - Read address handshake.
+     - Read address handshake. ARREADY is gated by the AXI reset.
    * - ``s_axi_rdata``
      - out
      - 32
@@ -162,7 +164,7 @@ times the port in functional mode.
      - out, in
      - 1, 1
      - ``s_axi_aclk``
-     - Read data handshake.
+     - Read data handshake. RVALID is gated by the AXI reset.
    * - ``status``
      - out
      - 4
@@ -182,13 +184,15 @@ times the port in functional mode.
      - in
      - 10
      - ``clk``, bit 9 ``axi_clk``
-     - Scan inputs. Chain k (k = 0 to 7) runs through tiles 2k and 2k + 1, chain 8 through the top's
-       core-clock flops and chain 9 through its AXI-clock flops.
+     - Scan inputs. Chain k (k = 0 to 5) runs through tiles 2k and 2k + 1, chain 8 through the top's
+       core-clock flops and chain 9 through its AXI-clock flops. Chains 6 and 7 have no tiles at
+       ``TILES`` = 12, and bits 6 and 7 are unused.
    * - ``scan_out``
      - out
      - 10
      - ``clk``, bit 9 ``axi_clk``
-     - Scan outputs. Chains 8 and 9 are stitched after placement, so the RTL ties those two bits low.
+     - Scan outputs. The RTL ties bits 6 and 7 low, and bits 8 and 9 until their chains are stitched after
+       placement.
 
 There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
 transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
@@ -277,26 +281,30 @@ Fill beats are decoded one at a time:
    * - type
      - taken when, otherwise dropped
    * - LOAD
-     - busy is low and the row is 0 to 2. A row is written as two bank writes (real words, then imaginary
-       words), so LOAD beats are taken at most one every three cycles. A LOAD row already half written
-       when START arrives is completed.
+     - busy is low and the row is 0 to 2. A row is written as three pairs of bank writes (re0 and re1, re2
+       and im0, im1 and im2), each pair only in a cycle with no write-back word, so LOAD beats are taken at
+       most one every four cycles. A LOAD row already handed over when START arrives is completed.
    * - HALO
      - an open request exists and the tag matches the oldest open request. A matching answer waits on fill
-       while its column's staging register still holds the previous halo chunk of that column.
+       while both of the crossbar's halo staging registers are busy.
    * - GO
      - STATUS.WAIT_GO is set and both the run and the sub-sweep number match the awaited sub-sweep.
    * - other
      - never.
 
 A dropped beat is accepted, increments DROP_COUNT and sets STATUS.DROPPED. Fill never waits on the type of
-a beat, only on the staging register of a matching HALO answer.
+a beat, only on the staging registers for a matching HALO answer and on the write registers for a LOAD row.
 
 On drain the cluster sends, in round robin between the three sources, the row beats (LINK and DUMP), the
-HALO_REQ beats and the READY or DONE beat. Within each source the order is kept. The three LINK rows of a
-link are read one after the other, in row order, and links are drained in the order their tiles finished.
-READY is sent once after each START that runs (SWEEPS not zero). DONE for a sub-sweep is sent after every
-LINK beat of its 128 links has been accepted. A run of SWEEPS sweeps sends 8 x SWEEPS DONE beats and
-3 x 128 LINK beats for each. DUMP sends 3,072 beats, links 0 to 1,023, rows 0 to 2.
+HALO_REQ beats and the READY or DONE beat. Within each source the order is kept. Each row read is registered
+before it goes to the banks. The three LINK rows of a link are read one after the other, in row order, and
+links are drained in the order their DONE words reached the scheduler. READY is sent once after each START
+that runs (SWEEPS not zero). DONE for a sub-sweep is sent after every LINK beat of its 128 links has been
+accepted. A run of SWEEPS sweeps sends 8 x SWEEPS DONE beats and 3 x 128 LINK beats for each. DUMP sends
+3,072 beats, links 0 to 1,023, rows 0 to 2.
+
+The host and the fabric must keep the rules given in the Gauge-update cluster specification, section Rules
+for the host and the fabric. The rows of Where requests meet that rest on them say so.
 
 Registers
 =========
@@ -350,17 +358,19 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - RUN
      - RW
      - 0
-     - [7:0] run number, copied at START into every READY, GO, LINK, DONE, HALO_REQ and HALO check.
+     - [7:0] run number, copied at START into every READY, GO, LINK, DONE, HALO_REQ and HALO check. Must
+       change before every START.
    * - 0x1C
      - TILES
      - R
-     - 16
+     - 12
      - Number of tiles (parameter ``TILES``).
    * - 0x20
      - SEED_TILE
      - RW
      - 0
-     - [3:0] tile that the next seed commit writes.
+     - [3:0] tile that the next seed commit writes. Values 12 to 15 name no tile, and a commit to them
+       changes no generator.
    * - 0x24 to 0x30
      - SEED0 to SEED3
      - RW
@@ -386,8 +396,8 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - ECC_COUNTk, k = 0 to 8
      - R, write clears
      - 0
-     - [15:0] corrected reads of bank k, [31:16] uncorrectable reads of bank k, each saturating at
-       0xFFFF.
+     - [7:0] corrected reads of bank k, [23:16] uncorrectable reads of bank k, each saturating at 0xFF.
+       Bits 15:8 and 31:24 read zero.
    * - 0x64
      - INJ_MASK
      - RW
@@ -398,8 +408,8 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - RW
      - 0
      - [6:0] check bits 38:32 flipped, [11:8] bank, [31] ARM. Writing 1 to ARM (byte strobe 3 needed)
-       flips the chosen bits of the next write to that bank, once. ARM reads 1 until that write has
-       happened, and writing 0 disarms.
+       flips the chosen bits of the encoded word of the next write to that bank, once. ARM reads 1 until
+       that write has happened, and writing 0 disarms.
    * - 0x6C
      - LIMIT_COUNT
      - R, write clears
@@ -442,34 +452,35 @@ AXI clock divider stops only while both resets are low.
    * - ``rst_n`` alone
      - Scheduler, fabric unit, crossbar, stations, bank logic and registers at the first ``clk`` edge,
        the tiles two edges later. The link store keeps its contents, including links already written back
-       by an interrupted sub-sweep, and open halo requests are forgotten.
-     - ``fill_ready`` and ``drain_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A beat
-       whose handshake completes at that edge is lost. The AXI slave takes no new access, answers an
-       access already taken with SLVERR and does not execute it after the reset. ``s_axi_aclk`` keeps
-       running. ``status`` and ``irq`` are low, and the pass-through stages carry on.
+       by an interrupted sub-sweep, and open halo requests are forgotten. RUN reads 0 again.
+     - ``fill_ready`` and ``drain_valid`` fall as soon as ``rst_n`` falls, so no beat completes at the
+       edge that resets the logic behind them. The AXI slave takes no new access, answers an access
+       already taken with SLVERR and does not execute it after the reset. ``s_axi_aclk`` keeps running.
+       ``status`` and ``irq`` are low, and the pass-through stages carry on.
    * - ``s_axi_aresetn`` alone
      - The AXI front end.
-     - The AXI outputs go idle (every ready and valid low). An access in flight gets no response. If its
-       handshake had completed, the core may still execute it, so its effect is unknown. A sweep goes on,
-       and the registers keep their values. The first access after the release is accepted.
+     - AWREADY, WREADY, ARREADY, BVALID and RVALID fall as soon as ``s_axi_aresetn`` falls. An access in
+       flight gets no response. If its handshake had completed, the core may still execute it, so its
+       effect is unknown. A sweep goes on, and the registers keep their values. The first access after the
+       release is accepted.
    * - both
      - Everything above, and the divider is held, so ``s_axi_aclk`` stops low.
      - The two may be released in either order. ``s_axi_aclk`` starts with the first release, and the AXI
-       slave waits until the core domain is out of reset before it takes an access. The AXI front end
-       resets on ``s_axi_aclk``, so its outputs keep their old state (unknown at power-up) until the first
-       ``s_axi_aclk`` edge after the first release.
+       slave waits until the core domain is out of reset before it takes an access. The AXI ready and
+       valid outputs are low throughout. BRESP, RRESP and RDATA keep their old state (unknown at power-up)
+       until the first ``s_axi_aclk`` edge after the AXI reset is released.
 
 The pass-through stages have no reset. They load every cycle, so their outputs are valid two cycles after
 the clock starts and no reset of this cluster drops a neighbour's beat.
 
-After a core reset the host must commit the seeds and write BETA, SWEEPS and RUN again, and should reload
-the links of any sub-sweep that was running, because the link store is not rolled back. The tiles'
-generators restart from their nonzero reset state.
+After a core reset the host must commit the seeds and write BETA, SWEEPS and a new RUN value again, and
+should reload from its own copy the links of any sub-sweep that was running, because the link store is not
+rolled back. The tiles' generators restart from their nonzero reset state.
 
 Tile ports
 ==========
 
-The tile is hardened once and placed sixteen times. Every input goes into a register on its first edge and
+The tile is hardened once and placed twelve times. Every input goes into a register on its first edge and
 every output comes from a register.
 
 .. list-table::
@@ -495,7 +506,7 @@ every output comes from a register.
      - in
      - 1
      - ``clk``
-     - Down word valid. There is no back pressure.
+     - Down word valid, for this tile only. There is no back pressure.
    * - ``dn_type``
      - in
      - 3
@@ -525,8 +536,9 @@ every output comes from a register.
      - in
      - 1
      - ``clk``
-     - Up word ready, registered in the tile. The station has three skid entries for the words still on
-       their way after it falls.
+     - Up word ready, registered in the tile. The station keeps a two-entry skid and raises ``up_ready``
+       only while the skid count plus the words granted in the last two cycles is at most one. A write-back
+       burst then runs at about two words every three cycles.
    * - ``up_kind``
      - out
      - 2
@@ -553,6 +565,9 @@ every output comes from a register.
      - ``clk``
      - Scan chain outputs, tied low in the RTL and driven by the chains after stitching.
 
+``dn_type``, ``dn_slot``, ``dn_elem`` and ``dn_data`` come from the station's column-bus register and change
+every cycle with the column bus, whichever tile a word is for. Only ``dn_valid`` qualifies them.
+
 Down word types (``dn_type``):
 
 .. list-table::
@@ -576,7 +591,8 @@ Down word types (``dn_type``):
    * - START
      - 3
      - Starts the update program of one link and empties the receive buffer. Sent only to an idle tile,
-       after BETA and before the first CHUNK of the link.
+       after BETA and before the first CHUNK of the link. Its data field holds the last BETA or SEED word,
+       which the tile ignores.
    * - 4 to 7
      -
      - Ignored, as are CHUNK words with a slot above 4 or element 3.
@@ -615,32 +631,45 @@ statement that the order is free.
 
    * - case
      - outcome
-   * - Bank read (tile chunk, LINK or DUMP row) and a write-back word or LOAD row on one bank
-     - The write waits in the scheduler's write register until no read is presented to its banks in the
-       next cycle, and no new read is issued onto the banks of a waiting write, so the write goes within
-       four cycles. Neither is lost. Within a sub-sweep no read and write meet on one link, because no
-       link of a sub-sweep is a staple link of another, and a link's own rows are read before it is
-       written back.
+   * - Bank read (tile chunk, LINK or DUMP row) and a write-back word or LOAD word on one bank
+     - Write-back words use the first of the scheduler's two write registers, and LOAD rows use both. A
+       write goes in the first cycle in which no read holds its bank, the first register first on a shared
+       bank, and no new read is issued onto the bank of a waiting write, so every write goes within four
+       cycles. Neither is lost. Within a sub-sweep no read and write meet on one link, because no link of
+       a sub-sweep is a staple link of another, and a link's own rows are read before it is written back.
    * - LINK row read of a link and its own write-back
-     - The row read is issued only after the tile's DONE, which follows its 18th WB word, and never onto a
-       bank with a waiting write. LINK beats carry the written-back values.
-   * - Write-back word and LOAD row for the write register
-     - The write-back word goes first. They can meet only right after a START, when a half-written LOAD
-       row is completed, because LOAD is refused while busy.
+     - The row read is queued only after the tile's DONE word, which follows its 18th WB word, and never
+       issued onto a bank with a waiting write. LINK beats carry the written-back values.
+   * - WB or DONE words of several columns in one cycle
+     - One word a cycle across the four columns goes into the scheduler's up register, in round robin.
+       Each column queues one word and freezes its chain while the queue is full. A DONE word waits while
+       the queue of links for LINK beats (four links) is full, and the round robin passes over it, so the
+       other columns' write-backs go on.
+   * - Write-back word and LOAD row for the write registers
+     - The write-back word goes first, and a LOAD pair goes only when both registers are free. They can
+       meet only right after a START, when a LOAD row already handed over is completed, because LOAD is
+       refused while busy.
    * - LINK or DUMP row read and a tile chunk read in one cycle
      - The row read goes first.
-   * - LOAD during a sweep, during DUMP or during an abort
-     - Dropped and counted (busy is high in all three).
+   * - LOAD during a sweep, during DUMP or during the drain after an abort
+     - Dropped and counted, because busy is high in all three. The host waits for busy to fall.
    * - Halo answer and bank chunk for one slot
      - Cannot happen. A slot is reserved before its bank read or halo request is issued, so exactly one
        chunk is on its way to it.
    * - Bank element, configuration word and halo element on one column bus in one cycle
      - The bank element goes first, then BETA, SEED or START, then the staged halo element. The order in
        which chunks reach different slots is free. The tile consumes slots in list order.
-   * - HALO answer while its column's staging register is busy
-     - The beat waits on fill (``fill_ready`` low) until the register has sent its three elements, which
-       takes three cycles when no bank element competes for the column. The workload run measured at most
-       11 cycles.
+   * - SEED words and other configuration words
+     - The four words of a seed commit go out only when no configuration word waits on any column, so a
+       commit never overtakes a START or the BETA words of a run.
+   * - HALO answer while both staging registers are busy
+     - The beat waits on fill (``fill_ready`` low) until one register has sent its three elements. A
+       column with a staged chunk takes no new bank chunk, so a register frees within a few cycles. The
+       workload and back-to-back runs fail if fill holds a beat for more than 32 cycles.
+   * - Seventeenth halo request
+     - At most 16 requests are open, counting the two that may wait in the queue towards drain. Further
+       halo chunks wait in the scheduler's two-entry halo pool, and while that is full their tiles are
+       picked again later.
    * - HALO answers out of request order, or with an old tag
      - An answer whose tag is not that of the oldest open request is dropped and counted, and that request
        stays open. The fabric must answer in request order.
@@ -656,22 +685,26 @@ statement that the order is free.
    * - ABORT with links in flight and halo requests open
      - No new link is handed out. Tiles with a link keep receiving its chunks, including new halo requests,
        and finish it. Answers to open requests are taken. Busy stays high until no tile has a link, every
-       LINK beat of the finished links is accepted, no halo request is open or waiting, and the write
-       register is empty. The aborted sub-sweep sends no DONE. A READY or DONE beat already due is still
-       sent. GO beats of the aborted run are dropped and counted.
+       LINK beat of the finished links is accepted, no halo request is open or waiting, and both write
+       registers are empty. The aborted sub-sweep sends no DONE. A READY or DONE beat already due is still
+       sent. GO beats of the aborted run are dropped and counted, which the host should expect in
+       DROP_COUNT.
    * - Uncorrectable word read by a tile
      - The tile is poisoned until the next START. Its WB words and LINK beats are discarded, no new link is
        handed to any tile, and DONE is withheld. The host must abort (or reset the core).
    * - Uncorrectable word in a LINK or DUMP row read
-     - The beat is sent with the uncorrected word. During a run, dispatch stops and DONE is withheld as
-       above. Corrected words are never written back to the bank.
+     - The beat is sent with the uncorrected word and carries no error flag. During a run, dispatch stops
+       and DONE is withheld as above, and the host reloads the links from its own copy. Corrected words
+       are never written back to the bank.
    * - Core reset and AXI reset
-     - See Resets. Either may be asserted or released first.
+     - See Resets. Either may be asserted or released first. Stale HALO answers after a core reset are
+       dropped and counted.
    * - GO with a stale run number, the wrong sub-sweep number, or while WAIT_GO is low
-     - Dropped and counted. A GO for sub-sweep 0 must wait for READY, and any later GO for the DONE beat
-       of the sub-sweep before it.
+     - Dropped and counted. The fabric sends GO for sub-sweep 0 only after READY of this run, and any later
+       GO only after this cluster's DONE of the sub-sweep before it and the neighbours' DONE beats. An early
+       GO is lost, and the cluster then waits for a GO that does not come.
    * - HALO with no open request, stale run or sequence
-     - Dropped and counted. Because the sequence restarts at every START, the host must change RUN between
-       runs for stale answers and GO beats to be recognised.
+     - Dropped and counted. The sequence restarts at every START, so stale answers and GO beats are told
+       apart only by the run number, which the host changes before every START.
    * - Drain sources competing for drain
      - Round robin between row beats, HALO_REQ and READY or DONE. The order between the sources is free.

@@ -3,42 +3,45 @@ Gauge-update cluster specification
 ======================================
 
 The cluster runs quenched SU(3) heat-bath and overrelaxation sweeps over the 1,024 links of a 4^4
-sublattice. The links live in nine SRAM banks in the top. A scheduler hands each link to one of sixteen
+sublattice. The links live in nine SRAM banks in the top. A scheduler hands each link to one of twelve
 identical tiles and streams to the tile the links of its six staples, from the banks or, across the
 sublattice boundary, from the HBM fabric. The tile runs a fixed update program on one binary32 FMA and sends
 the new link back. The chip carries 24 clusters around four HBM3E stacks, and the core clock (900 MHz) is
 the 7.2 Gb/s pin rate divided by eight.
 
 We harden the design in two levels on ASAP7: the tile (``gup_tile``) and the top (``gup_cluster``), which
-holds the tile array, the banks and every port. This document is the plan as built. The ports, beats and
-registers are given in the Gauge-update cluster interface, and the faults found in the plan, with their
-fixes, in the Design review.
+holds the tile array of four columns and three rows, the banks and every port. This document is the plan as
+built. The ports, beats and registers are given in the Gauge-update cluster interface, and the faults found
+in the plan, with their fixes, in the Design review.
 
 .. list-table:: Targets and where they stand
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 22 48
 
    * - target
      - value
      - status
-   * - longest 128-link sub-sweep, 16 tiles
-     - 30,000 cycles
-     - model 29,381, workload bench run 30,208 (missed by 208)
-   * - longest sub-sweep, 12 tiles
+   * - longest 128-link sub-sweep, 12 tiles
      - 42,000 cycles
-     - model 40,379, not simulated
+     - model 40,379, workload bench 41,064 at commit 9119c8f (met by 936)
+   * - longest sub-sweep, 16 tiles
+     - 30,000 cycles
+     - workload bench 29,873 at commit 4bf8cc3, the last 16-tile design
    * - tile size
-     - 27,000 cells
-     - 26,090 at the first synthesis
+     - 27,000 cells planned
+     - 33,025 placed and routed logic cells (tile run 1), see Sizes and margins
    * - top's own logic
-     - 15,000 cells
-     - not synthesized yet, about 25,000 expected
+     - 15,000 cells planned
+     - 41,951 synthesized at commit 9119c8f
    * - total placed cells
      - 447,000
-     - see Sizes and margins
+     - 442,307 from the measured figures, see Sizes and margins
    * - core clock
      - 1.111 ns at SS, 0.63 V, 100 C
-     - not signed off yet
+     - tile routed with +58.2 ps setup slack (tile run 2), top placed only
+
+The throughput target follows from the specification's limit that the workload's longest sub-sweep plus
+3,000 cycles a tile stays within 78,000 cycles, which gives 30,000 cycles at 16 tiles and 42,000 at 12.
 
 Function
 ========
@@ -326,11 +329,40 @@ The figures below come from ``python3 model/report.py``, which runs one sweep of
      - 3.13, 5
 
 The plan's budget of 3,500 cycles a link is missed by about 130 cycles, mostly in overrelaxation (749 against
-600) and the staples (1,442 against 1,400). The sub-sweep target is what counts. With 16 tiles each tile takes
-eight links, 8 x 3,628 = 29,025 cycles plus 40 for the start, and the slowest tile sets the tail. On the RTL,
-the tile bench's link takes 3,684 issue cycles and 6 more from START to DONE, and the workload run measures
-30,208 cycles for the longest sub-sweep, which misses the 30,000-cycle target by 208 cycles (0.7%). The gap
-between model and RTL is open.
+600) and the staples (1,442 against 1,400). The sub-sweep target is what counts. With 12 tiles a tile takes
+10 or 11 links, 11 x 3,629 = 39,919 cycles plus the start, and the slowest tile sets the tail. The workload
+bench measures 41,064 cycles for the longest sub-sweep at commit 9119c8f, 685 cycles (1.7%) above the model.
+The station's write-back rate of two words in three cycles and the single up register add a few cycles to
+every link, and the rest of the gap is not yet accounted for.
+
+.. list-table:: Workload bench, longest sub-sweep, by commit
+   :header-rows: 1
+   :widths: 16 10 14 60
+
+   * - commit
+     - tiles
+     - cycles
+     - change
+   * - b6f7287
+     - 16
+     - 30,208
+     - first cluster bench
+   * - 1a5bb8b
+     - 16
+     - 29,766
+     - four column write registers, station bypass, two open row reads
+   * - 4bf8cc3
+     - 16
+     - 29,873
+     - chunk pools, shared halo staging, smaller queues
+   * - f7edae1
+     - 12
+     - 40,759
+     - ``TILES`` = 12
+   * - 9119c8f
+     - 12
+     - 41,064
+     - encoding in the write registers, one up register, two-entry up skid
 
 Top
 ===
@@ -344,21 +376,23 @@ Top
      - function
    * - bank
      - ``gup_bank``
-     - one fakeram7_2048x39 with its (39,32) Hsiao SEC-DED encoder, decoder, error counters and error
+     - one fakeram7_2048x39 with its (39,32) Hsiao SEC-DED decoder, 8-bit error counters and error
        injection, read data three cycles after the request
    * - scheduler
      - ``gup_sched``
-     - sub-sweep order, link assignment, chunk cursors and credits, bank reservations, halo requests,
-       write register, barrier
+     - sub-sweep order, link dispatch, tile pick and chunk pools, bank planning, halo requests, two write
+       registers with the ECC encoder, up register, barrier
    * - crossbar
      - ``gup_xbar``
-     - bank words and staged halo chunks to four column buses, freed slots and write-back words back
+     - bank words and staged halo chunks to four column buses, FREE words and a one-entry up queue per
+       column back
    * - station
      - ``gup_station``
-     - one per tile, column-bus stage, tile select, upstream merge with a three-entry skid
+     - one per tile, column-bus register that also drives the tile's down pins, upstream merge with a
+       two-entry skid
    * - fabric unit
      - ``gup_fabric``
-     - fill decode, drain beats, row reader for LINK and DUMP
+     - fill decode, drain register, row reader for LINK and DUMP
    * - host interface
      - ``gup_axi``, ``gup_regs``
      - AXI4-Lite slave on the AXI clock, registers in the core domain
@@ -377,81 +411,147 @@ at address 2L and the imaginary part at 2L + 1, so each bank is full. The map is
 site of rotation r = (x0 + x1 + x2 + x3) mod 3, element (i, j) sits in bank 3((i + r) mod 3) + (j + r) mod 3.
 A row or a column still spans three banks, two reads each, but tiles that start a sub-sweep together on the
 same chunk index draw on different banks. The model's count above shows the worst bank load at the start
-falling from 32 to 14 word reads. Every write is encoded and every read corrected. The corrected word is
-not written back.
+falling from 24 to 12 word reads at 12 tiles. Words are encoded as they enter the scheduler's write
+registers, which keeps the encoder off the path from the write decision to the far banks, and every read is
+corrected in the bank. The corrected word is not written back.
 
 Link assignment
 ---------------
 
 Link n of a sub-sweep (in site order among the sites of its parity) always goes to tile
 (n + 5 floor(n / TILES)) mod TILES, and a tile takes its links in increasing n, each when it is idle. With
-16 tiles, links 0 to 15 go to tiles 0 to 15, link 16 to tile 5, link 17 to tile 6 and so on. The fixed
+12 tiles, links 0 to 11 go to tiles 0 to 11, link 12 to tile 5, link 13 to tile 6 and so on. A tile's next
+link is therefore n + TILES - 5 or n + 2 TILES - 5, which is how the scheduler steps it. The fixed
 assignment makes the new configuration a function of the old one, the seeds and beta, never of the
 fabric's latency. The offset of five avoids the plain n mod TILES, which gives some tiles only links on one
-face of the sublattice and twice the mean number of halo chunks. With 16 tiles every tile takes 8 links,
-and with 12 tiles 10 or 11.
+face of the sublattice and twice the mean number of halo chunks. With 12 tiles eight tiles take 11 links
+and four take 10.
 
 Scheduler
 ---------
 
-The scheduler keeps, for every tile, its current link, a cursor over the chunk list, the slot of the next
-chunk (cursor mod 5) and a credit of free slots (five at the start of a link). A three-stage pipeline picks a
-tile that needs its next chunk, looks up the chunk list and works out the chunk's link, whether it is a
-halo chunk and which banks it reads. The issue stage then sends, each cycle, at most one bank chunk and one
-halo request. Its rules are these.
+The scheduler keeps only a few bits a tile: whether it holds a link, the link number, a cursor over the
+chunk list, a credit of free receive slots (five at the start of a link) and a count of its write-back
+words. A three-stage pipeline feeds two small pools of chunks, from which the issue stage sends one bank
+chunk and one halo request a cycle.
+
+#. Pick. A one-hot round robin picks a tile that holds a link, has a chunk left and a free slot (counting a
+   FREE word that arrives in the same cycle), and has no chunk in the pipeline.
+#. Look-up. The picked tile's link, its slot (cursor mod 5) and its chunk-list entry are read a cycle later.
+#. Place. The chunk's link, whether it is a halo chunk and the banks of its three elements are worked out,
+   and the chunk goes into the first free entry of the bank pool or the halo pool. A chunk that finds its
+   pool full is dropped with the tile's cursor unchanged, and the tile is picked again later.
+
+The issue stage follows these rules.
 
 #. A chunk goes only into a free slot of its tile (credit above zero). A FREE word from the tile returns the
    credit.
-#. The three reads of a bank chunk are staggered by one cycle, element e reading its real word at k = 1 + e
-   and its imaginary word at k = 2 + e cycles ahead, so the elements reach the column bus back to back. A
-   reservation table four cycles deep holds the planned bank use. A chunk is issued only if its banks are
-   free in the cycles it needs.
-#. A column bus takes one bank chunk every three cycles, and none while its halo staging register or a
-   configuration word is waiting.
+#. The three reads of a bank chunk are staggered by one cycle, element e reading its real word e cycles and
+   its imaginary word e + 1 cycles after issue, so the elements reach the column bus back to back. The last
+   four issued reads stand in for a reservation table. A chunk is issued only if its banks are free in the
+   cycles it needs.
+#. A column bus takes one bank chunk every three cycles, and none while a halo chunk for that column is
+   staged or a configuration word waits on it.
 #. LINK and DUMP row reads of the fabric unit win over tile chunks.
-#. Write-back words and LOAD rows go through one write register, write-back first. The write goes as soon as
-   no read is planned on its banks for the next cycle, and no read is issued onto the banks of a waiting
-   write.
-#. A halo request goes into a four-entry queue towards drain and into the open-request queue (5 x TILES
-   entries), which the answers must follow in order.
-#. One idle tile a cycle is handed its next link, with a START word on its column.
+#. Write-back words go through the first of two write registers and LOAD rows through both, three pairs of
+   words a row. A write-back word goes first. A write goes in the first cycle in which no read holds its
+   bank, and no read is issued onto the bank of a waiting write. Every write therefore goes within four
+   cycles.
+#. A halo request goes into a two-entry queue towards drain and into the open-request queue, which the
+   answers must follow in order.
+#. One WB or DONE word a cycle is taken from the four columns in round robin into the up register. A DONE
+   word waits in its column while the fabric unit's queue of links for LINK beats is full, and the round
+   robin passes over it meanwhile.
+#. One idle tile a cycle is handed its next link, with a START word on its column, unless a configuration
+   word already waits there. The words of a seed commit go out only when no configuration word waits on any
+   column.
 #. The sub-sweep ends when all 128 links are written back and their LINK beats accepted, and no tile is
    poisoned.
+
+.. list-table:: Queue depths of the scheduler and the fabric unit
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - queue
+     - depth
+     - reason
+   * - bank pool
+     - 4
+     - A column takes one bank chunk every three cycles, so four waiting chunks keep the buses busy while a
+       bank conflict holds one back.
+   * - halo pool
+     - 2
+     - Halo requests leave on drain at most one every two cycles.
+   * - halo request queue
+     - 2
+     - Drain takes a HALO_REQ beat at most every other cycle, so two queued requests keep it busy.
+   * - open halo requests
+     - 16
+     - In the staple phase a tile takes a chunk about every 27 cycles and about a quarter of them are halo
+       chunks, so 12 tiles open a request about every nine cycles. An answer comes R = 64 cycles later plus
+       a few cycles each side, so eight to ten requests are open. Sixteen leave room for the start of a
+       link, whose first five chunks are requested together.
+   * - issued reads kept
+     - 4
+     - A bank chunk's reads span four cycles (element 2's imaginary word is read three cycles after issue).
+   * - write registers
+     - 2
+     - A LOAD row is written two words a cycle. Write-back words need one.
+   * - links waiting for LINK beats
+     - 4
+     - Tiles finish a link about every 300 cycles on average (3,629 cycles over 12 tiles), and a link's
+       three LINK beats take at least six cycles on drain. Four cover tiles that finish together, and a
+       further DONE word waits in its column.
 
 Crossbar, stations and column buses
 -----------------------------------
 
-Bank data return three cycles after the request with the tag that the scheduler sent along. The crossbar
-holds the real word per bank and completes the element when its imaginary word arrives. Each of the four
-column buses carries one complex element (64 bits) a cycle with its type, slot, element and a one-hot row
-select. The bus of column c serves tiles c, c + 4, c + 8 and c + 12 and is registered once per tile row in
-the station beside each tile, which registers the tile's own words again onto its pins. A free bus cycle
-carries a configuration word (BETA, SEED or START) first, otherwise the next element of the column's staged
-halo chunk.
+The scheduler hands each issued bank chunk to the crossbar three cycles after issue, and the crossbar ages
+it until its words are back. Element e returns its real word at age 3 + e and its imaginary word at age
+4 + e, both from the element's own bank. One real-word register per element position completes the
+elements, and no per-bank tags are needed. A complete element goes to its tile's column bus or, for a row
+read, to the fabric unit's row buffer. Each of the four column buses carries one complex element (64 bits) a
+cycle with its type, slot, element and a one-hot row select. The bus of column c serves tiles c, c + 4 and
+c + 8 and is registered once per tile row in the station beside each tile. The same register drives the
+tile's down pins, with ``dn_valid`` as the only extra flop. A free bus cycle carries a
+configuration word (BETA, SEED or START) first, otherwise the next element of a staged halo chunk.
 
-Upstream, every station merges its tile's words into a 32-bit chain towards the banks, passing the traffic
-from the north first. The crossbar sends FREE words to the scheduler at once, four a cycle, because they
-return credits and must not wait behind write-back bursts. WB and DONE words fill a twelve-entry FIFO per
-column that stops the chain early enough to absorb the words in flight, and a round robin merges the four
-FIFOs into one word a cycle.
+Two halo staging registers serve all four columns, and each column sends from the lower one first. Fill
+takes at most one beat every two cycles and a column sends a chunk in three, and two registers keep up with
+answers to different columns. A third answer waits on fill.
+
+Upstream, every station merges its tile's words into a 32-bit chain towards the crossbar, passing the
+traffic from the north first. A tile word goes straight onto the chain when the station's skid is empty and
+the chain is free, and into the two-entry skid otherwise. The tile registers ``up_ready`` and then its word,
+so two words granted before ``up_ready`` falls are still coming. The station raises ``up_ready`` only while
+the skid count plus the words granted in the last two cycles is at most one, so even a chain stopped for
+good never overflows the skid, at the cost of a write-back rate of two words in three cycles. The crossbar
+passes FREE words to the scheduler at once, four a cycle, because they return credits. WB and DONE words
+wait in a one-entry queue per column. They take about 2% of a column's cycles and the scheduler holds the
+word it takes in a register of its own, which makes one entry enough. A stop register freezes every chain
+register of the column in the cycle the queue is full, and no word is ever in flight towards a full queue.
 
 Fabric ports
 ------------
 
-The fabric unit holds one fill beat at a time and decodes it by type. LOAD rows go to the write register
-while no sweep runs, HALO answers that carry the tag of the oldest open request go to their column's
-staging register, and a GO for the awaited run and sub-sweep starts it. Anything else is accepted, dropped
-and counted, so fill never stalls on the type of a beat. On drain a round robin serves the row reader, the
-halo requests and the READY or DONE beat. Each request carries a tag (the run number and a sequence
-number), which the answer echoes, so answers to requests made before a reset or an abort do no harm.
+The fabric unit holds one fill beat at a time and compares its tag with the oldest open request as it is
+taken. LOAD rows go to the write registers while no sweep runs, HALO answers that carry the tag of the
+oldest open request go to a free staging register, and a GO for the awaited run and sub-sweep starts it.
+Anything else is accepted, dropped and counted, so fill never stalls on the type of a beat. A new drain beat
+is loaded only into an empty drain register. This keeps ``drain_ready`` to that register's valid and halves
+the drain rate to one beat every two cycles, still well above the traffic of a sub-sweep. A round robin serves
+the row reader, the halo requests and the READY or DONE beat. The row reader keeps two row reads open,
+three cycles apart, because the crossbar returns one row element a cycle. Each request carries a tag (the
+run number and a sequence number), which the answer echoes, so answers to requests made before a reset or
+an abort do no harm as long as the run number changes.
 
 Pass-through
 ------------
 
 The chip's 256-bit halo-exchange bus and its valid cross the block from west to east through exactly two
 register stages, which the fabric's timing plan counts on. The 257 bits are split into three groups
-(data 85:0, data 171:86, and valid with data 255:172), one group per horizontal channel between the tile
-rows (``group0_stage1`` to ``group2_stage2``). The stages have no reset and load every cycle.
+(data 85:0, data 171:86, and valid with data 255:172), one group per horizontal channel above a tile row
+(``group0_stage1`` to ``group2_stage2``). The stages have no reset and load every cycle.
 
 Host interface
 --------------
@@ -488,7 +588,10 @@ Clocks, resets and modes
 The AXI clock is synchronous to the core clock, so the tags cross without synchronizers. There is no clock
 gating. ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both assert asynchronously
 and are released through two-flop synchronizers (``u_sync_core``, ``u_sync_axi``, and ``u_sync_core_axi``,
-which tells the AXI side that the core is in reset). The divider has an asynchronous clear from the two raw
+which tells the AXI side that the core is in reset). A fourth synchronizer, ``u_sync_port``, mirrors
+``u_sync_core`` but drives only the gates on ``fill_ready`` and ``drain_valid``. These fall as soon as
+``rst_n`` does, and no beat completes at the edge that resets the logic behind them. The AXI ready and valid
+outputs are gated by ``u_sync_axi`` in the same way. The divider has an asynchronous clear from the two raw
 resets together, so it stops only while both are asserted, which is power-up. The AXI clock therefore runs
 through either reset alone, and the AXI reset can be released on a clock edge. The tiles get a synchronous
 reset, registered in the station and again in the tile.
@@ -502,18 +605,51 @@ Resets, gives the outcome at every port.
 The modes are ``func`` and ``shift`` (scan shift, ``clk`` at 10 ns, ``scan_en`` high). The divider keeps
 running in ``shift``, so the AXI domain's chain shifts at 20 ns. Every flop except the divider and the
 synchronizers is swapped for a scan flop (SDFHx, which drives only QN, so each stage inverts the shifted
-bit). Each tile has two chains on ``clk``. Top chain k (k = 0 to 7) runs through both chains of tiles 2k
-and 2k + 1, chain 8 through the top's core-clock flops, including the pass-through stages, and chain 9 through
-the AXI-clock flops. No chain mixes two clocks. Chains are stitched in a serpentine after global placement.
+bit). Each tile has two chains on ``clk``. Top chain k runs through both chains of tiles 2k and 2k + 1,
+which at 12 tiles uses chains 0 to 5. Chains 6 and 7 have no tiles, and the RTL ties their outputs low.
+Chain 8 runs through the top's core-clock flops, including the pass-through stages, and chain 9 through the
+AXI-clock flops. No chain mixes two clocks. Chains are stitched in a serpentine after global placement.
 
 Errors
 ------
 
 Single-bit errors are corrected and counted per bank. An uncorrectable word read by a tile poisons that
 tile. Its write-back and LINK beats are discarded, no further link is handed out, and DONE is withheld until
-the host aborts. An uncorrectable word in a LINK or DUMP row read stops dispatch in the same way. Both set a
-sticky status bit that can raise the interrupt. The injection registers flip chosen bits of the next write
-to one bank, so the bench can test the code.
+the host aborts. An uncorrectable word in a LINK or DUMP row read stops dispatch in the same way, but the
+beat still leaves with the corrupted word and no error flag. Both set a sticky status bit that can raise the
+interrupt. The injection registers flip chosen bits of the encoded word of the next write to one bank, so
+the bench can test the code.
+
+Rules for the host and the fabric
+=================================
+
+The cluster relies on the host and the fabric keeping these rules. The message model (see Protocol models)
+fails without the first two and shows the cases behind the others.
+
+#. The host writes a new RUN value before every START, after an abort and after a core reset as well. A core
+   reset clears RUN to zero, so a host that does not rewrite it starts again with run number 0. In the
+   model's counterexample cluster A is reset before it starts, cluster B is aborted, and both restart with
+   run 0. A's new READY meets B's old READY in the fabric, which grants GO (run 0, sub-sweep 0), and B
+   takes it before its own new READY has reached the fabric. The same reuse lets a stale HALO answer
+   (old run, sequence 0) match a new request after a reset.
+#. The fabric sends GO for the first sub-sweep of a run only after READY of this run from every cluster
+   whose links that sub-sweep reads. It sends GO for sub-sweep q + 1 only after this cluster's own DONE of
+   sub-sweep q as well as the neighbours' DONE of q or a later sub-sweep, since a neighbour may be one
+   sub-sweep ahead. A GO that arrives while the cluster is not waiting for one is dropped and counted, so
+   an early GO is lost and the cluster waits for ever. In the model's counterexample B ends sub-sweep 0 and
+   sends DONE, and the fabric grants A sub-sweep 1 while A still runs sub-sweep 0.
+#. After an uncorrectable-error interrupt the host reloads the links from its own copy. A LINK beat whose
+   row read hit an uncorrectable word leaves with the corrupted word, and the fabric's copy of that link may
+   be corrupt. Because DONE is withheld, no neighbour reads the corrupted link in a later sub-sweep.
+#. The host waits for busy to fall before it sends LOAD beats, after an abort as well, because LOAD is
+   dropped while busy and the drain after an abort keeps busy high.
+#. After an abort a GO for the aborted run can still arrive, and after a reset stale HALO answers can. Both
+   are dropped and counted. A DROP_COUNT that grows after an abort or a reset is therefore expected and is
+   not an error.
+
+Two more rules hold inside the cluster. A poisoned tile stops dispatch for every tile, not only its own,
+and DONE is withheld until the host aborts. FREE words travel on the merge chain ahead of any waiting
+write-back word, so a credit is back before the link is written.
 
 Sizes and margins
 =================
@@ -521,56 +657,137 @@ Sizes and margins
 Cells
 -----
 
+The plan put the tile at 27,000 cells and the top's own logic at 15,000, 16 x 27,000 + 15,000 = 447,000 in
+all. Both came out larger. The tile counts below are from the tile flow's runs and the top's from
+synthesis with the tile as a black box. Tile run 2 is the current tile (die 86.741 um).
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 18 34
+   :widths: 30 14 18 38
 
    * - item
-     - planned
+     - estimate
      - measured
-     - note
-   * - tile
+     - source
+   * - tile, synthesized
      - 27,000
-     - 26,090
-     - first synthesis (flat Yosys, RVT, SS), 4,317 flops
+     - 32,372
+     - tile run 1 synthesis, with scan flops
+   * -
+     -
+     - 32,469
+     - tile run 2 synthesis
+   * - tile, placed and routed
+     -
+     - 33,025 and 1,095 taps
+     - tile run 1 (the figure behind ``TILES``)
+   * -
+     -
+     - 33,363
+     - tile run 2
    * - register file
      -
-     - 8,413
-     - in the tile synthesis
-   * - link port
-     -
-     - 5,895
-     -
+     - 9,820
+     - tile run 2 synthesis, by module
    * - FMA
      -
-     - 5,282
-     - 6,840 when synthesized alone
-   * - sequencer and ROM
+     - 7,429
      -
-     - 3,071
+   * - link port
+     -
+     - 5,594
+     -
+   * - sequencer, ROM and subgroup maps
+     -
+     - 4,544
      -
    * - seed tables
      -
-     - 2,247
+     - 3,514
      -
    * - generator
      -
-     - 942
+     - 1,287
      -
    * - top, own logic
      - 15,000
-     - planned
-     - the Design review (B1) expects about 25,000 with ECC, hold buffers, stations and staging
+     - 98,507
+     - first top synthesis (16 tiles, RTL of commit b6f7287)
+   * -
+     -
+     - 56,413
+     - commit 4bf8cc3, 16 tiles
+   * -
+     -
+     - 51,352
+     - commit f7edae1, 12 tiles
+   * -
+     -
+     - 41,951
+     - commit 9119c8f, 12 tiles
+   * - scheduler
+     -
+     - 11,414
+     - top synthesis S7 of commit 9119c8f (41,942 own cells), by module
+   * - twelve stations
+     -
+     - 9,084
+     -
+   * - crossbar
+     -
+     - 6,740
+     -
+   * - bank logic, nine banks
+     -
+     - 5,472
+     -
+   * - fabric unit
+     -
+     - 4,989
+     -
+   * - registers
+     -
+     - 2,697
+     -
+   * - pass-through, AXI front end, clocks
+     -
+     - 1,538
+     -
+   * - top, placed
+     -
+     - 43,229 with taps
+     - top run P6 (synthesis of 42,707 cells, between commits f7edae1 and 9119c8f)
    * - cluster total
      - 447,000
-     - planned
-     - 16 x 27,000 + 15,000
+     - 442,307
+     - 12 x 33,363 + 41,951
 
-With the synthesized tile and the review's figure for the top, the total is 16 x 26,090 + 25,000 =
-442,440 cells, 1% below the plan, so ``TILES`` stays at 16. Twelve tiles would give about 338,000. The
-cell limits are twice each estimate (54,000 for the tile, 30,000 for the top), because synthesis settings
-alone move the count by half. If the top stays near 25,000 after its first synthesis, the planned size is
-corrected here, and nothing is padded or cut.
+``TILES`` was set from these counts at commit f7edae1. The routed tile then held 33,025 logic cells and the
+top's own logic synthesized to 51,352 cells at 12 tiles, and the top grows with every station and tile row.
+
+.. list-table:: Cluster size by tile count at commit f7edae1
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - ``TILES``
+     - tiles alone
+     - with the top's own logic
+   * - 12
+     - 396,300
+     - about 448,000
+   * - 13
+     - 429,325
+     - about 486,000
+   * - 16
+     - 528,400
+     - about 580,000
+
+Twelve tiles come nearest the 447,000 of the plan, and ``TILES`` = 12, in an array of four columns and three
+rows. The planned size is corrected here to the measured figures, a tile of 33,363 cells and a top of
+41,951, which give 442,307 cells at 12 tiles, 1% below the plan. Nothing was padded or cut to reach it. The
+top's placed count will grow by its repair buffers and taps (1.2% in run P6). The limit files carry 54,000
+cells for the tile and 30,000 for the top, and sign-off accepts a synthesized count of up to 1.5 times these
+(81,000 and 45,000). The tile stands at 0.60 of its figure and the top at 1.40.
 
 Throughput and the halo round trip
 ----------------------------------
@@ -578,44 +795,46 @@ Throughput and the halo round trip
 Throughput rests on a halo round trip of R = 64 cycles from a request leaving drain to its answer being
 offered on fill. In the staple phase a tile consumes one chunk every 1,442 / 54 = 26.7 cycles. A chunk may
 be requested once the slot of the chunk five places ahead of it is freed, which is about four chunk times,
-or 107 cycles, before the tile needs it. A bank chunk takes about 8 cycles and a halo chunk R + 8 = 72, so
-the receive buffer hides the round trip with about 35 cycles to spare. The 12.5 stall cycles a link in the
-model fall at the start of each link, whose first five chunks are requested only at dispatch. The bench's
-fabric answers 44 to 60 cycles after a request, and answers waited on fill for up to 181 cycles in the
-workload run.
+or 107 cycles, before the tile needs it. A bank chunk reaches its tile about 12 cycles after the tile is
+picked, and a halo chunk about R + 10 = 74 cycles, so the receive buffer hides the round trip with about
+30 cycles to spare. The 12.5 stall cycles a link in the model fall at the start of each link, whose first
+five chunks are requested only at dispatch. The bench's fabric answers 44 to 60 cycles after a request.
 
-.. list-table:: Load on the shared paths, one sub-sweep at 16 tiles
+.. list-table:: Load on the shared paths, one sub-sweep at 12 tiles (about 41,000 cycles)
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 24 52 24
 
    * - path
      - traffic
      - use
    * - fill
-     - 1,656 HALO beats in about 30,000 cycles, at most one beat every two cycles
-     - 11%
+     - 1,656 HALO beats, at most one beat every two cycles
+     - 8%
    * - drain
-     - 1,656 HALO_REQ, 384 LINK and one DONE beat
-     - 7%
+     - 1,656 HALO_REQ, 384 LINK and one DONE beat, at most one beat every two cycles
+     - 10%
    * - column bus, staple phase
-     - 4 tiles x 54 chunks x 3 elements in 1,442 cycles
-     - at most 45%
+     - 3 tiles x 54 chunks x 3 elements in 1,442 cycles
+     - at most 34%
    * - banks
      - 5,640 bank chunks x 6 reads, 2,304 writes and 2,304 LINK reads over nine banks
-     - 15%
+     - 10%
+   * - up register
+     - 18 WB words and one DONE word for each of the 128 links
+     - 6%
    * - upstream chain
-     - 57 FREE, 18 WB and one DONE word per link, four tiles per column
-     - 8%
+     - 57 FREE, 18 WB and one DONE word per link, three tiles per column
+     - 6%
 
-A 32-bit column bus would be 90% busy whenever four tiles of a column are in the staple phase together,
-which is why we pay for 64 bits.
+A 32-bit column bus would be 68% busy whenever the three tiles of a column are in the staple phase
+together, which is why we pay for 64 bits.
 
 Port budgets
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 34 14 18 16 18
 
    * - interface
      - edge
@@ -642,43 +861,58 @@ Port budgets
      - 600 out
      - ``clk``
      - 478
-   * - tile down and up words, reset
-     - tile east edge
-     - 600 in, 600 out
-     - ``clk``
-     - 478 inside the tile
+   * - scan, in ``func``
+     - west and east (chains 0 to 5), north
+     - 555 in, 555 out
+     - ``clk``, chain 9 ``axi_clk``
+     - 523
    * - scan, in ``shift``
-     - north
+     - as in ``func``
      - 4,000 in, 4,000 out
      - ``clk`` at 10 ns
      - 5,967
+   * - tile down and up words, reset, scan
+     - tile east edge
+     - 667 in, 667 out
+     - ``clk``
+     - 411 inside the tile
 
 Every input is driven by BUFx4_ASAP7_75t_L and every output loaded with 10 fF. The tile's ports are
-registered on both sides of its edge, so the station's register gets 600 ps of the cycle and the tile's
-478 ps.
+registered on both sides of its edge. The station's side gets 667 ps (60% of the cycle), because its path
+crosses the channel and carries the skew of the top's tree, while the tile's port flops sit at the pin band
+and need about a third of the 411 ps left.
 
 Floorplan
 ---------
 
-The tile is square at 58% starting utilization, about 75 um a side at 27,000 cells. Its link pins sit at
-the middle of the east edge on M6, and the tiles of columns 1 and 3 are mirrored, so that each pair of
-columns faces the channel that carries its column buses. The register file is placed in the middle with the
-FMA beside it, away from the pins, because the three read ports and the result write are the densest nets.
-The link port follows its pins, and the sequencer, ROM and seed tables fill the west side.
+The tile is a square die of 86.741 um with a core of 84.56 x 84.51 um at 58% starting utilization. Its link
+pins sit at the middle of the east edge on M6, and the tiles of columns 1 and 3 are mirrored, so that each
+pair of columns faces the channel that carries its column buses. The register file is fenced in the middle
+with the FMA west of it, away from the pins, because the three read ports and the result write are the
+densest nets. The link port follows its pins, and the sequencer, ROM and seed tables fill the west side.
+The fences shape global placement only and are released before legalization.
 
-The top is a rectangle about 360 um wide (4 x 75 + 3 x 12 + 2 x 12) and 551 um high
-(166.6 + 24 + 4 x 75 + 3 x 12 + 24). From south to north it holds the nine banks standing upright along the
-south edge, a 24 um band for the column heads, the 4 x 4 tile array with channels of at most 12 um, and a
-24 um band along the north edge for the AXI front end, registers, status and scan ports. Tile t sits at row
-t / 4 and column t mod 4, row 0 next to the banks. The banks are paired and mirrored, so that the pins of
-each pair face one 12 um channel, which holds their ECC stages and the hold buffers of their inputs. Banks 0
-to 3 stand west of the scheduler and crossbar, banks 4 to 8 east of them, and bank 8 faces a channel of its
-own. The scheduler, the crossbar and the fill and drain pins are at the middle of the south edge.
+The top's die is 411.3 x 503.3 um. The width is 4 x 86.741 + 3 x 12 + 2 x 12 = 407.0 um of core and a
+2.16 um margin each side, and the height is 166.6 + 24 + 3 x 86.741 + 2 x 12 + 24 = 498.8 um of core,
+rounded up to the row grid, and the margins. From south to north the core holds the nine banks standing
+upright along the south edge, a 24 um band for the column heads, the tile array of four columns and three
+rows on a 98.69 um pitch (channels of 11.95 um), and a 24 um band along the north edge for the AXI front
+end, registers, status and the north pins. Tile t sits at row t / 4 and column t mod 4, row 0 next to the
+banks. The banks are paired and mirrored, so that the pins of each pair face one 12 um channel, which holds
+their ECC stages and the hold buffers of their inputs. Banks 0 to 3 stand west of a gap and banks 4 to 8
+east of it, and bank 8 faces a channel of its own. The scheduler is fenced in the middle of the gap, half
+way up the banks, with the fabric unit below it next to the fill and drain pins at the middle of the south
+edge, and the crossbar above it next to the column heads.
 
-The pass-through bus is split over the three horizontal channels, 86 bits in each, because all 257 wires
-would take about 79% of one channel's derated M4 and M6 tracks. Each group enters the west edge at its
-channel's height on M4 and M6, its first stage sits at one third of the width and its second at two thirds,
-and it leaves the east edge at the same height.
+The pass-through bus is split over three channels, 86, 86 and 85 bits, because all 257 wires would take
+about 79% of one channel's derated M4 and M6 tracks. Group 0 runs between tile rows 0 and 1, group 1 between
+rows 1 and 2, and group 2 in the lower 12 um of the host band above row 2. Each group enters the west edge at
+its channel's height on M4 and M6, its first stage sits at one third of the width and its second at two
+thirds, and it leaves the east edge at the same height. The clock enters at the middle of the north edge,
+with the resets and the AXI ports west of it and the status, interrupt, scan enable and the ports of chains
+6 to 9 east of it. The ports of chain k (k = 0 to 5) sit beside tile row k / 2, on the west edge for even k
+and the east edge for odd k, because from the north edge their paths to the row-0 tiles missed the
+functional budget.
 
 Signal routing ends at M6 in the tile and at M7 in the top. M8 and M9 carry power only. Synthesis and repair
 use RVT and LVT cells only, so the limit of 35% SLVT cells holds at both levels.
@@ -686,54 +920,67 @@ use RVT and LVT cells only, so the limit of 35% SLVT cells holds at both levels.
 Clocking plan
 -------------
 
-The clock enters at the middle of the north edge. The top's tree is built to arrive at each tile's clock
-pin early by the tile's own insertion delay, so that tile and station registers see the same clock. The
-SRAM clock pins hang on the register tree, not on a separate macro tree. The AXI clock starts at the
-divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is forwarded to ``s_axi_aclk``.
+The clock enters at the middle of the north edge. The top's tree is to arrive at each tile's clock pin early
+by the tile's own insertion delay (182 ps at SS in tile run 2, with 23 ps of skew), so that tile and station
+registers see the same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree.
+The AXI clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is
+forwarded to ``s_axi_aclk``. The top's clock tree has not been built yet, and neither has its routing.
 
 Power
 -----
 
-The tile's grid has M1 rails and M5 and M6 straps every 5.4 um, and its M6 straps are its supply pins. The
-top adds M7 straps over the whole core, which land on the tiles' M6 pins, and M8 and M9 straps fed from bump
-positions on M9. The banks' supply pins are M4 rails, crossed by M5 straps every 2.7 um. The 3% static drop
-is shared as 1% inside the tile (6.3 mV at 0.63 V) and 2% in the top (12.6 mV), because the drops of the
-two levels add. Each SRAM is assumed to draw 3 mW, an estimate, since the kit's bank has an abstract model
-only. Every IR-drop figure that rests on it is marked as an estimate.
+The tile's grid has M1 and M2 rails and M5 and M6 straps every 5.4 um, and its M6 straps are its supply
+pins. The top adds M7 straps over the whole core, which land on the tiles' M6 pins, and M8 and M9 straps fed
+from bump positions on M9. The banks' supply pins are M4 rails, crossed by M5 straps every 2.7 um. The 3%
+static drop is shared as 1% inside the tile (6.3 mV at 0.63 V) and 2% in the top (12.6 mV), because the
+drops of the two levels add. Tile run 2 shows a drop of 0.28% and draws 13.0 mW. Each SRAM is assumed to draw 3 mW, an
+estimate, since the kit's bank has an abstract model only. Every IR-drop figure that rests on it is marked
+as an estimate. The top's drop and power have not been analysed yet.
 
 Protocol models
 ===============
 
-The scheduler's ordering, credit and halo rules are model-checked in Murphi (``rumur``). ``make model``
-runs the models outside CI.
+Two Murphi models in ``model/murphi`` check the scheduler's protocol at the smallest size at which requests
+collide. ``make model`` runs both through rumur 2025.02.02, compiles each verifier with ``gcc -O2 -mcx16``
+and runs it on two threads. It runs outside CI, and it fails on a missing tool, a failed invariant or
+assertion, an unreached cover or a run of more than five minutes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 14 36 16 34
 
    * - model
      - scope
-     - status
-   * - message model (``model/murphi``)
-     - Two clusters with two tiles each, two sub-sweeps, two runs, two receive slots and three chunks a
-       link (one bank chunk, one halo chunk, the own link), with both orders of bank and halo arrival. Each
-       word carries the run and version of its link, so a consumer can check that it sees the right
-       sub-sweep. The host may inject one fault a run: an abort, a core reset, a LOAD during a sweep or an
-       uncorrectable bank word. It checks data versions, request order, credits and deadlock.
-     - exists, no recorded result
-   * - scheduler pipeline model
-     - The descriptor pipeline, reservation table, credits and write register, cycle by cycle, with only
-       the stalls and bypasses stated above.
-     - planned
-   * - run script for ``make model``
-     - Generates and compiles each model with ``-O2 -mcx16`` and runs it.
-     - planned
+     - result
+     - left out
+   * - ``messages.m``
+     - Two clusters with two tiles each, two links a sub-sweep, two sub-sweeps a run and one halo link read
+       by both tiles. The host injects one fault on each path (abort, core reset, LOAD during a sweep, an
+       uncorrectable word on a tile read or on a LINK row read) and restarts with a new run. It checks one
+       owner per link, the run and version of every word a tile consumes, no sub-sweep before its GO,
+       credits, DONE order and the final configuration.
+     - 4,094,272 states, 22,080,127 rules fired, no error, 9 of 9 covers, 240 s with compilation
+     - DUMP, seeds and beta, drain arbitration (one queue of depth 2), the three rows of a link (one LINK
+       beat), column bus latency, sequence number wrap, more than one fault per path, the AXI reset and the
+       real R = 64 answer window
+   * - ``pipeline.m``
+     - One rule per clock cycle over the scheduler's registers, two tiles on one column, three banks that
+       form one bank row so that every bank chunk collides with every other. It checks bank use, slot
+       reuse, credits, START before chunks, write-back before LINK read, and DONE after every link and
+       credit.
+     - 113,485 states, 527,154 rules fired, no error, 6 of 6 covers, 10 s with compilation
+     - It models the scheduler of commit 8e85f50, with a reservation table, one write register and one open
+       row read. The pools, the read history, the two write registers, the up register and the two-row
+       reader of the current scheduler are not in it, and it says nothing yet about commit 9119c8f. Also
+       drain back-pressure, abort, poison, LOAD, DUMP, configuration words other than START, the real
+       latencies, chunk lists and bank map, and more than two tiles.
 
-Two rules were settled while writing the message model. GO for the first sub-sweep of a run waits for READY
-of this run from every cluster whose links it reads, and later GO beats wait for DONE of the previous
-sub-sweep or a later one, because a neighbour may be one sub-sweep ahead. FREE words travel on the merge
-chain ahead of the write-back, so a credit is back before the link is written. The model leaves out the
-bank timing, the column bus and more than one fault per run.
+The message model fails without the first two rules for the host and the fabric. With the run number
+reused it stops on a GO taken before READY, and with a fabric that grants GO without the cluster's own DONE
+it fails "no sub-sweep without its GO" after 324,646 states. Liveness was not checked, since the proof pass
+ran past 280 s. Both models instead start over once a run is complete, and every other transition uses up a
+bounded resource, so deadlock freedom also means that a run always completes. The run script was seen to
+fail on a model with a broken invariant, on both counterexample models, on a time-out and without rumur.
 
 Verification plan
 =================
@@ -741,77 +988,148 @@ Verification plan
 The self-checking cluster testbench plays the fabric (the 4^4 sublattice placed in an 8^4 lattice, so that
 every halo position has its own data), the host over AXI4-Lite and both pass-through neighbours. It checks
 every drained LINK row bit-exactly against the model, every HALO_REQ against the staple lists of the
-sub-sweep, and the pass-through stream every cycle. The runs listed in the sign-off bench configuration are
-``workload`` for the cluster and ``link`` and ``slots`` for the tile. The other runs exist in the benches
-and have no recorded result yet.
+sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles. All twelve
+cluster runs of the sign-off bench pass at commit 9119c8f, and all eleven tile runs at commit 8b40b6f.
 
-.. list-table::
+.. list-table:: Cluster runs
    :header-rows: 1
-   :widths: 20 56 24
+   :widths: 22 78
 
    * - run
      - case
-     - status
-   * - ``+test=workload``
-     - One sweep with GO at once, every LINK row and HALO_REQ checked, CYCLES and the done interrupt, then
-       a DUMP of all 3,072 rows. Prints ``FIGURE subsweep_cycles`` and ``FIGURE tiles``.
-     - passes, 30,208 cycles
-   * - ``+test=go_delay``
-     - GO held back, GO beats of the wrong run or sub-sweep dropped and counted, seed commit refused while
-       busy, abort in sub-sweep 1.
-     - exists
-   * - ``+test=drain_stall``
-     - Drain held at random and in long stalls, busy covering every pending LINK beat.
-     - exists
-   * - ``+test=stale_halo``
-     - Core reset with halo requests open, the stale answers replayed into the next run.
-     - exists
-   * - ``+test=load_during_sweep``
-     - LOAD beats, unknown types and an early GO during a sweep, all dropped and counted, with the refused
-       rows shown not to reach the banks.
-     - exists
-   * - ``+test=back_to_back_halo``
-     - At least eight halo answers back to back to one column, fill held at most 32 cycles.
-     - exists
-   * - ``+test=core_reset``
+   * - ``workload``
+     - One sweep with GO at once, every LINK row and HALO_REQ checked, STATUS with no corrected or
+       uncorrectable read, CYCLES, the done interrupt and no dropped beat, fill never holding a beat more
+       than 32 cycles, then a DUMP of all 3,072 rows. Prints ``FIGURE subsweep_cycles`` (41,064) and
+       ``FIGURE tiles`` (12).
+   * - ``go_delay``
+     - GO held back, GO beats of the wrong run or sub-sweep (among them a GO for sub-sweep 1 before
+       sub-sweep 0) dropped and counted, seed commit refused while busy, abort in sub-sweep 1 and its GO
+       dropped.
+   * - ``drain_stall``
+     - Drain held at random and in long stalls, busy covering every pending LINK beat, BETA and RUN written
+       during the run without effect, START and DUMP ignored while busy.
+   * - ``stale_halo``
+     - Core reset with halo requests open, the stale answers replayed into the next run with a new run
+       number, dropped and counted.
+   * - ``load_during_sweep``
+     - LOAD beats, unknown types, a zero beat and an early GO for sub-sweep 1 during sub-sweep 0, all dropped
+       and counted, with the refused rows shown not to reach the banks.
+   * - ``back_to_back_halo``
+     - Halo answers in bursts, at least eight back to back to one column within 32 cycles, fill never
+       holding a beat more than 32 cycles.
+   * - ``core_reset``
      - Core reset alone three times in mid-traffic, with a read and a write open across it answered SLVERR,
-       accesses waiting in the reset taken in the first cycle after, fill and drain quiet, pass-through
-       checked, a link updated correctly afterwards.
-     - exists
-   * - ``+test=axi_reset``
+       accesses waiting in the reset taken after it, fill and drain quiet, pass-through checked, a link
+       updated correctly afterwards.
+   * - ``axi_reset``
      - AXI reset alone in mid-write, with the sweep going on, the AXI clock running, a read in the first
        cycle after the release, the registers kept and the pass-through checked.
-     - exists
-   * - ``+test=pass_reset``
-     - Pass-through stream across ``rst_n`` asserted in mid-stream, on its own.
-     - planned (covered inside ``core_reset`` and ``axi_reset`` today)
-   * - ``+test=ecc_inject``
-     - Single flip corrected, counted and interrupting. Double flip poisons its tile, DONE withheld until
-       abort, and a third run shows the poisoned write-back never reached the banks.
-     - exists
-   * - ``+test=beta0_zero_seed``
-     - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set.
-     - exists
-   * - ``+test=abort``
+   * - ``pass_reset``
+     - Pass-through stream across core and AXI resets during a DUMP, checked in each reset and across
+       their edges.
+   * - ``ecc_inject``
+     - Single flip corrected, counted in bank 0 only and interrupting. Double flip poisons its tile, DONE
+       withheld and busy high until abort, the poisoned link never drained, and a third run shows the
+       poisoned write-back never reached the banks.
+   * - ``beta0_zero_seed``
+     - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set. Then a beta where every
+       try is rejected, with LIMIT_COUNT and the LIMIT interrupt checked against the model.
+   * - ``abort``
      - Abort in mid-sub-sweep with drain held. Busy stays high until all is drained, no link is drained in
-       part, no DONE is sent, refused LOAD and GO beats are counted, and a DUMP follows.
-     - exists
-   * - tile ``+test=link``
+       part, no DONE is sent, LOAD beats during the abort drain and GO beats of the aborted run are dropped
+       and counted, a LOAD is taken once busy is low, a DUMP follows, and the aborted run's answers replayed
+       into the next run are dropped and counted.
+
+.. list-table:: Tile runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - case
+   * - ``link``
      - One link update in list order against the model.
-     - passes
-   * - tile ``+test=slots``
+   * - ``slots``
      - The same link with chunks sent in random order and ``up_ready`` toggled at random.
+   * - ``beta0``
+     - A link at beta = 0, which takes the direct alpha = 0 draw.
+   * - ``limit``
+     - A link that uses all 64 heat-bath tries, with ``up_ready`` at random.
+   * - ``huge``, ``tiny``, ``zeros``, ``inf``
+     - Staples with huge, tiny, zero and infinite words.
+   * - ``reset``
+     - Reset in mid-link with no word of the old link afterwards, then a full link.
+   * - ``relink``
+     - Two links back to back.
+   * - ``extremes``
+     - Exact cancellation at exponent 120, an infinite addend and exactly zero products.
+
+.. list-table:: Other checks
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - check
+     - what it does
+     - result
+   * - ``tb/run_fma.sh`` (``make fma-test``)
+     - ``gup_fma_tb`` in Verilator on 2,703 committed corner and random vectors, back to back and with
+       gaps, checking result and latency
      - passes
-   * - FMA vectors
-     - ``gup_fma_tb`` on 597 committed corner and random cases, back to back and with gaps, checking result
-       and latency. At the FMA's first synthesis 500,060 vectors showed no mismatch on RTL and netlist.
-     - bench exists, ``make fma-test`` script planned
-   * - four-state reset run
-     - ``make xcheck`` runs Icarus and fails if any control output is unknown once reset has acted.
-     - exists, does not build in Icarus yet (unpacked array parameter of the chunk list)
-   * - scan shift
-     - Shift simulation through every chain of the stitched netlist.
+   * - ``scripts/xcheck.sh`` (``make xcheck``)
+     - Four-state reset run. Yosys writes the RTL as plain Verilog and Icarus runs it from unknown resets,
+       failing if any control output or ``scan_out`` is unknown once reset has acted.
+     - passes since commit b49e538
+   * - tile mutants
+     - sign-off's mutant check on the tile bench
+     - 27 of 30 caught (90%), 20 of 20 in control logic
+   * - tile coverage
+     - sign-off's coverage check on the tile bench
+     - 94.1% of lines, 93.5% of branches (tile run 1)
+   * - cluster mutants and coverage
+     - the same on the cluster bench
+     - no recorded result
+   * - ``scripts/check_floorplan.tcl``
+     - Floorplan, pin sides, channel fences, scheduler gap and scan chains of a placed database
+     - passes on the placed tile and on top run P6
+   * - ``scripts/scan/scan_shift.sh``
+     - Shift simulation through every chain of the stitched final netlist
+     - not run, needs the final netlists
+
+The three mutants that the tile bench leaves alive cannot be reached from the tile's ports. Two make both
+register-file write ports hit one word in one cycle (``u_rf.hit1`` with its ``!hit0`` term stuck), which the
+fixed program in the ROM never does, and no input reaches them. The third sticks the mantissa test of
+``c_nan`` at 1, which takes an infinite addend for a NaN. The program treats both as not finite and takes
+the same branch, and the drained link is the same. ``tb/run_fma.sh`` checks the FMA's own result and holds
+71 vectors with an infinite addend and a finite product.
+
+Each finding of the message model has a bench case. Those not yet written are listed as planned.
+
+.. list-table:: Bench cases for the protocol findings
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - finding
+     - bench case
+     - status
+   * - run number reused after a reset or abort
+     - After a core reset, restart with the same RUN value and replay a GO of the old run after READY. With
+       the same value the GO is taken, which the case reports as the expected failure, and with a new value
+       it must be dropped. The model's two-cluster case needs a second cluster in the bench.
      - planned
-   * - two-sweep workload
-     - Two sweeps back to back, to show that rewritten bank words read back clean.
+   * - GO sent before this cluster's own DONE
+     - A GO for sub-sweep 1 that arrives before or during sub-sweep 0 is dropped and counted.
+     - ``load_during_sweep``, ``go_delay``
+   * - uncorrectable word in a LINK row read
+     - Arm a double flip during a run so that it lands on a write-back word, then check that the LINK beat
+       leaves, DONE does not, and STATUS and ``irq`` show the uncorrectable error.
      - planned
+   * - LOAD while busy after an abort
+     - LOAD beats during the abort drain are dropped and counted.
+     - ``abort``
+   * - drops after an abort or reset
+     - DROP_COUNT equals the number of beats the fabric model sent to be dropped.
+     - ``stale_halo``, ``abort``, ``go_delay``
+
+Still planned: a two-sweep workload, the scan shift simulation, gate-level runs of the top, and every
+check of the top after placement (clock tree, routing, GDS, final views and the full sign-off), none of
+which exists yet for the top.
