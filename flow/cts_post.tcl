@@ -10,7 +10,8 @@ proc tree_root {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        # Port buffers sit between a clock port and its tree, so every buffer is passed
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             return [$net getName]
         }
         set net [[$driver findITerm A] getNet]
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
 
 foreach entry $::bank_clock_pins {
     lassign $entry pin root
+    set root [tree_root [$block findNet $root]]
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance 1e18

@@ -42,85 +42,69 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each released through a two-flop synchronizer in its own domain"
 
 [power]
-# Bumps stand on a 43.2 x 40 um checkerboard of VDD and VSS over the whole die, each a 16 um pad over one
-# M9 strap of its net, fed at three points 7 um apart along the strap
+# Bumps stand on a 43.2 x 40 um checkerboard of VDD and VSS over the die of the 12-tile array (411 x 503 um),
+# each a 16 um pad over one M9 strap of its net, fed at three points 7 um apart along the strap
 sources.VDD = [
     ["M9", 8.16, 13.0], ["M9", 8.16, 20.0], ["M9", 8.16, 27.0], ["M9", 8.16, 93.0], ["M9", 8.16, 100.0], ["M9", 8.16, 107.0],
     ["M9", 8.16, 173.0], ["M9", 8.16, 180.0], ["M9", 8.16, 187.0], ["M9", 8.16, 253.0], ["M9", 8.16, 260.0], ["M9", 8.16, 267.0],
     ["M9", 8.16, 333.0], ["M9", 8.16, 340.0], ["M9", 8.16, 347.0], ["M9", 8.16, 413.0], ["M9", 8.16, 420.0], ["M9", 8.16, 427.0],
-    ["M9", 8.16, 493.0], ["M9", 8.16, 500.0], ["M9", 8.16, 507.0], ["M9", 8.16, 573.0], ["M9", 8.16, 580.0], ["M9", 8.16, 587.0],
     ["M9", 51.36, 53.0], ["M9", 51.36, 60.0], ["M9", 51.36, 67.0], ["M9", 51.36, 133.0], ["M9", 51.36, 140.0], ["M9", 51.36, 147.0],
     ["M9", 51.36, 213.0], ["M9", 51.36, 220.0], ["M9", 51.36, 227.0], ["M9", 51.36, 293.0], ["M9", 51.36, 300.0], ["M9", 51.36, 307.0],
     ["M9", 51.36, 373.0], ["M9", 51.36, 380.0], ["M9", 51.36, 387.0], ["M9", 51.36, 453.0], ["M9", 51.36, 460.0], ["M9", 51.36, 467.0],
-    ["M9", 51.36, 533.0], ["M9", 51.36, 540.0], ["M9", 51.36, 547.0], ["M9", 94.56, 13.0], ["M9", 94.56, 20.0], ["M9", 94.56, 27.0],
-    ["M9", 94.56, 93.0], ["M9", 94.56, 100.0], ["M9", 94.56, 107.0], ["M9", 94.56, 173.0], ["M9", 94.56, 180.0], ["M9", 94.56, 187.0],
-    ["M9", 94.56, 253.0], ["M9", 94.56, 260.0], ["M9", 94.56, 267.0], ["M9", 94.56, 333.0], ["M9", 94.56, 340.0], ["M9", 94.56, 347.0],
-    ["M9", 94.56, 413.0], ["M9", 94.56, 420.0], ["M9", 94.56, 427.0], ["M9", 94.56, 493.0], ["M9", 94.56, 500.0], ["M9", 94.56, 507.0],
-    ["M9", 94.56, 573.0], ["M9", 94.56, 580.0], ["M9", 94.56, 587.0], ["M9", 137.76, 53.0], ["M9", 137.76, 60.0], ["M9", 137.76, 67.0],
-    ["M9", 137.76, 133.0], ["M9", 137.76, 140.0], ["M9", 137.76, 147.0], ["M9", 137.76, 213.0], ["M9", 137.76, 220.0], ["M9", 137.76, 227.0],
-    ["M9", 137.76, 293.0], ["M9", 137.76, 300.0], ["M9", 137.76, 307.0], ["M9", 137.76, 373.0], ["M9", 137.76, 380.0], ["M9", 137.76, 387.0],
-    ["M9", 137.76, 453.0], ["M9", 137.76, 460.0], ["M9", 137.76, 467.0], ["M9", 137.76, 533.0], ["M9", 137.76, 540.0], ["M9", 137.76, 547.0],
+    ["M9", 94.56, 13.0], ["M9", 94.56, 20.0], ["M9", 94.56, 27.0], ["M9", 94.56, 93.0], ["M9", 94.56, 100.0], ["M9", 94.56, 107.0],
+    ["M9", 94.56, 173.0], ["M9", 94.56, 180.0], ["M9", 94.56, 187.0], ["M9", 94.56, 253.0], ["M9", 94.56, 260.0], ["M9", 94.56, 267.0],
+    ["M9", 94.56, 333.0], ["M9", 94.56, 340.0], ["M9", 94.56, 347.0], ["M9", 94.56, 413.0], ["M9", 94.56, 420.0], ["M9", 94.56, 427.0],
+    ["M9", 137.76, 53.0], ["M9", 137.76, 60.0], ["M9", 137.76, 67.0], ["M9", 137.76, 133.0], ["M9", 137.76, 140.0], ["M9", 137.76, 147.0],
+    ["M9", 137.76, 213.0], ["M9", 137.76, 220.0], ["M9", 137.76, 227.0], ["M9", 137.76, 293.0], ["M9", 137.76, 300.0], ["M9", 137.76, 307.0],
+    ["M9", 137.76, 373.0], ["M9", 137.76, 380.0], ["M9", 137.76, 387.0], ["M9", 137.76, 453.0], ["M9", 137.76, 460.0], ["M9", 137.76, 467.0],
     ["M9", 180.96, 13.0], ["M9", 180.96, 20.0], ["M9", 180.96, 27.0], ["M9", 180.96, 93.0], ["M9", 180.96, 100.0], ["M9", 180.96, 107.0],
     ["M9", 180.96, 173.0], ["M9", 180.96, 180.0], ["M9", 180.96, 187.0], ["M9", 180.96, 253.0], ["M9", 180.96, 260.0], ["M9", 180.96, 267.0],
     ["M9", 180.96, 333.0], ["M9", 180.96, 340.0], ["M9", 180.96, 347.0], ["M9", 180.96, 413.0], ["M9", 180.96, 420.0], ["M9", 180.96, 427.0],
-    ["M9", 180.96, 493.0], ["M9", 180.96, 500.0], ["M9", 180.96, 507.0], ["M9", 180.96, 573.0], ["M9", 180.96, 580.0], ["M9", 180.96, 587.0],
     ["M9", 224.16, 53.0], ["M9", 224.16, 60.0], ["M9", 224.16, 67.0], ["M9", 224.16, 133.0], ["M9", 224.16, 140.0], ["M9", 224.16, 147.0],
     ["M9", 224.16, 213.0], ["M9", 224.16, 220.0], ["M9", 224.16, 227.0], ["M9", 224.16, 293.0], ["M9", 224.16, 300.0], ["M9", 224.16, 307.0],
     ["M9", 224.16, 373.0], ["M9", 224.16, 380.0], ["M9", 224.16, 387.0], ["M9", 224.16, 453.0], ["M9", 224.16, 460.0], ["M9", 224.16, 467.0],
-    ["M9", 224.16, 533.0], ["M9", 224.16, 540.0], ["M9", 224.16, 547.0], ["M9", 267.36, 13.0], ["M9", 267.36, 20.0], ["M9", 267.36, 27.0],
-    ["M9", 267.36, 93.0], ["M9", 267.36, 100.0], ["M9", 267.36, 107.0], ["M9", 267.36, 173.0], ["M9", 267.36, 180.0], ["M9", 267.36, 187.0],
-    ["M9", 267.36, 253.0], ["M9", 267.36, 260.0], ["M9", 267.36, 267.0], ["M9", 267.36, 333.0], ["M9", 267.36, 340.0], ["M9", 267.36, 347.0],
-    ["M9", 267.36, 413.0], ["M9", 267.36, 420.0], ["M9", 267.36, 427.0], ["M9", 267.36, 493.0], ["M9", 267.36, 500.0], ["M9", 267.36, 507.0],
-    ["M9", 267.36, 573.0], ["M9", 267.36, 580.0], ["M9", 267.36, 587.0], ["M9", 310.56, 53.0], ["M9", 310.56, 60.0], ["M9", 310.56, 67.0],
-    ["M9", 310.56, 133.0], ["M9", 310.56, 140.0], ["M9", 310.56, 147.0], ["M9", 310.56, 213.0], ["M9", 310.56, 220.0], ["M9", 310.56, 227.0],
-    ["M9", 310.56, 293.0], ["M9", 310.56, 300.0], ["M9", 310.56, 307.0], ["M9", 310.56, 373.0], ["M9", 310.56, 380.0], ["M9", 310.56, 387.0],
-    ["M9", 310.56, 453.0], ["M9", 310.56, 460.0], ["M9", 310.56, 467.0], ["M9", 310.56, 533.0], ["M9", 310.56, 540.0], ["M9", 310.56, 547.0],
+    ["M9", 267.36, 13.0], ["M9", 267.36, 20.0], ["M9", 267.36, 27.0], ["M9", 267.36, 93.0], ["M9", 267.36, 100.0], ["M9", 267.36, 107.0],
+    ["M9", 267.36, 173.0], ["M9", 267.36, 180.0], ["M9", 267.36, 187.0], ["M9", 267.36, 253.0], ["M9", 267.36, 260.0], ["M9", 267.36, 267.0],
+    ["M9", 267.36, 333.0], ["M9", 267.36, 340.0], ["M9", 267.36, 347.0], ["M9", 267.36, 413.0], ["M9", 267.36, 420.0], ["M9", 267.36, 427.0],
+    ["M9", 310.56, 53.0], ["M9", 310.56, 60.0], ["M9", 310.56, 67.0], ["M9", 310.56, 133.0], ["M9", 310.56, 140.0], ["M9", 310.56, 147.0],
+    ["M9", 310.56, 213.0], ["M9", 310.56, 220.0], ["M9", 310.56, 227.0], ["M9", 310.56, 293.0], ["M9", 310.56, 300.0], ["M9", 310.56, 307.0],
+    ["M9", 310.56, 373.0], ["M9", 310.56, 380.0], ["M9", 310.56, 387.0], ["M9", 310.56, 453.0], ["M9", 310.56, 460.0], ["M9", 310.56, 467.0],
     ["M9", 353.76, 13.0], ["M9", 353.76, 20.0], ["M9", 353.76, 27.0], ["M9", 353.76, 93.0], ["M9", 353.76, 100.0], ["M9", 353.76, 107.0],
     ["M9", 353.76, 173.0], ["M9", 353.76, 180.0], ["M9", 353.76, 187.0], ["M9", 353.76, 253.0], ["M9", 353.76, 260.0], ["M9", 353.76, 267.0],
     ["M9", 353.76, 333.0], ["M9", 353.76, 340.0], ["M9", 353.76, 347.0], ["M9", 353.76, 413.0], ["M9", 353.76, 420.0], ["M9", 353.76, 427.0],
-    ["M9", 353.76, 493.0], ["M9", 353.76, 500.0], ["M9", 353.76, 507.0], ["M9", 353.76, 573.0], ["M9", 353.76, 580.0], ["M9", 353.76, 587.0],
     ["M9", 396.96, 53.0], ["M9", 396.96, 60.0], ["M9", 396.96, 67.0], ["M9", 396.96, 133.0], ["M9", 396.96, 140.0], ["M9", 396.96, 147.0],
     ["M9", 396.96, 213.0], ["M9", 396.96, 220.0], ["M9", 396.96, 227.0], ["M9", 396.96, 293.0], ["M9", 396.96, 300.0], ["M9", 396.96, 307.0],
     ["M9", 396.96, 373.0], ["M9", 396.96, 380.0], ["M9", 396.96, 387.0], ["M9", 396.96, 453.0], ["M9", 396.96, 460.0], ["M9", 396.96, 467.0],
-    ["M9", 396.96, 533.0], ["M9", 396.96, 540.0], ["M9", 396.96, 547.0],
 ]
 sources.VSS = [
     ["M9", 6.16, 53.0], ["M9", 6.16, 60.0], ["M9", 6.16, 67.0], ["M9", 6.16, 133.0], ["M9", 6.16, 140.0], ["M9", 6.16, 147.0],
     ["M9", 6.16, 213.0], ["M9", 6.16, 220.0], ["M9", 6.16, 227.0], ["M9", 6.16, 293.0], ["M9", 6.16, 300.0], ["M9", 6.16, 307.0],
     ["M9", 6.16, 373.0], ["M9", 6.16, 380.0], ["M9", 6.16, 387.0], ["M9", 6.16, 453.0], ["M9", 6.16, 460.0], ["M9", 6.16, 467.0],
-    ["M9", 6.16, 533.0], ["M9", 6.16, 540.0], ["M9", 6.16, 547.0], ["M9", 49.36, 13.0], ["M9", 49.36, 20.0], ["M9", 49.36, 27.0],
-    ["M9", 49.36, 93.0], ["M9", 49.36, 100.0], ["M9", 49.36, 107.0], ["M9", 49.36, 173.0], ["M9", 49.36, 180.0], ["M9", 49.36, 187.0],
-    ["M9", 49.36, 253.0], ["M9", 49.36, 260.0], ["M9", 49.36, 267.0], ["M9", 49.36, 333.0], ["M9", 49.36, 340.0], ["M9", 49.36, 347.0],
-    ["M9", 49.36, 413.0], ["M9", 49.36, 420.0], ["M9", 49.36, 427.0], ["M9", 49.36, 493.0], ["M9", 49.36, 500.0], ["M9", 49.36, 507.0],
-    ["M9", 49.36, 573.0], ["M9", 49.36, 580.0], ["M9", 49.36, 587.0], ["M9", 92.56, 53.0], ["M9", 92.56, 60.0], ["M9", 92.56, 67.0],
-    ["M9", 92.56, 133.0], ["M9", 92.56, 140.0], ["M9", 92.56, 147.0], ["M9", 92.56, 213.0], ["M9", 92.56, 220.0], ["M9", 92.56, 227.0],
-    ["M9", 92.56, 293.0], ["M9", 92.56, 300.0], ["M9", 92.56, 307.0], ["M9", 92.56, 373.0], ["M9", 92.56, 380.0], ["M9", 92.56, 387.0],
-    ["M9", 92.56, 453.0], ["M9", 92.56, 460.0], ["M9", 92.56, 467.0], ["M9", 92.56, 533.0], ["M9", 92.56, 540.0], ["M9", 92.56, 547.0],
+    ["M9", 49.36, 13.0], ["M9", 49.36, 20.0], ["M9", 49.36, 27.0], ["M9", 49.36, 93.0], ["M9", 49.36, 100.0], ["M9", 49.36, 107.0],
+    ["M9", 49.36, 173.0], ["M9", 49.36, 180.0], ["M9", 49.36, 187.0], ["M9", 49.36, 253.0], ["M9", 49.36, 260.0], ["M9", 49.36, 267.0],
+    ["M9", 49.36, 333.0], ["M9", 49.36, 340.0], ["M9", 49.36, 347.0], ["M9", 49.36, 413.0], ["M9", 49.36, 420.0], ["M9", 49.36, 427.0],
+    ["M9", 92.56, 53.0], ["M9", 92.56, 60.0], ["M9", 92.56, 67.0], ["M9", 92.56, 133.0], ["M9", 92.56, 140.0], ["M9", 92.56, 147.0],
+    ["M9", 92.56, 213.0], ["M9", 92.56, 220.0], ["M9", 92.56, 227.0], ["M9", 92.56, 293.0], ["M9", 92.56, 300.0], ["M9", 92.56, 307.0],
+    ["M9", 92.56, 373.0], ["M9", 92.56, 380.0], ["M9", 92.56, 387.0], ["M9", 92.56, 453.0], ["M9", 92.56, 460.0], ["M9", 92.56, 467.0],
     ["M9", 135.76, 13.0], ["M9", 135.76, 20.0], ["M9", 135.76, 27.0], ["M9", 135.76, 93.0], ["M9", 135.76, 100.0], ["M9", 135.76, 107.0],
     ["M9", 135.76, 173.0], ["M9", 135.76, 180.0], ["M9", 135.76, 187.0], ["M9", 135.76, 253.0], ["M9", 135.76, 260.0], ["M9", 135.76, 267.0],
     ["M9", 135.76, 333.0], ["M9", 135.76, 340.0], ["M9", 135.76, 347.0], ["M9", 135.76, 413.0], ["M9", 135.76, 420.0], ["M9", 135.76, 427.0],
-    ["M9", 135.76, 493.0], ["M9", 135.76, 500.0], ["M9", 135.76, 507.0], ["M9", 135.76, 573.0], ["M9", 135.76, 580.0], ["M9", 135.76, 587.0],
     ["M9", 178.96, 53.0], ["M9", 178.96, 60.0], ["M9", 178.96, 67.0], ["M9", 178.96, 133.0], ["M9", 178.96, 140.0], ["M9", 178.96, 147.0],
     ["M9", 178.96, 213.0], ["M9", 178.96, 220.0], ["M9", 178.96, 227.0], ["M9", 178.96, 293.0], ["M9", 178.96, 300.0], ["M9", 178.96, 307.0],
     ["M9", 178.96, 373.0], ["M9", 178.96, 380.0], ["M9", 178.96, 387.0], ["M9", 178.96, 453.0], ["M9", 178.96, 460.0], ["M9", 178.96, 467.0],
-    ["M9", 178.96, 533.0], ["M9", 178.96, 540.0], ["M9", 178.96, 547.0], ["M9", 222.16, 13.0], ["M9", 222.16, 20.0], ["M9", 222.16, 27.0],
-    ["M9", 222.16, 93.0], ["M9", 222.16, 100.0], ["M9", 222.16, 107.0], ["M9", 222.16, 173.0], ["M9", 222.16, 180.0], ["M9", 222.16, 187.0],
-    ["M9", 222.16, 253.0], ["M9", 222.16, 260.0], ["M9", 222.16, 267.0], ["M9", 222.16, 333.0], ["M9", 222.16, 340.0], ["M9", 222.16, 347.0],
-    ["M9", 222.16, 413.0], ["M9", 222.16, 420.0], ["M9", 222.16, 427.0], ["M9", 222.16, 493.0], ["M9", 222.16, 500.0], ["M9", 222.16, 507.0],
-    ["M9", 222.16, 573.0], ["M9", 222.16, 580.0], ["M9", 222.16, 587.0], ["M9", 265.36, 53.0], ["M9", 265.36, 60.0], ["M9", 265.36, 67.0],
-    ["M9", 265.36, 133.0], ["M9", 265.36, 140.0], ["M9", 265.36, 147.0], ["M9", 265.36, 213.0], ["M9", 265.36, 220.0], ["M9", 265.36, 227.0],
-    ["M9", 265.36, 293.0], ["M9", 265.36, 300.0], ["M9", 265.36, 307.0], ["M9", 265.36, 373.0], ["M9", 265.36, 380.0], ["M9", 265.36, 387.0],
-    ["M9", 265.36, 453.0], ["M9", 265.36, 460.0], ["M9", 265.36, 467.0], ["M9", 265.36, 533.0], ["M9", 265.36, 540.0], ["M9", 265.36, 547.0],
+    ["M9", 222.16, 13.0], ["M9", 222.16, 20.0], ["M9", 222.16, 27.0], ["M9", 222.16, 93.0], ["M9", 222.16, 100.0], ["M9", 222.16, 107.0],
+    ["M9", 222.16, 173.0], ["M9", 222.16, 180.0], ["M9", 222.16, 187.0], ["M9", 222.16, 253.0], ["M9", 222.16, 260.0], ["M9", 222.16, 267.0],
+    ["M9", 222.16, 333.0], ["M9", 222.16, 340.0], ["M9", 222.16, 347.0], ["M9", 222.16, 413.0], ["M9", 222.16, 420.0], ["M9", 222.16, 427.0],
+    ["M9", 265.36, 53.0], ["M9", 265.36, 60.0], ["M9", 265.36, 67.0], ["M9", 265.36, 133.0], ["M9", 265.36, 140.0], ["M9", 265.36, 147.0],
+    ["M9", 265.36, 213.0], ["M9", 265.36, 220.0], ["M9", 265.36, 227.0], ["M9", 265.36, 293.0], ["M9", 265.36, 300.0], ["M9", 265.36, 307.0],
+    ["M9", 265.36, 373.0], ["M9", 265.36, 380.0], ["M9", 265.36, 387.0], ["M9", 265.36, 453.0], ["M9", 265.36, 460.0], ["M9", 265.36, 467.0],
     ["M9", 308.56, 13.0], ["M9", 308.56, 20.0], ["M9", 308.56, 27.0], ["M9", 308.56, 93.0], ["M9", 308.56, 100.0], ["M9", 308.56, 107.0],
     ["M9", 308.56, 173.0], ["M9", 308.56, 180.0], ["M9", 308.56, 187.0], ["M9", 308.56, 253.0], ["M9", 308.56, 260.0], ["M9", 308.56, 267.0],
     ["M9", 308.56, 333.0], ["M9", 308.56, 340.0], ["M9", 308.56, 347.0], ["M9", 308.56, 413.0], ["M9", 308.56, 420.0], ["M9", 308.56, 427.0],
-    ["M9", 308.56, 493.0], ["M9", 308.56, 500.0], ["M9", 308.56, 507.0], ["M9", 308.56, 573.0], ["M9", 308.56, 580.0], ["M9", 308.56, 587.0],
     ["M9", 351.76, 53.0], ["M9", 351.76, 60.0], ["M9", 351.76, 67.0], ["M9", 351.76, 133.0], ["M9", 351.76, 140.0], ["M9", 351.76, 147.0],
     ["M9", 351.76, 213.0], ["M9", 351.76, 220.0], ["M9", 351.76, 227.0], ["M9", 351.76, 293.0], ["M9", 351.76, 300.0], ["M9", 351.76, 307.0],
     ["M9", 351.76, 373.0], ["M9", 351.76, 380.0], ["M9", 351.76, 387.0], ["M9", 351.76, 453.0], ["M9", 351.76, 460.0], ["M9", 351.76, 467.0],
-    ["M9", 351.76, 533.0], ["M9", 351.76, 540.0], ["M9", 351.76, 547.0], ["M9", 394.96, 13.0], ["M9", 394.96, 20.0], ["M9", 394.96, 27.0],
-    ["M9", 394.96, 93.0], ["M9", 394.96, 100.0], ["M9", 394.96, 107.0], ["M9", 394.96, 173.0], ["M9", 394.96, 180.0], ["M9", 394.96, 187.0],
-    ["M9", 394.96, 253.0], ["M9", 394.96, 260.0], ["M9", 394.96, 267.0], ["M9", 394.96, 333.0], ["M9", 394.96, 340.0], ["M9", 394.96, 347.0],
-    ["M9", 394.96, 413.0], ["M9", 394.96, 420.0], ["M9", 394.96, 427.0], ["M9", 394.96, 493.0], ["M9", 394.96, 500.0], ["M9", 394.96, 507.0],
-    ["M9", 394.96, 573.0], ["M9", 394.96, 580.0], ["M9", 394.96, 587.0],
+    ["M9", 394.96, 13.0], ["M9", 394.96, 20.0], ["M9", 394.96, 27.0], ["M9", 394.96, 93.0], ["M9", 394.96, 100.0], ["M9", 394.96, 107.0],
+    ["M9", 394.96, 173.0], ["M9", 394.96, 180.0], ["M9", 394.96, 187.0], ["M9", 394.96, 253.0], ["M9", 394.96, 260.0], ["M9", 394.96, 267.0],
+    ["M9", 394.96, 333.0], ["M9", 394.96, 340.0], ["M9", 394.96, 347.0], ["M9", 394.96, 413.0], ["M9", 394.96, 420.0], ["M9", 394.96, 427.0],
 ]

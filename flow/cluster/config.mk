@@ -34,6 +34,7 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ASAP7_USE_VT = LVT RVT
+# Cells keep their module's name, so the floorplan finds the scheduler and the pass-through stages by query
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
@@ -60,6 +61,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # A smaller step than the stock 1.05 keeps the fenced groups from diverging (GPL-0307 with 1.05).
 export PLACE_DENSITY = 0.55
 export MAX_PLACE_STEP_COEF = 1.03
+# The routability mode never reached its target here and, reverting to its snapshot, kept the 12-tile
+# placement at an overflow of 0.83 after 8,000 iterations. Congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk 8 1 axi_clk 9 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

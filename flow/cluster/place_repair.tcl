@@ -4,6 +4,11 @@
 # the die, so they are buffered and sized here already, against the constraints read afresh.
 source $::env(GUP_SDC)
 estimate_parasitics -placement
+
+# The SDC creates axi_clk on this buffer's output. Cloned by the repair (clone_1_u_clkrst/u_axi_clk_buf), it
+# gave the forwarded clock two source pins, and the SDC stopped after the tree with STA-0128.
+set_dont_touch [get_cells -hierarchical *u_axi_clk_buf]
+
 report_worst_slack -max -digits 1
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 detailed_placement
