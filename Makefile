@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all generate vectors model lint fma-test xcheck bench mutants early ci signoff own-checks handoff clean
+.PHONY: all generate vectors model lint fma-test xcheck bench mutants early check-floorplan-tile ci signoff own-checks handoff clean
 
 all: bench
 
@@ -47,9 +47,16 @@ include flow/flow.mk
 # Early constraint checks on the placed tile and the synthesized top
 early: tile-place cluster-synth
 	signoff run signoff/tile.toml --early $(FLOW_WORK_tile)/results/asap7/gup_tile/base/3_place.odb -j $(JOBS) --out build/signoff/tile.early
-	signoff run signoff/cluster.toml --early $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base/1_synth.v -j $(JOBS) --out build/signoff/cluster.early
+	signoff run signoff/cluster.toml --early $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base/1_2_yosys.v -j $(JOBS) --out build/signoff/cluster.early
 
-ci: bench xcheck fma-test tile-place early check-floorplan
+# Floorplan and scan targets of the placed tile
+check-floorplan-tile: tile-place
+	LEVEL=tile ODB=$(FLOW_WORK_tile)/results/asap7/gup_tile/base/3_place.odb CONFIG=flow/tile/config.mk \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Continuous integration
+# The benches, mutants and own simulations run beside the tile's flow, so make is called with -j.
+ci: bench mutants fma-test xcheck early check-floorplan-tile
 
 # Full sign-off from a clean checkout
 # Both levels are built to GDS, the tile's final views feed the top, and every check runs to the end, so that
