@@ -33,8 +33,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 }
 
 # Boundary cells
+# The timing views are written without a driving cell, because write_timing_model would count it into every arc.
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::env(WRITE_TIMING_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

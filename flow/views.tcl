@@ -2,6 +2,10 @@
 
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]
+# A level with macros lists the corner's cells and macro views together
+if {[info exists ::env([string toupper $corner]_LIB_FILES)]} {
+    set libraries [string toupper $corner]_LIB_FILES
+}
 foreach library $::env($libraries) {
     read_liberty $library
 }
@@ -33,7 +37,12 @@ if {$extracted} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# A level whose config reads macro views from VIEWS_DIR writes its own elsewhere
+set out $::env(VIEWS_DIR)
+if {[info exists ::env(VIEWS_OUT)]} {
+    set out $::env(VIEWS_OUT)
+}
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }

@@ -8,3 +8,28 @@ $(eval $(call flow_stage,cluster,floorplan,synth,$(TILE_VIEWS) flow/cluster/floo
 $(eval $(call flow_stage,cluster,place,floorplan,flow/scan_stitch.tcl flow/cluster/pins.tcl flow/cluster/release_fences.tcl flow/cluster/place_repair.tcl constraints/cluster_func.sdc flow/cluster/config.mk,$(ORFS_PLACE)))
 $(eval $(call flow_stage,cluster,cts,place,flow/cts_pre.tcl flow/cts_post.tcl constraints/cluster_func.sdc,$(ORFS_CTS)))
 cluster-floorplan: tile-views
+CLUSTER_TILE_GDS := $(FLOW_WORK_tile)/results/asap7/gup_tile/base/6_final.gds
+$(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE)))
+$(eval $(call flow_stage,cluster,final,route,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
+
+# Cluster views, one corner a session, from the final layout unless CLUSTER_VIEW_STAGE says otherwise
+CLUSTER_VIEWS_DIR ?= build/views-cluster
+CLUSTER_VIEW_STAGE ?= 6_final
+CLUSTER_VIEW_STEP := $(or $(word $(firstword $(subst _, ,$(CLUSTER_VIEW_STAGE))),x x place cts route final),final)
+CLUSTER_VIEWS := $(foreach corner,slow fast typical,$(CLUSTER_VIEWS_DIR)/gup_cluster_$(corner).lib) $(CLUSTER_VIEWS_DIR)/gup_cluster.lef
+.PHONY: cluster-views
+cluster-views: cluster-$(CLUSTER_VIEW_STEP)
+	@mkdir -p $(CLUSTER_VIEWS_DIR) $(FLOW_WORK_cluster)/hash
+	@stamp=$(FLOW_WORK_cluster)/hash/views; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/$(CLUSTER_VIEW_STEP) flow/views.tcl constraints/cluster_func.sdc) || exit 1; \
+	new=$$(printf '%s\n' "$$sums" $(CLUSTER_VIEW_STAGE) | sha256sum | cut -c1-16); \
+	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ] && ls $(CLUSTER_VIEWS) >/dev/null 2>&1; then \
+		echo "cluster views: inputs unchanged, kept"; \
+	else \
+		rm -f $$stamp; \
+		for corner in slow fast typical; do \
+			$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+				VIEW_CORNER=$$corner VIEW_STAGE=$(CLUSTER_VIEW_STAGE) VIEWS_OUT=$(abspath $(CLUSTER_VIEWS_DIR)) || exit 1; \
+		done; \
+		echo $$new > $$stamp; \
+	fi

@@ -24,8 +24,11 @@ BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 TILE_LEF = $(wildcard $(VIEWS_DIR)/gup_tile.lef)
 TILE_SLOW_LIB = $(wildcard $(VIEWS_DIR)/gup_tile_slow.lib)
 TILE_FAST_LIB = $(wildcard $(VIEWS_DIR)/gup_tile_fast.lib)
+TILE_TYPICAL_LIB = $(wildcard $(VIEWS_DIR)/gup_tile_typical.lib)
 export ADDITIONAL_LEFS = $(BANK_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB) $(TILE_SLOW_LIB)
+# The banks have an empty GDS cell in the platform (GDS_ALLOW_EMPTY), the tile its routed layout.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow-tile/results/asap7/gup_tile/base/6_final.gds
 
 # Synthesis
 export CORNER = WC
@@ -43,6 +46,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_FAST_LIB)
+# Read by the views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_TYPICAL_LIB)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 
@@ -70,6 +75,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS_PERCENT = 20
+# Repair overfixes slew and capacitance by a fifth, as in the tile, whose extracted nets came out up to 5%
+# over the slow corner's limits without it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Clock tree

@@ -7,17 +7,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M1 rails and M5/M6 straps as in the tile feed the top's own cells. M7 straps run over the whole core and
+# Rails and M5/M6 straps as in the tile feed the top's own cells. M7 straps run over the whole core and
 # land on the tiles' M6 pins. M8 and M9 carry power only, and the M9 straps are the block's supply pins
 # under the bumps.
+# The rails are doubled on M2, because V1 cuts stacked from bare M1 rails break the deck's corner spacing
+# (V1.S.3) next to signal vias.
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid cluster -layers {M1 M5}
+add_pdn_connect -grid cluster -layers {M1 M2}
+add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
 # The default V6 array puts cuts 34 nm apart, below the deck's 45 nm spacing.
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
