@@ -1,0 +1,22 @@
+Runs
+====
+
+Every decisive run of both levels, in order. Slack is sign-off's figure at the slow corner (hold at the fast
+corner) where the run reached the final database, and our own OpenSTA view at the slow corner with an ideal
+clock for placed-only runs. Area is standard-cell area, and n/a marks a figure that the run did not record.
+The records beside this table give the tool's own lines, the diagnosis and the fix, and ``signoff.csv`` holds
+the figures of the last full sign-off run, which ``signoff`` compares.
+
+==============  ==============  =========  ===========  ==========  ========  =====  ============
+run             stage reached   WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    area (um2)
+==============  ==============  =========  ===========  ==========  ========  =====  ============
+tile 1          GDS, sign-off   +76.9      0            +17.5       0         44     4,557
+tile 2          GDS, sign-off   +58.2      0            +17.3       0         0      4,593
+tile 3          GDS, sign-off   +25.0      0            +17.6       0         0      4,596
+top P1          placed          -480.1     -1,052,569   -0.1        n/a       n/a    n/a
+top P4          placed          -71.5      -372         +1.4        n/a       n/a    n/a
+top P6          placed          +6.8       0            -9.0        n/a       n/a    n/a
+==============  ==============  =========  ===========  ==========  ========  =====  ============
+
+Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``cluster_synthesis.rst``,
+``cluster_placement.rst``. Pictures: ``tile_final.png`` (tile run 3).
