@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all generate vectors model lint fma-test xcheck bench mutants early check-floorplan-tile ci signoff own-checks handoff clean
+.PHONY: all generate vectors model lint fma-test xcheck bench mutants coverage early check-floorplan-tile ci signoff own-checks handoff clean
 
 all: bench
 
@@ -42,6 +42,10 @@ mutants:
 	signoff run signoff/tile.toml --only mutants -j $(JOBS) --out build/signoff/tile.mutants
 	signoff run signoff/cluster.toml --only mutants -j $(JOBS) --out build/signoff/cluster.mutants
 
+coverage:
+	signoff run signoff/tile.toml --only coverage -j $(JOBS) --out build/signoff/tile.coverage
+	signoff run signoff/cluster.toml --only coverage -j $(JOBS) --out build/signoff/cluster.coverage
+
 include flow/flow.mk
 
 # Early constraint checks on the placed tile and the synthesized top
@@ -56,7 +60,7 @@ check-floorplan-tile: tile-place
 
 # Continuous integration
 # The benches, mutants and own simulations run beside the tile's flow, so make is called with -j.
-ci: bench mutants fma-test xcheck early check-floorplan-tile
+ci: bench mutants coverage fma-test xcheck early check-floorplan-tile
 
 # Full sign-off from a clean checkout
 # Both levels are built to GDS, the tile's final views feed the top, and every check runs to the end, so that

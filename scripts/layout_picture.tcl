@@ -26,6 +26,7 @@ if {[info exists ::env(RESOLUTION)]} {
 # The picture is drawn by the layout viewer, which runs the commands below when it is ready
 set ::picture_commands {
     gui::fit
+    gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
