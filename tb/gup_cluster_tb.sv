@@ -320,8 +320,11 @@ module gup_cluster_tb;
   endtask
 
   // Transfers while a domain is in reset: the first edge after the asynchronous assertion is
-  // allowed, since the port flops take the reset at that edge
+  // allowed, since the port flops take the reset at that edge. The AXI front end registers the
+  // core reset once before it decides, so a ready it raises at the first AXI edge of a core reset
+  // still completes at the second.
   int core_reset_edges = 0;
+  int core_reset_axi_edges = 0;
   int axi_reset_edges = 0;
 
   always @(negedge clk) begin
@@ -339,7 +342,7 @@ module gup_cluster_tb;
   end
 
   always @(negedge s_axi_aclk) begin
-    if (!rst_n && powered && core_reset_edges >= 2) begin
+    if (!rst_n && powered && core_reset_axi_edges >= 2) begin
       if (s_axi_awvalid && s_axi_awready === 1'b1) fail("AXI write address accepted while the core is in reset");
       if (s_axi_wvalid && s_axi_wready === 1'b1) fail("AXI write data accepted while the core is in reset");
       if (s_axi_arvalid && s_axi_arready === 1'b1) fail("AXI read address accepted while the core is in reset");
@@ -352,6 +355,8 @@ module gup_cluster_tb;
   always @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn) axi_reset_edges++;
     else axi_reset_edges = 0;
+    if (!rst_n) core_reset_axi_edges++;
+    else core_reset_axi_edges = 0;
   end
 
   // Busy must cover every LINK beat still waiting on drain
@@ -619,11 +624,52 @@ module gup_cluster_tb;
                                                     fabric.longest_column_run));
     check(fabric.column_eight_span <= 8 * 4, $sformatf("eight answers to one column took %0d cycles",
                                                        fabric.column_eight_span));
+
+    // A column sends a staged chunk in three cycles, so with both staging registers in use the
+    // answers to one column are taken one every three cycles at best.
+    $display("fastest eight answers in a row to one column %0d cycles", fabric.fastest_column_eight);
+    check(fabric.fastest_column_eight >= 0 && fabric.fastest_column_eight <= 7 * 3,
+          $sformatf("eight answers in a row to one column took at best %0d cycles", fabric.fastest_column_eight));
     check(fabric.longest_fill_stall <= 32, $sformatf("fill held a beat for %0d cycles", fabric.longest_fill_stall));
     check(fabric.unknown_tiles == 0, $sformatf("%0d halo requests of no known tile", fabric.unknown_tiles));
     wait_link_rows(fabric.link_rows_total + 48);
     abort_run("abort in the sub-sweep");
     expected_checks = 96 + 64;
+  endtask
+
+  // Core reset that falls after the host raises VALID and before the slave raises READY, so the
+  // handshake completes in the reset and must be answered SLVERR without data
+  task automatic reset_before_ready(input bit write);
+    logic [1:0]  response;
+    logic [31:0] value;
+    bit          abandoned = 0;
+    bit          done = 0;
+    int          waited = 0;
+    int          taken = write ? host.aw_accepts : host.ar_accepts;
+    fork
+      begin
+        if (write) host.write(BETA, 32'h3f80_0000, response, abandoned);
+        else host.read(TILES, value, response, abandoned);
+        done = 1'b1;
+      end
+    join_none
+    while (!(write ? host.awvalid : host.arvalid)) #(period_ns / 4.0);
+    #(period_ns * 1.3);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    check((write ? host.aw_accepts : host.ar_accepts) == taken + 1 && done,
+          $sformatf("%s raised before the reset: handshake %0d, answered %0d in the reset", write ? "write" : "read",
+                    (write ? host.aw_accepts : host.ar_accepts) - taken, done));
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b1;
+    while (!done && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(done && !abandoned && response == SLVERR && (write || value == 32'h0),
+          $sformatf("%s taken in the reset answered %b with %h", write ? "write" : "read", response, value));
+    wait_cycles(32);
   endtask
 
   // Core reset alone in mid-traffic, outstanding AXI transactions answered with SLVERR
@@ -771,6 +817,11 @@ module gup_cluster_tb;
     expect_reg(DROP_COUNT, 32'hffffffff, 32'h0, "nothing dropped after the reset");
     check(neighbours.checks_in_core_reset >= 32, "pass-through not checked across the resets");
 
+    // fourth and fifth resets between VALID and READY
+    reset_before_ready(1'b0);
+    reset_before_ready(1'b1);
+    expect_reg(STATUS, 32'h1ff, 32'h0, "status after the resets at a handshake");
+
     // reload all but the row taken in the reset, then update link 0 again
     fabric.load_case("tests/cases/sweep", {"tests/cases/", case_name});
     for (int link = 0; link < 1024; link++)
@@ -786,7 +837,7 @@ module gup_cluster_tb;
     end
     check(fabric.row_seen[0] && fabric.row_seen[1] && fabric.row_seen[2], "link 0 not updated after the resets");
     abort_run("abort after the resets");
-    expected_checks = 3 + 40;
+    expected_checks = 3 + 44;
   endtask
 
   // Pass-through across core resets
@@ -1019,6 +1070,56 @@ module gup_cluster_tb;
     $display("%0d rows loaded again", rows);
   endtask
 
+  // Row of a link that holds an element in the given bank
+  function automatic int row_in_bank(input int link, input int bank);
+    int site = link >> 2;
+    int rotation = ((site & 3) + ((site >> 2) & 3) + ((site >> 4) & 3) + ((site >> 6) & 3)) % 3;
+    return (bank / 3 - rotation + 3) % 3;
+  endfunction
+
+  // One flip armed for a bank and written by a LOAD of the link's row in that bank
+  task automatic inject_load(input int link, input int bank, input logic [6:0] check_bits);
+    reg_write(INJ_CTRL, {1'b1, 19'd0, 4'(bank), 1'b0, check_bits});
+    fabric.queue_beat(fabric.load_beat(link, row_in_bank(link, bank)));
+    fabric.wait_fill_idle(100);
+    wait_cycles(8);
+  endtask
+
+  // Single flips on each of the 39 code bits in a word of every bank, and bank 2 past saturation,
+  // read back once by a DUMP
+  task automatic ecc_sweep();
+    int link = 0;
+    int extra = 0;
+    for (int position = 0; position < 39; position++) begin
+      reg_write(INJ_MASK, position < 32 ? 32'h1 << position : 32'h0);
+      for (int bank = 0; bank < 9; bank++) begin
+        inject_load(link, bank, position < 32 ? 7'h0 : 7'h1 << (position - 32));
+        link++;
+      end
+    end
+    reg_write(INJ_MASK, 32'h0001_0000);
+    for (extra = 0; extra < 256 - 39 + 4; extra++) begin
+      inject_load(link, 2, 7'h0);
+      link++;
+    end
+    expect_reg(INJ_CTRL, 32'h8000_0000, 32'h0, "injection disarmed after the sweep");
+    dump_check();
+    for (int bank = 0; bank < 9; bank++)
+      expect_reg(ECC_COUNT0 + 4 * bank, 32'hffffffff, bank == 2 ? 32'h0000_00ff : 32'h0000_0027,
+                 $sformatf("bank %0d after one corrected read of each flipped word", bank));
+    expect_reg(STATUS, 32'h0c, 32'h04, "corrected flag after the DUMP");
+
+    // clean rows back, counters and flag cleared
+    for (int n = 0; n < link; n++) fabric.queue_beat(fabric.load_beat(n, row_in_bank(n, n < 351 ? n % 9 : 2)));
+    fabric.wait_fill_idle(4000);
+    wait_cycles(32);
+    for (int bank = 0; bank < 9; bank++) reg_write(ECC_COUNT0 + 4 * bank, 32'h0);
+    reg_write(STATUS, 32'h4);
+    for (int bank = 0; bank < 9; bank++) expect_reg(ECC_COUNT0 + 4 * bank, 32'hffffffff, 32'h0, "counter cleared");
+    expect_reg(STATUS, 32'h0c, 32'h00, "error flags cleared");
+    $display("%0d words flipped and read back by DUMP", link);
+  endtask
+
   task automatic run_ecc_inject();
     logic [31:0] value;
     int waited = 0;
@@ -1026,6 +1127,7 @@ module gup_cluster_tb;
     configure(10);
     reg_write(IRQ_ENABLE, 32'h0c);
     load_lattice();
+    ecc_sweep();
 
     // single flip in link 0 row 0, read once as the own link of the first link of sub-sweep 0
     reg_write(INJ_MASK, 32'h0000_0020);
@@ -1075,8 +1177,8 @@ module gup_cluster_tb;
     check(status[0] === 1'b1, "busy fell while a tile is poisoned");
     check(fabric.done_subs == 0, "DONE sent with a poisoned tile");
     for (int row = 0; row < 3; row++) check(!fabric.row_seen[row], "LINK of the poisoned link sent");
-    reg_read(ECC_COUNT0, value);
-    check(value[31:16] != 16'h0, "uncorrectable word not counted");
+    expect_reg(ECC_COUNT0, 32'hffffffff, 32'h0001_0000, "one uncorrectable read in bank 0");
+    for (int bank = 1; bank < 9; bank++) expect_reg(ECC_COUNT0 + 4 * bank, 32'hffffffff, 32'h0, "other banks clean");
     abort_run("abort of the poisoned run");
     check(fabric.done_subs == 0, "DONE sent after the abort");
     $display("%0d LINK rows of the poisoned run drained", fabric.rows_in_sub);
@@ -1092,7 +1194,28 @@ module gup_cluster_tb;
     start_run(12, 1);
     wait_link0();
     abort_run("abort of the third run");
-    expected_checks = 3 + 3 + 40;
+    expected_checks = 3072 + 3 + 3 + 40;
+  endtask
+
+  // Links that a case rewrites on top of the shared sublattice
+  task automatic load_patch(input string name);
+    logic [31:0] patch [1 + 19 * 8];
+    foreach (patch[n]) patch[n] = 32'hdead_0bad;
+    $readmemh({"tests/cases/", name, "_patch.hex"}, patch);
+    if (patch[0] == 32'hdead_0bad || patch[0] == 0 || patch[0] > 8 || patch[19 * patch[0]] == 32'hdead_0bad)
+      fail({"link patch missing or short for ", name});
+    else begin
+      for (int n = 0; n < patch[0]; n++) begin
+        int link = patch[1 + 19 * n];
+        for (int w = 0; w < 18; w++) begin
+          fabric.sublattice[link * 18 + w] = patch[2 + 19 * n + w];
+          fabric.shadow[link * 18 + w] = patch[2 + 19 * n + w];
+        end
+        for (int row = 0; row < 3; row++) fabric.queue_beat(fabric.load_beat(link, row));
+      end
+      fabric.wait_fill_idle(400);
+      wait_cycles(32);
+    end
   endtask
 
   // beta = 0 and a zero seed
@@ -1119,13 +1242,19 @@ module gup_cluster_tb;
     foreach (event_list[n]) event_list[n] = 32'hdead_0bad;
     $readmemh("tests/cases/limit_events.hex", event_list);
     if (event_list[255] == 32'hdead_0bad) fail("rejection-limit events missing or short");
+    // Every tile now has a seed with one bit set, and tile 7's first link cancels exactly in a
+    // staple. The first links of all tiles are finished by the abort and checked.
     reload_updated_links();
+    load_patch("limit");
     configure(12);
     reg_write(IRQ_ENABLE, 32'h80);
     start_run(12, 1);
     wait_running(100);
     wait_link_rows(fabric.link_rows_total + 48);
     abort_run("abort in the sub-sweep at small beta");
+    for (int n = 0; n < TILE_COUNT; n++)
+      check(fabric.row_seen[3 * first_subsweep_link(n)] && fabric.row_seen[3 * first_subsweep_link(n) + 2],
+            $sformatf("first link of tile %0d not drained", n));
     for (int n = 0; n < 128; n++)
       if (fabric.row_seen[3 * event_list[2 * n]]) begin
         limit_events += event_list[2 * n + 1];
@@ -1138,7 +1267,7 @@ module gup_cluster_tb;
     check(irq === 1'b1, "rejection-limit interrupt");
     reg_write(LIMIT_COUNT, 32'h0);
     expect_reg(LIMIT_COUNT, 32'hffffffff, 32'h0, "LIMIT_COUNT cleared");
-    expected_checks = 96 + 4;
+    expected_checks = 96 + 4 + TILE_COUNT;
   endtask
 
   // Abort in mid-sub-sweep

@@ -98,6 +98,8 @@ module gup_fabric_model (
   longint     first_column_eight = -1;
   longint     column_run_start = 0;
   int         column_eight_span = 0;
+  int         fastest_column_eight = -1;
+  longint     column_accepts [8];
   int         unknown_tiles = 0;
   int         longest_fill_stall = 0;
   int         fill_stall = 0;
@@ -575,6 +577,11 @@ module gup_fabric_model (
         first_column_eight = cycle;
         column_eight_span = int'(cycle - column_run_start);
       end
+
+      // shortest time for eight answers in a row to one column, over every such run
+      if (column_run > 0) column_accepts[(column_run - 1) % 8] = cycle;
+      if (column_run >= 8 && (fastest_column_eight < 0 || cycle - column_accepts[column_run % 8] < fastest_column_eight))
+        fastest_column_eight = int'(cycle - column_accepts[column_run % 8]);
       if (held_is_answer) burst_run++;
       else burst_run = 0;
       if (burst_run > longest_burst) longest_burst = burst_run;

@@ -1,7 +1,8 @@
 """Corner-case vectors: beta = 0 with a zero seed on tile 0 (its first link for the tile bench and
-sub-sweep 0 of the cluster), a beta small enough that every heat-bath try is rejected, links with
-extreme staple data for the tile bench, FMA operands aimed at its special-value, zero and cancellation
-logic, and the tile behind every halo request of a sweep."""
+sub-sweep 0 of the cluster), a beta small enough that every heat-bath try is rejected (with one-bit
+seeds and an exact cancellation in the cluster), links with extreme staple data for the tile bench,
+FMA operands aimed at its special-value, zero and cancellation logic, and the tile behind every halo
+request of a sweep."""
 
 import random
 import sys
@@ -67,6 +68,41 @@ def staple_operands(staple):
     b chunk comes first."""
     base = 9 * staple
     return [base, base + 3, base + 4], [base + 1, base + 2, base + 5]
+
+
+def one_bit_seeds(tiles):
+    """Seeds with a single bit set, in a different word and position for each tile (tile 11 has
+    x bit 29), so that a zero-seed test that misses a bit flags a tile that was seeded."""
+    seeds_out = []
+    for t in range(tiles):
+        words = [0, 0, 0, 0]
+        words[(t + 1) % 4] = 1 << ((7 * t + 16) % 32)
+        seeds_out.append(tuple(words))
+    return seeds_out
+
+
+def cancel_staple(lattice, tile, staple):
+    """Give the first link of a tile in sub-sweep 0 the exact cancellation of tile_cancel.hex in
+    one staple, Q(0, 0) = 2^120 - 2^120, by rewriting that staple's B and C links. Returns the
+    rewritten links as (site, direction)."""
+    x, mu = cluster.assignment(0, TILES)[tile][0]
+    chunks = cluster.link_chunks(x, mu)
+    left, right = staple_operands(staple)
+    links = []
+    for n in left + right:
+        halo, site, direction, column, index = chunks[n]
+        if halo:
+            raise SystemExit(f"staple {staple} of tile {tile}'s first link reads a halo chunk")
+        if (site, direction) not in links:
+            links.append((site, direction))
+            lattice[site + (direction,)] = 0
+    for n, value in ((left[0], 2.0 ** 60), (left[1], 2.0 ** 60), (right[0], 2.0 ** 60), (right[1], -2.0 ** 60)):
+        _, site, direction, column, index = chunks[n]
+        if column:
+            lattice[site + (direction,)][0, index] = value
+        else:
+            lattice[site + (direction,)][index, 0] = value
+    return links
 
 
 def tile_case(name, note, chunks, beta_word, seed):
@@ -231,11 +267,16 @@ def main():
     write("beta0_expected.hex", "beta 0, zero seed on tile 0; sub-sweep 0 only, 128 links in site order: "
           "link index L, then 18 words", expected)
 
-    # cluster: sub-sweep 0 at a beta where every try is rejected, from the same warm start
+    # cluster: sub-sweep 0 at a beta where every try is rejected, from the same warm start with
+    # one-bit seeds, and tile 7's first link cancelling exactly in its second staple
     lattice = cluster.warm_lattice()
-    seed_words = tile_seeds(TILES)
-    write("limit_params.hex", f"beta {LIMIT_BETA}, TILES, then seed words x, y, z, w of tiles 0 to TILES - 1",
-          [seeds.to_word(LIMIT_BETA), TILES] + [word for words in seed_words for word in words])
+    patched = cancel_staple(lattice, 7, 1)
+    write("limit_patch.hex", "links rewritten for the limit case: a count, then per link L and its 18 words",
+          [len(patched)] + [word for site, direction in patched
+                            for word in [4 * cluster.site_index(site) + direction] + link_words(lattice, site, direction)])
+    seed_words = one_bit_seeds(TILES)
+    write("limit_params.hex", f"beta {LIMIT_BETA}, TILES, then seed words x, y, z, w of tiles 0 to TILES - 1 "
+          "(one bit each)", [seeds.to_word(LIMIT_BETA), TILES] + [word for words in seed_words for word in words])
     states = [(state, False) for state in seed_words]
     per_tile = cluster.run_subsweep(lattice, 0, seeds.to_word(LIMIT_BETA), states, TILES)
     limits = sum(result["limit_events"] for results in per_tile for _, result in results)
@@ -251,6 +292,7 @@ def main():
                                          for word in (4 * cluster.site_index(x) + mu, events[(x, mu)])])
     print(f"wrote tests/cases/tile_beta0.hex (DONE {done:05x}), tile_limit, tile_huge, tile_tiny, tile_zeros, "
           "tile_inf, tile_cancel, tile_overflow, tile_zero_product, beta0 and limit params and expected links, "
+          "limit_patch.hex, "
           "sweep_request_tiles.hex, fma_extra.hex")
 
 
