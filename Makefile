@@ -98,7 +98,7 @@ own-checks:
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_tile"; \
 	LEVEL=cluster ODB=$(CLUSTER_FINAL)/6_final.odb CONFIG=flow/cluster/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_cluster"; \
-	ODB=$(TILE_FINAL)/6_final.odb SDC=constraints/tile_func.sdc SPEF=build/signoff/tile/parasitics/slow.spef \
+	ODB=$(TILE_FINAL)/6_final.odb SDC=constraints/tile_func.sdc SPEF=build/signoff/tile/parasitics/SS.spef \
 		OUT=build/handoff/rf_table.rst openroad -exit -no_init -no_splash scripts/rf_table.tcl || failed="$$failed rf_table"; \
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"

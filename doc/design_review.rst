@@ -9,8 +9,10 @@ architecture were put through the same check and gave A1 to A4. Each fix is now 
 cluster specification.
 
 In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
-the sign-off bench configuration, and all of them pass (cluster runs at commit 9119c8f, tile runs at commit
-8b40b6f). The message model is ``model/murphi/messages.m``. A check that has not been run is said to be so.
+the sign-off bench configuration, and all of them pass (cluster runs at commit 9bf9fc8, tile runs in tile
+run 3 at commit 5fd0206). The message model is ``model/murphi/messages.m`` and the pipeline model
+``model/murphi/pipeline.m``, which follows the scheduler of commit 9119c8f. Both pass. A check that has not
+been run is said to be so, and what is still open for the top is listed under Status.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - high
      - Every column-bus word carries its slot (chunk index mod 5), and the tile consumes slots in list
        order.
-     - tile ``+test=slots``, ``+test=workload`` (answers 44 to 60 cycles after the request), message model
+     - tile ``+test=slots``, ``+test=workload`` (answers 44 to 60 cycles after the request), message model,
+       pipeline model (every element lands in its own chunk's slot)
    * - R2
      - With n mod 16, one tile gets only x1 = 3 links in the mu = 1 sub-sweeps (210 of 456 chunks halo,
        mean 103). At a 100-cycle round trip and two chunks of credit it loses 5,500 to 16,000 cycles.
@@ -56,8 +59,8 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - medium
      - Two halo staging registers shared by the four columns. A HALO beat waits on fill while both are
        busy, and a column with a staged chunk takes no bank chunk.
-     - ``+test=back_to_back_halo`` (eight answers to one column within 32 cycles), top synthesis at
-       commit 9119c8f
+     - ``+test=back_to_back_halo`` (eight answers to one column within 32 cycles, the fastest eight in a
+       row within 21), pipeline model (two staging registers), top synthesis S7 at commit 9119c8f
    * - L1
      - The host asserts ``s_axi_aresetn`` in mid-write. The divider stops, ``s_axi_aclk`` has no edge, and
        the host's reset bridge never releases.
@@ -93,15 +96,17 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
        second sweep sees double errors and status bits go X.
      - medium
      - Own bank model with plain write and hold, ECC flags gated by a read valid.
-     - ``scripts/xcheck.sh``, ``+test=workload`` (later sub-sweeps read rewritten words with no flagged
-       read in STATUS, and the final DUMP checks every word)
+     - ``scripts/xcheck.sh`` on the RTL, ``+test=workload`` (later sub-sweeps read rewritten words with no
+       flagged read in STATUS, and the final DUMP checks every word), ``+test=ecc_inject`` (ECC_COUNT
+       fields exact after 351 single flips)
    * - B1
      - The top needs about 25,000 cells once ECC (about 4,500), bank-input hold buffers (about 2,300),
        stations and staging are counted, against the 15,000 estimate.
      - high
      - Counted at the first synthesis and the planned size corrected in the specification. The top came
        out at 98,507 cells, was cut to 41,951, and the tile count fell to 12.
-     - top synthesis by commit (98,507 at the first, 41,951 at commit 9119c8f), top run P6 (43,229 placed)
+     - top synthesis by commit (98,507 at the first, 41,951 at commit 9119c8f), top run P6 (43,229 placed),
+       tile run 3 (33,457 placed), Gauge-update cluster specification, section Sizes and margins
    * - B2
      - Chunk delivery, not the FMA, sets the staple phase, with 1,296 bus cycles for 1,296 FMA cycles on a
        32-bit bus, plus about 175 cycles a link of exposed halo latency.
@@ -114,7 +119,7 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - medium
      - The bus is split over three channels, 86, 86 and 85 bits, with a stage pair in each.
      - ``scripts/check_floorplan.tcl`` (stages in their channel and third, passes on top run P6). The
-       top's global route has not been run.
+       routed check is open, see Status.
    * - S1
      - After an abort and a restart, a GO that the fabric issued for the old run arrives and starts the
        new run's first sub-sweep before the neighbours are ready, and the fabric cannot tell when a
@@ -147,14 +152,16 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - high
      - The tile is poisoned. Its write-back and LINK beats are discarded and DONE is withheld until the host
        aborts. A new START clears the poison.
-     - ``+test=ecc_inject``, message model
+     - ``+test=ecc_inject`` (one uncorrectable read in bank 0, no LINK row of the poisoned link), message
+       model
    * - S5
      - The core domain is reset while the AXI side waits for the answer to an accepted access. The host
        waits for ever, or a response from before the reset is taken for a later access.
      - medium
      - A core reset completes every accepted access with SLVERR, and a response with an old tag is
-       ignored.
-     - ``+test=core_reset``
+       ignored. A handshake that completes at the second AXI edge of a core reset is answered the same way.
+     - ``+test=core_reset`` (two accesses open across a reset, two more with ``rst_n`` asserted while the
+       host waits for ARREADY or AWREADY, all answered SLVERR with zero read data)
    * - A1
      - ``TILES`` = 12 in a 4 x 3 array. A next-link step left at the 16-tile values (n + 11 or n + 27) skips
        links or gives one link to two tiles, so a sub-sweep never reaches 128 links. Tile numbers 12 to 15
@@ -173,7 +180,8 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - ``up_ready`` is raised only while the skid count plus the words granted in the last two cycles is at
        most one. Bursts slow to two words in three cycles.
      - ``+test=workload`` (every WB word checked through LINK rows and DUMP), ``+test=drain_stall`` (chains
-       stopped for long while DONE words wait), tile ``+test=slots``
+       stopped for long while DONE words wait), tile ``+test=slots``, pipeline model (no skid overflow, and
+       a copy with a weaker ``up_ready`` term fails on one)
    * - A3
      - Merged write-back, one word a cycle from four columns. A DONE word that cannot go because the LINK
        queue is full would hold the merge, and every column's write-back stops behind it. A DONE taken
@@ -181,7 +189,8 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - high
      - Round robin over the columns that passes over a DONE word that cannot go. WB and DONE of one column
        stay in order, and a row read keeps off the bank of a waiting write.
-     - ``+test=workload``, ``+test=drain_stall``, ``+test=abort``
+     - ``+test=workload``, ``+test=drain_stall``, ``+test=abort``, pipeline model (round-robin merge with
+       DONE held while the link queue is full, no row read before the write-back lands)
    * - A4
      - ECC encoding moved from the banks into the scheduler's write registers. If the encoder and the bank's
        decoder differ in one column of the code, every word with that bit set reads as a corrected error,
@@ -190,5 +199,15 @@ the sign-off bench configuration, and all of them pass (cluster runs at commit 9
      - medium
      - The encoder uses the decoder's columns, and the bank applies the injection mask to the encoded word
        of the next write to it while armed.
-     - ``+test=workload`` (no corrected or uncorrectable read in a whole sweep), ``+test=ecc_inject`` (one
-       corrected read, in bank 0 only, and a double flip detected)
+     - ``+test=workload`` (no corrected or uncorrectable read in a whole sweep), ``+test=ecc_inject`` (each
+       of the 39 code bits flipped in a word of every bank and corrected, every ECC_COUNT field exact,
+       saturation at 0xFF, a double flip detected)
+
+Status
+======
+
+Every case above is covered at RTL, by the benches and the protocol models. The tile is signed off (tile
+run 3, commit 5fd0206). The top is placed and its clock tree was built, but its routing, GDS, views and full
+sign-off were not complete when this table was written. The checks that need them are therefore open: the
+routed channels of B3, and gate-level simulation, flat timing and the four-state and scan shift runs on the
+top's final netlist.

@@ -9,12 +9,18 @@ to its east edge and on into the next cluster. This note lists the views and wha
 Ports, beats and registers are specified in the Gauge-update cluster interface, and the design in the
 Gauge-update cluster specification.
 
-The block is not signed off. The tile is routed and has been through the full sign-off (tile run 2). It
-passes the layout, timing, equivalence and gate-level checks except one electrical item, a constant net
-whose 30 pins are over the slow corner's slew limit, and the sign-off record has no row for it yet. Tile
-run 3 carries the fix for the slew and is still routing. The top is synthesized at commit
-9119c8f and has been placed at 12 tiles (top run P6, on slightly earlier RTL). The top's clock tree,
-routing, GDS, final views and full sign-off are not built or run yet.
+Status
+======
+
+The block is not signed off, but the tile is. Tile run 3 (commit 5fd0206) passed all 26 sign-off checks
+that apply to it, with +25.0 ps of setup slack at SS, +17.6 ps of hold slack at FF, 182 ps of clock
+latency and 20 ps of skew at SS, an IR drop of 0.29% and 13.0 mW. The top is synthesized at commit 9119c8f and placed at
+12 tiles (top run P6 at +6.8 ps with an ideal clock, and run P7 at +7.9 ps in the flow's view), and its
+clock tree was built. Our own timing check after the tree gave +4.8 ps of setup slack at SS and -72.4 ps of
+hold slack before hold repair. The top's routing, GDS, views and full sign-off were not complete when this
+note was written. Until they are, the top's latency and skew at ``s_axi_aclk`` and the port registers, its
+IR drop and power, its SLVT share, flat timing with the tiles, and the scan shift and four-state runs on its
+final netlist are not available.
 
 Views
 =====
@@ -32,35 +38,40 @@ The views are built by ``make`` with the installed tools, into ``build/``.
    * - tile LEF
      - ``tile-views VIEW_STAGE=6_final``
      - ``build/views/gup_tile.lef``
-     - built from the routed tile of run 2
+     - built from the routed tile of run 3
    * - tile Liberty, slow, fast and typical
      - ``tile-views VIEW_STAGE=6_final``
      - ``build/views/gup_tile_{slow,fast,typical}.lib``
      - as the LEF, one corner a session, with extracted parasitics
-   * - tile netlist, GDS, SPEF
+   * - tile GDS
      - ``tile-final``
-     - ``build/flow-tile/results/asap7/gup_tile/base/6_final.{v,gds,spef}``
-     - built in tile run 2, to be replaced by run 3
+     - ``build/flow-tile/results/asap7/gup_tile/base/6_final.gds``
+     - tile run 3
+   * - tile netlist and SPEF
+     - ``signoff``
+     - ``build/signoff/tile/layout/final.v``, ``build/signoff/tile/parasitics/{SS,TT,FF}.spef``
+     - written by the sign-off of tile run 3
    * - top netlist
      - ``cluster-synth``
      - ``build/flow-cluster/results/asap7/gup_cluster/base/1_2_yosys.v``
      - synthesized netlist with the tile as a black box
    * - top LEF, Liberty, GDS, SPEF, final netlist
-     -
-     - ``build/flow-cluster/results/asap7/gup_cluster/base/``
-     - not built, the top's flow stages end at the clock tree
+     - ``cluster-final``, ``cluster-views``
+     - ``build/flow-cluster/results/asap7/gup_cluster/base/``, ``build/views-cluster/``
+     - see Status
    * - SDC
      -
      - ``constraints/cluster_func.sdc``, ``cluster_shift.sdc``, ``tile_func.sdc``, ``tile_shift.sdc``
      - in the repository
-   * - register file table (area, worst slack per read port)
+   * - register file table
      - ``own-checks``
-     - ``build/handoff/rf_table.rst``
-     - not run, ``scripts/rf_table.tcl`` reads the routed tile of a sign-off run
+     - ``build/handoff/rf_table.rst``, and the copy of tile run 3 with the run records in ``runs/``
+     - Tile run 3: 1,503.7 um2 (32.8% of the tile's cell area), 9,076 cells, 1,776 flops, worst setup
+       slack at SS into read ports A, B and C of +386.5, +349.3 and +332.5 ps
 
-``make signoff`` builds both levels to GDS and runs every check, and ``make handoff`` collects the views.
-Both call the targets ``cluster-final`` and ``cluster-views``, which the top's flow does not define yet, so
-neither can run to the end today. The top's SDC times the tile through its Liberty view, and the tile's own
+``make signoff`` builds both levels to GDS and runs sign-off and the project's own checks on both, and
+``make handoff`` collects the views. ``scripts/rf_table.tcl`` writes the register file table from the routed
+tile's database and parasitics. The top's SDC times the tile through its Liberty view, and the tile's own
 port budgets (667 ps outside on every port) are in the tile SDC. No PDK file, GDS, netlist or SPEF is kept
 in the repository.
 
@@ -93,9 +104,8 @@ paths between them are timed, not cut. The divider stops only while ``rst_n`` an
 both low. There is no clock gating in the block.
 
 Inside the top, the clock tree is to reach each tile's clock pin early by the tile's own insertion delay
-(182 ps at SS in tile run 2), so that tile and station registers see the same clock, and the bank clock
-pins hang on the register tree. The top's tree has not been built yet, so its latency and skew at the
-``s_axi_aclk`` and port registers are not known.
+(182 ps at SS in tile run 3), so that tile and station registers see the same clock, and the bank clock
+pins hang on the register tree.
 
 Ports and budgets
 =================
@@ -184,8 +194,7 @@ M4 rails are crossed by M5 straps. The static IR-drop budget of 3% is shared as 
 the top. The grid's sources are the M9 bump positions, so the chip's own drop up to the bumps lies outside
 this budget. The bump positions in the sign-off configuration follow the 411.3 x 503.3 um die and must be
 redone if the die changes. Each SRAM is assumed to draw 3 mW (27 mW for the nine), an estimate, because the
-kit's bank has an abstract model only. The routed tile (run 2) draws 13.0 mW and drops 0.28%. The top's
-drop and the block's power from the workload activity have not been analysed yet.
+kit's bank has an abstract model only. The routed tile (run 3) draws 13.0 mW and drops 0.29%.
 
 Scan
 ====
@@ -198,9 +207,10 @@ The core chains shift at 100 MHz and chain 9 at 50 MHz, because the AXI clock ke
 scan stage is an SDFHx flop, which drives only QN, so each stage inverts the shifted bit, and the pattern
 generator must work from the stitched netlist. The divider and the reset synchronizers are left out of the
 chains, so ``rst_n`` and ``s_axi_aresetn`` must be held high while shifting. Chain lengths come from the
-stitched netlist. A tile holds about 4,100 flops, so chains 0 to 5 hold about 8,200 each. The shift
-simulation through every chain (``scripts/scan/scan_shift.sh``) needs the final netlists and has not been
-run.
+stitched netlist. Each tile has two chains of 2,042 stages, so chains 0 to 5 hold 8,168 tile stages each.
+The shift simulation (``scripts/scan/scan_shift.sh``) passes on tile run 2's netlist, and the top's is
+listed under Status. Note that each ``scan_out`` bit is driven by the last flop of its chain, which can be a
+data register without reset, so it is unknown after reset until the chain is shifted.
 
 Reset sequencing
 ================
@@ -218,9 +228,11 @@ to one core cycle, and their release is taken by two-flop synchronizers inside t
    ``fill_ready`` rises then, and the AXI slave takes an access once the core is out of reset.
 #. ``rst_n`` alone may be applied at any time, for example after an uncorrectable error. ``fill_ready`` and
    ``drain_valid`` fall at once. The sweep, the registers and the tile seeds are lost, the link store is
-   kept, and accesses in flight on AXI end with SLVERR. Halo answers still on their way are dropped by their
-   tags and counted. The host then commits the seeds, writes the registers with a new RUN value and
-   reloads the links of the interrupted sub-sweep from its own copy.
+   kept, and accesses in flight on AXI end with SLVERR. Because the AXI front end registers the core
+   reset once, a handshake can still complete at the second ``s_axi_aclk`` edge after ``rst_n`` falls, and
+   it is answered SLVERR as well. Halo answers still on their way are dropped by their tags and counted.
+   The host then commits the seeds, writes the registers with a new RUN value and reloads the links of the
+   interrupted sub-sweep from its own copy.
 #. ``s_axi_aresetn`` alone affects only the AXI slave. A sweep goes on.
 
 What a reset of each domain does at every port is given in the Gauge-update cluster interface, section

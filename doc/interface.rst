@@ -192,7 +192,8 @@ reset synchronizer so that they fall as soon as their reset is asserted.
      - 10
      - ``clk``, bit 9 ``axi_clk``
      - Scan outputs. The RTL ties bits 6 and 7 low, and bits 8 and 9 until their chains are stitched after
-       placement.
+       placement. In the netlist, bit k is the last flop of chain k, which can be a data register without
+       reset, so its value after reset is unknown until the chain is shifted.
 
 There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
 transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
@@ -454,9 +455,11 @@ AXI clock divider stops only while both resets are low.
        the tiles two edges later. The link store keeps its contents, including links already written back
        by an interrupted sub-sweep, and open halo requests are forgotten. RUN reads 0 again.
      - ``fill_ready`` and ``drain_valid`` fall as soon as ``rst_n`` falls, so no beat completes at the
-       edge that resets the logic behind them. The AXI slave takes no new access, answers an access
-       already taken with SLVERR and does not execute it after the reset. ``s_axi_aclk`` keeps running.
-       ``status`` and ``irq`` are low, and the pass-through stages carry on.
+       edge that resets the logic behind them. The AXI front end registers the core reset once, so an AXI
+       handshake can still complete at the second ``s_axi_aclk`` edge after ``rst_n`` falls. That access,
+       like any access already taken, is answered SLVERR (with zero read data) and is not executed.
+       After that edge no new access is taken until the core is out of reset. ``s_axi_aclk`` keeps
+       running. ``status`` and ``irq`` are low, and the pass-through stages carry on.
    * - ``s_axi_aresetn`` alone
      - The AXI front end.
      - AWREADY, WREADY, ARREADY, BVALID and RVALID fall as soon as ``s_axi_aresetn`` falls. An access in
@@ -708,3 +711,11 @@ statement that the order is free.
        apart only by the run number, which the host changes before every START.
    * - Drain sources competing for drain
      - Round robin between row beats, HALO_REQ and READY or DONE. The order between the sources is free.
+
+Status
+======
+
+The behaviour given here is that of the RTL, checked by the cluster bench at commit 9bf9fc8 and the tile
+bench, and the tile's ports were also simulated at gate level in tile run 3 (commit 5fd0206). Gate-level
+simulation of the top was not complete when this document was written, because the top's routing and
+final netlist were not.

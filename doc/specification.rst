@@ -29,19 +29,54 @@ in the plan, with their fixes, in the Design review.
      - workload bench 29,873 at commit 4bf8cc3, the last 16-tile design
    * - tile size
      - 27,000 cells planned
-     - 33,025 placed and routed logic cells (tile run 1), see Sizes and margins
+     - 33,457 placed and routed cells (tile run 3), see Sizes and margins
    * - top's own logic
      - 15,000 cells planned
      - 41,951 synthesized at commit 9119c8f
    * - total placed cells
      - 447,000
-     - 442,307 from the measured figures, see Sizes and margins
+     - 443,435 from the measured figures, see Sizes and margins
    * - core clock
      - 1.111 ns at SS, 0.63 V, 100 C
-     - tile routed with +58.2 ps setup slack (tile run 2), top placed only
+     - tile signed off with +25.0 ps setup slack (tile run 3), top see Status
 
 The throughput target follows from the specification's limit that the workload's longest sub-sweep plus
 3,000 cycles a tile stays within 78,000 cycles, which gives 30,000 cycles at 16 tiles and 42,000 at 12.
+
+Status
+======
+
+The tile is signed off. Tile run 3 (commit 5fd0206) passed all 26 sign-off checks that apply to the tile,
+with the figures below. Its bench, coverage and mutant figures are given in the Verification plan.
+
+.. list-table:: Tile run 3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - setup slack, SS
+     - +25.0 ps
+   * - hold slack, FF
+     - +17.6 ps
+   * - clock latency at SS, skew
+     - 182 ps, 20 ps
+   * - placed cells, cell area
+     - 33,457, 4,596 um2
+   * - utilization
+     - 64.8%
+   * - static IR drop
+     - 0.29%
+   * - power
+     - 13.0 mW
+
+The top is synthesized (41,951 cells at commit 9119c8f) and placed on its floorplan. Top run P6 placed at
++6.8 ps in sign-off's view with an ideal clock, and run P7 at +7.9 ps in the flow's view. The top's clock
+tree was built, and our own timing check after it gave +4.8 ps of setup slack at SS and -72.4 ps of hold
+slack before hold repair. The top's routing, GDS, views and full sign-off were not complete when this
+document was written, and neither were the checks that need them: the top's IR drop and power, its SLVT
+share, gate-level simulation, flat timing with the tiles, and the scan shift and four-state runs on its
+final netlist. The cluster is therefore not signed off.
 
 Function
 ========
@@ -659,7 +694,7 @@ Cells
 
 The plan put the tile at 27,000 cells and the top's own logic at 15,000, 16 x 27,000 + 15,000 = 447,000 in
 all. Both came out larger. The tile counts below are from the tile flow's runs and the top's from
-synthesis with the tile as a black box. Tile run 2 is the current tile (die 86.741 um).
+synthesis with the tile as a black box. Tile run 3 is the signed-off tile (die 86.741 um).
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +711,7 @@ synthesis with the tile as a black box. Tile run 2 is the current tile (die 86.7
    * -
      -
      - 32,469
-     - tile run 2 synthesis
+     - tile runs 2 and 3 synthesis
    * - tile, placed and routed
      -
      - 33,025 and 1,095 taps
@@ -685,6 +720,10 @@ synthesis with the tile as a black box. Tile run 2 is the current tile (die 86.7
      -
      - 33,363
      - tile run 2
+   * -
+     -
+     - 33,457
+     - tile run 3, signed off
    * - register file
      -
      - 9,820
@@ -759,8 +798,8 @@ synthesis with the tile as a black box. Tile run 2 is the current tile (die 86.7
      - top run P6 (synthesis of 42,707 cells, between commits f7edae1 and 9119c8f)
    * - cluster total
      - 447,000
-     - 442,307
-     - 12 x 33,363 + 41,951
+     - 443,435
+     - 12 x 33,457 + 41,951
 
 ``TILES`` was set from these counts at commit f7edae1. The routed tile then held 33,025 logic cells and the
 top's own logic synthesized to 51,352 cells at 12 tiles, and the top grows with every station and tile row.
@@ -783,11 +822,33 @@ top's own logic synthesized to 51,352 cells at 12 tiles, and the top grows with 
      - about 580,000
 
 Twelve tiles come nearest the 447,000 of the plan, and ``TILES`` = 12, in an array of four columns and three
-rows. The planned size is corrected here to the measured figures, a tile of 33,363 cells and a top of
-41,951, which give 442,307 cells at 12 tiles, 1% below the plan. Nothing was padded or cut to reach it. The
+rows. The planned size is corrected here to the measured figures, a tile of 33,457 cells (tile run 3) and a
+top of 41,951, which give 443,435 cells at 12 tiles, 0.8% below the plan. Nothing was padded or cut to reach it. The
 top's placed count will grow by its repair buffers and taps (1.2% in run P6). The limit files carry 54,000
 cells for the tile and 30,000 for the top, and sign-off accepts a synthesized count of up to 1.5 times these
 (81,000 and 45,000). The tile stands at 0.60 of its figure and the top at 1.40.
+
+Register file
+-------------
+
+The register file is the largest unit of the tile. ``scripts/rf_table.tcl`` reads the routed database and
+extracted parasitics of a sign-off run and writes the table below, which is kept with the run records and
+is part of the hand-off. Slack is the worst setup slack at SS into the 32 operand registers of each read
+port, with propagated clocks. The tile's worst path (+25.0 ps) starts at operand register B and ends inside
+the FMA, so it is not in this table.
+
+.. list-table:: Register file of tile run 3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - cell area
+     - 1,503.7 um2, 32.8% of the tile's cell area
+   * - cells, of which flops
+     - 9,076, 1,776
+   * - read port slack, A, B and C
+     - +386.5, +349.3 and +332.5 ps
 
 Throughput and the halo round trip
 ----------------------------------
@@ -915,16 +976,17 @@ and the east edge for odd k, because from the north edge their paths to the row-
 functional budget.
 
 Signal routing ends at M6 in the tile and at M7 in the top. M8 and M9 carry power only. Synthesis and repair
-use RVT and LVT cells only, so the limit of 35% SLVT cells holds at both levels.
+use RVT and LVT cells only, which keeps both levels under the limit of 35% SLVT cells. Tile run 3 holds no
+SLVT cell at all.
 
 Clocking plan
 -------------
 
 The clock enters at the middle of the north edge. The top's tree is to arrive at each tile's clock pin early
-by the tile's own insertion delay (182 ps at SS in tile run 2, with 23 ps of skew), so that tile and station
+by the tile's own insertion delay (182 ps at SS in tile run 3), so that tile and station
 registers see the same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree.
 The AXI clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is
-forwarded to ``s_axi_aclk``. The top's clock tree has not been built yet, and neither has its routing.
+forwarded to ``s_axi_aclk``.
 
 Power
 -----
@@ -933,9 +995,9 @@ The tile's grid has M1 and M2 rails and M5 and M6 straps every 5.4 um, and its M
 pins. The top adds M7 straps over the whole core, which land on the tiles' M6 pins, and M8 and M9 straps fed
 from bump positions on M9. The banks' supply pins are M4 rails, crossed by M5 straps every 2.7 um. The 3%
 static drop is shared as 1% inside the tile (6.3 mV at 0.63 V) and 2% in the top (12.6 mV), because the
-drops of the two levels add. Tile run 2 shows a drop of 0.28% and draws 13.0 mW. Each SRAM is assumed to draw 3 mW, an
-estimate, since the kit's bank has an abstract model only. Every IR-drop figure that rests on it is marked
-as an estimate. The top's drop and power have not been analysed yet.
+drops of the two levels add. The routed tile's drop and power are given under Status. Each SRAM is assumed
+to draw 3 mW, an estimate, since the kit's bank has an abstract model only. Every IR-drop figure that rests
+on it is marked as an estimate.
 
 Protocol models
 ===============
@@ -964,20 +1026,24 @@ assertion, an unreached cover or a run of more than five minutes.
        beat), column bus latency, sequence number wrap, more than one fault per path, the AXI reset and the
        real R = 64 answer window
    * - ``pipeline.m``
-     - One rule per clock cycle over the scheduler's registers, two tiles on one column, three banks that
-       form one bank row so that every bank chunk collides with every other. It checks bank use, slot
-       reuse, credits, START before chunks, write-back before LINK read, and DONE after every link and
-       credit.
-     - 113,485 states, 527,154 rules fired, no error, 6 of 6 covers, 10 s with compilation
-     - It models the scheduler of commit 8e85f50, with a reservation table, one write register and one open
-       row read. The pools, the read history, the two write registers, the up register and the two-row
-       reader of the current scheduler are not in it, and it says nothing yet about commit 9119c8f. Also
-       drain back-pressure, abort, poison, LOAD, DUMP, configuration words other than START, the real
-       latencies, chunk lists and bank map, and more than two tiles.
+     - The scheduler, crossbar, stations and fabric unit of commit 9119c8f, one rule per clock cycle: the
+       one-hot tile pick, the bank and halo pools, the last four reads planning the banks, two halo staging
+       registers, 16 open requests, the station's two-entry skid with its ``up_ready`` rule, the round-robin
+       write-back merge and the two-row reader. Two tiles share one column, and three banks form one bank
+       row, so that every bank chunk collides with every other. It checks bank use, slot reuse, skid, queue
+       and credit bounds, START before chunks, write-back before LINK read, LINK row order, and DONE after
+       every link, LINK row and credit.
+     - 4,203,091 states, no error, 10 of 10 covers, about 155 s with compilation
+     - Drain back-pressure (a stalling drain passed 11 million states without finishing), so the halo
+       queue never fills. The link queue has one entry (four in the RTL). Abort, poison, LOAD, DUMP, the
+       second write register, configuration words other than START, the real chunk lists, bank map and
+       word counts, and more than two tiles. With two tiles the bank pool never fills, so its drop path is
+       not reached.
 
 The message model fails without the first two rules for the host and the fabric. With the run number
 reused it stops on a GO taken before READY, and with a fabric that grants GO without the cluster's own DONE
-it fails "no sub-sweep without its GO" after 324,646 states. Liveness was not checked, since the proof pass
+it fails "no sub-sweep without its GO" after 324,646 states. A copy of the pipeline model with a weaker
+``up_ready`` term fails on a skid overflow. Liveness was not checked, since the proof pass
 ran past 280 s. Both models instead start over once a run is complete, and every other transition uses up a
 bounded resource, so deadlock freedom also means that a run always completes. The run script was seen to
 fail on a model with a broken invariant, on both counterexample models, on a time-out and without rumur.
@@ -989,7 +1055,8 @@ The self-checking cluster testbench plays the fabric (the 4^4 sublattice placed 
 every halo position has its own data), the host over AXI4-Lite and both pass-through neighbours. It checks
 every drained LINK row bit-exactly against the model, every HALO_REQ against the staple lists of the
 sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles. All twelve
-cluster runs of the sign-off bench pass at commit 9119c8f, and all eleven tile runs at commit 8b40b6f.
+cluster runs of the sign-off bench pass at commit 9bf9fc8, in 27.2 s of simulation by sign-off's count, and
+all eleven tile runs pass in tile run 3, in 0.26 s.
 
 .. list-table:: Cluster runs
    :header-rows: 1
@@ -1016,12 +1083,14 @@ cluster runs of the sign-off bench pass at commit 9119c8f, and all eleven tile r
      - LOAD beats, unknown types, a zero beat and an early GO for sub-sweep 1 during sub-sweep 0, all dropped
        and counted, with the refused rows shown not to reach the banks.
    * - ``back_to_back_halo``
-     - Halo answers in bursts, at least eight back to back to one column within 32 cycles, fill never
-       holding a beat more than 32 cycles.
+     - Halo answers in bursts, at least eight back to back to one column within 32 cycles, and the fastest
+       eight answers in a row to one column within 21 cycles (the RTL takes 18), fill never holding a beat
+       more than 32 cycles.
    * - ``core_reset``
      - Core reset alone three times in mid-traffic, with a read and a write open across it answered SLVERR,
-       accesses waiting in the reset taken after it, fill and drain quiet, pass-through checked, a link
-       updated correctly afterwards.
+       accesses waiting in the reset taken after it, fill and drain quiet, pass-through checked. Then twice
+       with ``rst_n`` asserted while the host waits for ARREADY or AWREADY, the access answered SLVERR with
+       zero read data, and a link updated correctly afterwards.
    * - ``axi_reset``
      - AXI reset alone in mid-write, with the sweep going on, the AXI clock running, a read in the first
        cycle after the release, the registers kept and the pass-through checked.
@@ -1029,12 +1098,17 @@ cluster runs of the sign-off bench pass at commit 9119c8f, and all eleven tile r
      - Pass-through stream across core and AXI resets during a DUMP, checked in each reset and across
        their edges.
    * - ``ecc_inject``
-     - Single flip corrected, counted in bank 0 only and interrupting. Double flip poisons its tile, DONE
-       withheld and busy high until abort, the poisoned link never drained, and a third run shows the
-       poisoned write-back never reached the banks.
+     - Each of the 39 code bits flipped in one word of every bank (351 LOAD writes with injection armed),
+       read back by a DUMP, with every ECC_COUNT field checked exactly (39 corrected reads a bank) and
+       bank 2 taken past 255 to check that it saturates at 0xFF. Then a single flip corrected, counted in
+       bank 0 only and interrupting. A double flip poisons its tile, counted as exactly one uncorrectable
+       read in bank 0, DONE withheld and busy high until abort, the poisoned link never drained, and a third
+       run shows the poisoned write-back never reached the banks.
    * - ``beta0_zero_seed``
-     - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set. Then a beta where every
-       try is rejected, with LIMIT_COUNT and the LIMIT interrupt checked against the model.
+     - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set. Then every tile gets a seed
+       with a single bit set (tile 11 has bit 29 of x), tile 7's first link cancels exactly in a staple, and
+       at a beta where every try is rejected the first link of every tile is drained and checked, with
+       LIMIT_COUNT and the LIMIT interrupt checked against the model.
    * - ``abort``
      - Abort in mid-sub-sweep with drain held. Busy stays high until all is drained, no link is drained in
        part, no DONE is sent, LOAD beats during the abort drain and GO beats of the aborted run are dropped
@@ -1064,6 +1138,42 @@ cluster runs of the sign-off bench pass at commit 9119c8f, and all eleven tile r
    * - ``extremes``
      - Exact cancellation at exponent 120, an infinite addend and exactly zero products.
 
+Sign-off's mutant and coverage checks run on both benches.
+
+.. list-table:: Mutants and coverage
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - level
+     - mutants caught, all and control
+     - coverage, lines and branches
+     - bench
+   * - tile
+     - 27 of 30 (90%), 20 of 20 (100%)
+     - 94.2%, 93.6%
+     - tile run 3
+   * - cluster
+     - 28 of 30 (93.3%), 16 of 20 (80%)
+     - 95.6%, 93.7%
+     - mutants at commit 9bf9fc8, coverage at commit 9119c8f
+
+The three mutants that the tile bench leaves alive cannot be reached from the tile's ports. Two make both
+register-file write ports hit one word in one cycle (``u_rf.hit1`` with its ``!hit0`` term stuck), which the
+fixed program in the ROM never does, and no input reaches them. The third sticks the mantissa test of
+``c_nan`` at 1, which takes an infinite addend for a NaN. The program treats both as not finite and takes
+the same branch, and the drained link is the same. ``tb/run_fma.sh`` checks the FMA's own result and holds
+71 vectors with an infinite addend and a finite product.
+
+The two mutants that the cluster bench leaves alive in the main draw cannot be reached from the cluster's
+ports either. One inverts a bit of a tile's count of freed slots (``free_slot`` in ``gup_link_port``), which
+only changes the slot field of FREE words. The scheduler uses only a FREE word's valid and the row it comes
+from, never its slot field. The other sticks ``link_row[1]`` at 0 in the row reader's ``link_row + 1``, and
+is equivalent, because that sum is used only while ``link_row`` is 0 or 1. Four control mutants survive as
+well. One changes only the order between the drain sources, which the Gauge-update cluster interface leaves
+free, and one stretches the row reader's spacing from three cycles to four, which only slows LINK beats.
+The other two (``abort_q`` in the scheduler keeping its value through a core reset, and ``running`` in a
+tile's sequencer) have not been analysed yet.
+
 .. list-table:: Other checks
    :header-rows: 1
    :widths: 26 50 24
@@ -1076,31 +1186,39 @@ cluster runs of the sign-off bench pass at commit 9119c8f, and all eleven tile r
        gaps, checking result and latency
      - passes
    * - ``scripts/xcheck.sh`` (``make xcheck``)
-     - Four-state reset run. Yosys writes the RTL as plain Verilog and Icarus runs it from unknown resets,
-       failing if any control output or ``scan_out`` is unknown once reset has acted.
+     - Four-state reset run of the RTL. Yosys writes the RTL as plain Verilog and Icarus runs it from
+       unknown resets, failing if any control output or ``scan_out`` is unknown once reset has acted.
      - passes since commit b49e538
-   * - tile mutants
-     - sign-off's mutant check on the tile bench
-     - 27 of 30 caught (90%), 20 of 20 in control logic
-   * - tile coverage
-     - sign-off's coverage check on the tile bench
-     - 94.1% of lines, 93.5% of branches (tile run 1)
-   * - cluster mutants and coverage
-     - the same on the cluster bench
-     - no recorded result
+   * - ``scripts/xcheck.sh --netlist TOP TILE``
+     - The same run on the netlists of the top and the tile, with the kit's cells simulated by the models
+       that ``scripts/cell_models.py`` writes. ``scan_out`` is left out of the check and reported as a
+       note, because in a netlist it is the last scan flop of its chain, which can be a data register
+       without reset, and its value matters only while shifting.
+     - On the top's clock-tree netlist every other control output is known after reset, and
+       ``scan_out[5:0]`` is unknown. Not run on a final netlist.
+   * - ``scripts/scan/scan_shift.sh``
+     - Scan shift simulation of a level's netlist in Verilator. Every register clock pin is tied to the
+       clock port (an ideal clock), and registers are simulated by nonblocking models, because the kit's
+       primitive-based models let a flop take its neighbour's new bit in the same edge. Each chain must
+       repeat a pseudo-random stream after a fixed number of stages, and the stages must add up to the
+       netlist's scan flops.
+     - Tile run 2's netlist: two chains of 2,042 stages, pass. A netlist with one scan input cut fails.
+       Not run on the top.
+   * - ``scripts/vt_share.tcl``
+     - Share of SLVT cells among the logic cells of a placed or routed database, failing above 35%
+     - Tile run 3: 33,171 logic cells, 21,116 RVT, 12,055 LVT, no SLVT (0.0%). Not run on the top.
    * - ``scripts/check_floorplan.tcl``
      - Floorplan, pin sides, channel fences, scheduler gap and scan chains of a placed database
      - passes on the placed tile and on top run P6
-   * - ``scripts/scan/scan_shift.sh``
-     - Shift simulation through every chain of the stitched final netlist
-     - not run, needs the final netlists
+   * - ``scripts/flat_sta.tcl``
+     - Flat timing of the top with every tile's netlist and parasitics at the slow and fast corners
+     - not run, it needs the top's sign-off run
+   * - ``scripts/rf_table.tcl``
+     - Area, cells and read-port slack of the register file in a routed tile (see Register file)
+     - tile run 3
 
-The three mutants that the tile bench leaves alive cannot be reached from the tile's ports. Two make both
-register-file write ports hit one word in one cycle (``u_rf.hit1`` with its ``!hit0`` term stuck), which the
-fixed program in the ROM never does, and no input reaches them. The third sticks the mantissa test of
-``c_nan`` at 1, which takes an infinite addend for a NaN. The program treats both as not finite and takes
-the same branch, and the drained link is the same. ``tb/run_fma.sh`` checks the FMA's own result and holds
-71 vectors with an infinite addend and a finite product.
+``make own-checks`` runs the four-state run on the final netlists and the last five checks on the final
+netlists and databases of both levels, and is part of ``make signoff``.
 
 Each finding of the message model has a bench case. Those not yet written are listed as planned.
 
@@ -1130,6 +1248,5 @@ Each finding of the message model has a bench case. Those not yet written are li
      - DROP_COUNT equals the number of beats the fabric model sent to be dropped.
      - ``stale_halo``, ``abort``, ``go_delay``
 
-Still planned: a two-sweep workload, the scan shift simulation, gate-level runs of the top, and every
-check of the top after placement (clock tree, routing, GDS, final views and the full sign-off), none of
-which exists yet for the top.
+A two-sweep workload is planned as well. The checks of the top that need its routed layout are listed under
+Status.

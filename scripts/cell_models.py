@@ -61,3 +61,10 @@ for path in sorted(source.glob("asap7sc7p5t_SEQ_*.v")):
 for path in target.glob("asap7sc7p5t_SEQ_*.v"):
     path.unlink()
 (target / "asap7sc7p5t_registers.v").write_text("\n".join(models))
+
+# Cells without logic
+# Taps, fillers and decaps stand in a placed netlist with no connection.
+physical = ["DECAPx10", "DECAPx1", "DECAPx2", "DECAPx2b", "DECAPx4", "DECAPx6", "FILLER", "FILLERxp5", "TAPCELL",
+            "TAPCELL_WITH_FILLER"]
+empty = ["module %s_ASAP7_75t_%s;\nendmodule\n" % (name, flavour) for name in physical for flavour in ("R", "L", "SL")]
+(target / "asap7sc7p5t_physical.v").write_text("\n".join(empty))

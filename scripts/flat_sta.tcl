@@ -1,6 +1,6 @@
 # Flat timing of the cluster with every tile's netlist and parasitics, at one corner
 # Usage: CORNER=slow|fast TOP_DIR=build/signoff/cluster TILE_DIR=build/signoff/tile sta -exit scripts/flat_sta.tcl
-# TOP_DIR and TILE_DIR are sign-off run folders, which hold layout/final.v and parasitics/CORNER.spef.
+# TOP_DIR and TILE_DIR are sign-off run folders, which hold layout/final.v and parasitics/SS.spef or FF.spef.
 
 foreach name {CORNER TOP_DIR TILE_DIR} {
     if {![info exists ::env($name)]} {
@@ -11,12 +11,12 @@ foreach name {CORNER TOP_DIR TILE_DIR} {
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 switch $corner {
-    slow { set process SS; set ram_corner slow }
-    fast { set process FF; set ram_corner fast }
+    slow { set process SS }
+    fast { set process FF }
     default { puts "flat_sta: FAIL, corner $corner"; exit 1 }
 }
 set inputs [list $::env(TOP_DIR)/layout/final.v $::env(TILE_DIR)/layout/final.v \
-    $::env(TOP_DIR)/parasitics/$corner.spef $::env(TILE_DIR)/parasitics/$corner.spef]
+    $::env(TOP_DIR)/parasitics/$process.spef $::env(TILE_DIR)/parasitics/$process.spef]
 foreach path $inputs {
     if {![file exists $path]} {
         puts "flat_sta: FAIL, $path does not exist"

@@ -15,6 +15,34 @@ for tool in yosys iverilog vvp; do
   fi
 done
 
+# The final netlists of the top and the tile, with --netlist TOP TILE
+if [ "${1:-}" = "--netlist" ]; then
+  top=${2:-}
+  tile=${3:-}
+  for file in "$top" "$tile" sim/fakeram7_2048x39.sv tb/reset_x_tb.sv; do
+    if [ ! -s "$file" ]; then
+      echo "xcheck: FAIL, netlist or model ${file:-(none)} is missing or empty"
+      exit 1
+    fi
+  done
+  python3 scripts/cell_models.py "$kit" "$work/cells" || { echo "xcheck: FAIL, no cell models"; exit 1; }
+  if ! iverilog -g2012 -DXCHECK_NETLIST ${XCHECK_DEFINES:-} -o "$work/reset_x.vvp" -s reset_x_tb "$work"/cells/asap7sc7p5t_*.v \
+       sim/fakeram7_2048x39.sv "$top" "$tile" tb/reset_x_tb.sv >"$work/compile.log" 2>&1; then
+    grep -vi 'sorry' "$work/compile.log" | head -n 30
+    echo "xcheck: FAIL, Icarus could not build the netlists"
+    exit 1
+  fi
+  timeout 1800 vvp -n "$work/reset_x.vvp" >"$work/run.log" 2>&1
+  status=$?
+  tail -n 12 "$work/run.log"
+  if [ $status -ne 0 ] || [ "$(grep -c '^XCHECK PASS$' "$work/run.log")" -ne 1 ] || grep -q 'XCHECK FAIL' "$work/run.log"; then
+    echo "xcheck: FAIL"
+    exit 1
+  fi
+  echo "xcheck: PASS"
+  exit 0
+fi
+
 # RTL files from design.json, or the ones given on the command line
 if [ $# -gt 0 ]; then
   files=("$@")

@@ -95,7 +95,19 @@ module reset_x_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // Control outputs, sampled mid-cycle
+  // In a netlist, scan_out is the last scan flop of its chain, which may be a data register without reset.
+  // Its value matters in shift mode only, so the netlist run leaves it out and reports it apart.
+  logic [9:0] scan_out_checked;
+`ifdef XCHECK_NETLIST
+  assign scan_out_checked = '0;
+`else
+  assign scan_out_checked = scan_out;
+`endif
+
   always @(negedge clk) begin
+    if (cycle == CHECK_FROM && ^scan_out === 1'bx) begin
+      $display("note: scan_out %b unknown after reset", scan_out);
+    end
     if (cycle >= 2 && ^pass_out_valid === 1'bx) begin
       unknown = unknown + 1;
       if (unknown <= 10) $display("unknown pass_out_valid at cycle %0d", cycle);
@@ -103,7 +115,7 @@ module reset_x_tb;
     if (cycle >= CHECK_FROM) begin
       samples = samples + 1;
       if (^{status, irq, fill_ready, drain_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
-            s_axi_arready, s_axi_rvalid, s_axi_aclk, scan_out} === 1'bx) begin
+            s_axi_arready, s_axi_rvalid, s_axi_aclk, scan_out_checked} === 1'bx) begin
         unknown = unknown + 1;
         if (unknown <= 10)
           $display("unknown control output at cycle %0d: status %b irq %b fill_ready %b drain_valid %b awready %b wready %b bvalid %b arready %b rvalid %b aclk %b scan_out %b",
