@@ -33,7 +33,7 @@ Figures come from commit 5fd0206 unless the row names another run. Runs are desc
 | SLVT share | at most 35% | tile 0.0%; top not measured | tile run 3 | open at the top |
 | static IR drop | tile 1%, top 2% | tile 0.29%; top not run | tile run 3 | open at the top |
 | tile mutants | 85% of 30 | 90% (27 of 30) | tile run 3 | met |
-| top mutants | 85% of 30 | 76.7% (23 of 30) | bench at 9119c8f | open |
+| top mutants | 85% of 30 | 93.3% (28 of 30) | bench at 9bf9fc8 | met |
 | tile coverage | 90% of lines and branches | 94.2% and 93.6% | tile run 3 | met |
 | top coverage | 90% of lines and branches | 95.6% and 93.7% | bench at 9119c8f | met |
 | register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 3 | `runs/rf_table.rst` |
