@@ -12,7 +12,9 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
     [get_pins -hierarchical *u_axi_clk_buf/Y]
 
 # Forwarded AXI clock
-create_generated_clock -name axi_clk_out -source [get_pins -hierarchical *u_axi_clk_buf/Y] -divide_by 1 \
+# The tree builder clones the AXI clock buffer to give the AXI registers a driver of their own, so axi_clk
+# stands on every copy, and the forwarded clock counts from the original, which drives the port.
+create_generated_clock -name axi_clk_out -source [get_pins -hierarchical u_clkrst/u_axi_clk_buf/Y] -divide_by 1 \
     [get_ports s_axi_aclk]
 
 set_clock_uncertainty -setup 33 [all_clocks]

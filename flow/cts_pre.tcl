@@ -20,3 +20,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "clock tree: [llength $::bank_clock_pins] bank clock pins held off the tree"
+
+# Generated clock drivers fixed
+# The tree builder clones a clock root's driving cell for each far cluster of its sinks, and then builds no
+# tree below the clones: a divided clock's buffer so drove 65 registers over 360 um with 420 ps of skew.
+# A fixed driver is never cloned.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[llength [get_ports -quiet [get_full_name $source]]]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $source] getInst]
+        $inst setPlacementStatus FIRM
+        puts "clock tree: [$inst getName] fixed, driving [get_property $clock name]"
+    }
+}

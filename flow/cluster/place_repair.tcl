@@ -5,8 +5,8 @@
 source $::env(GUP_SDC)
 estimate_parasitics -placement
 
-# The SDC creates axi_clk on this buffer's output. Cloned by the repair (clone_1_u_clkrst/u_axi_clk_buf), it
-# gave the forwarded clock two source pins, and the SDC stopped after the tree with STA-0128.
+# The SDC creates axi_clk on this buffer's output, and the forwarded clock counts from it, so repair leaves it
+# as it is.
 set_dont_touch [get_cells -hierarchical *u_axi_clk_buf]
 
 report_worst_slack -max -digits 1
