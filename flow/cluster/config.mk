@@ -91,6 +91,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# The repair after global route loads both corners and looped without progress on the core-to-AXI hold
+# paths (-331 ps, RSZ-0064), so it is skipped. Those paths are left to an ECO on the routed top.
+export SKIP_INCREMENTAL_REPAIR = 1
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
