@@ -16,7 +16,11 @@ tile 3          GDS, sign-off   +25.0      0            +17.6       0         0 
 top P1          placed          -480.1     -1,052,569   -0.1        n/a       n/a    n/a
 top P4          placed          -71.5      -372         +1.4        n/a       n/a    n/a
 top P6          placed          +6.8       0            -9.0        n/a       n/a    n/a
+top C3          clock tree      +4.8       0            -137.7      n/a       n/a    7,099
+top G1          global route    n/a        n/a          n/a         0         n/a    n/a
 ==============  ==============  =========  ===========  ==========  ========  =====  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``cluster_synthesis.rst``,
-``cluster_placement.rst``. Pictures: ``tile_final.png`` (tile run 3).
+``cluster_placement.rst``, ``cluster_tree_route.rst``. Pictures: ``tile_final.png`` (tile run 3) and
+``cluster_placed.png`` (top run P7, macros and pins). The register file table of tile run 3 is
+``rf_table.rst``.
