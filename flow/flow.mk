@@ -11,7 +11,9 @@ VIEW_STAGE ?= 3_place
 # DFFHQx4 has no scan twin, and SDF cells come in by the scan swap only.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# ORFS runs its steps as phony targets in the order given, so its make always runs one job at a time, even
+# when the project's make runs several.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK_$(1))) VIEWS_DIR=$(abspath $(VIEWS_DIR)) NUM_CORES=$(FLOW_CORES) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
