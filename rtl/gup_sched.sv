@@ -8,9 +8,9 @@
 // stage sends one bank chunk and one halo request a cycle. A chunk that finds its pool full is
 // dropped and its tile picked again later. The three reads of a bank chunk are staggered by one cycle so that
 // its elements reach the column bus back to back, and the last four issued reads are kept to plan
-// the bank use. Write-back words from the four columns and the words of LOAD rows share one write
-// register, write-back first, and are encoded as they enter it, so the bank path after the write
-// decision carries no encoder. The sub-sweep ends with a DONE beat once all 128
+// the bank use. Write-back words from the four columns, merged by round robin, use the first of two
+// write registers and LOAD rows use both, write-back first. Words are encoded as they enter them, so
+// the bank path after the write decision carries no encoder. The sub-sweep ends with a DONE beat once all 128
 // links are back in the banks and their LINK beats are accepted.
 module gup_sched
   import gup_pkg::*;
