@@ -207,7 +207,8 @@ Status
 ======
 
 Every case above is covered at RTL, by the benches and the protocol models. The tile is signed off (tile
-run 3, commit 5fd0206). The top is placed and its clock tree was built, but its routing, GDS, views and full
-sign-off were not complete when this table was written. The checks that need them are therefore open: the
+run 3, commit 5fd0206). The top is placed, its clock tree was built and global route had no overflow, but
+its detailed routing (top run R1) stopped at 130 violations at the pin edges of the first two tile columns,
+so no GDS, views or full sign-off of the top exist. The checks that need them are therefore open: the
 routed channels of B3, and gate-level simulation, flat timing and the four-state and scan shift runs on the
 top's final netlist.

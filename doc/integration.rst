@@ -17,8 +17,9 @@ that apply to it, with +25.0 ps of setup slack at SS, +17.6 ps of hold slack at 
 latency and 20 ps of skew at SS, an IR drop of 0.29% and 13.0 mW. The top is synthesized at commit 9119c8f and placed at
 12 tiles (top run P6 at +6.8 ps with an ideal clock, and run P7 at +7.9 ps in the flow's view), and its
 clock tree was built. Our own timing check after the tree gave +4.8 ps of setup slack at SS and -72.4 ps of
-hold slack before hold repair. The top's routing, GDS, views and full sign-off were not complete when this
-note was written. Until they are, the top's latency and skew at ``s_axi_aclk`` and the port registers, its
+hold slack before hold repair. Global route had no overflow, but detailed routing (top run R1) stopped at
+130 violations at the pin edges of the first two tile columns, so no routed top, GDS, views or full
+sign-off of the top exist. Until they do, the top's latency and skew at ``s_axi_aclk`` and the port registers, its
 IR drop and power, its SLVT share, flat timing with the tiles, and the scan shift and four-state runs on its
 final netlist are not available.
 

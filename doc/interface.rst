@@ -717,5 +717,5 @@ Status
 
 The behaviour given here is that of the RTL, checked by the cluster bench at commit 9bf9fc8 and the tile
 bench, and the tile's ports were also simulated at gate level in tile run 3 (commit 5fd0206). Gate-level
-simulation of the top was not complete when this document was written, because the top's routing and
-final netlist were not.
+simulation of the top has not been run, because the top's detailed routing (top run R1) did not converge
+and no final netlist of the top exists.

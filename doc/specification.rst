@@ -73,10 +73,13 @@ with the figures below. Its bench, coverage and mutant figures are given in the 
 The top is synthesized (41,951 cells at commit 9119c8f) and placed on its floorplan. Top run P6 placed at
 +6.8 ps in sign-off's view with an ideal clock, and run P7 at +7.9 ps in the flow's view. The top's clock
 tree was built, and our own timing check after it gave +4.8 ps of setup slack at SS and -72.4 ps of hold
-slack before hold repair. The top's routing, GDS, views and full sign-off were not complete when this
-document was written, and neither were the checks that need them: the top's IR drop and power, its SLVT
-share, gate-level simulation, flat timing with the tiles, and the scan shift and four-state runs on its
-final netlist. The cluster is therefore not signed off.
+slack before hold repair. Global route had no overflow. Detailed routing (top run R1) stopped at 130
+violations on M4 to M6, all at the pin edges of the first two tile columns, where an M6 supply strap of
+the top's grid passes the tiles' pins. The fix, straps kept off every tile's pin edge, has not been made.
+No routed database, GDS, views or full sign-off of the top exist, and neither do the checks that need
+them: the top's IR drop and power, its SLVT share, gate-level simulation, flat timing with the tiles, and
+the scan shift and four-state runs on its final netlist. The cluster is therefore not signed off, and
+RTL freeze has not been declared.
 
 Function
 ========

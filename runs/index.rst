@@ -3,7 +3,8 @@ Runs
 
 Every decisive run of both levels, in order. Slack is sign-off's figure at the slow corner (hold at the fast
 corner) where the run reached the final database, and our own OpenSTA view at the slow corner with an ideal
-clock for placed-only runs. Area is standard-cell area, and n/a marks a figure that the run did not record.
+clock for placed-only runs. Area is standard-cell area, and n/a marks a figure that the run did not record. The DRC column of top
+R1 counts the detailed router's own markers, since the run did not reach a GDS.
 The records beside this table give the tool's own lines, the diagnosis and the fix, and ``signoff.csv`` holds
 the figures of the last full sign-off run, which ``signoff`` compares.
 
@@ -18,9 +19,10 @@ top P4          placed          -71.5      -372         +1.4        n/a       n/
 top P6          placed          +6.8       0            -9.0        n/a       n/a    n/a
 top C3          clock tree      +4.8       0            -137.7      n/a       n/a    7,099
 top G1          global route    n/a        n/a          n/a         0         n/a    n/a
+top R1          detailed route  n/a        n/a          n/a         0         130    n/a
 ==============  ==============  =========  ===========  ==========  ========  =====  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``cluster_synthesis.rst``,
-``cluster_placement.rst``, ``cluster_tree_route.rst``. Pictures: ``tile_final.png`` (tile run 3) and
+``cluster_placement.rst``, ``cluster_tree_route.rst``, ``cluster_route.rst``. Pictures: ``tile_final.png`` (tile run 3) and
 ``cluster_placed.png`` (top run P7, macros and pins). The register file table of tile run 3 is
 ``rf_table.rst``.

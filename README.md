@@ -16,14 +16,15 @@ the bank groups and the pins. Standard cells are not drawn at this scale. The ro
 
 ## Targets and results
 
-Figures come from commit 5fd0206 unless the row names another run. Runs are described in `runs/`.
+The figures come from commit 154fc24 and the runs named in the table, whose records are in `runs/`. The
+tile's sign-off run was made at commit 5fd0206, whose tile RTL and flow are unchanged since.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile run 3 | closed |
-| top sign-off | SIGNOFF PASS | not run: the top is placed, not routed | P7 | open |
+| top sign-off | SIGNOFF PASS | not run: detailed routing stopped at 130 violations | R1 | open |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 3 | closed |
-| core clock, top | 1,111 ps at SS | +6.8 ps placed, ideal clock | P6 | open |
+| core clock, top | 1,111 ps at SS | setup +4.8 ps, hold -137.7 ps (FF) after the tree | C3 | open |
 | longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,064 | workload bench, 9119c8f | met |
 | tile count | 12 to 16, nearest 447,000 cells | 12 tiles, 444,190 placed logic cells (12 x 33,457 + 42,706) | tile run 3, P7 | met |
 | tile cells | 27,000 planned, at most 81,000 synthesized | 32,469 synthesized, 33,457 routed | tile run 3 | met the bar |
@@ -42,10 +43,17 @@ Figures come from commit 5fd0206 unless the row names another run. Runs are desc
 
 The tile is signed off: one `signoff run signoff/tile.toml` gave SIGNOFF PASS on tile run 3, and its
 figures are in `runs/signoff.csv`. The RTL of both levels is complete at full size with `TILES = 12`, both
-benches pass every run, the protocol models pass, and the top is placed on its designed floorplan within
-the placement target. The top's clock tree, routing, GDS, its full sign-off and its hand-off views are not
-done, so the cluster is not signed off. `signoff/pending` lists every open item with its figure. RTL freeze
-has not been declared, since the top's full pass has not run.
+benches pass every run with their mutant and coverage checks, the protocol models pass, and the top is placed
+on its designed floorplan within the placement target, with its clock tree built and a global route without
+overflow.
+
+The cluster is not signed off. Its detailed routing (run R1) stopped at 130 violations, all at the pin
+edges of the first two tile columns, where an M6 supply strap of the top's grid passes the tiles' pins; the
+grid fix has not been made. The core-to-AXI hold paths miss by up to 137.7 ps after the tree. So there is no
+routed top, top GDS, top LEF or Liberty, and no full sign-off run of the top, and the project's own checks that
+need them (flat timing, the top's scan shift and four-state runs on its final netlist, its Vt share and IR
+drop) have not run on it. `signoff/pending` lists every open item with its figure. RTL freeze has not been
+declared, since the top's full pass has not run.
 
 ## Tools
 
