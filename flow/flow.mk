@@ -5,7 +5,9 @@ FLOW_CORES ?= 8
 FLOW_WORK_tile ?= build/flow-tile
 FLOW_WORK_cluster ?= build/flow-cluster
 VIEWS_DIR ?= build/views
-VIEW_STAGE ?= 3_place
+# The top reads the routed tile's views. A view from placement has no clock tree (its clock pin read 10.5 ns
+# of delay at the top), so the placed stage is named only on purpose.
+VIEW_STAGE ?= 6_final
 
 # The platform overwrites DONT_USE_CELLS from a design config, so it is given on make's command line.
 # DFFHQx4 has no scan twin, and SDF cells come in by the scan swap only.

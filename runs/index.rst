@@ -20,9 +20,11 @@ top P6          placed          +6.8       0            -9.0        n/a       n/
 top C3          clock tree      +4.8       0            -137.7      n/a       n/a    7,099
 top G1          global route    n/a        n/a          n/a         0         n/a    n/a
 top R1          detailed route  n/a        n/a          n/a         0         130    n/a
+top F2          floorplan       n/a        n/a          n/a         n/a       n/a    n/a
 ==============  ==============  =========  ===========  ==========  ========  =====  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``cluster_synthesis.rst``,
-``cluster_placement.rst``, ``cluster_tree_route.rst``, ``cluster_route.rst``. Pictures: ``tile_final.png`` (tile run 3) and
+``cluster_placement.rst``, ``cluster_tree_route.rst``, ``cluster_route.rst``, ``cluster_rerun2.rst`` (F2: grid halo, host fence and
+divider change, run to the floorplan only). Pictures: ``tile_final.png`` (tile run 3) and
 ``cluster_placed.png`` (top run P7, macros and pins). The register file table of tile run 3 is
 ``rf_table.rst``.

@@ -84,7 +84,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Routing

@@ -169,3 +169,45 @@ for {set group 0} {$group < 3} {incr group} {
         fence $block pass_${group}_${stage} $cells [expr {$center - $width / 2}] $bottom [expr {$center + $width / 2}] $top
     }
 }
+
+# Host interface
+# The AXI front end and the divider that clocks it sit in the upper half of the host band, above the
+# pass-through fences and beside the AXI pins in the middle of the north edge. Unfenced, global placement
+# split the AXI registers between the host band and the register block 400 um south of it, so the AXI
+# clock tree spanned both (AXI registers 250 ps after the core registers at the fast corner, hold -137.7 ps
+# on the core-to-AXI paths, run C3) and the response select crossed the core twice. Together, the AXI clock
+# has a compact tree next to the clock pin, and the 2-cycle AXI port budgets carry the distance instead.
+lassign [members $block {^u_axi/}] host_cells host_area
+if {[llength $host_cells] < 90} {
+    error "macros: [llength $host_cells] AXI front end cells, expected at least its 92 registers"
+}
+# The divider chain, found from the clock buffer back through its inverter to the flop
+set chain_inst [$block findInst u_clkrst/u_axi_clk_buf]
+if {$chain_inst eq "NULL"} {
+    error "macros: no u_clkrst/u_axi_clk_buf"
+}
+for {set step 0} {$step < 3 && $chain_inst ne ""} {incr step} {
+    lappend host_cells $chain_inst
+    set master [$chain_inst getMaster]
+    set host_area [expr {$host_area + [$master getWidth] * double([$master getHeight])}]
+    if {[$master isSequential]} {
+        break
+    }
+    set next ""
+    foreach iterm [[[$chain_inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set next [$iterm getInst]
+        }
+    }
+    set chain_inst $next
+}
+if {![[[lindex $host_cells end] getMaster] isSequential]} {
+    error "macros: no divider flop behind u_clkrst/u_axi_clk_buf"
+}
+set row_count [expr {[dict size $tiles] / 4}]
+set host_top [expr {$core_y1 - 0.5}]
+set host_bottom [expr {$array_y + ($row_count - 1) * $row_step + $tile_height + $channel + $halo}]
+set host_width [expr {$host_area / $dbu / $dbu / $fill / ($host_top - $host_bottom)}]
+# The AXI pins take the north edge west of the clock pin, which stands in the middle
+set host_center [expr {($core_x0 + $core_x1) / 2 - $host_width / 2 - 2}]
+fence $block host $host_cells [expr {$host_center - $host_width / 2}] $host_bottom [expr {$host_center + $host_width / 2}] $host_top

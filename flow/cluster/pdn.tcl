@@ -30,7 +30,12 @@ add_pdn_connect -grid cluster -layers {M7 M8}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-define_pdn_grid -name tiles -macro -cells gup_tile -voltage_domains CORE -orient {R0 MY}
+# The tiles' signal pins are M6 stubs along one side edge (east, or west when mirrored). Without a halo the
+# top's M5 and M6 straps ended against that edge between the pins, and detailed routing stopped at 130
+# spacing and short violations there (run R1). The halo keeps the top's straps 2 um off both side edges,
+# the same keep-out that the rows have, so the pins are reached over free M5 and M6 tracks. M7 is not cut:
+# the tiles obstruct M1 to M6 only.
+define_pdn_grid -name tiles -macro -cells gup_tile -voltage_domains CORE -orient {R0 MY} -halo {2.0 0 2.0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Banks

@@ -1,0 +1,67 @@
+# After the top's clock tree: the AXI divider on the clock port's net, then the shared steps
+
+# Dividers at the clock port
+# The shared script hangs a divider on the top net of its master's register tree. In the top that net's
+# buffer stood 160 ps of wire from the divider at the fast corner (485 ps slew), and the AXI registers were
+# clocked 250 ps after the core registers that feed them (run C3). Every register that drives a generated
+# clock through buffers and inverters is clocked here from the net of the clock port itself, above every
+# buffer of the tree; the floorplan puts the divider beside the clock pin, so this is a short branch. The
+# shared script's own divider step then finds no tree buffer above that net and leaves it there.
+proc divider_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set dividers 0
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        if {[llength [get_ports -quiet [get_full_name $source]]]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $source] getInst]
+        while {[$inst findITerm A] ne "NULL"} {
+            set driver [divider_net_driver [[$inst findITerm A] getNet]]
+            if {$driver eq ""} {
+                break
+            }
+            set inst $driver
+        }
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK CK}} {
+                set clock_pin $iterm
+            }
+        }
+        if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        while {[set driver [divider_net_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        }
+        if {[llength [$net getBTerms]] == 0} {
+            error "clock tree: the clock of [$inst getName] does not lead back to a port through buffers"
+        }
+        if {[$clock_pin getNet] ne $net} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        incr dividers
+        puts "clock tree: [$inst getName] of [get_property $clock name] on port net [$net getName]"
+    }
+}
+if {$dividers == 0} {
+    error "clock tree: no divider found behind a generated clock"
+}
+
+source [file dirname [info script]]/../cts_post.tcl

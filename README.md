@@ -22,7 +22,7 @@ tile's sign-off run was made at commit 5fd0206, whose tile RTL and flow are unch
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile run 3 | closed |
-| top sign-off | SIGNOFF PASS | not run: detailed routing stopped at 130 violations | R1 | open |
+| top sign-off | SIGNOFF PASS | not run: detailed routing stopped at 130 violations (R1); grid, fence and divider fixes run to the floorplan only (F2) | R1, F2 | open |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 3 | closed |
 | core clock, top | 1,111 ps at SS | setup +4.8 ps, hold -137.7 ps (FF) after the tree | C3 | open |
 | longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,064 | workload bench, 9119c8f | met |
