@@ -14,6 +14,7 @@ run             stage reached   WNS (ps)   TNS (ps)     hold (ps)   overflow  DR
 tile 1          GDS, sign-off   +76.9      0            +17.5       0         44     4,557
 tile 2          GDS, sign-off   +58.2      0            +17.3       0         0      4,593
 tile 3          GDS, sign-off   +25.0      0            +17.6       0         0      4,596
+tile 4          GDS, sign-off   +25.0      0            +17.6       0         0      4,596
 top P1          placed          -480.1     -1,052,569   -0.1        n/a       n/a    n/a
 top P4          placed          -71.5      -372         +1.4        n/a       n/a    n/a
 top P6          placed          +6.8       0            -9.0        n/a       n/a    n/a
@@ -23,7 +24,7 @@ top R1          detailed route  n/a        n/a          n/a         0         13
 top F2          floorplan       n/a        n/a          n/a         n/a       n/a    n/a
 ==============  ==============  =========  ===========  ==========  ========  =====  ============
 
-Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``cluster_synthesis.rst``,
+Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
 ``cluster_placement.rst``, ``cluster_tree_route.rst``, ``cluster_route.rst``, ``cluster_rerun2.rst`` (F2: grid halo, host fence and
 divider change, run to the floorplan only). Pictures: ``tile_final.png`` (tile run 3) and
 ``cluster_placed.png`` (top run P7, macros and pins). The register file table of tile run 3 is
