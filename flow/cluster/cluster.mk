@@ -10,7 +10,28 @@ $(eval $(call flow_stage,cluster,cts,place,flow/cts_pre.tcl flow/cts_post.tcl fl
 cluster-floorplan: tile-views
 CLUSTER_TILE_GDS := $(FLOW_WORK_tile)/results/asap7/gup_tile/base/6_final.gds
 $(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE)))
-$(eval $(call flow_stage,cluster,final,route,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
+
+# Timing ECO on the routed top (flow/cluster/eco.tcl). The route stage's database is kept as
+# 5_route_routed.odb each time that stage changes, and the ECO reads that copy and writes 5_route.odb for the
+# final stage, so it never runs on its own output.
+CLUSTER_RESULTS := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
+.PHONY: cluster-eco
+cluster-eco: cluster-route
+	@stamp=$(FLOW_WORK_cluster)/hash/eco; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/route flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
+	new=$$(printf '%s\n' "$$sums" | sha256sum | cut -c1-16); \
+	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+		echo "cluster eco: inputs unchanged, kept"; \
+	else \
+		rm -f $$stamp; \
+		if ! cmp -s $(FLOW_WORK_cluster)/hash/route $(FLOW_WORK_cluster)/hash/eco_source; then \
+			cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route_routed.odb || exit 1; \
+			cp $(FLOW_WORK_cluster)/hash/route $(FLOW_WORK_cluster)/hash/eco_source; \
+		fi; \
+		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			&& echo $$new > $$stamp; \
+	fi
+$(eval $(call flow_stage,cluster,final,eco,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
 
 # Cluster views, one corner a session, from the final layout unless CLUSTER_VIEW_STAGE says otherwise
 CLUSTER_VIEWS_DIR ?= build/views-cluster
