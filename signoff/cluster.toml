@@ -35,6 +35,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and stitched after placement; the RTL ties scan_out[9:8] low"
 
+[[allow]]
+what = "constant_output"
+names = ["drain_data[216]", "drain_data[217]", "drain_data[218]", "drain_data[219]", "drain_data[220]", "drain_data[221]", "drain_data[222]", "drain_data[223]"]
+reason = "tag bits 223:216 of a drain beat, zero for every drain type (Gauge-update cluster interface, Fill and drain beats)"
+
+[[allow]]
+what = "constant_output"
+names = ["drain_data[227]"]
+reason = "bit 3 of the drain beat's type, set by every drain type (codes 8 to 12); its register loads only 1 and has no reset, so synthesis ties it high, and drain_data is read only with drain_valid"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI responses are OKAY and SLVERR only, whose low bit is zero"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[6]", "scan_out[7]"]
+reason = "scan ports 6 and 7 serve tiles 12 to 15, which a 12-tile build does not have; the RTL ties their outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_data[216]", "fill_data[217]", "fill_data[218]", "fill_data[219]", "fill_data[220]", "fill_data[221]", "fill_data[222]", "fill_data[223]"]
+reason = "tag bits 223:216 of a fill beat, which fill ignores (Gauge-update cluster interface, Fill and drain beats)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[6]", "scan_in[7]"]
+reason = "scan ports 6 and 7 serve tiles 12 to 15, which a 12-tile build does not have"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]

@@ -15,7 +15,7 @@ $(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE))
 # 5_route_routed.odb each time that stage changes, and the ECO reads that copy and writes 5_route.odb for the
 # final stage, so it never runs on its own output.
 CLUSTER_RESULTS := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
-.PHONY: cluster-eco
+.PHONY: cluster-eco cluster-eco2
 cluster-eco: cluster-route
 	@stamp=$(FLOW_WORK_cluster)/hash/eco; \
 	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/route flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
@@ -31,7 +31,25 @@ cluster-eco: cluster-route
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 			&& echo $$new > $$stamp; \
 	fi
-$(eval $(call flow_stage,cluster,final,eco,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
+# A second round from the first round's database, with wider margins: the first round's full detailed route
+# moved the clock nets' wires, and hold at the tiles' input pins moved by up to 36 ps with them (E1). This
+# round also mends the slew that sign-off of E1 found over the limit.
+cluster-eco2: cluster-eco
+	@stamp=$(FLOW_WORK_cluster)/hash/eco2; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
+	new=$$(printf '%s\n' "$$sums" 15 15 1 | sha256sum | cut -c1-16); \
+	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+		echo "cluster eco2: inputs unchanged, kept"; \
+	else \
+		rm -f $$stamp; \
+		if ! cmp -s $(FLOW_WORK_cluster)/hash/eco $(FLOW_WORK_cluster)/hash/eco2_source; then \
+			cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_4_eco1.odb || exit 1; \
+			cp $(FLOW_WORK_cluster)/hash/eco $(FLOW_WORK_cluster)/hash/eco2_source; \
+		fi; \
+		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+			ECO_INPUT=5_4_eco1.odb ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_REPAIR_SLEW=1 && echo $$new > $$stamp; \
+	fi
+$(eval $(call flow_stage,cluster,final,eco2,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
 
 # Cluster views, one corner a session, from the final layout unless CLUSTER_VIEW_STAGE says otherwise
 CLUSTER_VIEWS_DIR ?= build/views-cluster
