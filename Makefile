@@ -90,14 +90,13 @@ own-checks:
 		|| failed="$$failed scan_cluster"; \
 	XCHECK_DIR=build/xcheck-final bash scripts/xcheck.sh --netlist build/signoff/cluster/layout/final.v \
 		build/signoff/tile/layout/final.v || failed="$$failed xcheck_final"; \
-	for level in tile cluster; do \
-		ODB=$(FLOW_WORK_$$level)/results/asap7/gup_$$level/base/6_final.odb \
-			openroad -exit -no_init -no_splash scripts/vt_share.tcl || failed="$$failed vt_share_$$level"; \
-	done; \
+	ODB=$(TILE_FINAL)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_share.tcl || failed="$$failed vt_share_tile"; \
+	ODB=$(CLUSTER_FINAL)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_share.tcl || failed="$$failed vt_share_cluster"; \
 	LEVEL=tile ODB=$(TILE_FINAL)/6_final.odb CONFIG=flow/tile/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_tile"; \
 	LEVEL=cluster ODB=$(CLUSTER_FINAL)/6_final.odb CONFIG=flow/cluster/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_cluster"; \
+	mkdir -p build/handoff; \
 	ODB=$(TILE_FINAL)/6_final.odb SDC=constraints/tile_func.sdc SPEF=build/signoff/tile/parasitics/SS.spef \
 		OUT=build/handoff/rf_table.rst openroad -exit -no_init -no_splash scripts/rf_table.tcl || failed="$$failed rf_table"; \
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \

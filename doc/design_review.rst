@@ -207,8 +207,11 @@ Status
 ======
 
 Every case above is covered at RTL, by the benches and the protocol models. The tile is signed off (tile
-run 3, commit 5fd0206). The top is placed, its clock tree was built and global route had no overflow, but
-its detailed routing (top run R1) stopped at 130 violations at the pin edges of the first two tile columns,
-so no GDS, views or full sign-off of the top exist. The checks that need them are therefore open: the
-routed channels of B3, and gate-level simulation, flat timing and the four-state and scan shift runs on the
-top's final netlist.
+run 4). The top is routed and has a GDS (top run E2), and its full sign-off run covers the routed channels
+of B3 (routing and drc pass) and gate-level simulation of the final netlist. The run found one fault that
+the plan did not list: the AXI divider in ``gup_clkrst`` is reset by ``rst_n | s_axi_aresetn``, released
+asynchronously to ``clk``, so the divider can go metastable at reset release and clip an ``axi_clk`` pulse
+(crossings check, ``reset/rst_n``). The RTL change, a two-flop release synchronizer in the ``clk`` domain,
+has not been made; it is listed in ``signoff/pending``. Flat timing of the top with its tiles and the scan
+shift and four-state runs on the top's final netlist are the project's own checks; their results are in
+``runs/cluster_run4.rst`` and the open ones in ``signoff/pending``.

@@ -12,16 +12,15 @@ Gauge-update cluster specification.
 Status
 ======
 
-The block is not signed off, but the tile is. Tile run 3 (commit 5fd0206) passed all 26 sign-off checks
-that apply to it, with +25.0 ps of setup slack at SS, +17.6 ps of hold slack at FF, 182 ps of clock
-latency and 20 ps of skew at SS, an IR drop of 0.29% and 13.0 mW. The top is synthesized at commit 9119c8f and placed at
-12 tiles (top run P6 at +6.8 ps with an ideal clock, and run P7 at +7.9 ps in the flow's view), and its
-clock tree was built. Our own timing check after the tree gave +4.8 ps of setup slack at SS and -72.4 ps of
-hold slack before hold repair. Global route had no overflow, but detailed routing (top run R1) stopped at
-130 violations at the pin edges of the first two tile columns, so no routed top, GDS, views or full
-sign-off of the top exist. Until they do, the top's latency and skew at ``s_axi_aclk`` and the port registers, its
-IR drop and power, its SLVT share, flat timing with the tiles, and the scan shift and four-state runs on its
-final netlist are not available.
+The block is not signed off, but the tile is. Tile run 4, rebuilt from the committed files, passed all 26
+sign-off checks that apply to it, with +25.0 ps of setup slack at SS, +17.6 ps of hold slack at FF, 182 ps
+of clock latency and 20 ps of skew at SS, an IR drop of 0.29% and 13.0 mW. The top is routed with 12 tiles
+and has a GDS (top run E2). Its sign-off run meets setup and hold at every corner in both modes and passes
+drc and lvs, but 32 pins break the slew limit at SS, the pass-through port registers spread 67.4 ps against
+55.6 ps, the static drop on VSS is 2.069% against 2%, and the AXI divider's reset is released asynchronously
+(an RTL change is due). Flat timing with the tiles misses setup by 10.1 ps at SS on the fill port's input
+paths and hold by 21.9 ps at FF inside tiles 2 and 3, so the chip's budgets at the fill port and the tiles'
+link inputs are not yet final. The open items and their figures are listed in ``signoff/pending``.
 
 Views
 =====

@@ -70,16 +70,20 @@ with the figures below. Its bench, coverage and mutant figures are given in the 
    * - power
      - 13.0 mW
 
-The top is synthesized (41,951 cells at commit 9119c8f) and placed on its floorplan. Top run P6 placed at
-+6.8 ps in sign-off's view with an ideal clock, and run P7 at +7.9 ps in the flow's view. The top's clock
-tree was built, and our own timing check after it gave +4.8 ps of setup slack at SS and -72.4 ps of hold
-slack before hold repair. Global route had no overflow. Detailed routing (top run R1) stopped at 130
-violations on M4 to M6, all at the pin edges of the first two tile columns, where an M6 supply strap of
-the top's grid passes the tiles' pins. The fix, straps kept off every tile's pin edge, has not been made.
-No routed database, GDS, views or full sign-off of the top exist, and neither do the checks that need
-them: the top's IR drop and power, its SLVT share, gate-level simulation, flat timing with the tiles, and
-the scan shift and four-state runs on its final netlist. The cluster is therefore not signed off, and
-RTL freeze has not been declared.
+The top is synthesized (41,951 cells at commit 9119c8f), placed, given its clock tree, routed and
+repaired by two scripted timing ECO rounds on the routed database (top runs C4, R2, E1 and E2). Sign-off of
+E2 meets setup and hold at every corner in both modes, and passes placement, routing, drc, lvs, antenna,
+gate-level simulation, structure, equivalence, mutants and power. It is not signed off: 32 pins break the
+slew limit at SS, the pass-through port registers spread 67.4 ps against 55.6 ps, the static drop on VSS is
+2.069% against 2%, the AXI divider's reset is released asynchronously to ``clk``, and 471 registers could
+not be paired with the RTL after synthesis re-encoded the AXI state machine. Flat timing across the top and
+its tiles misses setup by 10.1 ps at SS and hold by 21.9 ps at FF.
+
+RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
+reason from a report, a review or a failing test. One is called for and not yet made: the crossings check
+of E2 reports that the divider in ``gup_clkrst`` is reset by ``rst_n | s_axi_aresetn`` with no synchronizer
+to ``clk`` (``reset/rst_n: s_axi_aresetn to u_clkrst.divider: stage 1 of 2 (u_clkrst.divider) must feed one
+flip-flop of its own clock and nothing else``).
 
 Function
 ========

@@ -1,5 +1,5 @@
 Top floorplan F2: grid halo at the tiles, host fence, divider on the clock port
-==============================================================================
+===============================================================================
 
 Changes made after run R1 and C3, and how far they were run.
 

@@ -4,28 +4,34 @@ Runs
 Every decisive run of both levels, in order. Slack is sign-off's figure at the slow corner (hold at the fast
 corner) where the run reached the final database, and our own OpenSTA view at the slow corner with an ideal
 clock for placed-only runs. Area is standard-cell area, and n/a marks a figure that the run did not record. The DRC column of top
-R1 counts the detailed router's own markers, since the run did not reach a GDS.
+R1 and R2 counts the detailed router's own markers, and of E1 and E2 the routing check's markers in sign-off
+(E1's database had lost the router's patches).
 The records beside this table give the tool's own lines, the diagnosis and the fix, and ``signoff.csv`` holds
 the figures of the last full sign-off run, which ``signoff`` compares.
 
-==============  ==============  =========  ===========  ==========  ========  =====  ============
-run             stage reached   WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    area (um2)
-==============  ==============  =========  ===========  ==========  ========  =====  ============
-tile 1          GDS, sign-off   +76.9      0            +17.5       0         44     4,557
-tile 2          GDS, sign-off   +58.2      0            +17.3       0         0      4,593
-tile 3          GDS, sign-off   +25.0      0            +17.6       0         0      4,596
-tile 4          GDS, sign-off   +25.0      0            +17.6       0         0      4,596
-top P1          placed          -480.1     -1,052,569   -0.1        n/a       n/a    n/a
-top P4          placed          -71.5      -372         +1.4        n/a       n/a    n/a
-top P6          placed          +6.8       0            -9.0        n/a       n/a    n/a
-top C3          clock tree      +4.8       0            -137.7      n/a       n/a    7,099
-top G1          global route    n/a        n/a          n/a         0         n/a    n/a
-top R1          detailed route  n/a        n/a          n/a         0         130    n/a
-top F2          floorplan       n/a        n/a          n/a         n/a       n/a    n/a
-==============  ==============  =========  ===========  ==========  ========  =====  ============
+==============  ==============  =========  ===========  ==========  ========  ======  ============
+run             stage reached   WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC     area (um2)
+==============  ==============  =========  ===========  ==========  ========  ======  ============
+tile 1          GDS, sign-off   +76.9      0            +17.5       0         44      4,557
+tile 2          GDS, sign-off   +58.2      0            +17.3       0         0       4,593
+tile 3          GDS, sign-off   +25.0      0            +17.6       0         0       4,596
+tile 4          GDS, sign-off   +25.0      0            +17.6       0         0       4,596
+top P1          placed          -480.1     -1,052,569   -0.1        n/a       n/a     n/a
+top P4          placed          -71.5      -372         +1.4        n/a       n/a     n/a
+top P6          placed          +6.8       0            -9.0        n/a       n/a     n/a
+top C3          clock tree      +4.8       0            -137.7      n/a       n/a     7,099
+top G1          global route    n/a        n/a          n/a         0         n/a     n/a
+top R1          detailed route  n/a        n/a          n/a         0         130     n/a
+top F2          floorplan       n/a        n/a          n/a         n/a       n/a     n/a
+top C4          clock tree      +2.0       0            +13.7       n/a       n/a     n/a
+top R2          detailed route  -25.3      -77.9        -58.1       0         0       n/a
+top E1          ECO, sign-off   -0.6       -0.6         -22.7       n/a       43,562  7,423
+top E2          ECO, sign-off   +6.1       0            +6.6        n/a       0       7,459
+==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
 ``cluster_placement.rst``, ``cluster_tree_route.rst``, ``cluster_route.rst``, ``cluster_rerun2.rst`` (F2: grid halo, host fence and
-divider change, run to the floorplan only). Pictures: ``tile_final.png`` (tile run 3) and
-``cluster_placed.png`` (top run P7, macros and pins). The register file table of tile run 3 is
+divider change, run to the floorplan only), ``cluster_run4.rst`` (C4, R2 and the ECO rounds E1 and E2, with
+their sign-off runs). Pictures: ``tile_final.png`` (tile run 3),
+``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run E2, routed). The register file table of tile run 3 is
 ``rf_table.rst``.

@@ -145,6 +145,27 @@ proc out_port {net} {
     }
     return $names
 }
+# The root of a clock net: up through the buffers and inverters of a built tree, so that a placed and a
+# routed database both give one net for each clock domain
+proc clock_root {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return [$net getName]
+        }
+        set net [$input getNet]
+    }
+    return [$net getName]
+}
 set chained {}
 set expected [expr {$level eq "tile" ? {0 1} : {8 9}}]
 foreach index $expected {
@@ -162,7 +183,7 @@ foreach index $expected {
         foreach sink [scan_inputs $net] {
             set flop [$sink getInst]
             dict set chained [$flop getName] $index
-            dict set clocks [[[$flop findITerm CLK] getNet] getName] 1
+            dict set clocks [clock_root [[$flop findITerm CLK] getNet]] 1
             set next [[$flop findITerm QN] getNet]
             incr length
         }

@@ -49,12 +49,15 @@ if {[llength $tiles] == 0} {
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] [lindex $inputs 3]
 }
-read_sdc constraints/cluster_func.sdc
+# The routed top's port budgets count from the built tree, as sign-off reads them
+set ::clock_tree_built 1
+source constraints/cluster_func.sdc
 set_propagated_clock [all_clocks]
 
 # Setup and hold
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# In the SDC's time unit (ps); worst_slack_cmd gives seconds
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 puts [format "flat_sta: %s tiles %d setup WNS %.1f ps hold WNS %.1f ps" $corner [llength $tiles] $setup $hold]

@@ -18,7 +18,11 @@ fail() {
 
 case "$level" in
   tile) defines=(-DMAX_LENGTH=4096) ;;
-  cluster) defines=(-DLEVEL_CLUSTER -DMAX_LENGTH=16384) ;;
+  cluster)
+    # Ports 6 and 7 serve tiles 12 to 15; the RTL ties off the ports of tiles that a build does not have
+    tiles=$(sed -n 's/.*parameter int TILES = \([0-9]*\).*/\1/p' rtl/gup_cluster.sv | head -n 1)
+    [ -n "$tiles" ] || fail "no TILES parameter in rtl/gup_cluster.sv"
+    defines=(-DLEVEL_CLUSTER -DMAX_LENGTH=16384 -DTILES="$tiles") ;;
   *) fail "level must be tile or cluster" ;;
 esac
 [ -f "$netlist" ] || fail "no netlist $netlist"
@@ -36,8 +40,9 @@ fi
 # clock tree and its delays are left to timing analysis.
 mkdir -p "$work/netlists"
 flat=()
+# Both levels' netlists are named final.v, so each copy is numbered
 for source in "${sources[@]}"; do
-  copy="$work/netlists/$(basename "$source")"
+  copy="$work/netlists/${#flat[@]}_$(basename "$source")"
   sed -E 's/\.(CLK|clk)\([^()]*\)/.\1(clk)/g' "$source" >"$copy" || fail "cannot copy $source"
   flat+=("$copy")
 done

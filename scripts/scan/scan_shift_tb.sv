@@ -76,6 +76,25 @@ module scan_shift_tb;
       int invert;
       found = -1;
       invert = 0;
+`ifdef LEVEL_CLUSTER
+      // A port whose two tiles the build does not have is tied low by the RTL, and must stay low
+      if (c < 8 && 2 * c >= `TILES) begin
+        bit low;
+        low = 1'b1;
+        for (int t = 0; t < CYCLES; t++) begin
+          if (seen[c][t] !== 1'b0) begin
+            low = 1'b0;
+          end
+        end
+        if (low) begin
+          $display("scan_shift: chain %0d tied low, no tiles %0d and %0d at TILES = %0d", c, 2 * c, 2 * c + 1, `TILES);
+        end else begin
+          $display("scan_shift: chain %0d FAIL, tied off at TILES = %0d but not held low", c, `TILES);
+          failures++;
+        end
+        continue;
+      end
+`endif
       // The last stage shows a bit one edge after the first stage took it, so d stages of delay mean d + 1 flops.
       for (int d = 0; d < MAX_LENGTH && found < 0; d++) begin
         for (int p = 0; p < 2 && found < 0; p++) begin

@@ -8,52 +8,58 @@ top streams each tile the links of its staples from the banks or, across the sub
 HBM fabric, and a 256-bit pass-through bus crosses the block in two register stages. The design is
 hardened in two levels, `tile` (`gup_tile`) and `cluster` (`gup_cluster`), on ASAP7 at 900 MHz.
 
-<img src="runs/cluster_placed.png" width="360" alt="Placed top: 4 x 3 tiles above the nine banks">
+<img src="runs/cluster_final.png" width="360" alt="Routed top: 4 x 3 tiles above the nine banks">
 
-The picture shows the placed top (run P7): the tile array above the banks, the scheduler's area between
-the bank groups and the pins. Standard cells are not drawn at this scale. The routed tile is in
-`runs/tile_final.png`.
+The picture shows the routed top (run E2): the tile array above the banks, the scheduler and crossbar
+between the bank groups, and the pins. The routed tile is in `runs/tile_final.png`, the placed top in
+`runs/cluster_placed.png`.
 
 ## Targets and results
 
-The figures come from commit 154fc24 and the runs named in the table, whose records are in `runs/`. The
-tile's sign-off run was made at commit 5fd0206, whose tile RTL and flow are unchanged since.
+The figures come from commit 50fb23a (the top's flow at run E2) and the runs named in the table, whose records
+are in `runs/`; tile run 4 rebuilt the tile from the committed files with run 3's figures.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile run 3 | closed |
-| top sign-off | SIGNOFF PASS | not run: detailed routing stopped at 130 violations (R1); grid, fence and divider fixes run to the floorplan only (F2) | R1, F2 | open |
-| core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 3 | closed |
-| core clock, top | 1,111 ps at SS | setup +4.8 ps, hold -137.7 ps (FF) after the tree | C3 | open |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile run 4 | closed |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slew, port skew, IR drop, reset crossing and RTL comparison open | E2 | open |
+| core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 4 | closed |
+| core clock, top | 1,111 ps at SS | sign-off: setup and hold met in both modes at every corner; flat with the tiles: setup -10.1 ps SS, hold -21.9 ps FF | E2 | open (flat) |
 | longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,064 | workload bench, 9119c8f | met |
 | tile count | 12 to 16, nearest 447,000 cells | 12 tiles, 444,190 placed logic cells (12 x 33,457 + 42,706) | tile run 3, P7 | met |
-| tile cells | 27,000 planned, at most 81,000 synthesized | 32,469 synthesized, 33,457 routed | tile run 3 | met the bar |
+| tile cells | 27,000 planned, at most 81,000 synthesized | 32,469 synthesized, 33,457 routed | tile run 4 | met the bar |
 | top's own cells | 15,000 planned, at most 45,000 synthesized | 41,942 | S7 | met the bar |
-| tile utilization | square, 58% at the start | 58% start, 64.8% routed | tile run 3 | met |
-| channels between tiles | at most 12 um | 11.95 um | P6 | met |
-| SLVT share | at most 35% | tile 0.0%; top not measured | tile run 3 | open at the top |
-| static IR drop | tile 1%, top 2% | tile 0.29%; top not run | tile run 3 | open at the top |
-| tile mutants | 85% of 30 | 90% (27 of 30) | tile run 3 | met |
-| top mutants | 85% of 30 | 93.3% (28 of 30) | bench at 9bf9fc8 | met |
+| tile utilization | square, 58% at the start | 58% start, 64.1% routed | tile run 4 | met |
+| channels between tiles | at most 12 um | 11.95 um | E2 | met |
+| slew at SS | 320 ps | top: 32 pins over, worst 418.5 ps | E2 | open |
+| port register skew | 55.6 ps | top: 67.4 ps | E2 | open |
+| SLVT share | at most 35% | tile 0.0%; top: see `signoff/pending` | tile run 4 | open at the top |
+| static IR drop | tile 1%, top 2% | tile 0.29%; top VDD within, VSS 2.069% | tile run 4, E2 | open at the top |
+| tile mutants | 85% of 30 | 90% (27 of 30) | tile run 4 | met |
+| top mutants | 85% of 30 | passed (mutants check) | E2 sign-off | met |
 | tile coverage | 90% of lines and branches | 94.2% and 93.6% | tile run 3 | met |
 | top coverage | 90% of lines and branches | 95.6% and 93.7% | bench at 9119c8f | met |
 | register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 3 | `runs/rf_table.rst` |
 
 ## What is closed and what is open
 
-The tile is signed off: one `signoff run signoff/tile.toml` gave SIGNOFF PASS on tile run 3, and its
-figures are in `runs/signoff.csv`. The RTL of both levels is complete at full size with `TILES = 12`, both
-benches pass every run with their mutant and coverage checks, the protocol models pass, and the top is placed
-on its designed floorplan within the placement target, with its clock tree built and a global route without
-overflow.
+The tile is signed off: `signoff run signoff/tile.toml` gave SIGNOFF PASS on tile run 4, rebuilt from an
+empty build folder with the committed files, and its figures are in `runs/signoff.csv`.
 
-The cluster is not signed off. Its detailed routing (run R1) stopped at 130 violations, all at the pin
-edges of the first two tile columns, where an M6 supply strap of the top's grid passes the tiles' pins; the
-grid fix has not been made. The core-to-AXI hold paths miss by up to 137.7 ps after the tree. So there is no
-routed top, top GDS, top LEF or Liberty, and no full sign-off run of the top, and the project's own checks that
-need them (flat timing, the top's scan shift and four-state runs on its final netlist, its Vt share and IR
-drop) have not run on it. `signoff/pending` lists every open item with its figure. RTL freeze has not been
-declared, since the top's full pass has not run.
+Both levels now have a routed database and a GDS from committed scripts, and `signoff` has run in full on
+both in both modes (`func` and `shift`). The top's run E2 passes, among others, placement, routing (no
+marker), drc, lvs, antenna, timing in both modes at every corner, gate-level simulation, the structure and
+equivalence checks, mutants and power. It is not signed off: 32 pins break the slew limit at SS, the
+pass-through port registers spread 67.4 ps against 55.6 ps, the static drop on VSS is 2.069% against 2%,
+the AXI divider's reset is released asynchronously (an RTL fault that the crossings check found, not yet
+changed), and 471 registers could not be paired with the RTL after synthesis re-encoded the AXI state
+machine. The project's own flat timing across the top and its tiles misses setup by 10.1 ps at SS on the
+fill port's input paths and hold by 21.9 ps at FF inside tiles 2 and 3. `signoff/pending` lists every open
+item with its figure, and `runs/cluster_run4.rst` records how E1 and E2 came about.
+
+RTL freeze is declared: the full pass has run at both levels. From here on an RTL change needs a reason from
+a report, a review or a failing test; the first such change, the divider's reset synchronizer, is called for
+by the crossings check and is listed in `signoff/pending`.
 
 ## Tools
 
