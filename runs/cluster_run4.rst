@@ -207,4 +207,8 @@ Vt-share database path to nothing and wrote the register file table into a folde
 where it means one clock domain, so it now follows each net up through the tree's buffers. ``flat_sta.tcl``
 read the SDC without the built tree, which gave port budgets from an ideal clock (-503 ps), and printed its
 slack in seconds; both are corrected. The top's scan shift first failed on chains 6 and 7, which the RTL ties
-off at 12 tiles; the bench now checks that those two outputs stay low.
+off at 12 tiles; the bench now checks that those two outputs stay low. Run again, the top's scan shift passed: chains 0 to 5
+of 8,168 stages each (four tile chains), chain 8 of 7,868 and chain 9 of 92, with chains 6 and 7 held low. Told
+that the build had 8 tiles (a copy of the script with its TILES read replaced), the bench failed on chains
+4 and 5, which shift although it then expects them low, so the new branch is seen to fail on a bad input.
+The changed chain step of ``check_floorplan.tcl`` has not been run on a bad input.

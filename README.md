@@ -29,11 +29,11 @@ are in `runs/`; tile run 4 rebuilt the tile from the committed files with run 3'
 | tile count | 12 to 16, nearest 447,000 cells | 12 tiles, 444,190 placed logic cells (12 x 33,457 + 42,706) | tile run 3, P7 | met |
 | tile cells | 27,000 planned, at most 81,000 synthesized | 32,469 synthesized, 33,457 routed | tile run 4 | met the bar |
 | top's own cells | 15,000 planned, at most 45,000 synthesized | 41,942 | S7 | met the bar |
-| tile utilization | square, 58% at the start | 58% start, 64.1% routed | tile run 4 | met |
+| tile utilization | square, 58% at the start | 58% start; routed 64.1% of the free core area (own check's bound 64%) | tile run 4 | start met, own bound missed |
 | channels between tiles | at most 12 um | 11.95 um | E2 | met |
 | slew at SS | 320 ps | top: 32 pins over, worst 418.5 ps | E2 | open |
 | port register skew | 55.6 ps | top: 67.4 ps | E2 | open |
-| SLVT share | at most 35% | tile 0.0%; top: see `signoff/pending` | tile run 4 | open at the top |
+| SLVT share | at most 35% | tile 0.0%, top 0.0% | tile run 4, E2 | met |
 | static IR drop | tile 1%, top 2% | tile 0.29%; top VDD within, VSS 2.069% | tile run 4, E2 | open at the top |
 | tile mutants | 85% of 30 | 90% (27 of 30) | tile run 4 | met |
 | top mutants | 85% of 30 | passed (mutants check) | E2 sign-off | met |
@@ -53,8 +53,11 @@ equivalence checks, mutants and power. It is not signed off: 32 pins break the s
 pass-through port registers spread 67.4 ps against 55.6 ps, the static drop on VSS is 2.069% against 2%,
 the AXI divider's reset is released asynchronously (an RTL fault that the crossings check found, not yet
 changed), and 471 registers could not be paired with the RTL after synthesis re-encoded the AXI state
-machine. The project's own flat timing across the top and its tiles misses setup by 10.1 ps at SS on the
-fill port's input paths and hold by 21.9 ps at FF inside tiles 2 and 3. `signoff/pending` lists every open
+machine. Of the project's own checks (`make own-checks`) on that run, the scan shift through every chain at both
+levels, the four-state reset run on the final netlists, the SLVT share (0.0% at both levels), the top's
+floorplan check and the register file table pass; flat timing across the top and its tiles misses setup by
+10.1 ps at SS on the fill port's input paths and hold by 21.9 ps at FF inside tiles 2 and 3, and the routed
+tile fills 64.1% of its free core area against the 64% that its floorplan check allows. `signoff/pending` lists every open
 item with its figure, and `runs/cluster_run4.rst` records how E1 and E2 came about.
 
 RTL freeze is declared: the full pass has run at both levels. From here on an RTL change needs a reason from
@@ -78,7 +81,7 @@ four-state reset run, the tile's flow through placement, `signoff run --early` o
 synthesized top, and the floorplan and scan check of the placed tile.
 
 Other targets: `make generate` (ROM, seed tables and chunk list from the program in `model/`), `make
-vectors`, `make model` (Murphi models), `make lint`, `make tile-final` and `make cluster-place` (flow
+vectors`, `make model` (Murphi models), `make lint`, `make tile-final`, `make cluster-place`, `make cluster-eco`, `make cluster-eco2` and `make cluster-final` (flow
 stages, redone when their inputs' content changes), `make signoff` (both levels to GDS, `signoff` and the
 project's own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`).
 `build/` holds every generated file.
