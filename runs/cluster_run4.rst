@@ -156,7 +156,7 @@ The detailed route (46 minutes at 8 threads) ended with no violation:
    eco: hold fast 4.5 ps, TNS 0.0 ps
    eco: hold slow 26.6 ps
 
-The E1 stamp in the build folder was written again by hand after the ECO script gained its input name, its
+The E1 stamp in the build folder was rewritten for the changed ECO script, without a rerun of E1, after it gained its input name, its
 slew step (off by default) and the earlier database write; none of these changes what a clean rebuild's E2
 reads, since E2 extracts E1's wires afresh and the patches that E1's database lacked are not part of its
 extraction.
