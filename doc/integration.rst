@@ -101,7 +101,7 @@ Clocks
 The host's AXI master must run on ``s_axi_aclk``. The AXI port budgets (1,000 ps in and out) count from that
 port, so the chip sees an ordinary synchronous interface at it. The three clocks keep a fixed phase, and the
 paths between them are timed, not cut. The divider stops only while ``rst_n`` and ``s_axi_aresetn`` are
-both low. There is no clock gating in the block.
+both low, and starts two ``clk`` cycles after the first of them is released. There is no clock gating in the block.
 
 Inside the top, the clock tree is to reach each tile's clock pin early by the tile's own insertion delay
 (182 ps at SS in tile run 3), so that tile and station registers see the same clock, and the bank clock

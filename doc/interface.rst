@@ -441,7 +441,9 @@ Resets
 The core domain holds the tiles, banks, scheduler, crossbar, stations, fabric unit and registers. The AXI
 domain holds only the AXI front end. Both resets assert asynchronously and are released through a
 two-flop synchronizer of each domain that they reach, and the logic behind them resets synchronously. The
-AXI clock divider stops only while both resets are low.
+AXI clock divider stops only while both resets are low. Its clear is released through a synchronizer of
+``clk`` too, so ``s_axi_aclk`` rises first on the third ``clk`` edge after the first release and then
+toggles on every ``clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +470,8 @@ AXI clock divider stops only while both resets are low.
        release is accepted.
    * - both
      - Everything above, and the divider is held, so ``s_axi_aclk`` stops low.
-     - The two may be released in either order. ``s_axi_aclk`` starts with the first release, and the AXI
+     - The two may be released in either order. ``s_axi_aclk`` starts two ``clk`` cycles after the first
+       release, with a full first pulse, and the AXI
        slave waits until the core domain is out of reset before it takes an access. The AXI ready and
        valid outputs are low throughout. BRESP, RRESP and RDATA keep their old state (unknown at power-up)
        until the first ``s_axi_aclk`` edge after the AXI reset is released.

@@ -633,9 +633,12 @@ and are released through two-flop synchronizers (``u_sync_core``, ``u_sync_axi``
 which tells the AXI side that the core is in reset). A fourth synchronizer, ``u_sync_port``, mirrors
 ``u_sync_core`` but drives only the gates on ``fill_ready`` and ``drain_valid``. These fall as soon as
 ``rst_n`` does, and no beat completes at the edge that resets the logic behind them. The AXI ready and valid
-outputs are gated by ``u_sync_axi`` in the same way. The divider has an asynchronous clear from the two raw
-resets together, so it stops only while both are asserted, which is power-up. The AXI clock therefore runs
-through either reset alone, and the AXI reset can be released on a clock edge. The tiles get a synchronous
+outputs are gated by ``u_sync_axi`` in the same way. The divider is cleared while both raw resets are
+asserted, which is power-up, so the AXI clock runs through either reset alone and the AXI reset can be
+released on a clock edge. The clear asserts at once and is released through ``u_sync_divider``, a two-flop
+synchronizer of ``clk``, so the divider never sees its clear released near its own clock edge and the first
+``axi_clk`` pulse after power-up is a full one. ``s_axi_aclk`` first rises on the third ``clk`` edge after
+the first reset is released. The tiles get a synchronous
 reset, registered in the station and again in the tile.
 
 A core reset alone clears the sweep, the registers and the tiles, stops fill and drain, and makes the AXI
@@ -646,7 +649,7 @@ Resets, gives the outcome at every port.
 
 The modes are ``func`` and ``shift`` (scan shift, ``clk`` at 10 ns, ``scan_en`` high). The divider keeps
 running in ``shift``, so the AXI domain's chain shifts at 20 ns. Every flop except the divider and the
-synchronizers is swapped for a scan flop (SDFHx, which drives only QN, so each stage inverts the shifted
+synchronizers (all in ``u_clkrst``) is swapped for a scan flop (SDFHx, which drives only QN, so each stage inverts the shifted
 bit). Each tile has two chains on ``clk``. Top chain k runs through both chains of tiles 2k and 2k + 1,
 which at 12 tiles uses chains 0 to 5. Chains 6 and 7 have no tiles, and the RTL ties their outputs low.
 Chain 8 runs through the top's core-clock flops, including the pass-through stages, and chain 9 through the

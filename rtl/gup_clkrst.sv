@@ -14,13 +14,23 @@ module gup_clkrst (
 );
 
   // Divide by two
+  // The divider's clear asserts at once but is released through a synchronizer of clk, so the divider
+  // never sees a release close to its own clock edge and the first axi_clk pulse is a full one.
   logic divider_run_n;
+  logic divider_clear_n;
   logic divider;
 
   assign divider_run_n = rst_n | s_axi_aresetn;
 
-  always_ff @(posedge clk or negedge divider_run_n) begin
-    if (!divider_run_n) begin
+  gup_sync u_sync_divider (
+    .clk     (clk),
+    .clear_n (divider_run_n),
+    .d       (1'b1),
+    .q       (divider_clear_n)
+  );
+
+  always_ff @(posedge clk or negedge divider_clear_n) begin
+    if (!divider_clear_n) begin
       divider <= 1'b0;
     end else begin
       divider <= ~divider;
