@@ -40,6 +40,7 @@ export ASAP7_USE_VT = LVT RVT
 # Cells keep their module's name, so the floorplan finds the scheduler and the pass-through stages by query
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # Corners
 # The banks have one typical view, which both corners read.
