@@ -18,8 +18,10 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# M8 and M9 straps are 2 um wide, the deck's widest. At 1.6 um the static drop on VSS was 2.07% (run E2),
+# most of it in spreading from the bumps across these two layers.
+add_pdn_stripe -grid cluster -layer M8 -width 2.0 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid cluster -layer M9 -width 2.0 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
