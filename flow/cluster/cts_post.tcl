@@ -64,4 +64,6 @@ if {$dividers == 0} {
     error "clock tree: no divider found behind a generated clock"
 }
 
+source [file dirname [info script]]/tree_repair.tcl
+
 source [file dirname [info script]]/../cts_post.tcl

@@ -102,6 +102,17 @@ if {[info exists ::env(ECO_REPAIR_SLEW)] && $::env(ECO_REPAIR_SLEW)} {
     }
     set count 0
     dict for {net_name insts} $groups {
+        # Only a trunk net whose bank buffers break the limit gets a driver of its own, since the driver
+        # delays those banks' clock by a buffer
+        set over 0
+        foreach inst $insts {
+            if {[lsearch -exact $before_slew "[$inst getName]/A"] >= 0} {
+                set over 1
+            }
+        }
+        if {!$over} {
+            continue
+        }
         set pins {}
         set sx 0
         set sy 0
