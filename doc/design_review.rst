@@ -5,7 +5,8 @@ Design review
 The plan was checked before design work against concrete cases (ordinary operation, limits, errors and mode
 changes, and budgets), and only faults that a case could show were kept. Findings R1 to B3 come from that
 check. A second pass over the rules for runs, aborts and errors gave S1 to S5. Later changes to the
-architecture were put through the same check and gave A1 to A4. Each fix is now part of the Gauge-update
+architecture were put through the same check and gave A1 to A4. C1 was found by the crossings check of the
+top's first full sign-off run (E2), after the plan's review. Each fix is now part of the Gauge-update
 cluster specification.
 
 In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
@@ -202,6 +203,17 @@ been run is said to be so, and what is still open for the top is listed under St
      - ``+test=workload`` (no corrected or uncorrectable read in a whole sweep), ``+test=ecc_inject`` (each
        of the 39 code bits flipped in a word of every bank and corrected, every ECC_COUNT field exact,
        saturation at 0xFF, a double flip detected)
+   * - C1
+     - Both resets are released together at power-up, a few picoseconds before a ``clk`` edge. The AXI
+       divider's clear is the two raw resets combined, so the divider flop sees the release inside its
+       recovery window, can go metastable and clips the first ``axi_clk`` pulse.
+     - high
+     - The divider's clear asserts at once and is released through ``u_sync_divider``, a two-flop
+       synchronizer of ``clk``. ``s_axi_aclk`` first rises on the third ``clk`` edge after the first
+       release.
+     - crossings check of the top's sign-off (``reset/rst_n``), ``+test=axi_reset`` (eight power-ups with
+       the resets released at random points of the ``clk`` period, in each order, and the first
+       ``s_axi_aclk`` rise counted; the same run fails on the divider cleared by the raw resets)
 
 Status
 ======
@@ -211,7 +223,7 @@ run 4). The top is routed and has a GDS (top run E2), and its full sign-off run 
 of B3 (routing and drc pass) and gate-level simulation of the final netlist. The run found one fault that
 the plan did not list: the AXI divider in ``gup_clkrst`` is reset by ``rst_n | s_axi_aresetn``, released
 asynchronously to ``clk``, so the divider can go metastable at reset release and clip an ``axi_clk`` pulse
-(crossings check, ``reset/rst_n``). The RTL change, a two-flop release synchronizer in the ``clk`` domain,
-has not been made; it is listed in ``signoff/pending``. Flat timing of the top with its tiles and the scan
+(crossings check, ``reset/rst_n``). It is C1 in the table, and the RTL change, a two-flop release
+synchronizer in the ``clk`` domain, is made. Flat timing of the top with its tiles and the scan
 shift and four-state runs on the top's final netlist are the project's own checks; their results are in
 ``runs/cluster_run4.rst`` and the open ones in ``signoff/pending``.

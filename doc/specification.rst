@@ -1102,8 +1102,11 @@ all eleven tile runs pass in tile run 3, in 0.26 s.
        with ``rst_n`` asserted while the host waits for ARREADY or AWREADY, the access answered SLVERR with
        zero read data, and a link updated correctly afterwards.
    * - ``axi_reset``
-     - AXI reset alone in mid-write, with the sweep going on, the AXI clock running, a read in the first
-       cycle after the release, the registers kept and the pass-through checked.
+     - First, eight power-ups with the resets released at random points of the ``clk`` period (core reset
+       first, AXI reset first, both together): ``s_axi_aclk`` low and still while both are asserted,
+       toggling on every ``clk`` edge while one is, and its first rise on the third ``clk`` edge after the
+       release. Then AXI reset alone in mid-write, with the sweep going on, the AXI clock running, a read in
+       the first cycle after the release, the registers kept and the pass-through checked.
    * - ``pass_reset``
      - Pass-through stream across core and AXI resets during a DUMP, checked in each reset and across
        their edges.

@@ -1338,6 +1338,116 @@ module gup_cluster_tb;
     expected_checks = 3072 + 1024 + 48;
   endtask
 
+  // AXI clock edges
+  int      axi_clock_edges = 0;
+  int      axi_clock_rises = 0;
+  realtime axi_rise_time = 0;
+
+  always @(s_axi_aclk) begin
+    axi_clock_edges++;
+    if (s_axi_aclk === 1'b1) begin
+      axi_clock_rises++;
+      axi_rise_time = $realtime;
+    end
+  end
+
+  // Random point of a clk period, well clear of the rising edge
+  task automatic wait_phase();
+    @(posedge clk);
+    #(period_ns * $urandom_range(150, 850) / 1000.0);
+  endtask
+
+  // Exactly one s_axi_aclk edge in each clk period
+  task automatic check_axi_toggles(input int count, input string what);
+    int edges = axi_clock_edges;
+    bit level = s_axi_aclk;
+    for (int n = 0; n < count; n++) begin
+      @(posedge clk);
+      #(SKEW);
+      check(axi_clock_edges == edges + 1 && s_axi_aclk === !level,
+            $sformatf("%s: s_axi_aclk made %0d edges in one clk period and reads %b", what,
+                      axi_clock_edges - edges, s_axi_aclk));
+      edges = axi_clock_edges;
+      level = s_axi_aclk;
+    end
+  endtask
+
+  // AXI clock start after power-up, with the resets released between clk edges
+  task automatic run_clock_start();
+    localparam int POWER_UPS = 8;
+    localparam int ALONE_CYCLES = 6;
+    localparam int HALF_PERIODS = 12;
+    int      edges = 0;
+    int      rises = 0;
+    int      first_min = 99;
+    int      first_max = 0;
+    realtime released = 0;
+    string   order;
+
+    for (int n = 0; n < POWER_UPS; n++) begin
+      case (n % 3)
+        0:       order = "core reset released first";
+        1:       order = "AXI reset released first";
+        default: order = "both released together";
+      endcase
+
+      // one reset alone, then both
+      wait_phase();
+      if (n % 2 == 0) rst_n = 1'b0;
+      else s_axi_aresetn = 1'b0;
+      check_axi_toggles(ALONE_CYCLES, "one reset asserted");
+      wait_phase();
+      rst_n = 1'b0;
+      s_axi_aresetn = 1'b0;
+      #(SKEW);
+      check(s_axi_aclk === 1'b0, "s_axi_aclk not low once both resets are asserted");
+      edges = axi_clock_edges;
+      wait_cycles(8 + $urandom_range(16));
+      check(axi_clock_edges == edges && s_axi_aclk === 1'b0,
+            $sformatf("s_axi_aclk made %0d edges with both resets asserted", axi_clock_edges - edges));
+
+      // first release
+      wait_phase();
+      if (n % 3 != 1) rst_n = 1'b1;
+      if (n % 3 != 0) s_axi_aresetn = 1'b1;
+      released = $realtime;
+      rises = axi_clock_rises;
+      edges = 0;
+      while (s_axi_aclk !== 1'b1 && edges < 8) begin
+        @(posedge clk);
+        #(SKEW);
+        edges++;
+      end
+      if (edges < first_min) first_min = edges;
+      if (edges > first_max) first_max = edges;
+      check(edges == 3 && axi_clock_rises == rises + 1,
+            $sformatf("%s: first s_axi_aclk rise at clk edge %0d after the release, %0d rises", order, edges,
+                      axi_clock_rises - rises));
+      check(axi_rise_time - released > 2.0 * period_ns,
+            $sformatf("%s: s_axi_aclk low for only %0.3f ns after the release", order, axi_rise_time - released));
+      check_axi_toggles(HALF_PERIODS, order);
+
+      // second release, with the AXI clock running
+      if (n % 3 != 2) begin
+        wait_phase();
+        rst_n = 1'b1;
+        s_axi_aresetn = 1'b1;
+        check_axi_toggles(HALF_PERIODS, {order, ", across the second release"});
+      end
+    end
+
+    // registers reachable after the last power-up
+    wait_cycles(4);
+    expect_reg(TILES, 32'hffffffff, TILE_COUNT, "tile count after the power-ups");
+    reg_write(BETA, 32'h40c0_0000);
+    expect_reg(BETA, 32'hffffffff, 32'h40c0_0000, "BETA after the power-ups");
+    expect_reg(STATUS, 32'h1ff, 32'h0, "status after the power-ups");
+    $display("clock start: %0d power-ups, first s_axi_aclk rise %0d to %0d clk edges after the release",
+             POWER_UPS, first_min, first_max);
+    // six of the eight power-ups release the resets one after the other
+    expected_checks = POWER_UPS * (ALONE_CYCLES + 4 + HALF_PERIODS) + 6 * HALF_PERIODS + 7;
+  endtask
+
   // Watchdog
   initial begin
     longint limit = 0;
@@ -1367,7 +1477,14 @@ module gup_cluster_tb;
       "load_during_sweep": run_load_during_sweep();
       "back_to_back_halo": run_back_to_back_halo();
       "core_reset":        run_core_reset();
-      "axi_reset":         run_axi_reset();
+      "axi_reset": begin
+        // The AXI clock's start after power-up shares this run
+        int clock_checks;
+        run_clock_start();
+        clock_checks = expected_checks;
+        run_axi_reset();
+        expected_checks += clock_checks;
+      end
       "pass_reset":        run_pass_reset();
       "ecc_inject":        run_ecc_inject();
       "beta0_zero_seed":   run_beta0_zero_seed();
