@@ -16,6 +16,13 @@ proc divider_net_driver {net} {
     return ""
 }
 
+proc through_buffers {inst} {
+    while {$inst ne "" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set inst [divider_net_driver [[$inst findITerm A] getNet]]
+    }
+    return $inst
+}
+
 set dividers 0
 foreach clock [all_clocks] {
     if {![get_property $clock is_generated]} {
@@ -58,6 +65,27 @@ foreach clock [all_clocks] {
         }
         incr dividers
         puts "clock tree: [$inst getName] of [get_property $clock name] on port net [$net getName]"
+
+        # The synchronizer that releases the divider's clear goes on the same net. Clocked from the register
+        # tree, its last stage reached the divider's recovery check 400 ps late at SS, and that check had
+        # 5.8 ps left after the tree (run C5).
+        set stage ""
+        set clear [$inst findITerm RESETN]
+        if {$clear ne "NULL" && [$clear getNet] ne "NULL"} {
+            set stage [divider_net_driver [$clear getNet]]
+        }
+        set stage [through_buffers $stage]
+        while {$stage ne "" && [[$stage getMaster] isSequential]} {
+            set stage_clock [$stage findITerm CLK]
+            $stage_clock disconnect
+            $stage_clock connect $net
+            puts "clock tree: [$stage getName], which releases the divider's clear, on port net [$net getName]"
+            set data [$stage findITerm D]
+            if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+                break
+            }
+            set stage [through_buffers [divider_net_driver [$data getNet]]]
+        }
     }
 }
 if {$dividers == 0} {

@@ -167,3 +167,34 @@ foreach entry $::bank_clock_pins {
 }
 # The shared script below has no bank left to hang
 set ::bank_clock_pins {}
+
+# A buffer at each tile's clock pin
+# One leaf of the macro tree drove the clock pins of four tiles over 210 um of wire, so the tiles' first
+# clock buffer saw a slow edge. The tile's timing view gives its clock tree as one figure taken with a sharp
+# edge, so the top's timing missed that delay: flat timing of E2 had g_tile[2].u_tile/clkbuf_0_clk at
+# 236.6 ps at the fast corner against 18.5 ps in the tile alone, and hold at the tile's inputs 21.9 ps short,
+# where the top's own timing saw it met. With a buffer beside each pin the slow edge is on the top's side,
+# where the top's timing and repairs see it.
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gup_tile"} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    incr count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_tile_$count]
+    set tile_net [odb::dbNet_create $block clknet_tile_$count]
+    $tile_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tile_net
+    $pin connect $tile_net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: [$inst getName] clock pin on clkbuf_tile_$count from [$net getName]"
+}
+if {$count == 0} {
+    error "clock tree: no tile found"
+}
