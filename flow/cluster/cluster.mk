@@ -37,7 +37,7 @@ cluster-eco: cluster-route
 cluster-eco2: cluster-eco
 	@stamp=$(FLOW_WORK_cluster)/hash/eco2; \
 	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
-	new=$$(printf '%s\n' "$$sums" 15 15 1 | sha256sum | cut -c1-16); \
+	new=$$(printf '%s\n' "$$sums" 15 15 1 40 | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco2: inputs unchanged, kept"; \
 	else \
@@ -47,7 +47,8 @@ cluster-eco2: cluster-eco
 			cp $(FLOW_WORK_cluster)/hash/eco $(FLOW_WORK_cluster)/hash/eco2_source; \
 		fi; \
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
-			ECO_INPUT=5_4_eco1.odb ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_REPAIR_SLEW=1 && echo $$new > $$stamp; \
+			ECO_INPUT=5_4_eco1.odb ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40 \
+			&& echo $$new > $$stamp; \
 	fi
 $(eval $(call flow_stage,cluster,final,eco2,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
 

@@ -149,7 +149,10 @@ if {[info exists ::env(ECO_REPAIR_SLEW)] && $::env(ECO_REPAIR_SLEW)} {
             }
         }
     }
-    repair_design -slew_margin 20 -cap_margin 20
+    # The margin is wider than the flow's 20%: a repair buffer of E2 (wire26825, BUFx2) drove 92 um that the
+    # full detailed route made slower than estimated, and sign-off read 418 ps at its loads.
+    set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+    repair_design -slew_margin $slew_margin -cap_margin 20
     puts "eco: [llength [slew_violators]] pins over the slew limit at SS before routing"
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
