@@ -1184,8 +1184,13 @@ from, never its slot field. The other sticks ``link_row[1]`` at 0 in the row rea
 is equivalent, because that sum is used only while ``link_row`` is 0 or 1. Four control mutants survive as
 well. One changes only the order between the drain sources, which the Gauge-update cluster interface leaves
 free, and one stretches the row reader's spacing from three cycles to four, which only slows LINK beats.
-The other two (``abort_q`` in the scheduler keeping its value through a core reset, and ``running`` in a
-tile's sequencer) have not been analysed yet.
+The other two cannot be seen at the ports. ``abort_q`` keeping its value through a core reset is
+equivalent: a core reset puts the scheduler in its idle state, every reader of ``abort_q`` lies outside
+that state, and the idle state clears ``abort_q`` at every edge, including the one on which it is left.
+``running`` held at 1 in a tile's sequencer makes an idle tile run its link-start steps without a START and
+stall on its first receive, which changes nothing at the tile's ports as long as no CHUNK reaches an idle
+tile, and the tile ports allow a CHUNK only after START. A bench built with either change in every tile
+passes all 12 runs.
 
 .. list-table:: Other checks
    :header-rows: 1
