@@ -36,7 +36,8 @@ cluster-eco: cluster-route
 # round also mends the slew that sign-off of E1 found over the limit.
 cluster-eco2: cluster-eco
 	@stamp=$(FLOW_WORK_cluster)/hash/eco2; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl flow/cluster/eco_slew.tcl constraints/cluster_func.sdc) \
+		|| exit 1; \
 	new=$$(printf '%s\n' "$$sums" 15 15 1 40 | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco2: inputs unchanged, kept"; \
