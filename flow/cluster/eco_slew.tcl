@@ -83,4 +83,53 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin 20
 parasitics 5_4_eco_before 0
-puts "eco: [llength [slew_violators]] pins over the slew limit at SS before routing"
+
+# Drivers that repair_design left
+# repair_design passed over some nets whose loads stayed over the limit (an INVx1 driving 34 loads in each
+# station of the top row, run 5). Each remaining signal driver is sized up within its family, one drive
+# strength at a time, until its loads are under the limit by the same margin.
+proc stronger_masters {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> family drive fast suffix]} {
+        return {}
+    }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set cells [get_lib_cells -quiet */[$other getName]]
+            if {[regexp "^${family}x(\[0-9\]+)${fast}_${suffix}\$" [$other getName] -> other_drive]
+                && $other_drive > $drive && [llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
+                lappend found [list $other_drive $other]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+set sized {}
+foreach pin [slew_violators] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    foreach driver_iterm [$net getITerms] {
+        if {![$driver_iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$driver_iterm getInst]
+        if {[[$driver getMaster] isBlock] || [lsearch -exact $sized $driver] >= 0} {
+            continue
+        }
+        set from [[$driver getMaster] getName]
+        foreach stronger [stronger_masters [$driver getMaster]] {
+            $driver swapMaster $stronger
+            if {[get_property [get_pins $pin] slew_max] < 320 * (1 - $slew_margin / 100.0)} {
+                break
+            }
+        }
+        if {[[$driver getMaster] getName] ne $from} {
+            puts [format "eco: %s %s to %s, %s at %.0f ps" [$driver getName] $from [[$driver getMaster] getName] \
+                $pin [get_property [get_pins $pin] slew_max]]
+            lappend sized $driver
+        }
+    }
+}
+puts "eco: [llength $sized] signal drivers sized up, [llength [slew_violators]] pins over the slew limit at SS"
