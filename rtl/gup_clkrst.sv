@@ -47,10 +47,13 @@ module gup_clkrst (
   assign s_axi_aclk = axi_clk;
 
   // Reset synchronizers
+  // At power-up the core leaves reset only after the divider has started, so the AXI front end has had
+  // its first clock edge and cleared its request tag before the core samples it. A core reset alone
+  // leaves the divider running, and divider_clear_n is then high throughout.
   gup_sync u_sync_core (
     .clk     (clk),
     .clear_n (rst_n),
-    .d       (1'b1),
+    .d       (divider_clear_n),
     .q       (rst_core_n)
   );
 
@@ -66,7 +69,7 @@ module gup_clkrst (
   gup_sync u_sync_port (
     .clk     (clk),
     .clear_n (rst_n),
-    .d       (1'b1),
+    .d       (divider_clear_n),
     .q       (port_rst_n)
   );
 
