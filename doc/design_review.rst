@@ -6,7 +6,8 @@ The plan was checked before design work against concrete cases (ordinary operati
 changes, and budgets), and only faults that a case could show were kept. Findings R1 to B3 come from that
 check. A second pass over the rules for runs, aborts and errors gave S1 to S5. Later changes to the
 architecture were put through the same check and gave A1 to A4. C1 was found by the crossings check of the
-top's first full sign-off run (E2), after the plan's review. Each fix is now part of the Gauge-update
+top's first full sign-off run (E2), after the plan's review, and C2 by the four-state reset run on the
+change that fixed C1 (top run 5). Each fix is now part of the Gauge-update
 cluster specification.
 
 In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
@@ -214,16 +215,24 @@ been run is said to be so, and what is still open for the top is listed under St
      - crossings check of the top's sign-off (``reset/rst_n``), ``+test=axi_reset`` (eight power-ups with
        the resets released at random points of the ``clk`` period, in each order, and the first
        ``s_axi_aclk`` rise counted; the same run fails on the divider cleared by the raw resets)
+   * - C2
+     - Power-up with C1's synchronizer. The AXI front end resets only on ``axi_clk`` edges, and its first
+       edge now comes one ``clk`` cycle after the core leaves reset, so the core's register block samples an
+       unknown request tag and can take it for a host access.
+     - high
+     - ``u_sync_core`` and ``u_sync_port`` take the divider's released clear as their data input, so the core
+       leaves reset two ``clk`` edges after the divider starts. A core reset alone is not delayed.
+     - the four-state reset run (``make xcheck``), which failed with 395 of 395 samples unknown before the
+       change and passes after it; ``+test=core_reset``
 
 Status
 ======
 
 Every case above is covered at RTL, by the benches and the protocol models. The tile is signed off (tile
-run 4). The top is routed and has a GDS (top run E2), and its full sign-off run covers the routed channels
-of B3 (routing and drc pass) and gate-level simulation of the final netlist. The run found one fault that
-the plan did not list: the AXI divider in ``gup_clkrst`` is reset by ``rst_n | s_axi_aresetn``, released
-asynchronously to ``clk``, so the divider can go metastable at reset release and clip an ``axi_clk`` pulse
-(crossings check, ``reset/rst_n``). It is C1 in the table, and the RTL change, a two-flop release
-synchronizer in the ``clk`` domain, is made. Flat timing of the top with its tiles and the scan
-shift and four-state runs on the top's final netlist are the project's own checks; their results are in
-``runs/cluster_run4.rst`` and the open ones in ``signoff/pending``.
+run 4). The top is routed and has a GDS (top runs E2 and 5), and its full sign-off runs cover the routed
+channels of B3 (routing and drc pass) and gate-level simulation of the final netlist. E2's run found C1,
+and the four-state run on the fix found C2. Both RTL changes are made and pass the bench and the four-state
+run at RTL. Top run 5 was built with C1's change and before C2's, so its crossings check passes and its
+four-state run fails; the top has not been built again since C2. Flat timing of the top with its tiles and
+the scan shift and four-state runs on the top's final netlist are the project's own checks; their results
+are in ``runs/cluster_run5.rst`` and the open ones in ``signoff/pending``.

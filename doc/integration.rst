@@ -192,8 +192,9 @@ The chip supplies power on M9 at bump positions, which the flow takes as the gri
 carries M8 and M9 straps for power only and M7 straps that land on the tiles' M6 supply pins. The banks'
 M4 rails are crossed by M5 straps. The static IR-drop budget of 3% is shared as 1% inside the tile and 2% in
 the top. The grid's sources are the M9 bump positions, so the chip's own drop up to the bumps lies outside
-this budget. The bump positions in the sign-off configuration follow the 411.3 x 503.3 um die and must be
-redone if the die changes. Each SRAM is assumed to draw 3 mW (27 mW for the nine), an estimate, because the
+this budget. The bump positions in the sign-off configuration follow the 411.3 x 503.3 um die and the
+2 um M9 straps, and come from ``scripts/bump_sources.py``, which must be run again if the die or the
+straps change. Each SRAM is assumed to draw 3 mW (27 mW for the nine), an estimate, because the
 kit's bank has an abstract model only. The routed tile (run 3) draws 13.0 mW and drops 0.29%.
 
 Scan

@@ -471,7 +471,7 @@ toggles on every ``clk`` edge.
    * - both
      - Everything above, and the divider is held, so ``s_axi_aclk`` stops low.
      - The two may be released in either order. ``s_axi_aclk`` starts two ``clk`` cycles after the first
-       release, with a full first pulse, and the AXI
+       release, with a full first pulse, and the core domain leaves reset two ``clk`` edges after that. The AXI
        slave waits until the core domain is out of reset before it takes an access. The AXI ready and
        valid outputs are low throughout. BRESP, RRESP and RDATA keep their old state (unknown at power-up)
        until the first ``s_axi_aclk`` edge after the AXI reset is released.

@@ -70,20 +70,23 @@ with the figures below. Its bench, coverage and mutant figures are given in the 
    * - power
      - 13.0 mW
 
-The top is synthesized (41,951 cells at commit 9119c8f), placed, given its clock tree, routed and
-repaired by two scripted timing ECO rounds on the routed database (top runs C4, R2, E1 and E2). Sign-off of
-E2 meets setup and hold at every corner in both modes, and passes placement, routing, drc, lvs, antenna,
-gate-level simulation, structure, equivalence, mutants and power. It is not signed off: 32 pins break the
-slew limit at SS, the pass-through port registers spread 67.4 ps against 55.6 ps, the static drop on VSS is
-2.069% against 2%, the AXI divider's reset is released asynchronously to ``clk``, and 471 registers could
-not be paired with the RTL after synthesis re-encoded the AXI state machine. Flat timing across the top and
-its tiles misses setup by 10.1 ps at SS and hold by 21.9 ps at FF.
+The top is synthesized (42,400 cells), placed, given its clock tree, routed and repaired by two scripted
+timing ECO rounds on the routed database (top run 5, records in ``runs/cluster_run5.rst``). Sign-off of run
+5 meets setup at every corner (+14.8 ps at SS) and passes crossings, IR drop (1.73% on VSS, 1.65% on VDD),
+port register skew (53.3 ps against 55.6 ps), clock pin slew, placement, routing, drc, lvs, gate-level
+simulation, structure, equivalence, mutants and power. It is not signed off: hold misses by 15.0 ps at FF on
+five endpoints, two pins break the slew limit at SS (348.0 ps), the clock port's net drives the divider and
+its two synchronizer stages with no tree between, and one output (``drain_data[227]``, a bit that synthesis
+made constant) differs from the RTL. Flat timing across the top and its tiles now agrees with the top's own
+timing (hold -15.0 ps at FF on the same endpoint, setup +14.8 ps at SS).
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
-reason from a report, a review or a failing test. One is called for and not yet made: the crossings check
-of E2 reports that the divider in ``gup_clkrst`` is reset by ``rst_n | s_axi_aresetn`` with no synchronizer
-to ``clk`` (``reset/rst_n: s_axi_aresetn to u_clkrst.divider: stage 1 of 2 (u_clkrst.divider) must feed one
-flip-flop of its own clock and nothing else``).
+reason from a report, a review or a failing test. Two have been made since. The crossings check of E2
+called for a release synchronizer of ``clk`` on the divider's clear (``reset/rst_n: s_axi_aresetn to
+u_clkrst.divider: stage 1 of 2 (u_clkrst.divider) must feed one flip-flop of its own clock and nothing
+else``), which run 5 carries. The four-state reset run on run 5 then failed (``395 samples, 395 unknown``)
+because the core left reset before the AXI front end's first clock edge, and the core's reset synchronizers
+now wait for the divider. That change came after run 5's layout, so the top has to be built again.
 
 Function
 ========
@@ -638,7 +641,9 @@ asserted, which is power-up, so the AXI clock runs through either reset alone an
 released on a clock edge. The clear asserts at once and is released through ``u_sync_divider``, a two-flop
 synchronizer of ``clk``, so the divider never sees its clear released near its own clock edge and the first
 ``axi_clk`` pulse after power-up is a full one. ``s_axi_aclk`` first rises on the third ``clk`` edge after
-the first reset is released. The tiles get a synchronous
+the first reset is released. ``u_sync_core`` and ``u_sync_port`` take the divider's released clear as their
+data input, so at power-up the core leaves reset only after the AXI front end has had its first clock edge
+and cleared its request tag. A core reset alone leaves the divider running, and is not delayed. The tiles get a synchronous
 reset, registered in the station and again in the tile.
 
 A core reset alone clears the sweep, the registers and the tiles, stops fill and drain, and makes the AXI
@@ -1003,7 +1008,8 @@ Power
 
 The tile's grid has M1 and M2 rails and M5 and M6 straps every 5.4 um, and its M6 straps are its supply
 pins. The top adds M7 straps over the whole core, which land on the tiles' M6 pins, and M8 and M9 straps fed
-from bump positions on M9. The banks' supply pins are M4 rails, crossed by M5 straps every 2.7 um. The 3%
+from bump positions on M9. The M8 and M9 straps are 2 um wide, the widest that the deck allows, on a 21.6 um
+pitch, because most of the top's drop is spread from the bumps across these two layers. The banks' supply pins are M4 rails, crossed by M5 straps every 2.7 um. The 3%
 static drop is shared as 1% inside the tile (6.3 mV at 0.63 V) and 2% in the top (12.6 mV), because the
 drops of the two levels add. The routed tile's drop and power are given under Status. Each SRAM is assumed
 to draw 3 mW, an estimate, since the kit's bank has an abstract model only. Every IR-drop figure that rests

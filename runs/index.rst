@@ -27,11 +27,18 @@ top C4          clock tree      +2.0       0            +13.7       n/a       n/
 top R2          detailed route  -25.3      -77.9        -58.1       0         0       n/a
 top E1          ECO, sign-off   -0.6       -0.6         -22.7       n/a       43,562  7,423
 top E2          ECO, sign-off   +6.1       0            +6.6        n/a       0       7,459
+top 5 C5        clock tree      +5.8       0            +17.3       n/a       n/a     n/a
+top 5 C7        clock tree      +6.0       0            +17.3       n/a       n/a     n/a
+top 5 R3        detailed route  -14.6      -25.5        -44.0       0         0       n/a
+top 5 E1        ECO             +10.4      0            -3.7        n/a       0       n/a
+top 5 E2        ECO, sign-off   +14.8      0            -15.0       n/a       0       7,226
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
 ``cluster_placement.rst``, ``cluster_tree_route.rst``, ``cluster_route.rst``, ``cluster_rerun2.rst`` (F2: grid halo, host fence and
 divider change, run to the floorplan only), ``cluster_run4.rst`` (C4, R2 and the ECO rounds E1 and E2, with
-their sign-off runs). Pictures: ``tile_final.png`` (tile run 3),
-``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run E2, routed). The register file table of tile run 3 is
+their sign-off runs), ``cluster_run5.rst`` (top run 5: the fixes that E2's sign-off called for, trees C5
+and C7, routing R3, its two ECO rounds and its sign-off; R3, E1 and E2 of run 5 give the ECO stage's own
+figures with both corners loaded, and the sign-off row sign-off's). Pictures: ``tile_final.png`` (tile run 3),
+``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 5, routed). The register file table of tile run 3 is
 ``rf_table.rst``.
