@@ -74,7 +74,7 @@ reset synchronizer so that they fall as soon as their reset is asserted.
      - out
      - 256
      - ``clk``
-     - Drain beat.
+     - Drain beat. Zero from the core reset until the first beat.
    * - ``pass_in_valid``
      - in
      - 1

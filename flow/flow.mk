@@ -1,7 +1,12 @@
 # Physical flow of the tile and the cluster through ORFS
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 8
+# Threads of each flow run. A run repeats exactly only at the same thread count, so each level's count is
+# fixed here: the tile at six, the top at eight up to the tree and twelve from global routing on (set on the
+# top's later stages in flow/cluster/cluster.mk). FLOW_CORES on the command line overrides them all.
+FLOW_CORES ?=
+FLOW_CORES_tile ?= 6
+FLOW_CORES_cluster ?= 8
 FLOW_WORK_tile ?= build/flow-tile
 FLOW_WORK_cluster ?= build/flow-cluster
 VIEWS_DIR ?= build/views
@@ -16,7 +21,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ORFS runs its steps as phony targets in the order given, so its make always runs one job at a time, even
 # when the project's make runs several.
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(abspath $(FLOW_WORK_$(1))) VIEWS_DIR=$(abspath $(VIEWS_DIR)) NUM_CORES=$(FLOW_CORES) \
+	WORK_HOME=$(abspath $(FLOW_WORK_$(1))) VIEWS_DIR=$(abspath $(VIEWS_DIR)) NUM_CORES=$(or $(FLOW_CORES),$(FLOW_CORES_$(1))) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

@@ -452,8 +452,14 @@ module gup_fabric #(
     end
   end
 
+  // The output data register is cleared by reset. Without a reset, every beat type writes a 1 to bit 227,
+  // so synthesis made that bit a constant while the RTL register starts unknown, and the netlist no longer
+  // matched the RTL at that output (RTL comparison of top run 5). Cleared, the port reads zero until the
+  // first beat.
   always_ff @(posedge clk) begin
-    if (row_beat_take) begin
+    if (!rst_n) begin
+      drain_data <= '0;
+    end else if (row_beat_take) begin
       drain_data <= row_beat_data;
     end else if (halo_req_ready) begin
       drain_data <= halo_req_beat;

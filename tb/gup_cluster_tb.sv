@@ -333,6 +333,8 @@ module gup_cluster_tb;
         if (fill_valid && fill_ready === 1'b1) fail("fill beat accepted while the core is in reset");
         if (drain_valid === 1'b1 && drain_ready) fail("drain beat sent while the core is in reset");
       end
+      // The drain data register is cleared by the core reset (interface: zero until the first beat)
+      if (core_reset_edges >= 2 && drain_data !== 256'd0) fail("drain_data not zero while the core is in reset");
     end
   end
 

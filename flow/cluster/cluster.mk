@@ -10,16 +10,24 @@ $(eval $(call flow_stage,cluster,cts,place,flow/cts_pre.tcl flow/cts_post.tcl fl
 cluster-floorplan: tile-views
 CLUSTER_TILE_GDS := $(FLOW_WORK_tile)/results/asap7/gup_tile/base/6_final.gds
 $(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE)))
+# Routing and the stages after it run at twelve threads; private keeps the earlier stages at their own count
+cluster-route cluster-eco cluster-eco2 cluster-final: private FLOW_CORES_cluster = 12
 
 # Timing ECO on the routed top (flow/cluster/eco.tcl). The route stage's database is kept as
 # 5_route_routed.odb each time that stage changes, and the ECO reads that copy and writes 5_route.odb for the
 # final stage, so it never runs on its own output.
 CLUSTER_RESULTS := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
+# Margins of the two rounds, in ps (slew in percent), hashed into each round's stamp. Each round routes every
+# signal and clock wire again, and hold at the fast corner moved by up to 14 ps in E1 and 30 ps in E2 of top
+# run 5 between the round's repair and its routed result (E2 repaired to +15.0 ps and read -15.0 ps after
+# its route), so the hold margins cover that move.
+ECO1_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=25
+ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40
 .PHONY: cluster-eco cluster-eco2
 cluster-eco: cluster-route
 	@stamp=$(FLOW_WORK_cluster)/hash/eco; \
 	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/route flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
-	new=$$(printf '%s\n' "$$sums" | sha256sum | cut -c1-16); \
+	new=$$(printf '%s\n' "$$sums" $(ECO1_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco: inputs unchanged, kept"; \
 	else \
@@ -28,7 +36,7 @@ cluster-eco: cluster-route
 			cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route_routed.odb || exit 1; \
 			cp $(FLOW_WORK_cluster)/hash/route $(FLOW_WORK_cluster)/hash/eco_source; \
 		fi; \
-		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO1_ARGS) \
 			&& echo $$new > $$stamp; \
 	fi
 # A second round from the first round's database, with wider margins: the first round's full detailed route
@@ -38,7 +46,7 @@ cluster-eco2: cluster-eco
 	@stamp=$(FLOW_WORK_cluster)/hash/eco2; \
 	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl flow/cluster/eco_slew.tcl constraints/cluster_func.sdc) \
 		|| exit 1; \
-	new=$$(printf '%s\n' "$$sums" 15 15 1 40 | sha256sum | cut -c1-16); \
+	new=$$(printf '%s\n' "$$sums" $(ECO2_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco2: inputs unchanged, kept"; \
 	else \
@@ -48,7 +56,7 @@ cluster-eco2: cluster-eco
 			cp $(FLOW_WORK_cluster)/hash/eco $(FLOW_WORK_cluster)/hash/eco2_source; \
 		fi; \
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
-			ECO_INPUT=5_4_eco1.odb ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=15 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40 \
+			ECO_INPUT=5_4_eco1.odb $(ECO2_ARGS) \
 			&& echo $$new > $$stamp; \
 	fi
 $(eval $(call flow_stage,cluster,final,eco2,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))

@@ -6,7 +6,8 @@
 # loaded (flow/cluster/corner_check.tcl). This stage repairs both from parasitics extracted from the routed
 # wires, with the SDC read after the tree. Both corners are loaded here, which sign-off never does; a divided
 # clock would then get the slow latency up to its divider at the fast corner too, but the AXI divider is
-# clocked from the clock port's net (flow/cluster/cts_post.tcl), so that latency is the port net's wire alone.
+# clocked through one buffer from the clock port's net (flow/cluster/cts_post.tcl), so that latency is the
+# port net's wire and that buffer alone.
 #
 # Only added and resized cells are placed; every other cell is locked. A detailed route on a routed database
 # routed every guide again over the old wires and stood at 1.4 million violations in its first pass, so every
@@ -133,3 +134,7 @@ check_placement
 write_db $results/5_route.odb
 parasitics 5_4_eco_after 1
 report_corners after
+# The routed result's slew at SS, in the round that repairs it
+if {[llength [info procs slew_violators]]} {
+    puts "eco: [llength [slew_violators]] pins over the slew limit at SS after the route"
+}
