@@ -81,12 +81,15 @@ made constant) differs from the RTL. Flat timing across the top and its tiles no
 timing (hold -15.0 ps at FF on the same endpoint, setup +14.8 ps at SS).
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
-reason from a report, a review or a failing test. Two have been made since. The crossings check of E2
+reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
 called for a release synchronizer of ``clk`` on the divider's clear (``reset/rst_n: s_axi_aresetn to
 u_clkrst.divider: stage 1 of 2 (u_clkrst.divider) must feed one flip-flop of its own clock and nothing
 else``), which run 5 carries. The four-state reset run on run 5 then failed (``395 samples, 395 unknown``)
 because the core left reset before the AXI front end's first clock edge, and the core's reset synchronizers
-now wait for the divider. That change came after run 5's layout, so the top has to be built again.
+now wait for the divider. The RTL comparison of run 5 then found one output that differs (``outputs: 1 of
+562 outputs differ from the RTL: drain_data[227]``): the drain output register had no reset, every beat type
+writes a 1 to that bit, and synthesis made it a constant. The core reset now clears ``drain_data``, and the
+cluster bench checks that it reads zero while the core is in reset. Top run 6 is built from that RTL.
 
 Function
 ========

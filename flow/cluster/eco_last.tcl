@@ -1,0 +1,511 @@
+# Last fixes on the routed top (third ECO round, E3), routed incrementally
+#
+# Sign-off checks of top run 6 on the second round's database (E2) found three faults that need no full
+# round, which would route every wire again and move hold by up to 30 ps:
+# - port register skew 175.9 ps at SS (105 of 998 port registers over 55.6 ps): the tree builder hung leaf
+#   buffers of the channel below the tiles (clkbuf_leaf_603_clk_regs and its neighbours) on a level net
+#   320 um away, through two BUFx24 repeaters that the flow's clock net repair added, so the drain_data
+#   registers on them are clocked 176 ps after the mean;
+# - clock pin slew 70.1 ps at TT (60 ps) at u_xbar/fifo_data[0][16], 79 um from its leaf buffer;
+# - slew at SS on two pins (387.9 and 351.0 ps) behind BUFx2 drivers whose nets E2's route lengthened.
+# The u_pass stage-1 leaves at the top edge are late in the same way, behind one repeater from a level net
+# 95 um away. This round hangs each port register whose clock arrives more than 40 ps from the mean on the
+# nearest leaf buffer within 25 um whose output is within 20 ps of the mean; hangs each late leaf of port
+# registers that sits behind such repeaters on the level net itself, if that net's driver is at most 130 um
+# away (the repeater's input wire already runs that far), and removes
+# the repeaters left without a load; gives the port registers still late a leaf buffer of their own for each
+# nearest level net (at most 70 um) of the leaves near the mean; hangs each register more than 45 um from its leaf on the
+# nearest leaf within 40 um whose output arrives within 40 ps of its own, gives each driver of a pin over the slew
+# limit at SS the LVT cell of the same size or, if that is not enough, the smallest larger LVT cell that
+# meets it, and repairs setup and hold with both corners loaded. Only the nets on changed pins lose their
+# wires; the detailed router connects them among the routed rest.
+#
+# The stage reads the second round's database and the parasitics that the second round extracted from it
+# (copied to 5_5_eco2.odb and 5_5_eco2.spef by the make rule) and writes 5_route.odb for the final stage.
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+}
+read_db $results/5_5_eco2.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extracting here would drop the router's patches from the wires, and the database is written again below
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco2.spef
+    }
+}
+read_parasitics
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::clock_tree_built 1
+source $::env(GUP_SDC)
+read_parasitics
+
+proc report_corners {label} {
+    puts [format "eco3: %s: setup %.1f ps at SS, hold %.1f ps at FF, hold %.1f ps at SS" $label \
+        [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+            lappend pins [list $pin $slew]
+        }
+    }
+    return [lsort -unique -index 0 $pins]
+}
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+report_corners before
+
+# The global router follows every change from here on, so that each changed net gets new guides
+remove_fillers
+global_route -start_incremental
+
+set block_masters {}
+foreach inst [$block getInsts] {
+    dict set block_masters [$inst getName] [[$inst getMaster] getName]
+}
+set touched_nets {}
+
+# Leaf buffers of the register tree and the arrival at their outputs at SS
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+        dict set leaves $inst [arrival [get_pins [$inst getName]/Y]]
+    }
+}
+proc leaf_of {iterm} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+proc move_clock {iterm leaf} {
+    set old [$iterm getNet]
+    lappend ::touched_nets $old [[$leaf findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+}
+
+# Port registers of clk: the registers next to a data port, found by walking the netlist from each port
+# through combinational cells (the scan enable, the resets and the clocks are left out)
+set skip_ports {scan_en rst_n s_axi_aresetn clk}
+set port_registers {}
+set visited {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $skip_ports || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    lappend frontier [list [$bterm getNet] [$bterm getIoType]]
+}
+while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+        lassign $entry net direction
+        set key "[$net getName]/$direction"
+        if {[dict exists $visited $key]} {
+            continue
+        }
+        dict set visited $key 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                if {[$master isSequential]} {
+                    dict set port_registers [$inst getName] 1
+                } elseif {![$master isBlock]} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend next [list [$input getNet] OUTPUT]
+                        }
+                    }
+                }
+            } elseif {$direction eq "INPUT" && [$iterm isInputSignal]} {
+                if {[$master isSequential]} {
+                    if {[[$iterm getMTerm] getName] ni {CLK SE}} {
+                        dict set port_registers [$inst getName] 1
+                    }
+                } elseif {![$master isBlock]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [list [$output getNet] INPUT]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+set port_clock_pins {}
+foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set leaf [leaf_of $clock]
+    if {$leaf eq "" || ![dict exists $leaves $leaf]} {
+        continue
+    }
+    lappend port_clock_pins [list $inst $clock [arrival [get_pins $name/CLK]]]
+}
+set sum 0.0
+foreach entry $port_clock_pins {
+    set sum [expr {$sum + [lindex $entry 2]}]
+}
+if {[llength $port_clock_pins] == 0} {
+    error "eco3: no port register of the register tree found"
+}
+set mean [expr {$sum / [llength $port_clock_pins]}]
+puts [format "eco3: %d port registers of the register tree, mean clock arrival %.1f ps at SS" \
+    [llength $port_clock_pins] $mean]
+set moved 0
+foreach entry $port_clock_pins {
+    lassign $entry inst clock at
+    if {abs($at - $mean) <= 40} {
+        continue
+    }
+    set best ""
+    foreach leaf [dict keys $leaves] {
+        if {abs([dict get $leaves $leaf] - $mean) > 20 || [distance $leaf $inst] > 25 * $dbu} {
+            continue
+        }
+        if {$best eq "" || [distance $leaf $inst] < [distance $best $inst]} {
+            set best $leaf
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    puts [format "eco3: port register %s at %.1f ps from %s to %s (%.1f ps at its output, %.0f um away)" \
+        [$inst getName] $at [[leaf_of $clock] getName] [$best getName] [dict get $leaves $best] \
+        [expr {[distance $best $inst] / double($dbu)}]]
+    move_clock $clock $best
+    incr moved
+}
+
+# Late leaves behind the flow's clock repeaters: a leaf of port registers whose output is more than 30 ps
+# after the mean and whose input comes through wire repeaters from a level net at most 130 um away is hung
+# on that level net itself, and repeaters left without a load are removed
+proc level_of_chain {leaf} {
+    set chain {}
+    set net [[$leaf findITerm A] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[regexp {^clkbuf_[0-9]+_} [$driver getName]]} {
+            return [list $net $driver $chain]
+        }
+        if {![string match wire* [$driver getName]]} {
+            return ""
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set port_leaves {}
+foreach entry $port_clock_pins {
+    dict set port_leaves [leaf_of [lindex $entry 1]] 1
+}
+set rehung 0
+foreach leaf [dict keys $leaves] {
+    if {[dict get $leaves $leaf] - $mean <= 30 || ![dict exists $port_leaves $leaf]} {
+        continue
+    }
+    set found [level_of_chain $leaf]
+    if {$found eq "" || [llength [lindex $found 2]] == 0} {
+        continue
+    }
+    lassign $found level_net level_driver chain
+    if {[distance $leaf $level_driver] > 130 * $dbu} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    lappend touched_nets [$input getNet] $level_net
+    $input disconnect
+    $input connect $level_net
+    incr rehung
+    puts [format "eco3: %s (%.1f ps at its output) from repeater %s to %s, %.0f um from its driver" [$leaf getName] \
+        [dict get $leaves $leaf] [[lindex $chain 0] getName] [$level_net getName] \
+        [expr {[distance $leaf $level_driver] / double($dbu)}]]
+    foreach repeater $chain {
+        set output [[$repeater findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            lappend touched_nets [[$repeater findITerm A] getNet]
+            puts "eco3: repeater [$repeater getName] removed"
+            set wire [$output getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $output
+        }
+    }
+}
+puts "eco3: $rehung late leaf buffers hung on their level net"
+
+# Port registers still late get a leaf buffer of their own for each level net, at their centre, on the
+# level net nearest to them (at most 70 um) among those that feed a leaf near the mean
+set level_nets {}
+foreach leaf [dict keys $leaves] {
+    if {abs([dict get $leaves $leaf] - $mean) > 20} {
+        continue
+    }
+    set driver [leaf_of [$leaf findITerm A]]
+    if {$driver ne "" && [regexp {^clkbuf_[0-9]+_} [$driver getName]]} {
+        dict set level_nets [[[$leaf findITerm A] getNet] getName] $driver
+    }
+}
+set groups {}
+foreach entry $port_clock_pins {
+    lassign $entry inst clock
+    set at [arrival [get_pins [$inst getName]/CLK]]
+    if {abs($at - $mean) <= 40} {
+        continue
+    }
+    set best ""
+    set best_distance 1e18
+    dict for {net_name driver} $level_nets {
+        set d [distance $driver $inst]
+        if {$d < $best_distance} {
+            set best $net_name
+            set best_distance $d
+        }
+    }
+    if {$best eq "" || $best_distance > 70 * $dbu} {
+        puts [format "eco3: port register %s at %.1f ps: no level net within 70 um" [$inst getName] $at]
+        continue
+    }
+    dict lappend groups $best [list $inst $clock $at]
+}
+set count 0
+dict for {level_name members} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+        lassign [[lindex $member 0] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set cx [expr {round($sx / [llength $members])}]
+    set cy [expr {round($sy / [llength $members])}]
+    incr count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_port_$count]
+    set net [odb::dbNet_create $block clknet_port_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $level_name]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend touched_nets [$block findNet $level_name] $net
+    foreach member $members {
+        lassign $member inst clock at
+        lappend touched_nets [$clock getNet]
+        $clock disconnect
+        $clock connect $net
+        incr moved
+    }
+    lassign [[dict get $level_nets $level_name] getLocation] x y
+    puts [format "eco3: %d port registers on clkbuf_port_%d from %s, %.0f um from its driver" \
+        [llength $members] $count $level_name [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]]
+}
+puts "eco3: $moved port registers moved to a leaf near the mean"
+
+# Registers far from their leaf
+set far 0
+foreach leaf [dict keys $leaves] {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[distance $leaf $inst] <= 45 * $dbu} {
+            continue
+        }
+        set own [dict get $leaves $leaf]
+        set best ""
+        foreach other [dict keys $leaves] {
+            if {abs([dict get $leaves $other] - $own) > 40 || [distance $other $inst] > 40 * $dbu} {
+                continue
+            }
+            if {$best eq "" || [distance $other $inst] < [distance $best $inst]} {
+                set best $other
+            }
+        }
+        if {$best ne "" && $best ne $leaf && [distance $best $inst] < [distance $leaf $inst]} {
+            puts [format "eco3: %s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$leaf getName] \
+                [expr {[distance $leaf $inst] / double($dbu)}] [$best getName] [expr {[distance $best $inst] / double($dbu)}]]
+            move_clock $iterm $best
+            incr far
+        }
+    }
+}
+puts "eco3: $far registers moved to a nearer leaf"
+# The moved clock pins have no parasitics in the SPEF until they are routed (STA-1651 names them), so
+# their delay from the leaf is taken as the net's without its wire to them. Estimating the changed nets
+# from placement beside the SPEF stopped the repair below with EST-0104 (inconsistent parasitics state).
+report_corners "after the clock moves"
+proc port_spread {label} {
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    foreach entry $::port_clock_pins {
+        set inst [lindex $entry 0]
+        set at [arrival [get_pins [$inst getName]/CLK]]
+        if {abs($at - $::mean) > abs($worst)} {
+            set worst [expr {$at - $::mean}]
+            set worst_name [$inst getName]
+        }
+        if {abs($at - $::mean) > 40} {
+            incr over
+        }
+    }
+    puts [format "eco3: %s: port registers' clock %+.1f ps from the first mean at worst (%s), %d over 40 ps" \
+        $label $worst $worst_name $over]
+}
+port_spread "after the clock moves"
+
+# Slew at SS: the LVT cell of the same size, then the smallest larger LVT cell that meets the limit
+proc driver_cell {pin_name} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+}
+set before [slew_violators]
+puts "eco3: [llength $before] pins over the slew limit at SS"
+foreach entry $before {
+    lassign $entry pin_name slew
+    set cell [driver_cell $pin_name]
+    set inst [$block findInst [get_full_name $cell]]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^([A-Z]+)x([0-9]+)(f?)_ASAP7_75t_[RL]$} $name -> family drive suffix]} {
+        puts "eco3: $pin_name at $slew ps: driver [$inst getName] is $name, not sized here"
+        continue
+    }
+    set done 0
+    foreach size [list $drive 3 4 5 6 8 10 12] {
+        if {$size < $drive || $done} {
+            continue
+        }
+        foreach candidate_name [list ${family}x${size}${suffix}_ASAP7_75t_L ${family}x${size}_ASAP7_75t_L] {
+            set candidate [get_lib_cells -quiet */$candidate_name]
+            if {$done || [llength $candidate] == 0 || $candidate_name eq $name} {
+                continue
+            }
+            replace_cell $cell [lindex $candidate 0]
+            if {[lsearch -index 0 [slew_violators] $pin_name] < 0} {
+                puts "eco3: [$inst getName] $name to $candidate_name for $pin_name at $slew ps"
+                set done 1
+            }
+        }
+    }
+    if {!$done} {
+        replace_cell $cell [lindex [get_lib_cells */$name] 0]
+        puts "eco3: $pin_name at $slew ps: no LVT $family cell meets the limit"
+    }
+}
+puts "eco3: [llength [slew_violators]] pins over the slew limit at SS after sizing"
+
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
+report_corners "after repair"
+
+# Added and resized cells move; every other cell is locked
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $block_masters $name] || [dict get $block_masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "eco3: [llength $changed] cells added or resized"
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a changed cell or a moved clock pin go
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched_nets [$iterm getNet]
+        }
+    }
+}
+set removed 0
+foreach net [lsort -unique $touched_nets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "eco3: wires of $removed nets removed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
+detailed_route -output_drc $reports/5_6_eco3_drc.rpt -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $reports/eco3_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database is written before the closing extraction, which drops the router's patches from the wires
+write_db $results/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_6_eco3_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_6_eco3_after.spef
+}
+report_corners after
+port_spread "after the route"
+puts "eco3: [llength [slew_violators]] pins over the slew limit at SS after the route"
