@@ -229,10 +229,9 @@ Status
 ======
 
 Every case above is covered at RTL, by the benches and the protocol models. The tile is signed off (tile
-run 4). The top is routed and has a GDS (top runs E2 and 5), and its full sign-off runs cover the routed
+run 4). The top is routed and has a GDS (top runs E2, 5 and 6), and its full sign-off runs cover the routed
 channels of B3 (routing and drc pass) and gate-level simulation of the final netlist. E2's run found C1,
-and the four-state run on the fix found C2. Both RTL changes are made and pass the bench and the four-state
-run at RTL. Top run 5 was built with C1's change and before C2's, so its crossings check passes and its
-four-state run fails; the top has not been built again since C2. Flat timing of the top with its tiles and
-the scan shift and four-state runs on the top's final netlist are the project's own checks; their results
-are in ``runs/cluster_run5.rst`` and the open ones in ``signoff/pending``.
+and the four-state run on the fix found C2. Top run 6 is built from the RTL with both changes: its
+crossings check passes (C1), and the four-state reset run on its final netlist passes (C2). Flat timing of
+the top with its tiles and the scan shift and four-state runs on the top's final netlist are the project's
+own checks; their results are in ``runs/cluster_run6.rst`` and the open ones in ``signoff/pending``.

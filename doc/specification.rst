@@ -70,15 +70,15 @@ with the figures below. Its bench, coverage and mutant figures are given in the 
    * - power
      - 13.0 mW
 
-The top is synthesized (42,400 cells), placed, given its clock tree, routed and repaired by two scripted
-timing ECO rounds on the routed database (top run 5, records in ``runs/cluster_run5.rst``). Sign-off of run
-5 meets setup at every corner (+14.8 ps at SS) and passes crossings, IR drop (1.73% on VSS, 1.65% on VDD),
-port register skew (53.3 ps against 55.6 ps), clock pin slew, placement, routing, drc, lvs, gate-level
-simulation, structure, equivalence, mutants and power. It is not signed off: hold misses by 15.0 ps at FF on
-five endpoints, two pins break the slew limit at SS (348.0 ps), the clock port's net drives the divider and
-its two synchronizer stages with no tree between, and one output (``drain_data[227]``, a bit that synthesis
-made constant) differs from the RTL. Flat timing across the top and its tiles now agrees with the top's own
-timing (hold -15.0 ps at FF on the same endpoint, setup +14.8 ps at SS).
+The top is synthesized (42,749 cells), placed, given its clock tree, routed and repaired by three scripted
+timing ECO rounds on the routed database, the third routed incrementally (top run 6, records in
+``runs/cluster_run6.rst``). Sign-off of run 6 meets setup at every corner (+17.0 ps at SS) and passes the
+RTL comparison, the clock tree structure, slew, clock pin slew, crossings, IR drop (1.735% on VSS, 1.653% on
+VDD), placement, routing, drc, lvs, gate-level simulation, structure, equivalence, mutants and power. It is
+not signed off: hold misses by 11.0 ps at FF on two endpoints (the scan input of a port register whose
+clock pin the third round moved), and port register skew is 77.3 ps at SS against 55.6 ps, on the u_pass
+stage-1 registers at the top edge, whose level buffers stand 95 to 130 um away. Flat timing across the top
+and its tiles agrees with the top's own (hold -11.0 ps at FF on the same endpoint, setup +17.0 ps at SS).
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
@@ -89,7 +89,8 @@ because the core left reset before the AXI front end's first clock edge, and the
 now wait for the divider. The RTL comparison of run 5 then found one output that differs (``outputs: 1 of
 562 outputs differ from the RTL: drain_data[227]``): the drain output register had no reset, every beat type
 writes a 1 to that bit, and synthesis made it a constant. The core reset now clears ``drain_data``, and the
-cluster bench checks that it reads zero while the core is in reset. Top run 6 is built from that RTL.
+cluster bench checks that it reads zero while the core is in reset. Top run 6 is built from that RTL, and
+the four-state reset run on its final netlist passes.
 
 Function
 ========

@@ -32,6 +32,11 @@ top 5 C7        clock tree      +6.0       0            +17.3       n/a       n/
 top 5 R3        detailed route  -14.6      -25.5        -44.0       0         0       n/a
 top 5 E1        ECO             +10.4      0            -3.7        n/a       0       n/a
 top 5 E2        ECO, sign-off   +14.8      0            -15.0       n/a       0       7,226
+top 6 C8        clock tree      +2.0       0            +17.2       n/a       n/a     n/a
+top 6 R4        detailed route  -32.4      -1,877.1     -46.9       0         0       n/a
+top 6 E1        ECO             +10.9      0            -4.3        n/a       0       n/a
+top 6 E2        ECO             +17.2      0            +16.1       n/a       0       n/a
+top 6 E3        ECO, sign-off   +17.0      0            -11.0       n/a       0       8,148
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
@@ -39,6 +44,9 @@ Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rs
 divider change, run to the floorplan only), ``cluster_run4.rst`` (C4, R2 and the ECO rounds E1 and E2, with
 their sign-off runs), ``cluster_run5.rst`` (top run 5: the fixes that E2's sign-off called for, trees C5
 and C7, routing R3, its two ECO rounds and its sign-off; R3, E1 and E2 of run 5 give the ECO stage's own
-figures with both corners loaded, and the sign-off row sign-off's). Pictures: ``tile_final.png`` (tile run 3),
-``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 5, routed). The register file table of tile run 3 is
+figures with both corners loaded, and the sign-off row sign-off's), ``cluster_run6.rst`` (top run 6: the
+drain register's reset, the divider's clock buffer, wider hold margins, tree C8, routing R4, three ECO
+rounds, the third routed incrementally, and its sign-off; R4 to E2 of run 6 give the ECO stage's own
+figures, and the E3 row sign-off's). Pictures: ``tile_final.png`` (tile run 3),
+``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 6, routed). The register file table of tile run 3 is
 ``rf_table.rst``.
