@@ -232,3 +232,15 @@ both levels (56,960 scan flops in the top), the four-state reset run on the fina
 case C2 is gone from the layout), the SLVT share was 0.0% at both levels, the top's floorplan check and the
 register file table passed, and the tile's floorplan check failed on utilization as before (64.1% against
 64%).
+
+After the record
+----------------
+
+With ``signoff/pending`` rewritten for run 6, ``signoff run signoff/cluster.toml --only
+lock,rtl,electrical,slack,clocks`` on the same database gave rtl and electrical PASS and slack and clocks
+OPEN (their rows). The whole run was not repeated with the new rows.
+
+Next steps, not run: a hold round on E3's extracted parasitics, routed incrementally like E3; a level
+buffer beside the top-edge leaves in ``flow/cluster/tree_repair.tcl``, and leaves behind the flow's clock
+repeaters treated as far leaves there, which needs the top rebuilt from the tree; then ``make signoff`` from
+a clean checkout.
