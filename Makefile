@@ -68,12 +68,19 @@ ci: bench mutants coverage fma-test xcheck early check-floorplan-tile
 TILE_FINAL := $(FLOW_WORK_tile)/results/asap7/gup_tile/base
 CLUSTER_FINAL := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
 
+# The tile's sign-off runs beside the top's build, at TILE_SIGNOFF_JOBS jobs, with its report in
+# build/signoff-tile.log; a missing exit status counts as a failure.
+TILE_SIGNOFF_JOBS ?= 3
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views VIEW_STAGE=6_final
-	$(MAKE) cluster-final VIEW_STAGE=6_final
-	@failed=""; \
-	signoff run signoff/tile.toml -j $(JOBS) || failed="$$failed tile"; \
+	@failed=""; rm -f build/signoff-tile.rc; \
+	( signoff run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) > build/signoff-tile.log 2>&1; \
+		echo $$? > build/signoff-tile.rc ) & \
+	$(MAKE) cluster-final VIEW_STAGE=6_final || failed="$$failed cluster-build"; \
+	wait; cat build/signoff-tile.log; \
+	[ "$$(cat build/signoff-tile.rc 2>/dev/null)" = 0 ] || failed="$$failed tile"; \
+	case "$$failed" in *cluster-build*) echo "make signoff: failed:$$failed"; exit 1;; esac; \
 	signoff run signoff/cluster.toml -j $(JOBS) || failed="$$failed cluster"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

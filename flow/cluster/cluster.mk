@@ -11,7 +11,7 @@ cluster-floorplan: tile-views
 CLUSTER_TILE_GDS := $(FLOW_WORK_tile)/results/asap7/gup_tile/base/6_final.gds
 $(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE)))
 # Routing and the stages after it run at twelve threads; private keeps the earlier stages at their own count
-cluster-route cluster-eco cluster-eco2 cluster-eco3 cluster-final: private FLOW_CORES_cluster = 12
+cluster-route cluster-eco cluster-eco2 cluster-eco3 cluster-eco4 cluster-final: private FLOW_CORES_cluster = 12
 
 # Timing ECO on the routed top (flow/cluster/eco.tcl). The route stage's database is kept as
 # 5_route_routed.odb each time that stage changes, and the ECO reads that copy and writes 5_route.odb for the
@@ -23,7 +23,7 @@ CLUSTER_RESULTS := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
 # its route), so the hold margins cover that move.
 ECO1_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=25
 ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40
-.PHONY: cluster-eco cluster-eco2 cluster-eco3
+.PHONY: cluster-eco cluster-eco2 cluster-eco3 cluster-eco4
 cluster-eco: cluster-route
 	@stamp=$(FLOW_WORK_cluster)/hash/eco; \
 	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/route flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
@@ -79,7 +79,28 @@ cluster-eco3: cluster-eco2
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
 			&& echo $$new > $$stamp; \
 	fi
-$(eval $(call flow_stage,cluster,final,eco3,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
+# A fourth round on the third round's routed database (flow/cluster/eco_hold.tcl) with the parasitics that
+# the third round extracted after its route: in run 6 the third round's repair timed its moved clock pins
+# without their new wires and left hold at -11.0 ps at FF. Setup and hold are repaired and only the changed
+# nets are routed again; with nothing to repair the database passes through unrouted.
+ECO4_ARGS := ECO4_SETUP_MARGIN=5 ECO4_HOLD_MARGIN=10
+cluster-eco4: cluster-eco3
+	@stamp=$(FLOW_WORK_cluster)/hash/eco4; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl constraints/cluster_func.sdc) || exit 1; \
+	new=$$(printf '%s\n' "$$sums" $(ECO4_ARGS) | sha256sum | cut -c1-16); \
+	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+		echo "cluster eco4: inputs unchanged, kept"; \
+	else \
+		rm -f $$stamp; \
+		if ! cmp -s $(FLOW_WORK_cluster)/hash/eco3 $(FLOW_WORK_cluster)/hash/eco4_source; then \
+			cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_6_eco3.odb || exit 1; \
+			cp $(CLUSTER_RESULTS)/5_6_eco3_after.spef $(CLUSTER_RESULTS)/5_6_eco3.spef || exit 1; \
+			cp $(FLOW_WORK_cluster)/hash/eco3 $(FLOW_WORK_cluster)/hash/eco4_source; \
+		fi; \
+		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco4 $(ECO4_ARGS) \
+			&& echo $$new > $$stamp; \
+	fi
+$(eval $(call flow_stage,cluster,final,eco4,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))
 
 # Cluster views, one corner a session, from the final layout unless CLUSTER_VIEW_STAGE says otherwise
 CLUSTER_VIEWS_DIR ?= build/views-cluster

@@ -126,6 +126,79 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $rehung leaf buffers moved to a nearer level net"
 
+# Leaves still far from their level buffer get a level buffer of their own beside them
+# Sign-off of top run 6 read port register skew of 77.3 ps at SS: the u_pass stage-1 leaves at the top edge
+# (clkbuf_leaf_123 to 129) hung on level nets whose buffers stand 95 to 130 um away in the channel between
+# the tile columns, with no level buffer nearer, so the flow's repair put a wire repeater in front of them
+# and they clocked their registers 77 ps after the mean. Here the far leaves of each level net move to a new
+# buffer of the level buffer's own cell, placed at their centre and fed from the net that feeds the level
+# buffer, so they stay at the tree's depth and the long wire moves to the stronger net above.
+set far_groups {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {![dict exists $::level_nets [$net getName]]} {
+        continue
+    }
+    if {[cell_distance $inst [level_driver [$net getName]]] > $far_limit} {
+        dict lappend far_groups [$net getName] $inst
+    }
+}
+set count 0
+foreach name [dict keys $far_groups] {
+    set group [dict get $far_groups $name]
+    set driver [level_driver $name]
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $group {
+        lassign [$leaf getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+        continue
+    }
+    # A level buffer whose loads are all far moves to them instead
+    set loads 0
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == [llength $group]} {
+        $driver setLocation $x $y
+        puts [format "clock tree: %s moved %.0f um to its %d leaves" [$driver getName] \
+            [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $loads]
+        continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL"} {
+        error "clock tree: level buffer [$driver getName] has no input net"
+    }
+    incr count
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$count]
+    set far_net [odb::dbNet_create $block clknet_far_$count]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $far_net
+    foreach leaf $group {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $far_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %d leaves of %s (%.0f um from its buffer) on clkbuf_far_%d from %s" \
+        [llength $group] $name [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $count \
+        [$feed getName]]
+}
+puts "clock tree: $count level buffers added beside far leaves"
+
 # Bank clock buffers on the level net whose driver is nearest, placed at the bank's clock pin
 set count 0
 foreach entry $::bank_clock_pins {
