@@ -16,6 +16,7 @@ tile 1          GDS, sign-off   +76.9      0            +17.5       0         44
 tile 2          GDS, sign-off   +58.2      0            +17.3       0         0       4,593
 tile 3          GDS, sign-off   +25.0      0            +17.6       0         0       4,596
 tile 4          GDS, sign-off   +25.0      0            +17.6       0         0       4,596
+tile 5          GDS, sign-off   +25.0      0            +17.6       0         0       4,596
 top P1          placed          -480.1     -1,052,569   -0.1        n/a       n/a     n/a
 top P4          placed          -71.5      -372         +1.4        n/a       n/a     n/a
 top P6          placed          +6.8       0            -9.0        n/a       n/a     n/a
@@ -37,6 +38,9 @@ top 6 R4        detailed route  -32.4      -1,877.1     -46.9       0         0 
 top 6 E1        ECO             +10.9      0            -4.3        n/a       0       n/a
 top 6 E2        ECO             +17.2      0            +16.1       n/a       0       n/a
 top 6 E3        ECO, sign-off   +17.0      0            -11.0       n/a       0       8,148
+top 7 C9        clock tree      -5.4       -43.0        -129.7      n/a       n/a     n/a
+top 7 R5        detailed route  -61.9      -6,269.0     -138.9      0         0       n/a
+top 7 E1        ECO             +9.2       0            -0.1        n/a       0       n/a
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
@@ -47,6 +51,9 @@ and C7, routing R3, its two ECO rounds and its sign-off; R3, E1 and E2 of run 5 
 figures with both corners loaded, and the sign-off row sign-off's), ``cluster_run6.rst`` (top run 6: the
 drain register's reset, the divider's clock buffer, wider hold margins, tree C8, routing R4, three ECO
 rounds, the third routed incrementally, and its sign-off; R4 to E2 of run 6 give the ECO stage's own
-figures, and the E3 row sign-off's). Pictures: ``tile_final.png`` (tile run 3),
+figures, and the E3 row sign-off's), ``cluster_run7.rst`` (tile run 5, the tile rebuilt on a new machine
+with the files of tile run 4, and top run 7: level buffers beside far leaves in tree C9, routing R5 and the
+ECO rounds of ``make signoff``, the first run of that command; R5 and E1 of run 7 give the ECO stage's own
+figures). Pictures: ``tile_final.png`` (tile run 3),
 ``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 6, routed). The register file table of tile run 3 is
 ``rf_table.rst``.
