@@ -80,6 +80,13 @@ clock pin the third round moved), and port register skew is 77.3 ps at SS agains
 stage-1 registers at the top edge, whose level buffers stand 95 to 130 um away. Flat timing across the top
 and its tiles agrees with the top's own (hold -11.0 ps at FF on the same endpoint, setup +17.0 ps at SS).
 
+The flow now carries the fixes for both misses, and top run 7 is built with them (``runs/cluster_run7.rst``):
+the tree step gives the leaf buffers that stand more than 60 um from their level buffer, where no nearer
+level net can take them, a level buffer of their own beside them, fed from the net that feeds their level
+buffer, so that they keep the tree's depth; and a fourth ECO round repairs setup and hold on the third
+round's routed database with the parasitics that the third round extracted, and routes only the changed
+nets. Run 7 has not reached sign-off.
+
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
 called for a release synchronizer of ``clk`` on the divider's clear (``reset/rst_n: s_axi_aresetn to

@@ -17,11 +17,13 @@ the placed top in `runs/cluster_placed.png`.
 ## Targets and results
 
 The top's figures come from top run 6, built and signed off from the files of commit 70e69da (RTL of commit
-ad3f42c); the tile's come from tile run 4. Records are in `runs/`.
+ad3f42c); the tile's come from tile run 5, built and signed off from the files of commit 7f30a1d, whose tile
+inputs are those of tile run 4 (the figures are the same). Top run 7 (commit 7f30a1d) has not reached
+sign-off. Records are in `runs/`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile run 4 | closed |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 5 | closed |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: hold (2 endpoints) and port register skew open | top run 6 | open |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 4 | closed |
 | core clock, top | 1,111 ps at SS | setup +17.0 ps SS; hold -11.0 ps FF on 2 endpoints; flat with the tiles the same | top run 6 | open (hold) |
@@ -44,8 +46,9 @@ ad3f42c); the tile's come from tile run 4. Records are in `runs/`.
 
 ## What is closed and what is open
 
-The tile is signed off: `signoff run signoff/tile.toml` gave SIGNOFF PASS on tile run 4, rebuilt from an
-empty build folder with the committed files.
+The tile is signed off: `signoff run signoff/tile.toml` gave SIGNOFF PASS on tile run 5, rebuilt by
+`make signoff`'s tile stages from an empty build folder on a new machine, with the same figures as tile
+run 4.
 
 Both levels have a routed database and a GDS from committed scripts, and `signoff` has run in full on both
 in both modes (`func` and `shift`). Top run 6 rebuilt the top from synthesis on the RTL with the core's
@@ -60,11 +63,17 @@ lvs, grid, IR drop, gate-level simulation, structure, equivalence, bench, covera
 not signed off: hold misses by 11.0 ps at FF on two endpoints, scan inputs of registers whose clock pins the
 third round moved and whose new wires its hold repair did not see, and port register skew is 77.3 ps at SS
 against 55.6 ps, on the u_pass stage-1 registers at the top edge, whose level buffers stand 95 to 130 um away
-in the channel between the tile columns. The fixes are a hold round on the third round's extracted
-parasitics, and a level buffer beside the top-edge leaves in the tree step; neither has been run.
+in the channel between the tile columns. Both fixes are now in the flow: the tree step gives leaves far from their level
+buffer a level buffer of their own beside them (`flow/cluster/tree_repair.tcl`), and a fourth ECO round
+repairs setup and hold on the third round's extracted parasitics (`flow/cluster/eco_hold.tcl`). Top run 7
+is built with them by `make signoff`; at the time of this record it had passed its tree, routing and first
+ECO round (setup +9.2 ps at SS, hold -0.1 ps at FF in the round's own view) and had not reached sign-off,
+so the top's figures above are still run 6's (`runs/cluster_run7.rst`).
 
-Of the own checks (`make own-checks`) on run 6, flat timing passes at SS (between registers setup +17.0 ps and hold +10.5 ps) and fails at FF on the same hold miss as sign-off (-11.0 ps); the scan shift through every chain passes at both levels (56,960 scan flops in the top); the four-state reset run on the final netlist now passes, so the power-up fault of run 5 (review case C2) is gone from the layout too; the SLVT share (0.0% at both levels), the top's floorplan check and the register file table pass; and the routed tile fills 64.1% of its free core area against the 64% that its floorplan check allows. `make signoff` has not been run as one command from
-a clean checkout, though every stage of it has run from an empty build folder. `signoff/pending` lists every
+Of the own checks (`make own-checks`) on run 6, flat timing passes at SS (between registers setup +17.0 ps and hold +10.5 ps) and fails at FF on the same hold miss as sign-off (-11.0 ps); the scan shift through every chain passes at both levels (56,960 scan flops in the top); the four-state reset run on the final netlist now passes, so the power-up fault of run 5 (review case C2) is gone from the layout too; the SLVT share (0.0% at both levels), the top's floorplan check and the register file table pass; and the routed tile fills 64.1% of its free core area against the 64% that its floorplan check allows. `make signoff` ran as one command for the first time in run 7, in a build
+folder that started empty; it has not finished. On this machine the tile's stages took 75 minutes and the top's from synthesis
+through the first ECO round 169 minutes (each full detailed route about an hour), so the whole command runs
+longer than one working session here. `signoff/pending` lists every
 open item with its figure.
 
 RTL freeze is declared: the full pass has run at both levels. From here on an RTL change needs a reason from
@@ -88,7 +97,7 @@ four-state reset run, the tile's flow through placement, `signoff run --early` o
 synthesized top, and the floorplan and scan check of the placed tile.
 
 Other targets: `make generate` (ROM, seed tables and chunk list from the program in `model/`), `make
-vectors`, `make model` (Murphi models), `make lint`, `make tile-final`, `make cluster-place`, `make cluster-eco`, `make cluster-eco2`, `make cluster-eco3` and `make cluster-final` (flow
+vectors`, `make model` (Murphi models), `make lint`, `make tile-final`, `make cluster-place`, `make cluster-eco`, `make cluster-eco2`, `make cluster-eco3`, `make cluster-eco4` and `make cluster-final` (flow
 stages, redone when their inputs' content changes), `make signoff` (both levels to GDS, `signoff` and the
 project's own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`).
 `build/` holds every generated file.
