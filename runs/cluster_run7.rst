@@ -77,8 +77,8 @@ tile clock pins (ps)       372 to 414  244 to 260
 bank clock pins (ps)       596 to 685  366 to 449
 =========================  ==========  ==========
 
-The moved level buffer ``clkbuf_6_55`` left bank 8's buffer 166 um from its driver, and the tiles' clock
-pins spread by 42 ps at SS (25 ps in run 6).
+The banks' clock buffers hang 66 to 166 um from their level drivers (66 to 171 um in run 6), and the tiles'
+clock pins spread by 42 ps at SS (25 ps in run 6), after two of the changes fell on the tiles' tree.
 
 R5: routing
 -----------
