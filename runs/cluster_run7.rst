@@ -110,17 +110,25 @@ E2
 E2 found 208 pins over the slew limit at SS in E1's extracted view; ``repair_design`` resized 309 cells and
 inserted 353 buffers on 214 nets, and six drivers were sized up by hand in ``flow/cluster/eco_slew.tcl``
 (0 pins left over in its estimate). Setup repair reached +15.3 ps on 12 endpoints, and hold repair
-inserted 272 buffers on 6,958 endpoints to its margin of 35 ps. Its full detailed route was still running
-(second optimization pass, about 2,500 violations left after 50 minutes) when this record was written.
+inserted 272 buffers on 6,958 endpoints to its margin of 35 ps. Its full detailed route ended with no violation
+(720,838 um), and the stage's view after it:
+
+.. code-block:: text
+
+   eco: after
+   eco: setup slow 17.6 ps, TNS 0.0 ps
+   eco: hold fast 17.7 ps, TNS 0.0 ps
+   eco: hold slow 44.1 ps
+   eco: 1 pins over the slew limit at SS after the route
 
 State at this record
 --------------------
 
-``make signoff`` was still running, in E2's detailed route, so E3, E4, the final stage, the top's sign-off
+``make signoff`` was still running, at the start of E3, so E3, E4, the final stage, the top's sign-off
 and the own checks of run 7 have not run, and nothing in this record shows whether the two fixes close port
 register skew and hold. The top's figures in the README and ``signoff.csv`` stay those of run 6. Times on
 this machine, at the pinned thread counts: the tile's stages 83 minutes (stage stamps at 10:38 and 12:01); the tile's sign-off
 26 minutes beside the top's build; top synthesis through the tree 21 minutes; the route stage 68 minutes
-(its detailed route 58); E1 81 minutes (its detailed route 54); E2 more than 70. The first two ECO rounds each route the whole
+(its detailed route 58); E1 81 minutes (its detailed route 54); E2 about 100. The first two ECO rounds each route the whole
 top again, and are the largest part of the command's time; making them incremental, as E3 and E4 are, is
 the way to bring ``make signoff`` within one working session here.

@@ -67,12 +67,12 @@ in the channel between the tile columns. Both fixes are now in the flow: the tre
 buffer a level buffer of their own beside them (`flow/cluster/tree_repair.tcl`), and a fourth ECO round
 repairs setup and hold on the third round's extracted parasitics (`flow/cluster/eco_hold.tcl`). Top run 7
 is built with them by `make signoff`; at the time of this record it had passed its tree, routing and first
-ECO round (setup +9.2 ps at SS, hold -0.1 ps at FF in the round's own view) and had not reached sign-off,
+two ECO rounds (setup +17.6 ps at SS, hold +17.7 ps at FF in the second round's own view) and had not reached sign-off,
 so the top's figures above are still run 6's (`runs/cluster_run7.rst`).
 
 Of the own checks (`make own-checks`) on run 6, flat timing passes at SS (between registers setup +17.0 ps and hold +10.5 ps) and fails at FF on the same hold miss as sign-off (-11.0 ps); the scan shift through every chain passes at both levels (56,960 scan flops in the top); the four-state reset run on the final netlist now passes, so the power-up fault of run 5 (review case C2) is gone from the layout too; the SLVT share (0.0% at both levels), the top's floorplan check and the register file table pass; and the routed tile fills 64.1% of its free core area against the 64% that its floorplan check allows. `make signoff` ran as one command for the first time in run 7, in a build
 folder that started empty; it has not finished. On this machine the tile's stages took 83 minutes and the top's from synthesis
-through the first ECO round 170 minutes (each full detailed route about an hour), so the whole command runs
+through the first ECO round 170 minutes and E2 about 100 (each full detailed route about an hour), so the whole command runs
 longer than one working session here. `signoff/pending` lists every
 open item with its figure.
 
