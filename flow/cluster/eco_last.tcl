@@ -9,11 +9,16 @@
 # - clock pin slew 70.1 ps at TT (60 ps) at u_xbar/fifo_data[0][16], 79 um from its leaf buffer;
 # - slew at SS on two pins (387.9 and 351.0 ps) behind BUFx2 drivers whose nets E2's route lengthened.
 # The u_pass stage-1 leaves at the top edge are late in the same way, behind one repeater from a level net
-# 95 um away. This round hangs each port register whose clock arrives more than 40 ps from the mean on the
+# 95 um away. In run 7 the tree step had put those leaves behind level buffers of their own at the top edge
+# (far buffers, or a level buffer moved 126 um from its driver), and they stayed 35 to 52 ps late; the
+# drain_data leaves at the bottom edge hung again behind repeaters from level nets 170 um above them.
+# This round hangs each port register whose clock arrives more than 40 ps from the mean on the
 # nearest leaf buffer within 25 um whose output is within 20 ps of the mean; hangs each late leaf of port
-# registers that sits behind such repeaters on the level net itself, if that net's driver is at most 130 um
-# away (the repeater's input wire already runs that far), and removes
-# the repeaters left without a load; gives the port registers still late a leaf buffer of their own for each
+# registers that sits behind such repeaters, far buffers or a level buffer more than 100 um from its own
+# driver on the level net above them, if that net's driver is at most 150 um away (run 7's top-edge leaves:
+# 119 to 138 um); hangs each late leaf still left on the nearest level net within 60 um whose predicted
+# arrival lies near the mean (run 7's bottom-edge leaves: 8 to 35 um); removes
+# the repeaters and buffers left without a load; gives the port registers still late a leaf buffer of their own for each
 # nearest level net (at most 70 um) of the leaves near the mean; hangs each register more than 45 um from its leaf on the
 # nearest leaf within 40 um whose output arrives within 40 ps of its own, gives each driver of a pin over the slew
 # limit at SS the LVT cell of the same size or, if that is not enough, the smallest larger LVT cell that
@@ -212,8 +217,9 @@ foreach entry $port_clock_pins {
 }
 
 # Late leaves behind the flow's clock repeaters: a leaf of port registers whose output is more than 30 ps
-# after the mean and whose input comes through wire repeaters from a level net at most 130 um away is hung
-# on that level net itself, and repeaters left without a load are removed
+# after the mean and whose input comes through wire repeaters, far buffers or a level buffer that stands
+# more than 100 um from its own driver, from a level net at most 150 um away, is hung on that level net
+# itself, and the buffers left without a load are removed
 proc level_of_chain {leaf} {
     set chain {}
     set net [[$leaf findITerm A] getNet]
@@ -228,9 +234,13 @@ proc level_of_chain {leaf} {
             return ""
         }
         if {[regexp {^clkbuf_[0-9]+_} [$driver getName]]} {
-            return [list $net $driver $chain]
-        }
-        if {![string match wire* [$driver getName]]} {
+            # A level buffer that the tree step moved to its far leaves counts as a repeater of the net above
+            set above [leaf_of [$driver findITerm A]]
+            if {[llength $chain] || $above eq "" || ![regexp {^clkbuf_[0-9]+_} [$above getName]]
+                || [distance $driver $above] <= 100 * $::dbu} {
+                return [list $net $driver $chain]
+            }
+        } elseif {![string match wire* [$driver getName]] && ![string match clkbuf_far_* [$driver getName]]} {
             return ""
         }
         lappend chain $driver
@@ -241,6 +251,36 @@ set port_leaves {}
 foreach entry $port_clock_pins {
     dict set port_leaves [leaf_of [lindex $entry 1]] 1
 }
+# A late leaf is hung on another level net; the repeaters and far buffers of its old chain that are left
+# without a load are removed, and their nets with them
+proc rehang_leaf {leaf level_net chain} {
+    set input [$leaf findITerm A]
+    lappend ::touched_nets [$input getNet] $level_net
+    $input disconnect
+    $input connect $level_net
+    dict set ::rehung_leaves $leaf 1
+    foreach repeater $chain {
+        set output [[$repeater findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            lappend ::touched_nets [[$repeater findITerm A] getNet]
+            puts "eco3: [$repeater getName] removed"
+            set wire [$output getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            set ::touched_nets [lsearch -all -inline -exact -not $::touched_nets $output]
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $output
+        }
+    }
+}
+set rehung_leaves {}
 set rehung 0
 foreach leaf [dict keys $leaves] {
     if {[dict get $leaves $leaf] - $mean <= 30 || ![dict exists $port_leaves $leaf]} {
@@ -251,38 +291,74 @@ foreach leaf [dict keys $leaves] {
         continue
     }
     lassign $found level_net level_driver chain
-    if {[distance $leaf $level_driver] > 130 * $dbu} {
+    if {[distance $leaf $level_driver] > 150 * $dbu} {
         continue
     }
-    set input [$leaf findITerm A]
-    lappend touched_nets [$input getNet] $level_net
-    $input disconnect
-    $input connect $level_net
-    incr rehung
-    puts [format "eco3: %s (%.1f ps at its output) from repeater %s to %s, %.0f um from its driver" [$leaf getName] \
+    puts [format "eco3: %s (%.1f ps at its output) from %s to %s, %.0f um from its driver" [$leaf getName] \
         [dict get $leaves $leaf] [[lindex $chain 0] getName] [$level_net getName] \
         [expr {[distance $leaf $level_driver] / double($dbu)}]]
-    foreach repeater $chain {
-        set output [[$repeater findITerm Y] getNet]
-        set loads 0
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        if {$loads == 0} {
-            lappend touched_nets [[$repeater findITerm A] getNet]
-            puts "eco3: repeater [$repeater getName] removed"
-            set wire [$output getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            odb::dbInst_destroy $repeater
-            odb::dbNet_destroy $output
+    rehang_leaf $leaf $level_net $chain
+    incr rehung
+}
+puts "eco3: $rehung late leaf buffers hung on their level net"
+
+# Late leaves of port registers whose level net is further away (run 7: the drain_data leaves at the bottom
+# edge, 170 um below their level buffers) are hung on the nearest level net of the register tree within
+# 60 um whose predicted arrival at the leaf's output lies between 45 ps before and 15 ps after the mean.
+# The prediction is the level buffer's output arrival, 3 ps and 0.3 ps a micron of wire to the leaf, and
+# the leaf's own delay (at most 42 ps, its delay behind a well-driven input); E2's leaves at 40 to 60 um
+# from their level buffer had 5 to 31 ps of wire.
+set level_drivers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_[0-9]+_.*_clk_regs$} [$inst getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            dict set level_drivers $inst [arrival [get_pins [$inst getName]/Y]]
         }
     }
 }
-puts "eco3: $rehung late leaf buffers hung on their level net"
+set refed 0
+foreach leaf [dict keys $leaves] {
+    if {[dict get $leaves $leaf] - $mean <= 30 || ![dict exists $port_leaves $leaf]} {
+        continue
+    }
+    if {[dict exists $rehung_leaves $leaf]} {
+        continue
+    }
+    set source [leaf_of [$leaf findITerm A]]
+    set own [expr {min(42.0, [dict get $leaves $leaf] - [arrival [get_pins [$leaf getName]/A]])}]
+    set best ""
+    foreach driver [dict keys $level_drivers] {
+        set d [expr {[distance $leaf $driver] / double($dbu)}]
+        if {$d > 60} {
+            continue
+        }
+        set predicted [expr {[dict get $level_drivers $driver] + 3 + 0.3 * $d + $own}]
+        if {$predicted < $mean - 45 || $predicted > $mean + 15} {
+            continue
+        }
+        if {$best eq "" || $d < [lindex $best 1]} {
+            set best [list $driver $d $predicted]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco3: %s (%.1f ps at its output): no level net within 60 um near the mean" [$leaf getName] \
+            [dict get $leaves $leaf]]
+        continue
+    }
+    lassign $best driver d predicted
+    set chain {}
+    set found [level_of_chain $leaf]
+    if {$found ne ""} {
+        set chain [lindex $found 2]
+    }
+    set level_net [[$driver findITerm Y] getNet]
+    puts [format "eco3: %s (%.1f ps at its output) from %s to %s, %.0f um from its driver, %.1f ps predicted" \
+        [$leaf getName] [dict get $leaves $leaf] [$source getName] [$level_net getName] $d $predicted]
+    rehang_leaf $leaf $level_net $chain
+    incr refed
+}
+puts "eco3: $refed late leaf buffers hung on a nearer level net"
 
 # Port registers still late get a leaf buffer of their own for each level net, at their centre, on the
 # level net nearest to them (at most 70 um) among those that feed a leaf near the mean
