@@ -234,4 +234,7 @@ channels of B3 (routing and drc pass) and gate-level simulation of the final net
 and the four-state run on the fix found C2. Top run 6 is built from the RTL with both changes: its
 crossings check passes (C1), and the four-state reset run on its final netlist passes (C2). Flat timing of
 the top with its tiles and the scan shift and four-state runs on the top's final netlist are the project's
-own checks; their results are in ``runs/cluster_run6.rst`` and the open ones in ``signoff/pending``.
+own checks; their results are in ``runs/cluster_run6.rst`` and ``runs/cluster_run7.rst``, and the open
+ones in ``signoff/pending``. Top run 7, built by ``make signoff`` from the same RTL, passes crossings and
+gate-level simulation in its sign-off as well; the own checks of run 7 were still running at the time of this
+record.

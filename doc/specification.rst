@@ -80,12 +80,18 @@ clock pin the third round moved), and port register skew is 77.3 ps at SS agains
 stage-1 registers at the top edge, whose level buffers stand 95 to 130 um away. Flat timing across the top
 and its tiles agrees with the top's own (hold -11.0 ps at FF on the same endpoint, setup +17.0 ps at SS).
 
-The flow now carries the fixes for both misses, and top run 7 is built with them (``runs/cluster_run7.rst``):
-the tree step gives the leaf buffers that stand more than 60 um from their level buffer, where no nearer
-level net can take them, a level buffer of their own beside them, fed from the net that feeds their level
-buffer, so that they keep the tree's depth; and a fourth ECO round repairs setup and hold on the third
-round's routed database with the parasitics that the third round extracted, and routes only the changed
-nets. Run 7 has not reached sign-off.
+Top run 7 carries the fixes for both misses (``runs/cluster_run7.rst``): the tree step gives the leaf
+buffers that stand more than 60 um from their level buffer, where no nearer level net can take them, a
+level buffer of their own beside them, fed from the net that feeds their level buffer; the third ECO round
+also hangs late port-register leaves behind far or moved level buffers on the level net above them (up to
+150 um), and late leaves with no near level net on the nearest level net within 60 um whose predicted
+arrival lies near the mean; and a fourth ECO round repairs setup and hold on the third round's routed
+database with the parasitics that the third round extracted, and routes only the changed nets. Sign-off of
+run 7 meets hold (+7.7 ps at FF) and setup (+9.6 ps at SS) at every corner. Port register skew is still
+open (91.4 ps at SS, 34 of 998 port registers over): the drain_data registers are now on time, and the late
+ones are the u_pass group-2 registers at the top edge, 95 to 140 um above the level buffers of their quarter
+of the tree. Clock pin slew at TT (60.8 ps on 3 pins, on the leaf that the third round gave 59 port
+registers) and slew at SS (328.7 ps on one scan input) are new misses of run 7.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2

@@ -5,7 +5,10 @@ Run 7 is the first run of ``make signoff`` as one command in a build folder that
 files of commit 7f30a1d (RTL unchanged since commit ad3f42c). The build folder was empty at the start of
 this machine's session; the tile's two stages (``make tile-final`` and ``make tile-views``) were started
 first with the same files, and ``make signoff`` then found their stamps unchanged, built the top from
-synthesis, signed off the tile beside the top's build and signed off the top. Flow stages ran at the thread
+synthesis, signed off the tile beside the top's build and signed off the top. The command ran over two
+working sessions: it stopped with the first one during E3, was started again in the second from its stage
+stamps (E3's first attempt, whose closing report stopped after its route), and again after E3 was changed
+(commit 624880c). Flow stages ran at the thread
 counts of ``flow/flow.mk``. Slack figures before the final stage come from
 ``flow/cluster/corner_check.tcl`` (one corner loaded a session) or, where named, from an ECO stage's own
 report with both corners loaded.
@@ -121,14 +124,164 @@ inserted 272 buffers on 6,958 endpoints to its margin of 35 ps. Its full detaile
    eco: hold slow 44.1 ps
    eco: 1 pins over the slew limit at SS after the route
 
-State at this record
---------------------
+E3, first attempt (flow of commit 7f30a1d)
+------------------------------------------
 
-``make signoff`` was still running, at the start of E3, so E3, E4, the final stage, the top's sign-off
-and the own checks of run 7 have not run, and nothing in this record shows whether the two fixes close port
-register skew and hold. The top's figures in the README and ``signoff.csv`` stay those of run 6. Times on
-this machine, at the pinned thread counts: the tile's stages 83 minutes (stage stamps at 10:38 and 12:01); the tile's sign-off
-26 minutes beside the top's build; top synthesis through the tree 21 minutes; the route stage 68 minutes
-(its detailed route 58); E1 81 minutes (its detailed route 54); E2 about 100. The first two ECO rounds each route the whole
-top again, and are the largest part of the command's time; making them incremental, as E3 and E4 are, is
-the way to bring ``make signoff`` within one working session here.
+The third round, as written for run 6, found run 7's late port registers in other places than run 6's:
+
+.. code-block:: text
+
+   eco3: 998 port registers of the register tree, mean clock arrival 507.1 ps at SS
+   eco3: 3 late leaf buffers hung on their level net
+   eco3: port register u_fabric/drain_data\[188\]$_SDFFE_PN0P_ at 690.7 ps: no level net within 70 um
+   eco3: port register u_pass/group2_stage1\[61\]$_DFF_P_ at 560.4 ps: no level net within 70 um
+   eco3: after the clock moves: port registers' clock +183.6 ps from the first mean at worst (u_fabric/drain_data\[188\]$_SDFFE_PN0P_), 109 over 40 ps
+   eco3: after: setup 13.0 ps at SS, hold -21.1 ps at FF, hold -7.0 ps at SS
+   eco3: after the route: port registers' clock +184.6 ps from the first mean at worst (u_fabric/drain_data\[188\]$_SDFFE_PN0P_), 143 over 40 ps
+
+A scratch OpenSTA reading on E2's database and parasitics (not a project check) traced the two late groups:
+
+- The drain_data leaves at the bottom edge (``clkbuf_leaf_602``, ``603``, ``641``, ``648`` to ``650``, at
+  y = 4 to 75 um) hang behind two BUFx24 repeaters on level nets whose buffers stand at y = 282 um, 160 to
+  175 um away; a leaf's output read 627 to 690 ps. Level nets of the bottom half (``clknet_6_17``,
+  ``6_2``, ``6_8``) have their buffers 8 to 35 um from those leaves, with outputs at 418 to 432 ps.
+  The round's rule for repeaters stopped at 130 um, and its rule for new leaf buffers only took level nets
+  whose own leaves were within 20 ps of the mean, which the bottom half's (456 to 480 ps) are not.
+- The u_pass stage-1 and stage-2 leaves at the top edge (``clkbuf_leaf_123`` to ``140``, 541 to 559 ps)
+  hang behind the tree step's far buffers ``clkbuf_far_4`` and ``clkbuf_far_11``, or behind
+  ``clkbuf_6_59``, a level buffer that the tree step moved 126 um from its driver. The wire into the far
+  buffer (28 ps over 120 um) and out of it kept them 35 to 52 ps late, which no rule of the round covered.
+
+The round's closing report then stopped on the line after the route's last report (``invalid command name
+"RL"``): the script had been edited on disk while the round was running. The stage wrote no stamp, and
+the edited script is the one the next attempt ran. The stage's log was overwritten by that attempt; the
+figures above are as read from it before.
+
+Changes for the second attempt (commit 624880c, ``flow/cluster/eco_last.tcl``):
+
+- the repeater rule also takes far buffers and a level buffer more than 100 um from its own driver as
+  repeaters, up to 150 um from the level net's driver (the top-edge leaves: 119 to 138 um);
+- a late leaf of port registers that is left gets the nearest level net of the register tree within 60 um
+  whose predicted arrival at the leaf's output lies between 45 ps before and 15 ps after the mean (the
+  level buffer's output, 3 ps and 0.3 ps a micron of wire, the leaf's own delay up to 42 ps);
+- buffers of the old chain left without a load are removed.
+
+A scratch reading of the changed moves on E2's database, with every net estimated from placement (not a
+project check, and the moved nets have no routed wire yet), put the port registers within +39.1 and -21.8 ps of
+their new mean, against +185.7 and -24.4 ps for E2 read the same way; it read setup -59.0 ps at SS and hold
+-54.1 ps at FF ahead of the round's repair, against -1.7 and +11.1 ps for E2.
+
+E3, second attempt (commit 624880c)
+-----------------------------------
+
+.. code-block:: text
+
+   eco3: 998 port registers of the register tree, mean clock arrival 507.1 ps at SS
+   eco3: clkbuf_6_59__f_clk_regs removed
+   eco3: 14 late leaf buffers hung on their level net
+   eco3: wire12179 removed
+   eco3: wire12181 removed
+   eco3: 6 late leaf buffers hung on a nearer level net
+   eco3: 68 port registers moved to a leaf near the mean
+   eco3: after repair: setup 16.8 ps at SS, hold 10.1 ps at FF, hold 28.4 ps at SS
+   eco3: 46 cells added or resized
+   eco3: wires of 89 nets removed
+   eco3: after: setup 9.6 ps at SS, hold -16.8 ps at FF, hold -1.9 ps at SS
+   eco3: after the route: port registers' clock +84.5 ps from the first mean at worst (u_pass/group2_stage1\[13\]$_DFF_P_), 54 over 40 ps
+   eco3: 1 pins over the slew limit at SS after the route
+
+The detailed route of the 89 nets ended with no violation after 44 minutes. A scratch OpenSTA reading of
+the routed round with its extracted parasitics at SS (not a project check) gave:
+
+- The drain_data registers are on time: 458.0 to 520.8 ps, against 627 to 691 ps before the round.
+- The u_pass stage-1 and stage-2 registers of group 2 (170, at the top edge) read 534.1 to 591.6 ps
+  (median 538.4). The leaves moved to the level-5 nets ``clknet_5_23`` and ``clknet_5_29`` read 475 to
+  488 ps at their inputs: the BUFx8 level buffers now drive 7 and 9 loads over 120 to 138 um, 60 to 70 ps
+  of wire, so the move gained 10 to 15 ps where the prediction had 40 to 50.
+- ``clkbuf_leaf_127`` to ``129``, which the repeater rule (in the round since run 6) moved from the
+  BUFx24 repeater ``wire12185`` onto ``clknet_6_47`` 126 um away, read 590 ps at their outputs, 5 ps later
+  than before; their registers are the latest port registers (+84.5 ps).
+
+The top edge is 95 to 140 um above the level buffers of its quarter of the tree, and every rule of the
+round that hangs a leaf there on an existing net pays 55 to 70 ps of wire from a BUFx8 or BUFx12. What is
+needed there is a driver that reaches the edge early: a tree whose level buffers for the top-edge leaves
+stand at the edge and are fed on a strong trunk, built at the tree step and judged after a route. That was
+not tried in this run.
+
+E4
+--
+
+The fourth round read E3's routed database with E3's extracted parasitics:
+
+.. code-block:: text
+
+   eco4: before: setup 9.6 ps at SS, 206.9 ps at FF; hold -16.8 ps at FF, -1.9 ps at SS
+   eco4: after repair: setup 9.6 ps at SS, 206.9 ps at FF; hold 10.1 ps at FF, 35.4 ps at SS
+   eco4: 83 cells added or resized
+   eco4: wires of 0 nets removed
+   eco4: after: setup 9.6 ps at SS, 206.3 ps at FF; hold 7.7 ps at FF, 35.2 ps at SS
+
+Hold repair inserted 83 BUFx2 cells. The detailed route ended with no violation after 46 minutes (720,397
+um). The round found no wire to remove on the nets of its new cells (``wires of 0 nets removed``), where
+E3 removed 89: the router connected the new cells among the existing wires, and whether any old wire was
+left dangling is for sign-off's routing, drc and lvs checks to show. The cause was not looked into in this
+run; it is listed as a weakness.
+
+Final stage and sign-off
+------------------------
+
+``make signoff`` had stopped at the end of the last session in E3's first attempt, and was started again in
+this one on commit 624880c; its stamps kept every stage up to E2 and the tile's, re-ran the tile's sign-off
+beside the top (``SIGNOFF PASS tile: 27 passed``, the same figures) and built E3, E4 and the final stage.
+``signoff run signoff/cluster.toml -j 10`` on the final database (started at 20:32):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 707 s
+           fail slew/func/SS: 1 pins over; worst g_tile[5].u_station/bus_out_data[24]$_DFF_P_/SI 0.3287 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst g_tile[5].u_station/bus_out_data[24]$_DFF_P_/SI 0.3287 ns (at most 0.32)
+   FAIL  slack        48 of 49 items passed, 717 s
+           fail pending/*: nothing fails under the pending row cluster:slack: remove the row
+   OPEN  clocks       11 of 16 items passed, 1636 s
+           fail port_skew/func/SS/clk: 0.091359 ns (at most 0.05555), u_pass/group2_stage1[13]$_DFF_P_/CLK at 0.5611, mean 0.4697; 34 of 998 port registers over
+           fail slew/func/TT: 60.834 ps (at most 60), u_fabric/drain_data[202]$_SDFFE_PN0P_/CLK; 3 of 7963 pins over
+           fail port_skew/func/TT/clk: 0.077583 ns (at most 0.05555), u_pass/group2_stage1[13]$_DFF_P_/CLK at 0.4366, mean 0.359; 34 of 998 port registers over
+           fail port_skew/func/FF/clk: 0.071257 ns (at most 0.05555), u_pass/group2_stage1[13]$_DFF_P_/CLK at 0.3671, mean 0.2958; 34 of 998 port registers over
+
+Every other check that ran passed: lock, size, structure, design, crossings, equiv, grid, parasitics,
+corners, placement, bench, coverage, macros, gatesim, rtl, lvs, exceptions, constrained, sdc, power, ir,
+routing, mutants and drc (5,673 s; on 429 of the die's 2,142 windows, with 255,734 markers in 21 rules
+that stock blocks break too, which the check does not judge), and levels, goals and record (within 2% of
+``runs/signoff.csv``, which still holds run 6's figures). The run took 94 minutes, drc the longest.
+``SIGNOFF FAIL cluster (not signed off): 27 passed; failed: slack, electrical; open: clocks``, with the
+figures ``synth_cells=42749 cell_area_um2=8159.4 wire_length_um=7.204e+05 power_mw=229.81
+setup_slack_ns=0.009646 hold_slack_ns=0.007653 timed_endpoints=35740``.
+
+Worst slack of sign-off's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   SS      +9.6        +35.2
+func   TT      +151.8      +19.1
+func   FF      +205.9      +7.7
+shift  SS      +377.5      +35.2
+shift  TT      +574.1      +19.1
+shift  FF      +682.5      +7.7
+=====  ======  ==========  =========
+
+What the run settles and what it leaves:
+
+- Hold is met at every corner (+7.7 ps at FF, from -11.0 ps in run 6): the fourth round, on the third
+  round's extracted parasitics, closed the miss that run 6's third round left. The slack check fails only
+  because the pending row for it is still listed, which sign-off asks to remove.
+- Port register skew is still open, and worse at its worst than run 6 (91.4 ps at SS, from 77.3 ps), though
+  on fewer registers (34 of 998, from 85). The drain_data registers are on time; the late ones are the
+  u_pass group-2 registers at the top edge, as traced in E3's second attempt.
+- Two new misses: clock pin slew at TT (60.8 ps on 3 pins, drain_data registers on ``clkbuf_port_1``, the one BUFx12
+  leaf that E3's rule for still-late port registers gave 59 registers; run 6's had 14) and slew at SS on one scan input (328.7 ps), which E3's sizing did not clear.
+
+Own checks (``make own-checks``, started by ``make signoff`` after the top's sign-off): at the time of
+this record flat timing at SS had reported (``flat_sta: slow tiles 12, between registers: setup WNS 9.6
+ps hold WNS 35.2 ps``, ``flat_sta: PASS``), and flat timing at FF and the other own checks were still
+running.

@@ -42,6 +42,9 @@ top 7 C9        clock tree      -5.4       -43.0        -129.7      n/a       n/
 top 7 R5        detailed route  -61.9      -6,269.0     -138.9      0         0       n/a
 top 7 E1        ECO             +9.2       0            -0.1        n/a       0       n/a
 top 7 E2        ECO             +17.6      0            +17.7       n/a       0       n/a
+top 7 E3a       ECO             +13.0      0            -21.1       n/a       0       n/a
+top 7 E3        ECO             +9.6       0            -16.8       n/a       0       n/a
+top 7 E4        ECO, sign-off   +9.6       0            +7.7        n/a       0       8,159
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
@@ -54,7 +57,8 @@ drain register's reset, the divider's clock buffer, wider hold margins, tree C8,
 rounds, the third routed incrementally, and its sign-off; R4 to E2 of run 6 give the ECO stage's own
 figures, and the E3 row sign-off's), ``cluster_run7.rst`` (tile run 5, the tile rebuilt on a new machine
 with the files of tile run 4, and top run 7: level buffers beside far leaves in tree C9, routing R5 and the
-ECO rounds of ``make signoff``, the first run of that command; R5 to E2 of run 7 give the ECO stage's own
-figures). Pictures: ``tile_final.png`` (tile run 3),
-``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 6, routed). The register file table of tile run 3 is
+ECO rounds of ``make signoff``, the first run of that command; E3a is the third round's first attempt,
+whose closing report stopped after its route, and E3 the changed round of commit 624880c; R5 to E3 of run 7
+give the ECO stage's own figures, and the E4 row sign-off's). Pictures: ``tile_final.png`` (tile run 3),
+``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 7, routed). The register file table of tile run 3 is
 ``rf_table.rst``.

@@ -10,36 +10,37 @@ hardened in two levels, `tile` (`gup_tile`) and `cluster` (`gup_cluster`), on AS
 
 <img src="runs/cluster_final.png" width="360" alt="Routed top: 4 x 3 tiles above the nine banks">
 
-The picture shows the routed top (run 6, after its third ECO round): the tile array above the banks, the
+The picture shows the routed top (run 7, after its fourth ECO round): the tile array above the banks, the
 scheduler and crossbar between the bank groups, and the pins. The routed tile is in `runs/tile_final.png`,
 the placed top in `runs/cluster_placed.png`.
 
 ## Targets and results
 
-The top's figures come from top run 6, built and signed off from the files of commit 70e69da (RTL of commit
-ad3f42c); the tile's come from tile run 5, built and signed off from the files of commit 7f30a1d, whose tile
-inputs are those of tile run 4 (the figures are the same). Top run 7 (commit 7f30a1d) has not reached
-sign-off. Records are in `runs/`.
+The top's figures come from top run 7: its stages through the second ECO round were built from the files of
+commit 7f30a1d, and its third and fourth ECO rounds, final stage and sign-off from those of commit 624880c
+(RTL of commit ad3f42c). The tile's come from tile run 5, built from the files of commit 7f30a1d (tile inputs
+as in tile run 4, same figures) and signed off again by the same `make signoff` with the same figures.
+Records are in `runs/`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 5 | closed |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: hold (2 endpoints) and port register skew open | top run 6 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: port register skew, clock pin slew (3 pins) and slew (1 pin) open | top run 7 | open |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 4 | closed |
-| core clock, top | 1,111 ps at SS | setup +17.0 ps SS; hold -11.0 ps FF on 2 endpoints; flat with the tiles the same | top run 6 | open (hold) |
+| core clock, top | 1,111 ps at SS | setup +9.6 ps SS, hold +7.7 ps FF (sign-off); flat with the tiles at SS the same (between registers setup +9.6 ps, hold +35.2 ps) | top run 7 | met in sign-off |
 | longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,091 | workload bench, ad3f42c | met |
 | tile count | 12 to 16, nearest 447,000 cells | 12 tiles, 468,965 placed cells (12 x 33,457 + 67,481) | tile run 4, top run 6 | met |
 | tile cells | 27,000 planned, at most 81,000 synthesized | 32,469 synthesized, 33,457 routed | tile run 4 | met the bar |
 | top's own cells | 15,000 planned, at most 45,000 synthesized | 42,749 (38,032 without buffers and ties) | top run 6 | met the bar |
 | tile utilization | square, 58% at the start | 58% start; routed 64.1% of the free core area (own check's bound 64%) | tile run 4 | start met, own bound missed |
 | channels between tiles | at most 12 um | 11.95 um | top run 6 | met |
-| slew at SS | 320 ps | top: no pin over (2 in E2 of run 6) | top run 6 | met |
-| port register skew | 55.6 ps | top: 77.3 ps at SS, 85 of 998 port registers over (175.9 ps in E2 of run 6) | top run 6 | open |
-| clock pin slew | 60 ps at TT | top: no pin over (70.1 ps in E2 of run 6) | top run 6 | met |
+| slew at SS | 320 ps | top: 328.7 ps on 1 pin (a scan input) | top run 7 | open |
+| port register skew | 55.6 ps | top: 91.4 ps at SS, 34 of 998 port registers over (run 6: 77.3 ps, 85 over) | top run 7 | open |
+| clock pin slew | 60 ps at TT | top: 60.8 ps on 3 of 7,963 pins | top run 7 | open |
 | SLVT share | at most 35% | tile 0.0%, top 0.0% | tile run 4, top run 6 | met |
-| static IR drop | tile 1%, top 2% | tile 0.29%; top VSS 1.735%, VDD 1.653% | tile run 4, top run 6 | met |
+| static IR drop | tile 1%, top 2% | tile 0.29%; top VSS 1.73%, VDD 1.65% | tile run 4, top run 7 | met |
 | tile mutants | 85% of 30 | 90% (27 of 30) | tile run 4 | met |
-| top mutants | 85% of 30 | 93.3% (28 of 30), control 80% | top run 6 sign-off | met |
+| top mutants | 85% of 30 | 93.3% (28 of 30), control 80% | top run 7 sign-off | met |
 | tile coverage | 90% of lines and branches | 94.2% and 93.6% | tile run 3 | met |
 | top coverage | 90% of lines and branches | 95.6% and 93.7% | top run 6 sign-off | met |
 | register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 3 | `runs/rf_table.rst` |
@@ -51,30 +52,39 @@ The tile is signed off: `signoff run signoff/tile.toml` gave SIGNOFF PASS on til
 run 4.
 
 Both levels have a routed database and a GDS from committed scripts, and `signoff` has run in full on both
-in both modes (`func` and `shift`). Top run 6 rebuilt the top from synthesis on the RTL with the core's
-power-up release and a reset on the drain output register, with one clock buffer between the clock port
-and the AXI divider's branch, and with wider hold margins in the two ECO rounds (hold after the second
-round's route +16.1 ps at FF, from -15.0 ps in run 5). Checks on its second round found port register skew
-(175.9 ps) and one clock pin's slew, both from leaf buffers that the tree builder hung far from their level
-nets, and two slew pins; a third ECO round on the routed database (`flow/cluster/eco_last.tcl`) moved
-those registers' clock pins, sized the two drivers and routed only the changed nets. Sign-off of run 6 passes
-the RTL comparison, the clock tree structure, slew, clock pin slew, crossings, placement, routing, drc,
-lvs, grid, IR drop, gate-level simulation, structure, equivalence, bench, coverage, mutants and power. It is
-not signed off: hold misses by 11.0 ps at FF on two endpoints, scan inputs of registers whose clock pins the
-third round moved and whose new wires its hold repair did not see, and port register skew is 77.3 ps at SS
-against 55.6 ps, on the u_pass stage-1 registers at the top edge, whose level buffers stand 95 to 130 um away
-in the channel between the tile columns. Both fixes are now in the flow: the tree step gives leaves far from their level
-buffer a level buffer of their own beside them (`flow/cluster/tree_repair.tcl`), and a fourth ECO round
-repairs setup and hold on the third round's extracted parasitics (`flow/cluster/eco_hold.tcl`). Top run 7
-is built with them by `make signoff`; at the time of this record it had passed its tree, routing and first
-two ECO rounds (setup +17.6 ps at SS, hold +17.7 ps at FF in the second round's own view) and had not reached sign-off,
-so the top's figures above are still run 6's (`runs/cluster_run7.rst`).
+in both modes (`func` and `shift`). Top run 7 is the first run of `make signoff` as one command from an
+empty build folder; the command ran over two working sessions here, resuming from its stage stamps, and
+was started again once after the third ECO round was changed (`runs/cluster_run7.rst`). Its tree gives
+leaves far from their level buffer a level buffer of their own (`flow/cluster/tree_repair.tcl`), its third
+ECO round (`flow/cluster/eco_last.tcl`) moves late port registers' leaves onto earlier level nets, and a
+fourth round (`flow/cluster/eco_hold.tcl`) repairs setup and hold on the third round's extracted
+parasitics.
 
-Of the own checks (`make own-checks`) on run 6, flat timing passes at SS (between registers setup +17.0 ps and hold +10.5 ps) and fails at FF on the same hold miss as sign-off (-11.0 ps); the scan shift through every chain passes at both levels (56,960 scan flops in the top); the four-state reset run on the final netlist now passes, so the power-up fault of run 5 (review case C2) is gone from the layout too; the SLVT share (0.0% at both levels), the top's floorplan check and the register file table pass; and the routed tile fills 64.1% of its free core area against the 64% that its floorplan check allows. `make signoff` ran as one command for the first time in run 7, in a build
-folder that started empty; it has not finished. On this machine the tile's stages took 83 minutes and the top's from synthesis
-through the first ECO round 170 minutes and E2 about 100 (each full detailed route about an hour), so the whole command runs
-longer than one working session here. `signoff/pending` lists every
-open item with its figure.
+Sign-off of run 7 meets setup and hold at every corner in both modes (setup +9.6 ps at SS, hold +7.7 ps at
+FF; run 6 missed hold by 11.0 ps), and passes the RTL comparison, crossings, placement, routing, drc (on 429 of the die's 2,142 windows), lvs,
+grid, IR drop, gate-level simulation, structure, equivalence, bench, coverage, mutants and power. It is not
+signed off, on three items (its slack check also failed, only because the pending row for run 6's hold
+miss was still listed; that row is removed):
+
+- Port register skew is 91.4 ps at SS against 55.6 ps (34 of 998 port registers over; run 6: 77.3 ps, 85
+  over). The drain_data registers of run 6's miss are now on time; the late ones are the u_pass group-2
+  registers at the top edge, which stands 95 to 140 um above the level buffers of its quarter of the tree.
+  Neither the tree step's far buffers nor the third round's moves onto level nets 120 to 138 um away brought
+  them in; a tree with level buffers at the top edge on a strong trunk is the next step, and has not been
+  tried.
+- Clock pin slew at TT is 60.8 ps against 60 ps on 3 pins, on the one leaf buffer that the third round
+  gave 59 late port registers.
+- Slew at SS is 328.7 ps against 320 ps on one scan input, whose driver the third round sized one step.
+
+The own checks (`make own-checks`) of run 7 were running at the time of this record: flat timing of the
+top with its tiles passes at SS (between registers setup +9.6 ps and hold +35.2 ps, the same as the top's own
+sign-off); flat timing at FF, the scan shift, the four-state reset run, the SLVT share, the floorplan checks
+and the register file table of run 7 had not yet reported, and their figures in the table above are those
+of run 6 and tile run 4 (`runs/cluster_run6.rst`). The routed tile fills 64.1% of its free core area against
+the 64% that its floorplan check allows (tile run 5, as tile run 4). On this machine the tile's stages take 83 minutes, the top's from synthesis through the
+first ECO round about 170, the second round about 100, the third and fourth about 65 and 50, and the top's
+sign-off about 95 (each full detailed route about an hour), so the whole command runs longer than one
+working session here. `signoff/pending` lists every open item with its figure.
 
 RTL freeze is declared: the full pass has run at both levels. From here on an RTL change needs a reason from
 a report, a review or a failing test; the three made since (the divider's release synchronizer, the core's
