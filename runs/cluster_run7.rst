@@ -282,6 +282,12 @@ What the run settles and what it leaves:
   leaf that E3's rule for still-late port registers gave 59 registers; run 6's had 14) and slew at SS on one scan input (328.7 ps), which E3's sizing did not clear.
 
 Own checks (``make own-checks``, started by ``make signoff`` after the top's sign-off): at the time of
-this record flat timing at SS had reported (``flat_sta: slow tiles 12, between registers: setup WNS 9.6
-ps hold WNS 35.2 ps``, ``flat_sta: PASS``), and flat timing at FF and the other own checks were still
-running.
+this record flat timing had reported at both corners, and the other own checks were still running:
+
+.. code-block:: text
+
+   flat_sta: slow tiles 12, between registers: setup WNS 9.6 ps hold WNS 35.2 ps
+   flat_sta: PASS
+   flat_sta: fast tiles 12, ports included: setup WNS 196.5 ps hold WNS 7.7 ps (not judged)
+   flat_sta: fast tiles 12, between registers: setup WNS 332.3 ps hold WNS 7.7 ps
+   flat_sta: PASS
