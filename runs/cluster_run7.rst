@@ -282,7 +282,8 @@ What the run settles and what it leaves:
   leaf that E3's rule for still-late port registers gave 59 registers; run 6's had 14) and slew at SS on one scan input (328.7 ps), which E3's sizing did not clear.
 
 Own checks (``make own-checks``, started by ``make signoff`` after the top's sign-off): at the time of
-this record flat timing had reported at both corners, and the other own checks were still running:
+this record flat timing and the scan shift had reported, and the four-state reset run, the SLVT share,
+the floorplan checks and the register file table were still running:
 
 .. code-block:: text
 
@@ -291,3 +292,5 @@ this record flat timing had reported at both corners, and the other own checks w
    flat_sta: fast tiles 12, ports included: setup WNS 196.5 ps hold WNS 7.7 ps (not judged)
    flat_sta: fast tiles 12, between registers: setup WNS 332.3 ps hold WNS 7.7 ps
    flat_sta: PASS
+   scan_shift tile: PASS, 4084 scan flops on every chain
+   scan_shift cluster: PASS, 56960 scan flops on every chain

@@ -79,8 +79,9 @@ miss was still listed; that row is removed):
 The own checks (`make own-checks`) of run 7 were running at the time of this record: flat timing of the
 top with its tiles passes at both corners (between registers setup +9.6 ps and hold +35.2 ps at SS, setup
 +332.3 ps and hold +7.7 ps at FF, the same as the top's own sign-off, so run 6's flat hold miss is gone);
-the scan shift, the four-state reset run, the SLVT share, the floorplan checks
-and the register file table of run 7 had not yet reported, and their figures in the table above are those
+the scan shift through every chain passes at both levels (4,084 scan flops in the tile, 56,960 in the
+top); the four-state reset run, the SLVT share, the floorplan checks and the register file table of run 7
+had not yet reported, and their figures in the table above are those
 of run 6 and tile run 4 (`runs/cluster_run6.rst`). The routed tile fills 64.1% of its free core area against
 the 64% that its floorplan check allows (tile run 5, as tile run 4). On this machine the tile's stages take 83 minutes, the top's from synthesis through the
 first ECO round about 170, the second round about 100, the third and fourth about 65 and 50, and the top's
