@@ -8,6 +8,19 @@ $(eval $(call flow_stage,cluster,floorplan,synth,$(TILE_VIEWS) flow/cluster/floo
 $(eval $(call flow_stage,cluster,place,floorplan,flow/scan_stitch.tcl flow/cluster/pins.tcl flow/cluster/release_fences.tcl flow/cluster/place_repair.tcl constraints/cluster_func.sdc flow/cluster/config.mk,$(ORFS_PLACE)))
 $(eval $(call flow_stage,cluster,cts,place,flow/cts_pre.tcl flow/cts_post.tcl flow/cluster/cts_post.tcl flow/cluster/tree_repair.tcl constraints/cluster_func.sdc,$(ORFS_CTS)))
 cluster-floorplan: tile-views
+
+# Judge of the tree ahead of routing: the clock nets alone routed on a copy of the tree stage's database
+# (flow/cluster/tree_route.tcl) and the port registers' clock arrival at SS from their extracted wires
+# (flow/cluster/tree_skew.tcl), in build/tree-check. It fails when a port register lies beyond sign-off's
+# limit. The flow does not read its output.
+TREE_CHECK_OUT ?= build/tree-check
+.PHONY: cluster-tree-check
+cluster-tree-check: cluster-cts
+	rm -rf $(TREE_CHECK_OUT) && mkdir -p $(TREE_CHECK_OUT)
+	$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/tree_route.tcl RUN_LOG_NAME_STEM=tree_route \
+		TREE_CHECK_DB=$(abspath $(CLUSTER_RESULTS))/4_cts.odb TREE_CHECK_OUT=$(abspath $(TREE_CHECK_OUT))
+	$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/tree_skew.tcl RUN_LOG_NAME_STEM=tree_skew \
+		TREE_CHECK_OUT=$(abspath $(TREE_CHECK_OUT))
 CLUSTER_TILE_GDS := $(FLOW_WORK_tile)/results/asap7/gup_tile/base/6_final.gds
 $(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE)))
 # Routing and the stages after it run at twelve threads; private keeps the earlier stages at their own count
@@ -17,12 +30,14 @@ cluster-route cluster-eco cluster-eco2 cluster-eco3 cluster-eco4 cluster-final: 
 # 5_route_routed.odb each time that stage changes, and the ECO reads that copy and writes 5_route.odb for the
 # final stage, so it never runs on its own output.
 CLUSTER_RESULTS := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
-# Margins of the two rounds, in ps (slew in percent), hashed into each round's stamp. Each round routes every
-# signal and clock wire again, and hold at the fast corner moved by up to 14 ps in E1 and 30 ps in E2 of top
-# run 5 between the round's repair and its routed result (E2 repaired to +15.0 ps and read -15.0 ps after
-# its route), so the hold margins cover that move.
-ECO1_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=25
-ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40
+# Margins of the two rounds, in ps (slew in percent), hashed into each round's stamp. Up to run 7 each round
+# routed every signal and clock wire again, and hold at the fast corner moved by up to 14 ps in E1 and 30 ps
+# in E2 of top run 5 between the round's repair and its routed result (E2 repaired to +15.0 ps and read
+# -15.0 ps after its route), so the hold margins cover that move. From run 8 both rounds route only the nets
+# of changed cells (ECO_INCREMENTAL), as the third and fourth rounds did in runs 6 and 7 in 44 to 46 minutes
+# of detailed routing, against 60 to 70 for a full route; the margins stay.
+ECO1_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=25 ECO_INCREMENTAL=1
+ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40 ECO_INCREMENTAL=1
 .PHONY: cluster-eco cluster-eco2 cluster-eco3 cluster-eco4
 cluster-eco: cluster-route
 	@stamp=$(FLOW_WORK_cluster)/hash/eco; \
@@ -39,9 +54,9 @@ cluster-eco: cluster-route
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO1_ARGS) \
 			&& echo $$new > $$stamp; \
 	fi
-# A second round from the first round's database, with wider margins: the first round's full detailed route
-# moved the clock nets' wires, and hold at the tiles' input pins moved by up to 36 ps with them (E1). This
-# round also mends the slew that sign-off of E1 found over the limit.
+# A second round from the first round's database, with wider margins: a full detailed route in the first
+# round moved the clock nets' wires, and hold at the tiles' input pins moved by up to 36 ps with them (E1 of
+# run 5). This round also mends the slew that sign-off of E1 found over the limit.
 cluster-eco2: cluster-eco
 	@stamp=$(FLOW_WORK_cluster)/hash/eco2; \
 	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl flow/cluster/eco_slew.tcl constraints/cluster_func.sdc) \

@@ -11,7 +11,8 @@
 #
 # Only added and resized cells are placed; every other cell is locked. A detailed route on a routed database
 # routed every guide again over the old wires and stood at 1.4 million violations in its first pass, so every
-# signal wire is removed and the whole top is routed again from the updated guides.
+# signal wire was removed and the whole top routed again from the updated guides. With ECO_INCREMENTAL set,
+# only the wires of nets on changed cells are removed instead, and the rest keep theirs.
 #
 # The stage reads the routed database that the route stage left (copied to 5_route_routed.odb by the make
 # rule, so the ECO never reads its own output) and writes 5_route.odb, which the final stage reads.
@@ -102,21 +103,48 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# Every signal wire goes; the power grid stays
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+if {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)} {
+    # Only the nets on added or resized cells lose their wires, and the detailed router connects them among
+    # the routed rest, as the third and fourth rounds do (flow/cluster/eco_last.tcl, eco_hold.tcl). The clock
+    # nets keep their wires, which a full route moved, and hold with them (by up to 36 ps in E1 of run 5).
+    set touched_nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend touched_nets [$iterm getNet]
+            }
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+    set removed 0
+    foreach net [lsort -unique $touched_nets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
     }
+    puts "eco: wires of $removed of [llength [lsort -unique $touched_nets]] nets on changed cells removed"
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+} else {
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+    # Every signal wire goes; the power grid stays
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "eco: wires of $removed nets removed"
 }
-puts "eco: wires of $removed nets removed"
 
 set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {

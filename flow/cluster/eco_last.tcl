@@ -65,8 +65,8 @@ proc slew_violators {} {
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
-            lappend pins [list $pin $slew]
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+            lappend pins [list $pin $slew $limit]
         }
     }
     return [lsort -unique -index 0 $pins]
@@ -394,8 +394,22 @@ foreach entry $port_clock_pins {
     }
     dict lappend groups $best [list $inst $clock $at]
 }
-set count 0
+# A leaf of its own drives at most 16 registers: in run 7 one BUFx12 took 59 and three of its clock pins
+# read 60.8 ps of slew at TT against 60 ps. Larger groups are cut by position, from west to east.
+set chunks {}
 dict for {level_name members} $groups {
+    set members [lsort -command {apply {{a b} {
+        expr {[lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0]}
+    }}} $members]
+    set parts [expr {([llength $members] + 15) / 16}]
+    set size [expr {([llength $members] + $parts - 1) / $parts}]
+    for {set i 0} {$i < [llength $members]} {incr i $size} {
+        lappend chunks [list $level_name [lrange $members $i [expr {$i + $size - 1}]]]
+    }
+}
+set count 0
+foreach chunk $chunks {
+    lassign $chunk level_name members
     set sx 0.0
     set sy 0.0
     foreach member $members {
@@ -481,7 +495,14 @@ proc port_spread {label} {
 }
 port_spread "after the clock moves"
 
-# Slew at SS: the LVT cell of the same size, then the smallest larger LVT cell that meets the limit
+# Slew at SS: the LVT cell of the same size, then the smallest larger LVT cell that leaves 10% of the limit
+# In run 7 the round took the first cell that met the limit in its own view (BUFx3 LVT at
+# g_tile[5].u_station/bus_out_data[24]/SI), and the pin read 328.7 ps against 320 ps after the route. The
+# margin covers the route's change of the driver's net.
+proc pin_slew {pin_name} {
+    set pin [get_pins $pin_name]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
 proc driver_cell {pin_name} {
     set net [get_nets -of_objects [get_pins $pin_name]]
     return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
@@ -489,7 +510,7 @@ proc driver_cell {pin_name} {
 set before [slew_violators]
 puts "eco3: [llength $before] pins over the slew limit at SS"
 foreach entry $before {
-    lassign $entry pin_name slew
+    lassign $entry pin_name slew limit
     set cell [driver_cell $pin_name]
     set inst [$block findInst [get_full_name $cell]]
     set name [[$inst getMaster] getName]
@@ -508,15 +529,17 @@ foreach entry $before {
                 continue
             }
             replace_cell $cell [lindex $candidate 0]
-            if {[lsearch -index 0 [slew_violators] $pin_name] < 0} {
-                puts "eco3: [$inst getName] $name to $candidate_name for $pin_name at $slew ps"
+            set now [pin_slew $pin_name]
+            if {$now <= 0.9 * $limit} {
+                puts [format "eco3: %s %s to %s for %s at %s ps, now %.1f ps" [$inst getName] $name $candidate_name \
+                    $pin_name $slew $now]
                 set done 1
             }
         }
     }
     if {!$done} {
         replace_cell $cell [lindex [get_lib_cells */$name] 0]
-        puts "eco3: $pin_name at $slew ps: no LVT $family cell meets the limit"
+        puts "eco3: $pin_name at $slew ps: no LVT $family cell leaves 10% of the limit"
     }
 }
 puts "eco3: [llength [slew_violators]] pins over the slew limit at SS after sizing"

@@ -35,10 +35,27 @@ proc clock_root {net} {
 # Level nets: the nets of the register tree that feed leaf buffers, by root and by the level in their
 # driver's name (clkbuf_6_52__f_clk_regs is on level 6). Leaves and banks move only between level nets of
 # one root and one level, which the tree builder balanced against each other.
+# The flow's clock net repair, which runs before this script, puts wire repeaters (plain buffers named
+# wireN) into long level nets; a leaf behind them belongs to the level net above them. In run 7 the drain_data
+# leaves at the bottom edge hung so behind two repeaters from a level net 160 to 175 um above them, were
+# clocked 153 to 186 ps after the mean, and the rules below did not see them.
+proc is_repeater {inst} {
+    return [expr {[string match wire* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+# Level net of a leaf, and the repeaters between them
+proc leaf_level {leaf} {
+    set net [[$leaf findITerm A] getNet]
+    set chain {}
+    while {[set driver [clock_net_driver $net]] ne "" && [is_repeater $driver]} {
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $net $chain]
+}
 set ::level_nets {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_* [$inst getName]]} {
-        set net [[$inst findITerm A] getNet]
+        set net [lindex [leaf_level $inst] 0]
         set driver [clock_net_driver $net]
         if {$driver ne "" && [regexp {^clkbuf_([0-9]+)_} [$driver getName] -> level]} {
             dict set ::level_nets [$net getName] [list $driver "[clock_root $net]/$level"]
@@ -54,11 +71,23 @@ proc level_group {name} {
 proc level_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-            lappend leaves [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        } elseif {[is_repeater $inst]} {
+            lappend leaves {*}[level_leaves [[$inst findITerm Y] getNet]]
         }
     }
     return $leaves
+}
+# A leaf leaves its net, which may be a repeater's
+proc leaf_connect {leaf net} {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $net
 }
 
 # Registers on a level net go to the nearest leaf buffer of that net
@@ -95,8 +124,7 @@ foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
     }
-    set input [$inst findITerm A]
-    set net [$input getNet]
+    set net [lindex [leaf_level $inst] 0]
     if {![dict exists $::level_nets [$net getName]]} {
         continue
     }
@@ -117,8 +145,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {$best ne ""} {
-        $input disconnect
-        $input connect [$block findNet $best]
+        leaf_connect $inst [$block findNet $best]
         incr rehung
         puts [format "clock tree: %s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] \
             [expr {$distance / double($dbu)}] $best [expr {$best_distance / double($dbu)}]]
@@ -132,13 +159,19 @@ puts "clock tree: $rehung leaf buffers moved to a nearer level net"
 # the tile columns, with no level buffer nearer, so the flow's repair put a wire repeater in front of them
 # and they clocked their registers 77 ps after the mean. Here the far leaves of each level net move to a new
 # buffer of the level buffer's own cell, placed at their centre and fed from the net that feeds the level
-# buffer, so they stay at the tree's depth and the long wire moves to the stronger net above.
+# buffer, so they stay at the tree's depth and the long wire moves to the stronger net above. In run 7 that
+# long wire, shared with the near loads of the net above, still kept the top-edge leaves 35 to 52 ps late
+# after the route, so from run 8 a group more than 80 um from its level buffer is fed on a trunk instead: a
+# BUFx24 beside the level buffer one level up, fed from the net above that one, drives the long wire to the
+# new buffer alone. The trunk takes the place of one level of the tree, so the depth stays the same. Leaves
+# behind the flow's wire repeaters count with the level net above the repeaters, and repeaters and level
+# buffers left without a load are removed.
 set far_groups {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
         continue
     }
-    set net [[$inst findITerm A] getNet]
+    set net [lindex [leaf_level $inst] 0]
     if {![dict exists $::level_nets [$net getName]]} {
         continue
     }
@@ -146,6 +179,12 @@ foreach inst [$block getInsts] {
         dict lappend far_groups [$net getName] $inst
     }
 }
+# Trunk: beyond 80 um from the buffer that drives the feed, the long wire of run 7's far buffers (28 ps over
+# 120 um into the buffer, on a level net that also fed its near loads) kept their u_pass leaves at the top
+# edge 35 to 52 ps late after the route
+set trunk_limit [expr {80 * $dbu}]
+set trunk_cell BUFx24_ASAP7_75t_L
+set trunks 0
 set count 0
 foreach name [dict keys $far_groups] {
     set group [dict get $far_groups $name]
@@ -163,22 +202,46 @@ foreach name [dict keys $far_groups] {
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
         continue
     }
-    # A level buffer whose loads are all far moves to them instead
-    set loads 0
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads == [llength $group]} {
-        $driver setLocation $x $y
-        puts [format "clock tree: %s moved %.0f um to its %d leaves" [$driver getName] \
-            [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $loads]
-        continue
-    }
+    set level_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     set feed [[$driver findITerm A] getNet]
     if {$feed eq "NULL"} {
         error "clock tree: level buffer [$driver getName] has no input net"
+    }
+    # Far from the buffer that drives its feed, the group is fed on a trunk: a strong buffer beside that
+    # buffer drives the long wire alone, fed from the net two levels above the feed, so that the long wire
+    # takes the place of one level of the tree
+    set via ""
+    set upper [clock_net_driver $feed]
+    while {$upper ne "" && [is_repeater $upper]} {
+        set upper [clock_net_driver [[$upper findITerm A] getNet]]
+    }
+    set top ""
+    if {$upper ne "" && [regexp {^clkbuf_[0-9]+_} [$upper getName]]} {
+        set top [clock_net_driver [[$upper findITerm A] getNet]]
+        while {$top ne "" && [is_repeater $top]} {
+            set top [clock_net_driver [[$top findITerm A] getNet]]
+        }
+        if {$top ne "" && ![regexp {^clkbuf_[0-9]+_} [$top getName]]} {
+            set top ""
+        }
+    }
+    if {$top ne ""} {
+        lassign [$upper getLocation] upper_x upper_y
+        set distance [expr {abs($x - $upper_x) + abs($y - $upper_y)}]
+        if {$distance > $trunk_limit} {
+            incr trunks
+            set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clkbuf_trunk_$trunks]
+            set trunk_net [odb::dbNet_create $block clknet_trunk_$trunks]
+            $trunk_net setSigType CLOCK
+            [$trunk findITerm A] connect [[$top findITerm A] getNet]
+            [$trunk findITerm Y] connect $trunk_net
+            lassign [$upper getLocation] upper_x upper_y
+            $trunk setLocation $upper_x $upper_y
+            $trunk setPlacementStatus PLACED
+            set feed $trunk_net
+            set via [format " through clkbuf_trunk_%d beside %s (%.0f um) from the input of %s" $trunks \
+                [$upper getName] [expr {$distance / double($dbu)}] [$top getName]]
+        }
     }
     incr count
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$count]
@@ -187,17 +250,39 @@ foreach name [dict keys $far_groups] {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $far_net
     foreach leaf $group {
-        set input [$leaf findITerm A]
-        $input disconnect
-        $input connect $far_net
+        leaf_connect $leaf $far_net
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %d leaves of %s (%.0f um from its buffer) on clkbuf_far_%d from %s" \
-        [llength $group] $name [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $count \
-        [$feed getName]]
+    puts [format "clock tree: %d leaves of %s (%.0f um from its buffer) on clkbuf_far_%d from %s%s" \
+        [llength $group] $name [expr {$level_distance / double($dbu)}] $count [[[$buffer findITerm A] getNet] getName] $via]
+    set far_net_name [$far_net getName]
+    dict set ::level_nets $far_net_name [list $buffer [level_group $name]]
 }
-puts "clock tree: $count level buffers added beside far leaves"
+puts "clock tree: $count level buffers added beside far leaves, $trunks of them on a trunk"
+
+# Repeaters and level buffers left without a load go, with their nets
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst] && ![regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} {
+            continue
+        }
+        if {$out ne "NULL"} {
+            set ::level_nets [dict remove $::level_nets [$out getName]]
+            odb::dbNet_destroy $out
+        }
+        puts "clock tree: [$inst getName] removed, without a load"
+        odb::dbInst_destroy $inst
+        set removed 1
+    }
+}
+
 
 # Bank clock buffers on the level net whose driver is nearest, placed at the bank's clock pin
 set count 0
