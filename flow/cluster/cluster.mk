@@ -33,11 +33,13 @@ CLUSTER_RESULTS := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
 # Margins of the two rounds, in ps (slew in percent), hashed into each round's stamp. Up to run 7 each round
 # routed every signal and clock wire again, and hold at the fast corner moved by up to 14 ps in E1 and 30 ps
 # in E2 of top run 5 between the round's repair and its routed result (E2 repaired to +15.0 ps and read
-# -15.0 ps after its route), so the hold margins cover that move. From run 8 both rounds route only the nets
-# of changed cells (ECO_INCREMENTAL), as the third and fourth rounds did in runs 6 and 7 in 44 to 46 minutes
-# of detailed routing, against 60 to 70 for a full route; the margins stay.
-ECO1_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=25 ECO_INCREMENTAL=1
-ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40 ECO_INCREMENTAL=1
+# -15.0 ps after its route), so the hold margins cover that move. Run 8 tried routing only the nets of
+# changed cells in the first round (ECO_INCREMENTAL=1, flow/cluster/eco.tcl): the round found none of those
+# nets with a wire left to remove, the detailed router reported 3,505 nets with broken connectivity
+# ("checkConnectivity break, net bank_rd_data[100]") and stopped with a segmentation fault
+# (runs/cluster_run8.rst), so both rounds route the whole top again, as before.
+ECO1_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=25
+ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_MARGIN=40
 .PHONY: cluster-eco cluster-eco2 cluster-eco3 cluster-eco4
 cluster-eco: cluster-route
 	@stamp=$(FLOW_WORK_cluster)/hash/eco; \

@@ -1,0 +1,100 @@
+Top run 8: trunks for far leaves, repeaters seen at the tree step, incremental ECO rounds
+=========================================================================================
+
+Run 8 was built on a new machine from an empty build folder, from the files of commit 470a69b (RTL unchanged
+since commit ad3f42c). The tile's stages (``make tile-final``, ``make tile-views``) and the top's synthesis
+ran first, side by side; the top's floorplan, placement and tree followed, and ``make signoff`` was then
+started and found every stage up to the tree unchanged. Flow stages ran at the thread counts of
+``flow/flow.mk``. Slack figures before the final stage come from an ECO stage's own report with both
+corners loaded, or from ``flow/cluster/corner_check.tcl`` (one corner a session) where that is named.
+
+Changes
+-------
+
+==================================================  ======================================================================
+change                                              report line that called for it
+==================================================  ======================================================================
+a far group of leaves more than 80 um from the      ``port_skew/func/SS/clk: 0.091397 ns (at most 0.05555),
+buffer that drives its feed gets a BUFx24 trunk     u_pass/group2_stage1[13]$_DFF_P_/CLK`` (clocks, run 7), traced to
+beside that buffer, fed two levels up; leaves       the top-edge leaves behind far buffers 120 um from their feed
+behind the flow's wire repeaters count with the     (``runs/cluster_run7.rst``, E3)
+level net above them; buffers left without a
+load are removed (``flow/cluster/tree_repair.tcl``)
+``make cluster-tree-check``: the clock nets alone   the same line: placement estimates after run 7's tree put the top-edge
+routed on a copy of the tree's database, and port   registers within 25 ps of the mean, and the routed top read them
+register skew at SS from their extracted wires      35 to 52 ps late
+(``flow/cluster/tree_route.tcl``,
+``flow/cluster/tree_skew.tcl``)
+the first and second ECO rounds route only the      none: each full route took about an hour (54 and 66 minutes of
+nets of changed cells (``ECO_INCREMENTAL`` in       detailed routing in run 7), and moved the clock wires and hold with
+``flow/cluster/eco.tcl``)                           them
+the third round sizes a slew driver until the pin   ``slew/func/SS: 328.7 ps (at most 320), g_tile[5].u_station/
+reads 90% of its limit, and gives late port         bus_out_data[24]/SI`` (electrical, run 7); ``clock_slew/TT:
+registers leaves of at most 16 registers            60.8 ps (at most 60), u_fabric/drain_data[202]`` (clocks, run 7)
+(``flow/cluster/eco_last.tcl``)
+==================================================  ======================================================================
+
+Tile
+----
+
+The tile's inputs are those of tile run 4, so this is tile run 6: the same flow, rebuilt on this machine
+from an empty build folder in 50 minutes. ``signoff run signoff/tile.toml -j 3`` gave ``SIGNOFF PASS tile:
+27 passed`` with tile run 4's figures (setup +25.0 ps at SS, hold +17.6 ps at FF, 4,596 um2, 13.03 mW),
+both when run by hand after the tile's stages and when run by ``make signoff`` beside the top's route.
+
+C10: the tree
+-------------
+
+The tree step moved 50 leaf buffers to a nearer level net. Among them are the drain_data leaves at the
+bottom edge, which the flow's clock net repair had again put behind wire repeaters from level nets 226 to
+320 um above them; seen through the repeaters, they moved to level nets of the bottom half 13 to 62 um away:
+
+.. code-block:: text
+
+   clock tree: clkbuf_leaf_603_clk_regs from clknet_6_36__leaf_clk_regs (320 um) to clknet_6_4__leaf_clk_regs (62 um)
+   clock tree: clkbuf_leaf_641_clk_regs from clknet_6_36__leaf_clk_regs (226 um) to clknet_6_2__leaf_clk_regs (13 um)
+   clock tree: 50 leaf buffers moved to a nearer level net
+
+It then gave 30 far groups a level buffer of their own, 24 of them on a trunk, and removed the 12 level
+buffers and 8 wire repeaters that were left without a load:
+
+.. code-block:: text
+
+   clock tree: 6 leaves of clknet_6_46__leaf_clk_regs (76 um from its buffer) on clkbuf_far_9 from clknet_trunk_8 through clkbuf_trunk_8 beside clkbuf_5_23_0_clk_regs (106 um) from the input of clkbuf_4_11_0_clk_regs
+   clock tree: 30 level buffers added beside far leaves, 24 of them on a trunk
+
+The flow's repair after the tree started from setup -69.0 ps and hold -433.0 ps (the reset synchronizer's
+input from its port) with both corners loaded, and ended at setup +0.3 ps and hold +20.0 ps, its margin,
+with 9,834 hold buffers (run 7: stopped at -130.2 ps behind the late drain_data leaves, 798 buffers; run 6:
+10,756).
+
+Judging the tree before the route
+---------------------------------
+
+Three trees were built from the same placement and had their clock nets routed alone (scratch sessions with
+the scripts that became ``flow/cluster/tree_route.tcl`` and ``tree_skew.tcl``; the trees' figures at SS):
+
+================================  ===========  ============  ==========  ============================
+tree                              earliest     latest        beyond      latest registers
+                                  (ps)         (ps)          55.6 ps
+================================  ===========  ============  ==========  ============================
+run 7's rule (commit aa421e0)     -31.9        +172.9        20          drain_data (+106 to +173),
+                                                                         u_pass top edge (+40 to +51)
+trunks fed one level up           -33.0        +48.5         0           u_pass top edge (+47)
+trunks fed two levels up (C10)    -34.1        +39.6         0           u_pass group 1
+================================  ===========  ============  ==========  ============================
+
+Routed alone, run 7's tree reproduced run 7's routed top: drain_data +172.9 ps (E2 of run 7: +184.6 ps)
+and the top-edge u_pass registers 40 to 51 ps late (35 to 52 ps). With trunks fed one level up, a trunk and
+its far buffer took 40 to 78 ps from the trunk's input net to the far buffer's output, against about 34 ps
+for a level of the tree, and the far buffer ``clkbuf_far_9``, 76 um from its level buffer but 121 um from
+the buffer that drove its feed, had no trunk; its leaves (``clkbuf_leaf_123`` to ``126``) stayed 47 ps
+late. Feeding the trunks two levels up, and measuring the trunk's distance from the feed's driver, put the
+far buffers' outputs at a mean of 422.4 ps against 423.4 ps for the level-6 buffers.
+
+TREE_CHECK_RESULT
+
+R6: routing
+-----------
+
+ROUTE_RESULT
