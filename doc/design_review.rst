@@ -236,5 +236,7 @@ crossings check passes (C1), and the four-state reset run on its final netlist p
 the top with its tiles and the scan shift and four-state runs on the top's final netlist are the project's
 own checks; their results are in ``runs/cluster_run6.rst`` and ``runs/cluster_run7.rst``, and the open
 ones in ``signoff/pending``. Top run 7, built by ``make signoff`` from the same RTL, passes crossings and
-gate-level simulation in its sign-off as well; the own checks of run 7 were still running at the time of this
-record.
+gate-level simulation in its sign-off as well; of its own checks, flat timing and the scan shift passed,
+and the four-state run, the SLVT share, the floorplan checks and the register file table had not reported
+when that build folder was lost with its machine, so their last results are run 6's. Top run 8 is built
+from the same RTL and has not reached sign-off (``runs/cluster_run8.rst``).

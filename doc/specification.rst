@@ -93,6 +93,14 @@ ones are the u_pass group-2 registers at the top edge, 95 to 140 um above the le
 of the tree. Clock pin slew at TT (60.8 ps on 3 pins, on the leaf that the third round gave 59 port
 registers) and slew at SS (328.7 ps on one scan input) are new misses of run 7.
 
+Top run 8 (``runs/cluster_run8.rst``) changes the tree step for the top edge: a group of far leaves more
+than 80 um from the buffer that drives its feed is fed on a BUFx24 trunk from two levels up, so that the
+long wire takes the place of one level of the tree, and leaves behind the flow's wire repeaters are hung
+there too. ``make cluster-tree-check`` routes the clock nets of the built tree alone and reads the port
+registers' clock arrival at SS from their extracted wires; on run 8's tree it reads +39.6 and -34.1 ps from
+the mean, and on run 8's fully routed top (R6) +43.8 and -55.0 ps, against the limit of 55.6 ps (run 7's
+sign-off: +91.4 ps). Run 8 has not reached sign-off.
+
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
 called for a release synchronizer of ``clk`` on the divider's clear (``reset/rst_n: s_axi_aresetn to

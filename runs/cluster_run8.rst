@@ -92,9 +92,57 @@ the buffer that drove its feed, had no trunk; its leaves (``clkbuf_leaf_123`` to
 late. Feeding the trunks two levels up, and measuring the trunk's distance from the feed's driver, put the
 far buffers' outputs at a mean of 422.4 ps against 423.4 ps for the level-6 buffers.
 
-TREE_CHECK_RESULT
+``make cluster-tree-check FLOW_CORES=3`` on C10 (the committed scripts, 44 minutes beside the route):
+
+.. code-block:: text
+
+   tree_route: 855 clock nets routed, 54584 other nets left unrouted
+   tree_skew: clk: 998 port registers, mean 471.3 ps, earliest -34.1 ps (u_fabric/drain_data\[189\]$_SDFFE_PN0P_), latest +39.6 ps (u_pass/group1_stage1\[62\]$_DFF_P_), 0 beyond 55.6 ps
+   tree_skew: u_clkrst/divider: 90 port registers, mean 267.1 ps, earliest -0.7 ps (u_axi/s_axi_rdata\[30\]$_SDFFE_PN0P_), latest +0.7 ps (u_axi/req_wdata\[25\]$_SDFFE_PN0P_), 0 beyond 55.6 ps
+   tree_skew: PASS
+
+``tree_skew.tcl`` was seen to fail on run 7's tree routed alone (``tree_skew: FAIL, 20 port registers
+beyond the limit``, drain_data at +172.9 ps) and on a folder without a routed database (``tree_skew: no
+file .../routed.odb``).
 
 R6: routing
 -----------
 
-ROUTE_RESULT
+Global route had no overflow on any layer (8.58% usage, 790,788 um). The detailed router ended with no
+violation after 34 minutes at twelve threads (700,922 um; run 7: 58 minutes). The first ECO round's own
+view of the routed top, with both corners loaded, read setup -29.3 ps at SS (TNS -534.4 ps) and hold
+-32.7 ps at FF (TNS -1,018.9 ps) and -10.7 ps at SS (run 7's R5: -61.9, -138.9 and -136.1 ps).
+
+``flow/cluster/tree_skew.tcl`` run by hand on R6's routed database (``5_route_routed.odb``, every net
+routed and extracted; not a stage of the flow):
+
+.. code-block:: text
+
+   tree_skew: clk: 998 port registers, mean 502.4 ps, earliest -55.0 ps (u_fabric/drain_data\[189\]$_SDFFE_PN0P_), latest +43.8 ps (u_pass/group2_stage1\[13\]$_DFF_P_), 0 beyond 55.6 ps
+   tree_skew: PASS
+
+With every net routed the tree read 31 ps later on the mean than with its clock nets alone, and the spread
+widened from 73.7 to 98.8 ps: the top-edge u_pass registers (``clkbuf_leaf_123`` to ``129``) stand +40 to
++44 ps from the mean, where run 7's sign-off read them at +91.4 ps, and the drain_data registers on
+``clkbuf_leaf_603`` and ``609`` to ``622`` at the bottom edge are 40 to 55 ps early, 0.6 ps inside the
+limit. The third ECO round moves port registers more than 40 ps from the mean on either side.
+
+E1a: the first round, routed incrementally
+------------------------------------------
+
+The first round with ``ECO_INCREMENTAL=1`` (commit 470a69b) repaired setup with 2 buffers and 14 resized
+cells and hold with 73 buffers, then counted its changed cells and the nets on them:
+
+.. code-block:: text
+
+   eco: 2920 cells added or resized
+   eco: wires of 0 of 5809 nets on changed cells removed
+   Error: checkConnectivity break, net bank_rd_data\[100\]
+   make[2]: *** [Makefile:839: run] Error 139
+
+The detailed router reported broken connectivity on 3,505 nets in its first pass and stopped with a
+segmentation fault (exit status 139) 22 minutes into the stage. None of the nets on changed cells had a
+wire left to remove, and the count of changed cells is far above the 89 that the repair reported; neither
+was traced further in this run. The third and fourth rounds of runs 6 and 7, which route incrementally on
+the database that a full round wrote, did route clean. Both rounds went back to routing the whole top again
+(commit c9daa7c), and ``make signoff`` was started again from E1.

@@ -19,12 +19,14 @@ the placed top in `runs/cluster_placed.png`.
 The top's figures come from top run 7: its stages through the second ECO round were built from the files of
 commit 7f30a1d, and its third and fourth ECO rounds, final stage and sign-off from those of commit 624880c
 (RTL of commit ad3f42c). The tile's come from tile run 5, built from the files of commit 7f30a1d (tile inputs
-as in tile run 4, same figures) and signed off again by the same `make signoff` with the same figures.
-Records are in `runs/`.
+as in tile run 4, same figures) and signed off again by the same `make signoff` with the same figures; tile
+run 6, rebuilt from commit 470a69b on a new machine, signed off with the same figures again. Top run 8
+(commit 470a69b onward, `runs/cluster_run8.rst`) carries a new tree for the port register skew and had not
+reached sign-off at the time of this record. Records are in `runs/`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 5 | closed |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile runs 5 and 6 | closed |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: port register skew, clock pin slew (3 pins) and slew (1 pin) open | top run 7 | open |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 4 | closed |
 | core clock, top | 1,111 ps at SS | setup +9.6 ps SS, hold +7.7 ps FF (sign-off); flat with the tiles the same (between registers setup +9.6 ps SS, hold +7.7 ps FF) | top run 7 | met in sign-off |
@@ -35,7 +37,7 @@ Records are in `runs/`.
 | tile utilization | square, 58% at the start | 58% start; routed 64.1% of the free core area (own check's bound 64%) | tile run 4 | start met, own bound missed |
 | channels between tiles | at most 12 um | 11.95 um | top run 6 | met |
 | slew at SS | 320 ps | top: 328.7 ps on 1 pin (a scan input) | top run 7 | open |
-| port register skew | 55.6 ps | top: 91.4 ps at SS, 34 of 998 port registers over (run 6: 77.3 ps, 85 over) | top run 7 | open |
+| port register skew | 55.6 ps | top: 91.4 ps at SS, 34 of 998 port registers over (run 6: 77.3 ps, 85 over); run 8 before its ECO rounds, own reading of the routed top: +43.8 and -55.0 ps, none over | top runs 7 and 8 (R6) | open |
 | clock pin slew | 60 ps at TT | top: 60.8 ps on 3 of 7,963 pins | top run 7 | open |
 | SLVT share | at most 35% | tile 0.0%, top 0.0% | tile run 4, top run 6 | met |
 | static IR drop | tile 1%, top 2% | tile 0.29%; top VSS 1.73%, VDD 1.65% | tile run 4, top run 7 | met |
@@ -76,17 +78,28 @@ miss was still listed; that row is removed):
   gave 59 late port registers.
 - Slew at SS is 328.7 ps against 320 ps on one scan input, whose driver the third round sized one step.
 
-The own checks (`make own-checks`) of run 7 were running at the time of this record: flat timing of the
+Of the own checks (`make own-checks`) of run 7, flat timing of the
 top with its tiles passes at both corners (between registers setup +9.6 ps and hold +35.2 ps at SS, setup
 +332.3 ps and hold +7.7 ps at FF, the same as the top's own sign-off, so run 6's flat hold miss is gone);
 the scan shift through every chain passes at both levels (4,084 scan flops in the tile, 56,960 in the
 top); the four-state reset run, the SLVT share, the floorplan checks and the register file table of run 7
-had not yet reported, and their figures in the table above are those
-of run 6 and tile run 4 (`runs/cluster_run6.rst`). The routed tile fills 64.1% of its free core area against
+had not reported when that build folder was lost with its machine, so their figures in the table above are
+those of run 6 and tile run 4 (`runs/cluster_run6.rst`). The routed tile fills 64.1% of its free core area against
 the 64% that its floorplan check allows (tile run 5, as tile run 4). On this machine the tile's stages take 83 minutes, the top's from synthesis through the
 first ECO round about 170, the second round about 100, the third and fourth about 65 and 50, and the top's
 sign-off about 95 (each full detailed route about an hour), so the whole command runs longer than one
 working session here. `signoff/pending` lists every open item with its figure.
+
+Top run 8 (`runs/cluster_run8.rst`) was started on a new machine from an empty build folder, with a tree
+step that feeds far groups of leaves at the top edge on BUFx24 trunks from two levels up and hangs the
+leaves that the flow had put behind wire repeaters on nearby level nets. `make cluster-tree-check` routes
+the clock nets of the built tree alone and reads the port registers' skew at SS from their extracted wires:
+run 7's tree rule read +172.9 ps that way, as run 7's routed top had, and run 8's tree reads +39.6 and
+-34.1 ps. On run 8's fully routed top, ahead of its ECO rounds, the same script reads +43.8 and -55.0 ps,
+inside the limit of 55.6 ps, and the route had no violation after 34 minutes. A first ECO round that routed
+only its changed nets stopped with a crash of the detailed router, so the first two rounds still route the
+whole top. At the time of this record run 8 was in its ECO rounds; its sign-off has not run, so the
+top's figures above remain run 7's.
 
 RTL freeze is declared: the full pass has run at both levels. From here on an RTL change needs a reason from
 a report, a review or a failing test; the three made since (the divider's release synchronizer, the core's
@@ -110,7 +123,8 @@ synthesized top, and the floorplan and scan check of the placed tile.
 
 Other targets: `make generate` (ROM, seed tables and chunk list from the program in `model/`), `make
 vectors`, `make model` (Murphi models), `make lint`, `make tile-final`, `make cluster-place`, `make cluster-eco`, `make cluster-eco2`, `make cluster-eco3`, `make cluster-eco4` and `make cluster-final` (flow
-stages, redone when their inputs' content changes), `make signoff` (both levels to GDS, `signoff` and the
+stages, redone when their inputs' content changes), `make cluster-tree-check` (the tree's clock nets routed
+alone and the port register skew at SS, in `build/tree-check`), `make signoff` (both levels to GDS, `signoff` and the
 project's own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff`).
 `build/` holds every generated file.
 
