@@ -68,6 +68,21 @@ input from its port) with both corners loaded, and ended at setup +0.3 ps and ho
 with 9,834 hold buffers (run 7: stopped at -130.2 ps behind the late drain_data leaves, 798 buffers; run 6:
 10,756).
 
+With each corner alone (``flow/cluster/corner_check.tcl`` on ``4_cts``, placement estimates):
+
+=========================  ==========  ==========
+figure                     C10 slow    C10 fast
+=========================  ==========  ==========
+setup WNS (ps)             -6.9        +174.0
+setup TNS (ps)             -13.8       0
+hold WNS (ps)              +38.3       +11.8
+tile clock pins (ps)       372 to 414  244 to 260
+bank clock pins (ps)       577 to 629  357 to 414
+=========================  ==========  ==========
+
+Hold at FF is met ahead of the route (run 7's C9: -129.7 ps). The tiles' clock pins spread by 42 ps at SS,
+as in run 7.
+
 Judging the tree before the route
 ---------------------------------
 

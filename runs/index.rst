@@ -45,6 +45,10 @@ top 7 E2        ECO             +17.6      0            +17.7       n/a       0 
 top 7 E3a       ECO             +13.0      0            -21.1       n/a       0       n/a
 top 7 E3        ECO             +9.6       0            -16.8       n/a       0       n/a
 top 7 E4        ECO, sign-off   +9.6       0            +7.7        n/a       0       8,159
+tile 6          GDS, sign-off   +25.0      0            +17.6       0         0       4,596
+top 8 C10       clock tree      -6.9       -13.8        +11.8       n/a       n/a     n/a
+top 8 R6        detailed route  -29.3      -534.4       -32.7       0         0       n/a
+top 8 E1a       ECO, failed     n/a        n/a          n/a         n/a       n/a     n/a
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
@@ -59,6 +63,9 @@ figures, and the E3 row sign-off's), ``cluster_run7.rst`` (tile run 5, the tile 
 with the files of tile run 4, and top run 7: level buffers beside far leaves in tree C9, routing R5 and the
 ECO rounds of ``make signoff``, the first run of that command; E3a is the third round's first attempt,
 whose closing report stopped after its route, and E3 the changed round of commit 624880c; R5 to E3 of run 7
-give the ECO stage's own figures, and the E4 row sign-off's). Pictures: ``tile_final.png`` (tile run 3),
+give the ECO stage's own figures, and the E4 row sign-off's), ``cluster_run8.rst`` (tile run 6, the tile
+rebuilt on another new machine, and top run 8: trunks for far leaves in tree C10, the tree check, routing
+R6 and the ECO rounds; E1a is the incrementally routed first round, which stopped with the detailed
+router's crash; C10 gives corner_check's figures, and R6 on the first round's own view). Pictures: ``tile_final.png`` (tile run 3),
 ``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 7, routed). The register file table of tile run 3 is
 ``rf_table.rst``.
