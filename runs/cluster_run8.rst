@@ -161,3 +161,80 @@ wire left to remove, and the count of changed cells is far above the 89 that the
 was traced further in this run. The third and fourth rounds of runs 6 and 7, which route incrementally on
 the database that a full round wrote, did route clean. Both rounds went back to routing the whole top again
 (commit c9daa7c), and ``make signoff`` was started again from E1.
+
+E1
+--
+
+The first round, routing the whole top again (commit c9daa7c), repaired setup on 161 endpoints (2 buffers,
+14 cells resized) and hold on 2,695 endpoints with 73 buffers to its margin of 25 ps, and its full detailed
+route ended with no violation (704,198 um). The stage took 43 minutes (run 7: 81). Its view after the
+route:
+
+.. code-block:: text
+
+   eco: after
+   eco: setup slow 11.4 ps, TNS 0.0 ps
+   eco: hold fast 4.2 ps, TNS 0.0 ps
+   eco: hold slow 48.6 ps
+
+The round counted 2,920 cells added or resized (``eco: 2920 cells added or resized``) in both attempts,
+where the repair reported 89; the difference was not traced in this run.
+
+E2
+--
+
+E2 found 216 pins over the slew limit at SS in E1's extracted view; ``repair_design`` resized 309 cells and
+inserted 367 buffers on 224 nets, and 13 drivers were sized up by hand in ``flow/cluster/eco_slew.tcl``
+(0 pins left over in its estimate). Setup repair found 2 endpoints and resized one cell, and hold repair
+inserted 300 buffers on 6,826 endpoints to its margin of 35 ps. Its full detailed route ended with no
+violation (711,084 um); the stage took 43 minutes (run 7: about 100). The stage's view after the route:
+
+.. code-block:: text
+
+   eco: after
+   eco: setup slow -3.8 ps, TNS -19.5 ps
+   eco: hold fast 16.6 ps, TNS 0.0 ps
+   eco: hold slow 43.6 ps
+   eco: 1 pins over the slew limit at SS after the route
+
+E3
+--
+
+The third round read E2's database and extracted parasitics. Its mean clock arrival of the port registers
+(502.9 ps at SS) equals the reading of ``tree_skew.tcl`` on R6 (502.4 ps):
+
+.. code-block:: text
+
+   eco3: before: setup -3.8 ps at SS, hold 16.6 ps at FF, hold 43.6 ps at SS
+   eco3: 998 port registers of the register tree, mean clock arrival 502.9 ps at SS
+   eco3: 0 late leaf buffers hung on their level net
+   eco3: clkbuf_leaf_123_clk_regs (547.6 ps at its output): no level net within 60 um near the mean
+   eco3: 8 late leaf buffers hung on a nearer level net
+   eco3: 3 port registers on clkbuf_port_1 from clknet_6_21__leaf_clk_regs, 54 um from its driver
+   eco3: 13 port registers on clkbuf_port_2 from clknet_6_18__leaf_clk_regs, 38 um from its driver
+   eco3: 55 port registers moved to a leaf near the mean
+   eco3: after the clock moves: port registers' clock -52.7 ps from the first mean at worst (u_clkrst/u_sync_port/stage\[1\]$_DFF_PN0_), 86 over 40 ps
+   eco3: place11717 BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_L for g_tile[4].u_station/dn_valid$_SDFF_PN0_/SI at 347.70 ps, now 243.2 ps
+   eco3: after repair: setup 13.5 ps at SS, hold 11.0 ps at FF, hold 33.1 ps at SS
+   eco3: wires of 39 nets removed
+
+The late port registers of group 2 at the top edge (``clkbuf_leaf_123`` to ``129``, +43 to +45 ps in this
+view) have no level net within reach, since the far buffers that feed them are not level nets of the
+round's rules, and they stay where the tree put them; they are inside the limit of 55.6 ps, and 86 port
+registers remain more than 40 ps from the mean. The largest group of still-late registers went to four
+leaves of 3 and 13 registers instead of one of 59 (run 7).
+
+The round's detailed route of the 39 nets stopped ten minutes in:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sched/read_hist_bank\[3\]\[1\]$_DFF_P_/SE does not have access point
+   Error: eco_last.tcl, 594 DRT-1231
+
+The pin's net (``net12008``, a branch of the scan enable with 44 pins) was not among the changed nets. The
+third and fourth rounds now route through ``flow/cluster/eco_route.tcl``, which reads the router's output
+back, removes the wires of the nets of the pins that DRT-1231 names, keeping their guides, and routes again,
+at most three times; any other error still stops the stage. ``make signoff`` was started again from E3
+(commit of this record).
+
+E3_RESULT

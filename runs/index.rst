@@ -49,6 +49,8 @@ tile 6          GDS, sign-off   +25.0      0            +17.6       0         0 
 top 8 C10       clock tree      -6.9       -13.8        +11.8       n/a       n/a     n/a
 top 8 R6        detailed route  -29.3      -534.4       -32.7       0         0       n/a
 top 8 E1a       ECO, failed     n/a        n/a          n/a         n/a       n/a     n/a
+top 8 E1        ECO             +11.4      0            +4.2        n/a       0       n/a
+top 8 E2        ECO             -3.8       -19.5        +16.6       n/a       0       n/a
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,

@@ -82,7 +82,7 @@ cluster-eco2: cluster-eco
 # round extracted after its route.
 cluster-eco3: cluster-eco2
 	@stamp=$(FLOW_WORK_cluster)/hash/eco3; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco2 flow/cluster/eco_last.tcl constraints/cluster_func.sdc) || exit 1; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco2 flow/cluster/eco_last.tcl flow/cluster/eco_route.tcl constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco3: inputs unchanged, kept"; \
@@ -103,7 +103,7 @@ cluster-eco3: cluster-eco2
 ECO4_ARGS := ECO4_SETUP_MARGIN=5 ECO4_HOLD_MARGIN=10
 cluster-eco4: cluster-eco3
 	@stamp=$(FLOW_WORK_cluster)/hash/eco4; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl constraints/cluster_func.sdc) || exit 1; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" $(ECO4_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco4: inputs unchanged, kept"; \

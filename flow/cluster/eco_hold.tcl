@@ -119,7 +119,8 @@ if {[llength $changed] == 0} {
     }
     puts "eco4: wires of $removed nets removed"
     global_route -end_incremental -congestion_report_file $reports/congestion_eco4.rpt
-    detailed_route -output_drc $reports/5_7_eco4_drc.rpt -verbose 1 -drc_report_iter_step 5
+    source [file dirname [info script]]/eco_route.tcl
+    eco_detailed_route eco4 -output_drc $reports/5_7_eco4_drc.rpt -verbose 1 -drc_report_iter_step 5
     check_antennas -report_file $reports/eco4_antennas.log
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -591,7 +591,8 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "eco3: wires of $removed nets removed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
-detailed_route -output_drc $reports/5_6_eco3_drc.rpt -verbose 1 -drc_report_iter_step 5
+source [file dirname [info script]]/eco_route.tcl
+eco_detailed_route eco3 -output_drc $reports/5_6_eco3_drc.rpt -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $reports/eco3_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

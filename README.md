@@ -85,10 +85,11 @@ the scan shift through every chain passes at both levels (4,084 scan flops in th
 top); the four-state reset run, the SLVT share, the floorplan checks and the register file table of run 7
 had not reported when that build folder was lost with its machine, so their figures in the table above are
 those of run 6 and tile run 4 (`runs/cluster_run6.rst`). The routed tile fills 64.1% of its free core area against
-the 64% that its floorplan check allows (tile run 5, as tile run 4). On this machine the tile's stages take 83 minutes, the top's from synthesis through the
+the 64% that its floorplan check allows (tile run 5, as tile run 4). On the machine of run 7 the tile's stages took 83 minutes, the top's from synthesis through the
 first ECO round about 170, the second round about 100, the third and fourth about 65 and 50, and the top's
-sign-off about 95 (each full detailed route about an hour), so the whole command runs longer than one
-working session here. `signoff/pending` lists every open item with its figure.
+sign-off about 95, so the whole command ran longer than one working session. On the machine of run 8 the
+tile's stages took 50 minutes, the top's synthesis, placement and tree 10, its route 37, and the first two
+ECO rounds 43 each. `signoff/pending` lists every open item with its figure.
 
 Top run 8 (`runs/cluster_run8.rst`) was started on a new machine from an empty build folder, with a tree
 step that feeds far groups of leaves at the top edge on BUFx24 trunks from two levels up and hangs the
