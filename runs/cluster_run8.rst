@@ -235,6 +235,6 @@ The pin's net (``net12008``, a branch of the scan enable with 44 pins) was not a
 third and fourth rounds now route through ``flow/cluster/eco_route.tcl``, which reads the router's output
 back, removes the wires of the nets of the pins that DRT-1231 names, keeping their guides, and routes again,
 at most three times; any other error still stops the stage. ``make signoff`` was started again from E3
-(commit of this record).
+(commit 4d11e57).
 
 E3_RESULT
