@@ -237,4 +237,18 @@ back, removes the wires of the nets of the pins that DRT-1231 names, keeping the
 at most three times; any other error still stops the stage. ``make signoff`` was started again from E3
 (commit 4d11e57).
 
-E3_RESULT
+State at the time of this record
+--------------------------------
+
+The third round was running again with the route retry. The fourth round, the final stage, the top's
+sign-off and the own checks of run 8 have not run, so run 8 gives no sign-off figure yet and the pending
+rows keep run 7's. What run 8 has shown so far:
+
+- Port register skew: the tree's own reading (clock nets routed alone) +39.6 and -34.1 ps, the routed top
+  before its ECO rounds +43.8 and -55.0 ps, and the third round's view of E2 +43 to +45 ps at the top edge,
+  all inside 55.6 ps; run 7's sign-off read +91.4 ps. The early side (drain_data registers and
+  ``u_clkrst/u_sync_port/stage[1]`` at -52.7 to -55.0 ps) is now the closer one.
+- Hold at FF was met from the tree on (+11.8 ps at C10 in corner_check; +4.2 ps after E1 and +16.6 ps after
+  E2 in the rounds' own views), where run 7's tree left -129.7 ps.
+- Setup at SS read -3.8 ps after E2's route in that round's own view; the third round repaired it to
+  +13.5 ps before its route.

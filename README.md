@@ -99,8 +99,11 @@ run 7's tree rule read +172.9 ps that way, as run 7's routed top had, and run 8'
 -34.1 ps. On run 8's fully routed top, ahead of its ECO rounds, the same script reads +43.8 and -55.0 ps,
 inside the limit of 55.6 ps, and the route had no violation after 34 minutes. A first ECO round that routed
 only its changed nets stopped with a crash of the detailed router, so the first two rounds still route the
-whole top. At the time of this record run 8 was in its ECO rounds; its sign-off has not run, so the
-top's figures above remain run 7's.
+whole top. The first and second rounds took 43 minutes each and routed clean. The third round's incremental
+route then stopped on a pin without an access point (DRT-1231) on a net it had not touched; the third and
+fourth rounds now remove that net's wire and route again. At the time of this record run 8 was in that
+third round; its fourth round, final stage, sign-off and own checks have not run, so the top's figures
+above remain run 7's.
 
 RTL freeze is declared: the full pass has run at both levels. From here on an RTL change needs a reason from
 a report, a review or a failing test; the three made since (the divider's release synchronizer, the core's
