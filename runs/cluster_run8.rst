@@ -240,7 +240,14 @@ at most three times; any other error still stops the stage. ``make signoff`` was
 State at the time of this record
 --------------------------------
 
-The third round was running again with the route retry. The fourth round, the final stage, the top's
+The third round was running again with the route retry, which met the same stop and acted on it:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sched/read_hist_bank\[3\]\[1\]$_DFF_P_/SE does not have access point
+   eco3: wire of net12008 removed after DRT-1231, route attempt 1
+
+Its second route attempt had not ended. The fourth round, the final stage, the top's
 sign-off and the own checks of run 8 have not run, so run 8 gives no sign-off figure yet and the pending
 rows keep run 7's. What run 8 has shown so far:
 
