@@ -239,4 +239,6 @@ ones in ``signoff/pending``. Top run 7, built by ``make signoff`` from the same 
 gate-level simulation in its sign-off as well; of its own checks, flat timing and the scan shift passed,
 and the four-state run, the SLVT share, the floorplan checks and the register file table had not reported
 when that build folder was lost with its machine, so their last results are run 6's. Top run 8 is built
-from the same RTL and has not reached sign-off (``runs/cluster_run8.rst``).
+from the same RTL (``runs/cluster_run8.rst``): its sign-off passes crossings (C1) and gate-level simulation
+of the final netlist, routing and drc (B3), and of its own checks the four-state reset run on the final
+netlist (C2, 395 samples, 0 unknown), flat timing and the scan shift pass.

@@ -99,7 +99,10 @@ long wire takes the place of one level of the tree, and leaves behind the flow's
 there too. ``make cluster-tree-check`` routes the clock nets of the built tree alone and reads the port
 registers' clock arrival at SS from their extracted wires; on run 8's tree it reads +39.6 and -34.1 ps from
 the mean, and on run 8's fully routed top (R6) +43.8 and -55.0 ps, against the limit of 55.6 ps (run 7's
-sign-off: +91.4 ps). Run 8 has not reached sign-off.
+sign-off: +91.4 ps). Sign-off of run 8 passes every item of every check in both modes: port register skew
+54.5 ps at SS against 55.6 ps (0 of 998 over), clock pin slew 33.6 ps at TT, slew 318.7 ps at SS, setup
++13.6 ps at SS and hold +8.9 ps at FF; flat timing with the tiles passes at both corners (hold +6.3 ps at
+FF between registers). Skew and slew pass with 1.1 and 1.3 ps of margin.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2

@@ -51,6 +51,8 @@ top 8 R6        detailed route  -29.3      -534.4       -32.7       0         0 
 top 8 E1a       ECO, failed     n/a        n/a          n/a         n/a       n/a     n/a
 top 8 E1        ECO             +11.4      0            +4.2        n/a       0       n/a
 top 8 E2        ECO             -3.8       -19.5        +16.6       n/a       0       n/a
+top 8 E3        ECO             +13.3      0            -5.3        n/a       247     n/a
+top 8 E4        ECO, sign-off   +13.6      0            +8.9        n/a       0       7,935
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
@@ -68,6 +70,6 @@ whose closing report stopped after its route, and E3 the changed round of commit
 give the ECO stage's own figures, and the E4 row sign-off's), ``cluster_run8.rst`` (tile run 6, the tile
 rebuilt on another new machine, and top run 8: trunks for far leaves in tree C10, the tree check, routing
 R6 and the ECO rounds; E1a is the incrementally routed first round, which stopped with the detailed
-router's crash; C10 gives corner_check's figures, and R6 on the first round's own view). Pictures: ``tile_final.png`` (tile run 3),
-``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 7, routed). The register file table of tile run 3 is
+router's crash; C10 gives corner_check's figures, R6 to E3 the ECO stages' own views, and the E4 row sign-off's; E3's DRC column counts its detailed router's closing markers, which E4's route removed). Pictures: ``tile_final.png`` (tile run 3),
+``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 8, routed). The register file table of tile run 3 is
 ``rf_table.rst``.
