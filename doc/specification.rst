@@ -102,7 +102,8 @@ the mean, and on run 8's fully routed top (R6) +43.8 and -55.0 ps, against the l
 sign-off: +91.4 ps). Sign-off of run 8 passes every item of every check in both modes: port register skew
 54.5 ps at SS against 55.6 ps (0 of 998 over), clock pin slew 33.6 ps at TT, slew 318.7 ps at SS, setup
 +13.6 ps at SS and hold +8.9 ps at FF; flat timing with the tiles passes at both corners (hold +6.3 ps at
-FF between registers). Skew and slew pass with 1.1 and 1.3 ps of margin.
+FF between registers). Skew and slew pass with 1.1 and 1.3 ps of margin. With the pending rows of run 7's
+misses removed, ``make signoff`` gives SIGNOFF PASS for both the tile and the top.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2

@@ -353,6 +353,21 @@ It gave SIGNOFF PASS in 37 minutes at 12 jobs, with the same figures, and wrote 
 The drc deck ran on a sample of 429 of the die's 2,142 windows, as the command does at this size; the
 other windows were not run.
 
+``make signoff`` was then run once more, from commit 457c7a6 (the pending rows and ``runs/signoff.csv``
+renewed, flow files unchanged). Every stage was kept by its stamp, and both levels' sign-off passed in the
+one command:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks of that command gave the same results as before (flat timing PASS at SS and FF, scan
+shift, four-state run with 395 samples and 0 unknown, SLVT share, the top's floorplan and the register file
+table PASS; the tile's floorplan FAIL at 64.1%), so the command ended with ``make signoff: failed:
+own-checks``, on that one pending item.
+
 Weaknesses found in this run
 ----------------------------
 

@@ -25,8 +25,8 @@ run 4 and the same figures, and signed off again by that `make signoff`. Records
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 6 (`make signoff`) | closed |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (full run with `--record` after the stale pending rows were removed) | top run 8 | closed |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile run 6 (`make signoff` at commit 457c7a6) | closed |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record compared) | top run 8 (`make signoff` at commit 457c7a6) | closed |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 6 | closed |
 | core clock, top | 1,111 ps at SS | setup +13.6 ps SS, hold +8.9 ps FF (sign-off); flat with the tiles between registers setup +13.6 ps SS, hold +6.3 ps FF | top run 8 | closed |
 | longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,091 | top run 8 sign-off (bench) | met |
@@ -62,7 +62,9 @@ In `make signoff` (started at commit c30afa4) the top's sign-off passed every it
 SIGNOFF FAIL only because the pending rows for run 7's skew and slew misses were still listed, and because
 the standard-cell area lay 2.6% below the figure recorded in `runs/signoff.csv` (run 6's). Both rows were
 removed, and a full `signoff run` with `--record` on the same database gave SIGNOFF PASS with 29 checks
-passed (37 minutes at 12 jobs) and renewed `runs/signoff.csv`.
+passed (37 minutes at 12 jobs) and renewed `runs/signoff.csv`. `make signoff` was then run again from commit
+457c7a6: it found every stage unchanged and gave SIGNOFF PASS for the tile (27 checks) and for the top (30
+checks, the record check now compared), in one command.
 The margins are small: port register skew 54.5 ps against 55.6 ps, slew 318.7 ps against 320 ps. The drc
 check ran its deck on a sample of 429 of the die's 2,142 windows, as `signoff` does at this size; the other
 windows were not run.
