@@ -23,9 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan enabled
-# Shift mode holds the scan enable high, so every scan flop loads from its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# The tester switches scan_en between shift and capture cycles at the shift clock, so it is not held by case
+# analysis here. It is timed as an ordinary input within the shift budget below, and the capture paths are
+# timed at the shift clock along with the chains.
 
 # Boundary cells
 set_load 10 [all_outputs]

@@ -7,9 +7,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan enabled
-# The mode holds scan_en high for its whole length, so only the chains are timed at the shift clock.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# The tester switches scan_en between shift and capture cycles at the shift clock, so it is not held by case
+# analysis here. It is timed as an ordinary input within the shift budget below, and the capture paths are
+# timed at the shift clock along with the chains.
 
 # Boundary cells
 set_load 10 [all_outputs]

@@ -681,7 +681,15 @@ keeps its contents. An AXI reset alone clears only the AXI front end. A sweep go
 their values. Neither reset touches the pass-through stages. The Gauge-update cluster interface, section
 Resets, gives the outcome at every port.
 
-The modes are ``func`` and ``shift`` (scan shift, ``clk`` at 10 ns, ``scan_en`` high). The divider keeps
+The modes are ``func`` and ``shift`` (scan test, ``clk`` at 10 ns). In ``func`` the constraints hold
+``scan_en`` low. In ``shift`` the tester switches ``scan_en`` between shift and capture cycles at the shift
+clock, so it is not held there. It is timed as an ordinary input within the 4 ns shift budget, and the
+capture paths are timed at 10 ns along with the chains. At the top, ``scan_en`` reaches its flops through a
+chain of about 40 placement buffers (BUFx3 and BUFx5, each driving some 40 scan enables and the next
+buffer), which the placement's design repair built, and arrives 5.4 ns after the port at SS. In flat timing
+of top run 8 with the shift constraints this still met setup by 463 ps at SS and hold by 19.3 ps at FF. A
+buffer tree would cut the delay to a few hundred picoseconds, but it needs a new placement, so the chain
+stands. The divider keeps
 running in ``shift``, so the AXI domain's chain shifts at 20 ns. Every flop except the divider and the
 synchronizers (all in ``u_clkrst``) is swapped for a scan flop (SDFHx, which drives only QN, so each stage inverts the shifted
 bit). Each tile has two chains on ``clk``. Top chain k runs through both chains of tiles 2k and 2k + 1,
@@ -844,6 +852,10 @@ synthesis with the tile as a black box. Tile run 3 is the signed-off tile (die 8
      - 447,000
      - 443,435
      - 12 x 33,457 + 41,951
+   * - cluster, final without fill
+     -
+     - 500,743
+     - tile run 6 and top run 8, by kind below
 
 ``TILES`` was set from these counts at commit f7edae1. The routed tile then held 33,025 logic cells and the
 top's own logic synthesized to 51,352 cells at 12 tiles, and the top grows with every station and tile row.
@@ -871,6 +883,65 @@ top of 41,951, which give 443,435 cells at 12 tiles, 0.8% below the plan. Nothin
 top's placed count will grow by its repair buffers and taps (1.2% in run P6). The limit files carry 54,000
 cells for the tile and 30,000 for the top, and sign-off accepts a synthesized count of up to 1.5 times these
 (81,000 and 45,000). The tile stands at 0.60 of its figure and the top at 1.40.
+
+The table below counts the cells of the final databases by kind, tile run 6 (``6_final.odb`` of the tile
+flow) and top run 8 at commit 888c2d6 (``6_final.odb`` of its last ECO round). ``scripts/cell_kinds.tcl``
+sorts every instance by the names and cells that the flow gives it and stops on any instance that fits no
+kind. Fill and decap cells are left out (34,065 in the tile and 252,018 in the top). The cluster column
+counts each tile's cells twelve times and adds the top's own.
+
+.. list-table:: Final cells by kind, tile run 6 and top run 8
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - kind
+     - tile
+     - top, own cells
+     - cluster, 12 tiles and the top
+   * - logic and flops
+     - 28,552
+     - 37,893
+     - 380,517
+   * - of which flops
+     - 4,084
+     - 7,963
+     - 56,971
+   * - clock buffers and inverters
+     - 720
+     - 1,452
+     - 10,092
+   * - hold cells
+     - 2,033
+     - 19,234
+     - 43,630
+   * - repeaters and repair buffers
+     - 1,866
+     - 5,648
+     - 28,040
+   * - taps
+     - 1,098
+     - 21,672
+     - 34,848
+   * - ties
+     - 286
+     - 184
+     - 3,616
+   * - total without fill
+     - 34,555
+     - 86,083
+     - 500,743
+   * - SRAM banks
+     - 0
+     - 9
+     - 9
+
+Without its taps, the tile of run 6 has the 33,457 cells of tile run 3. Against the 447,000 placed cells
+of the plan, the cluster holds 500,743, 12% more with four tiles fewer. The plan assumed 16 tiles, and its
+estimates of 27,000 cells a tile and 15,000 for the top come closest to the logic and flops alone, of
+which a tile holds 28,552 and the top 37,893. At 12 tiles these come to 380,517, 15% below the plan. The
+other 120,226 cells are added by the flow: hold cells (43,630), taps (34,848), repeaters and repair
+buffers (28,040), clock buffers and inverters (10,092) and ties (3,616). The 443,435 above adds a routed
+tile without taps to a synthesized top, so it is not a count of the same kind.
 
 Register file
 -------------
@@ -971,7 +1042,7 @@ Port budgets
      - 555 in, 555 out
      - ``clk``, chain 9 ``axi_clk``
      - 523
-   * - scan, in ``shift``
+   * - scan and ``scan_en``, in ``shift``
      - as in ``func``
      - 4,000 in, 4,000 out
      - ``clk`` at 10 ns
@@ -996,6 +1067,39 @@ pair of columns faces the channel that carries its column buses. The register fi
 with the FMA west of it, away from the pins, because the three read ports and the result write are the
 densest nets. The link port follows its pins, and the sequencer, ROM and seed tables fill the west side.
 The fences shape global placement only and are released before legalization.
+
+Utilization is the area of the standard cells over the free core area, with taps, ties and fill left out.
+The tile's core is sized for its cells at 58%, and placement spreads them at a density of 64%. The clock
+tree and hold repair add their cells after placement, where the density no longer applies. In tile run 6
+they take 283.1 um2, which is 6.8% of the 4,145 um2 of cells that the core was sized for, or 0.58 x 6.8% =
+4.0 points of utilization. The tie cells are all placed at the floorplan and add nothing afterwards. The
+placed tile is therefore held to 64% and the routed tile to 64 + 4.0 = 68.0%. The top is held in the same
+way to its density of 55% when placed and to 57.0% when routed, since its tree and hold cells take 0.3 and
+1.7 points of its free core area in top run 8. ``scripts/check_floorplan.tcl`` applies the routed bound to
+any database with routed wires.
+
+.. list-table:: Tile utilization, tile run 6
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - stage
+     - utilization
+     - held to
+   * - floorplan
+     - 58.0%
+     - starting utilization
+   * - placed (``3_place.odb``)
+     - 60.1%
+     - 64%, the placement density
+   * - clock tree, 720 cells
+     - +1.9
+     -
+   * - hold repair, 2,033 cells
+     - +2.1
+     -
+   * - routed (``6_final.odb``)
+     - 64.1%
+     - 68.0%
 
 The top's die is 411.3 x 503.3 um. The width is 4 x 86.741 + 3 x 12 + 2 x 12 = 407.0 um of core and a
 2.16 um margin each side, and the height is 166.6 + 24 + 3 x 86.741 + 2 x 12 + 24 = 498.8 um of core,
@@ -1099,9 +1203,12 @@ Verification plan
 The self-checking cluster testbench plays the fabric (the 4^4 sublattice placed in an 8^4 lattice, so that
 every halo position has its own data), the host over AXI4-Lite and both pass-through neighbours. It checks
 every drained LINK row bit-exactly against the model, every HALO_REQ against the staple lists of the
-sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles. All twelve
-cluster runs of the sign-off bench pass at commit 9bf9fc8, in 27.2 s of simulation by sign-off's count, and
-all eleven tile runs pass in tile run 3, in 0.26 s.
+sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles by
+``model/make_vectors.py`` and ``tests/make_corner_cases.py``. All twelve cluster runs pass in the bench run
+of commit 7da5a85 with the testbench described here (``build/verif/cluster.bench``), in 40.3 s of
+simulation by sign-off's count on a shared machine (1,187,000 core cycles, against 22.3 s and 797,000
+cycles for the bench of commit 7da5a85 as committed). The workload takes 684,000 of these cycles. All
+eleven tile runs pass in tile run 3, in 0.26 s.
 
 .. list-table:: Cluster runs
    :header-rows: 1
@@ -1110,20 +1217,25 @@ all eleven tile runs pass in tile run 3, in 0.26 s.
    * - run
      - case
    * - ``workload``
-     - One sweep with GO at once, every LINK row and HALO_REQ checked, STATUS with no corrected or
-       uncorrectable read, CYCLES, the done interrupt and no dropped beat, fill never holding a beat more
-       than 32 cycles, then a DUMP of all 3,072 rows. Prints ``FIGURE subsweep_cycles`` (41,064) and
-       ``FIGURE tiles`` (12).
+     - Two sweeps in one run (SWEEPS = 2, sub-sweeps 0 to 15) with GO at once, the second from the links
+       that the first wrote back and the tiles' generators where the first left them. Every LINK row of
+       both sweeps is checked against the model, and every HALO_REQ against the staple lists. Then STATUS
+       with no corrected or uncorrectable read, CYCLES of sub-sweep 15, the done interrupt and no dropped
+       beat, fill never holding a beat more than 32 cycles, and a DUMP of all 3,072 rows whose first two
+       beats leave three cycles apart. Prints ``FIGURE subsweep_cycles``, the longest sub-sweep of the run
+       (41,091, sub-sweep 2, where the second sweep's longest is 40,954), and ``FIGURE tiles`` (12).
    * - ``go_delay``
      - GO held back, GO beats of the wrong run or sub-sweep (among them a GO for sub-sweep 1 before
        sub-sweep 0) dropped and counted, seed commit refused while busy, abort in sub-sweep 1 and its GO
        dropped.
    * - ``drain_stall``
      - Drain held at random and in long stalls, busy covering every pending LINK beat, BETA and RUN written
-       during the run without effect, START and DUMP ignored while busy.
+       during the run without effect, START and DUMP ignored while busy. Drain is first held for 600 cycles
+       from the first LINK row, and the first four beats after the hold must alternate between LINK and
+       HALO_REQ, as the round robin between the drain sources gives.
    * - ``stale_halo``
      - Core reset with halo requests open, the stale answers replayed into the next run with a new run
-       number, dropped and counted.
+       number, dropped and counted. Then the run number reused after a core reset (see below).
    * - ``load_during_sweep``
      - LOAD beats, unknown types, a zero beat and an early GO for sub-sweep 1 during sub-sweep 0, all dropped
        and counted, with the refused rows shown not to reach the banks.
@@ -1151,7 +1263,8 @@ all eleven tile runs pass in tile run 3, in 0.26 s.
        bank 2 taken past 255 to check that it saturates at 0xFF. Then a single flip corrected, counted in
        bank 0 only and interrupting. A double flip poisons its tile, counted as exactly one uncorrectable
        read in bank 0, DONE withheld and busy high until abort, the poisoned link never drained, and a third
-       run shows the poisoned write-back never reached the banks.
+       run shows the poisoned write-back never reached the banks. Then the uncorrectable word in a LINK row
+       read (see below).
    * - ``beta0_zero_seed``
      - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set. Then every tile gets a seed
        with a single bit set (tile 11 has bit 29 of x), tile 7's first link cancels exactly in a staple, and
@@ -1161,7 +1274,7 @@ all eleven tile runs pass in tile run 3, in 0.26 s.
      - Abort in mid-sub-sweep with drain held. Busy stays high until all is drained, no link is drained in
        part, no DONE is sent, LOAD beats during the abort drain and GO beats of the aborted run are dropped
        and counted, a LOAD is taken once busy is low, a DUMP follows, and the aborted run's answers replayed
-       into the next run are dropped and counted.
+       into the next run are dropped and counted. Then the run number reused after an abort (see below).
 
 .. list-table:: Tile runs
    :header-rows: 1
@@ -1273,7 +1386,7 @@ passes all 12 runs.
 ``make own-checks`` runs the four-state run on the final netlists and the last five checks on the final
 netlists and databases of both levels, and is part of ``make signoff``.
 
-Each finding of the message model has a bench case. Those not yet written are listed as planned.
+Each finding of the message model has a bench case.
 
 .. list-table:: Bench cases for the protocol findings
    :header-rows: 1
@@ -1281,19 +1394,31 @@ Each finding of the message model has a bench case. Those not yet written are li
 
    * - finding
      - bench case
-     - status
+     - run
    * - run number reused after a reset or abort
-     - After a core reset, restart with the same RUN value and replay a GO of the old run after READY. With
-       the same value the GO is taken, which the case reports as the expected failure, and with a new value
-       it must be dropped. The model's two-cluster case needs a second cluster in the bench.
-     - planned
+     - The old run's GO for sub-sweep 0 and its HALO answer with sequence 0 are replayed into a run started
+       with the same run number, the GO after READY and the answer while request 0 is open. The answer
+       carries one flipped bit, standing for the neighbour's link as it was in the old run. Both are taken
+       as this run's, the fabric's own GO and answer 0 are dropped (DROP_COUNT one above the beats sent to
+       be dropped), and the first link of the tile that asked for sequence 0 differs from the model in all
+       three rows while the other eleven match. This is the outcome that the interface gives for a host
+       that breaks the first rule, and the case checks it. The same replay after a START with a new run
+       number is dropped and every first link matches the model.
+     - ``stale_halo`` (after a core reset, run 0 as a host that never writes RUN), ``abort`` (RUN left
+       at 9)
    * - GO sent before this cluster's own DONE
      - A GO for sub-sweep 1 that arrives before or during sub-sweep 0 is dropped and counted.
      - ``load_during_sweep``, ``go_delay``
    * - uncorrectable word in a LINK row read
-     - Arm a double flip during a run so that it lands on a write-back word, then check that the LINK beat
-       leaves, DONE does not, and STATUS and ``irq`` show the uncorrectable error.
-     - planned
+     - Two data bits (17 and 3) are flipped in the next write to one bank during a run, which is a
+       write-back word. Its LINK beat leaves with exactly those bits flipped and a zero tag, STATUS and
+       ``status[3]`` show the uncorrectable error alone, ``irq`` rises, and ECC_COUNT counts one
+       uncorrectable read in that bank only. Armed after the first 16 links (bank 4), dispatch stops: 14
+       links follow, within the 12 in the tiles and 4 in the LINK queue, and busy stays high without DONE
+       until the abort. A DUMP then sends the word as stored, with no flag, and counts a second
+       uncorrectable read. Armed once 124 links have left (bank 7), the flip lands on the last link
+       written back, all 384 LINK rows leave, and DONE is still withheld.
+     - ``ecc_inject``
    * - LOAD while busy after an abort
      - LOAD beats during the abort drain are dropped and counted.
      - ``abort``
@@ -1301,5 +1426,9 @@ Each finding of the message model has a bench case. Those not yet written are li
      - DROP_COUNT equals the number of beats the fabric model sent to be dropped.
      - ``stale_halo``, ``abort``, ``go_delay``
 
-A two-sweep workload is planned as well. The checks of the top that need its routed layout are listed under
-Status.
+The message model's counterexample for the reused run number needs two clusters: cluster B takes a GO that
+the fabric granted on its old READY. One cluster's ports cannot tell that GO from its own, so the bench
+plays the fabric's late grant and checks what the cluster does with it, not the ordering fault between
+clusters, which stays with the message model.
+
+The checks of the top that need its routed layout are listed under Status.

@@ -1,5 +1,5 @@
-# Floorplan and scan targets of a placed level
-# Usage: LEVEL=tile|cluster ODB=placed.odb CONFIG=flow/LEVEL/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+# Floorplan and scan targets of a placed or routed level
+# Usage: LEVEL=tile|cluster ODB=3_place.odb|6_final.odb CONFIG=flow/LEVEL/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 set failures 0
 proc check {ok text} {
@@ -260,7 +260,7 @@ foreach inst [$block getInsts] {
 }
 check [expr {$plain == 0}] "$plain flops without scan outside SCAN_EXCLUDE"
 
-# Utilization of the free core area against the placement density
+# Utilization of the free core area
 set cell_area 0.0
 set blocked 0.0
 foreach inst [$block getInsts] {
@@ -275,8 +275,25 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}]
 set utilization [expr {$cell_area / ($core_area - $blocked)}]
 set density [config_value PLACE_DENSITY]
-check [expr {$utilization > 0 && $utilization <= $density}] \
-    [format "utilization %.1f%% of the free core area, placement density %.0f%%" [expr {100 * $utilization}] [expr {100 * $density}]]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    # The tree and hold repair add their cells after placement, where the density no longer applies, so a
+    # routed level may exceed it by their share: 1.9 and 2.1 points in tile run 6, 0.3 and 1.7 in top run 8.
+    set allowance [expr {$level eq "tile" ? 0.040 : 0.020}]
+    set bound [expr {$density + $allowance}]
+    check [expr {$utilization > 0 && $utilization <= $bound}] \
+        [format "utilization %.1f%% of the free core area, routed, at most %.1f%% (placement density %.0f%% and %.1f points of tree and hold cells)" \
+        [expr {100 * $utilization}] [expr {100 * $bound}] [expr {100 * $density}] [expr {100 * $allowance}]]
+} else {
+    check [expr {$utilization > 0 && $utilization <= $density}] \
+        [format "utilization %.1f%% of the free core area, placed, placement density %.0f%%" [expr {100 * $utilization}] [expr {100 * $density}]]
+}
 check [expr {$scan > 0 && [dict size $chained] == $scan}] "[dict size $chained] of $scan scan flops on a chain"
 
 if {$level eq "tile"} {

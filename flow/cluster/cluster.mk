@@ -76,6 +76,24 @@ cluster-eco2: cluster-eco
 			ECO_INPUT=5_4_eco1.odb $(ECO2_ARGS) \
 			&& echo $$new > $$stamp; \
 	fi
+# Detailed route of the third and fourth rounds (flow/cluster/eco_route.tcl), in a process of its own from
+# the database that the round wrote after its global route. On DRT-1231 the route script names the pins in
+# $(1)_route_N.pins and fails, and the next attempt starts again from the same database; any other failure,
+# or a third DRT-1231, fails the stage. $(1) round, $(2) database after global route, $(3) SPEF written.
+CLUSTER_REPORTS := $(FLOW_WORK_cluster)/reports/asap7/gup_cluster/base
+define eco_route
+	rm -f $(CLUSTER_REPORTS)/$(1)_route_*.pins; \
+	routed=0; \
+	for attempt in 1 2 3; do \
+		if $(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
+			ECO_ROUND=$(1) ECO_ROUTE_INPUT=$(2) ECO_SPEF_OUT=$(3) ECO_ROUTE_ATTEMPT=$$attempt; then \
+			routed=1; break; \
+		fi; \
+		[ -s $(CLUSTER_REPORTS)/$(1)_route_$$attempt.pins ] || break; \
+	done; \
+	[ $$routed = 1 ]
+endef
+
 # A third round on the second round's routed database (flow/cluster/eco_last.tcl): port registers and far
 # registers on better leaves, slew drivers sized, setup and hold repaired, and only the changed nets routed
 # again, so that the rest keeps the second round's wires (run 6). It reads the parasitics that the second
@@ -93,7 +111,9 @@ cluster-eco3: cluster-eco2
 			cp $(CLUSTER_RESULTS)/5_4_eco_after.spef $(CLUSTER_RESULTS)/5_5_eco2.spef || exit 1; \
 			cp $(FLOW_WORK_cluster)/hash/eco2 $(FLOW_WORK_cluster)/hash/eco3_source; \
 		fi; \
+		rm -f $(CLUSTER_RESULTS)/5_6_eco3_groute.odb; \
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+			&& { $(call eco_route,eco3,5_6_eco3_groute.odb,5_6_eco3_after.spef); } \
 			&& echo $$new > $$stamp; \
 	fi
 # A fourth round on the third round's routed database (flow/cluster/eco_hold.tcl) with the parasitics that
@@ -114,7 +134,10 @@ cluster-eco4: cluster-eco3
 			cp $(CLUSTER_RESULTS)/5_6_eco3_after.spef $(CLUSTER_RESULTS)/5_6_eco3.spef || exit 1; \
 			cp $(FLOW_WORK_cluster)/hash/eco3 $(FLOW_WORK_cluster)/hash/eco4_source; \
 		fi; \
+		rm -f $(CLUSTER_RESULTS)/5_7_eco4_groute.odb; \
 		$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco4 $(ECO4_ARGS) \
+			&& { [ ! -f $(CLUSTER_RESULTS)/5_7_eco4_groute.odb ] \
+				|| { $(call eco_route,eco4,5_7_eco4_groute.odb,5_7_eco4_after.spef); }; } \
 			&& echo $$new > $$stamp; \
 	fi
 $(eval $(call flow_stage,cluster,final,eco4,flow/cluster/final_report_pre.tcl $(CLUSTER_TILE_GDS),$(ORFS_FINAL)))

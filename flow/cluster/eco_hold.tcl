@@ -9,7 +9,8 @@
 # third round's database through unchanged and routes nothing.
 #
 # The make rule copies the third round's 5_route.odb and 5_6_eco3_after.spef to 5_6_eco3.odb and
-# 5_6_eco3.spef; the stage writes 5_route.odb for the final stage and 5_7_eco4_after.spef.
+# 5_6_eco3.spef. With changes the stage writes 5_7_eco4_groute.odb, which flow/cluster/eco_route.tcl routes
+# into 5_route.odb and 5_7_eco4_after.spef for the final stage; without, it writes those two itself.
 # Margins in ps: ECO4_SETUP_MARGIN and ECO4_HOLD_MARGIN (the make rule hashes them into the stamp).
 
 set results $::env(RESULTS_DIR)
@@ -119,19 +120,7 @@ if {[llength $changed] == 0} {
     }
     puts "eco4: wires of $removed nets removed"
     global_route -end_incremental -congestion_report_file $reports/congestion_eco4.rpt
-    source [file dirname [info script]]/eco_route.tcl
-    eco_detailed_route eco4 -output_drc $reports/5_7_eco4_drc.rpt -verbose 1 -drc_report_iter_step 5
-    check_antennas -report_file $reports/eco4_antennas.log
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
 
-    # The database is written before the closing extraction, which drops the router's patches from the wires
-    write_db $results/5_route.odb
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/5_7_eco4_after.spef
-    read_parasitics $results/5_7_eco4_after.spef
-    report_corners after
-    report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+    # The detailed route runs in a process of its own from this database (flow/cluster/eco_route.tcl)
+    write_db $results/5_7_eco4_groute.odb
 }

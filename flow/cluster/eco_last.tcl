@@ -26,7 +26,8 @@
 # wires; the detailed router connects them among the routed rest.
 #
 # The stage reads the second round's database and the parasitics that the second round extracted from it
-# (copied to 5_5_eco2.odb and 5_5_eco2.spef by the make rule) and writes 5_route.odb for the final stage.
+# (copied to 5_5_eco2.odb and 5_5_eco2.spef by the make rule) and writes 5_6_eco3_groute.odb, which
+# flow/cluster/eco_route.tcl routes into 5_route.odb for the next round.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -499,6 +500,14 @@ port_spread "after the clock moves"
 # In run 7 the round took the first cell that met the limit in its own view (BUFx3 LVT at
 # g_tile[5].u_station/bus_out_data[24]/SI), and the pin read 328.7 ps against 320 ps after the route. The
 # margin covers the route's change of the driver's net.
+#
+# Pins within 10% of the limit are mended as well. Run 8 signed off at 318.7 ps against 320 ps, at
+# g_tile[5].u_station/bus_out_data[61]/SI, 92 um from its BUFx2 driver in the centre column, and its
+# neighbour g_tile[5].u_station/_0656_/A read 312.6 ps at TT behind a BUFx24 as far away. A driver that no
+# LVT cell up to x12 mends, or that is not a plain gate, gets a BUFx4f repeater halfway to the pin instead,
+# since the wire's own resistance sets the slew there. Both pins above stand in the channels on either side
+# of tile 1, and the tiles block M1 to M6, so the net runs round the tile. Where the point halfway lies on a
+# macro, the repeater goes just outside the macro's edge on the shorter way round, halfway along.
 proc pin_slew {pin_name} {
     set pin [get_pins $pin_name]
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -507,15 +516,81 @@ proc driver_cell {pin_name} {
     set net [get_nets -of_objects [get_pins $pin_name]]
     return [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
 }
+proc macro_at {x y} {
+    dict for {macro box} $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x * $::dbu > $x0 && $x * $::dbu < $x1 && $y * $::dbu > $y0 && $y * $::dbu < $y1} {
+            return $macro
+        }
+    }
+    return ""
+}
+proc add_repeater {pin_name slew} {
+    set driver [sta::sta_to_db_inst [driver_cell $pin_name]]
+    set load [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+    lassign [$driver getLocation] dx dy
+    lassign [$load getLocation] lx ly
+    set x [expr {($dx + $lx) / 2.0 / $::dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $::dbu}]
+    set macro [macro_at $x $y]
+    if {$macro ne ""} {
+        lassign [dict get $::macro_boxes $macro] x0 y0 x1 y1
+        if {abs($dx - $lx) >= abs($dy - $ly)} {
+            if {($dy - $y0) + ($ly - $y0) <= ($y1 - $dy) + ($y1 - $ly)} {
+                set y [expr {$y0 / double($::dbu) - 2}]
+            } else {
+                set y [expr {$y1 / double($::dbu) + 2}]
+            }
+        } else {
+            if {($dx - $x0) + ($lx - $x0) <= ($x1 - $dx) + ($x1 - $lx)} {
+                set x [expr {$x0 / double($::dbu) - 2}]
+            } else {
+                set x [expr {$x1 / double($::dbu) + 2}]
+            }
+        }
+        if {[macro_at $x $y] ne ""} {
+            puts [format "eco3: %s at %s ps: no repeater, since the net to %s runs round %s past another macro" \
+                $pin_name $slew [$driver getName] $macro]
+            return
+        }
+        puts [format "eco3: %s at %s ps: the net from %s runs round %s" $pin_name $slew [$driver getName] $macro]
+    }
+    incr ::repeaters
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin_name] -location [list $x $y] \
+        -buffer_name slew_repeater_$::repeaters -net_name slew_net_$::repeaters
+    puts [format "eco3: %s at %s ps: slew_repeater_%d at (%.1f, %.1f) between %s and the pin" $pin_name $slew \
+        $::repeaters $x $y [$driver getName]]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [$inst getName] [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+            [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+    }
+}
+set repeaters 0
+set_max_transition 288 [current_design]
 set before [slew_violators]
-puts "eco3: [llength $before] pins over the slew limit at SS"
+puts "eco3: [llength $before] pins within 10% of the slew limit at SS"
 foreach entry $before {
     lassign $entry pin_name slew limit
+    if {[llength [get_pins -quiet $pin_name]] == 0} {
+        puts "eco3: $pin_name at $slew ps: a port, left as it is"
+        continue
+    }
+    if {[pin_slew $pin_name] <= 0.9 * $limit} {
+        continue
+    }
     set cell [driver_cell $pin_name]
-    set inst [$block findInst [get_full_name $cell]]
+    if {[llength $cell] != 1} {
+        puts "eco3: $pin_name at $slew ps: driven by a port, left as it is"
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
     set name [[$inst getMaster] getName]
-    if {![regexp {^([A-Z]+)x([0-9]+)(f?)_ASAP7_75t_[RL]$} $name -> family drive suffix]} {
-        puts "eco3: $pin_name at $slew ps: driver [$inst getName] is $name, not sized here"
+    if {![regexp {^([A-Z]+)x([0-9]+)(f?)_ASAP7_75t_[RL]$} $name -> family drive suffix] || $family in {SDFH DFFH DHLx}} {
+        add_repeater $pin_name $slew
         continue
     }
     set done 0
@@ -539,10 +614,11 @@ foreach entry $before {
     }
     if {!$done} {
         replace_cell $cell [lindex [get_lib_cells */$name] 0]
-        puts "eco3: $pin_name at $slew ps: no LVT $family cell leaves 10% of the limit"
+        add_repeater $pin_name $slew
     }
 }
-puts "eco3: [llength [slew_violators]] pins over the slew limit at SS after sizing"
+puts "eco3: [llength [slew_violators]] pins within 10% of the slew limit at SS after sizing, $repeaters repeaters"
+set_max_transition 320 [current_design]
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
@@ -591,21 +667,6 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "eco3: wires of $removed nets removed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
-source [file dirname [info script]]/eco_route.tcl
-eco_detailed_route eco3 -output_drc $reports/5_6_eco3_drc.rpt -verbose 1 -drc_report_iter_step 5
-check_antennas -report_file $reports/eco3_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-# The database is written before the closing extraction, which drops the router's patches from the wires
-write_db $results/5_route.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_6_eco3_after.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_6_eco3_after.spef
-}
-report_corners after
-port_spread "after the route"
-puts "eco3: [llength [slew_violators]] pins over the slew limit at SS after the route"
+# The detailed route runs in a process of its own from this database (flow/cluster/eco_route.tcl)
+write_db $results/5_6_eco3_groute.odb

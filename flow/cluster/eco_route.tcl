@@ -1,45 +1,142 @@
-# Detailed route of an ECO round on a routed top, again after a pin without access point
+# Detailed route of an ECO round, in a process of its own
 #
-# The third round of top run 8 stopped ten minutes into its detailed route with
-# "[ERROR DRT-1231] Pin u_sched/read_hist_bank\[3\]\[1\]$_DFF_P_/SE does not have access point", on a net
-# that the round had not touched: the changed cells beside such a pin take its access points while the
-# net's old wire still ends there. The router's output is read back; on DRT-1231 the wires of the named
-# pins' nets are removed, keeping their guides, and the route is run again, at most three times. Any other
-# error stops the stage.
-proc eco_detailed_route {label args} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        utl::redirectStringBegin
-        set failed [catch {detailed_route {*}$args} message]
-        set text [utl::redirectStringEnd]
-        puts $text
-        if {!$failed} {
-            return
+# The round's repair script writes its database after the incremental global route, with the guides of the
+# changed nets, and this script routes it in a new OpenROAD process. In top run 8 the third round routed in
+# the process that had repaired the design. It stopped twice on DRT-1231 and routed again in that process,
+# and the last attempt closed with 247 shorts and spacing faults that the stage did not count.
+#
+# On DRT-1231 the named pins are written to a file of this attempt and the stage stops. The make rule then
+# starts the next attempt, which reads the same database again and first removes the wires of the nets on
+# every pin that an earlier attempt named, keeping their guides. A router error or any violation left at
+# the end of the route fails the stage.
+
+set round $::env(ECO_ROUND)
+set attempt $::env(ECO_ROUTE_ATTEMPT)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+}
+read_db $results/$::env(ECO_ROUTE_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Nets named by earlier attempts
+set removed {}
+for {set earlier 1} {$earlier < $attempt} {incr earlier} {
+    set file $reports/${round}_route_$earlier.pins
+    if {![file exists $file]} {
+        error "$round: attempt $attempt, but $file of attempt $earlier is missing"
+    }
+    set channel [open $file]
+    set pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "$round: no instance for the pin $pin of attempt $earlier"
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-            error $message
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "$round: no net on the pin $pin of attempt $earlier"
         }
-        set nets {}
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "$label: no instance for the pin $pin of DRT-1231"
-            }
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "$label: no net on the pin $pin of DRT-1231"
-            }
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        set net [$iterm getNet]
+        if {[lsearch -exact $removed [$net getName]] >= 0} {
+            continue
         }
-        dict for {name net} $nets {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "$label: wire of $name removed after DRT-1231, route attempt $attempt"
+        lappend removed [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "$round: wire of [$net getName] removed for the pin $pin named by attempt $earlier"
+    }
+}
+
+# Route
+set drc_report $reports/${round}_route_drc.rpt
+file delete -force $drc_report
+utl::redirectStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 5} message]
+set text [utl::redirectStringEnd]
+puts $text
+if {$failed} {
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    if {[string match *DRT-1231* $message] && [llength $pins] > 0} {
+        set channel [open $reports/${round}_route_$attempt.pins w]
+        puts $channel [join [lsort -unique $pins] "\n"]
+        close $channel
+        error "$round: attempt $attempt stopped on DRT-1231 at [llength [lsort -unique $pins]] pins"
+    }
+    error "$round: detailed route failed: $message"
+}
+
+# Closing violations
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+if {[llength $counts] == 0} {
+    error "$round: the router's output gives no violation count"
+}
+set violations [lindex $counts end]
+set listed 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set listed [regexp -all {violation type:} [read $channel]]
+    close $channel
+}
+puts "$round: attempt $attempt closed with $violations violations, $listed in $drc_report"
+if {$violations != 0 || $listed != 0} {
+    error "$round: the route left $violations violations ($listed listed in $drc_report)"
+}
+
+# Every signal net with a driver and a load must have a wire
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+        if {$unrouted <= 10} {
+            puts "$round: [$net getName] has no wire"
         }
     }
-    error "$label: detailed route still stops on pins without access point after three attempts"
 }
+if {$unrouted} {
+    error "$round: $unrouted nets left without a wire"
+}
+
+check_antennas -report_file $reports/${round}_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database is written before the closing extraction, which drops the router's patches from the wires
+write_db $results/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/$::env(ECO_SPEF_OUT)
+
+# Timing after the route
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/$::env(ECO_SPEF_OUT)
+}
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::clock_tree_built 1
+source $::env(GUP_SDC)
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/$::env(ECO_SPEF_OUT)
+}
+puts [format "%s: after the route: setup %.1f ps at SS, %.1f ps at FF; hold %.1f ps at FF, %.1f ps at SS" $round \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+report_check_types -max_slew -violators -scenes slow
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
