@@ -1205,10 +1205,11 @@ every halo position has its own data), the host over AXI4-Lite and both pass-thr
 every drained LINK row bit-exactly against the model, every HALO_REQ against the staple lists of the
 sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles by
 ``model/make_vectors.py`` and ``tests/make_corner_cases.py``. All twelve cluster runs pass in the bench run
-of commit 7da5a85 with the testbench described here (``build/verif/cluster.bench``), in 40.3 s of
-simulation by sign-off's count on a shared machine (1,187,000 core cycles, against 22.3 s and 797,000
-cycles for the bench of commit 7da5a85 as committed). The workload takes 684,000 of these cycles. All
-eleven tile runs pass in tile run 3, in 0.26 s.
+of commit 7da5a85 with the testbench described here (``build/verif/cluster.bench``), in 41.5 s of
+simulation by sign-off's count on a shared machine, above the 40 s that sign-off asks of all runs
+together. They simulate 1,187,000 core cycles, against 797,000 cycles in 22.3 s for the bench of commit
+7da5a85 as committed, so at that run's speed they would take about 33 s. The workload takes 684,000 of the
+cycles (22.5 s) and ``ecc_inject`` 148,000 (5.4 s). All eleven tile runs pass in tile run 3, in 0.26 s.
 
 .. list-table:: Cluster runs
    :header-rows: 1
@@ -1312,33 +1313,75 @@ Sign-off's mutant and coverage checks run on both benches.
    * - tile
      - 27 of 30 (90%), 20 of 20 (100%)
      - 94.2%, 93.6%
-     - tile run 3
+     - mutants in the mutant run of commit 7da5a85 (``build/verif/tile.mutants``), as in tile runs 3 and 6,
+       coverage in tile run 3
    * - cluster
-     - 28 of 30 (93.3%), 16 of 20 (80%)
+     - 28 of 30 (93.3%), 18 of 20 (90%)
      - 95.6%, 93.7%
-     - mutants at commit 9bf9fc8, coverage at commit 9119c8f
+     - mutants in the mutant run of commit 7da5a85 with this testbench (``build/verif/cluster.mutants``,
+       16 of 20 control with the committed bench in top run 8), coverage at commit 9119c8f
 
-The three mutants that the tile bench leaves alive cannot be reached from the tile's ports. Two make both
-register-file write ports hit one word in one cycle (``u_rf.hit1`` with its ``!hit0`` term stuck), which the
-fixed program in the ROM never does, and no input reaches them. The third sticks the mantissa test of
-``c_nan`` at 1, which takes an infinite addend for a NaN. The program treats both as not finite and takes
-the same branch, and the drained link is the same. ``tb/run_fma.sh`` checks the FMA's own result and holds
-71 vectors with an infinite addend and a finite product.
+Two control mutants of the cluster that survived the bench as committed at 7da5a85 are caught by the
+present one. With ``!source_found`` stuck at 1 in the drain arbiter of ``gup_fabric``, the source that sent
+last wins again while it has a beat, and ``drain_stall`` sees three LINK beats in a row after its hold
+(``LLLHHH``, against ``LHLH`` from the RTL). With bit 0 of the row reader's spacing constant inverted, row
+reads go out four cycles apart instead of three, and the workload sees its first two DUMP beats four
+cycles apart.
 
-The two mutants that the cluster bench leaves alive in the main draw cannot be reached from the cluster's
-ports either. One inverts a bit of a tile's count of freed slots (``free_slot`` in ``gup_link_port``), which
-only changes the slot field of FREE words. The scheduler uses only a FREE word's valid and the row it comes
-from, never its slot field. The other sticks ``link_row[1]`` at 0 in the row reader's ``link_row + 1``, and
-is equivalent, because that sum is used only while ``link_row`` is 0 or 1. Four control mutants survive as
-well. One changes only the order between the drain sources, which the Gauge-update cluster interface leaves
-free, and one stretches the row reader's spacing from three cycles to four, which only slows LINK beats.
-The other two cannot be seen at the ports. ``abort_q`` keeping its value through a core reset is
-equivalent: a core reset puts the scheduler in its idle state, every reader of ``abort_q`` lies outside
-that state, and the idle state clears ``abort_q`` at every edge, including the one on which it is left.
-``running`` held at 1 in a tile's sequencer makes an idle tile run its link-start steps without a START and
-stall on its first receive, which changes nothing at the tile's ports as long as no CHUNK reaches an idle
-tile, and the tile ports allow a CHUNK only after START. A bench built with either change in every tile
-passes all 12 runs.
+Each mutant that survives is explained below. None of them can be told from the design by any input
+sequence that keeps to the rules of the ports, so none has a test of its own.
+
+Tile, ``u_rf.hit1`` with its ``!hit0[r]`` term stuck at 1 (``gup_rf.sv`` line 83). A word that both write
+ports hit in one cycle would take the OR of the FMA word and the aux word instead of the FMA word. The two
+ports never meet on a word. The assembler places every write to a register after the previous write to it
+has become visible, so an aux write follows an FMA write to the same register by at least five issue
+cycles, and an FMA write follows an aux write by at least four cycles. It does so across block boundaries
+and loop back-edges too, and the tile model checks the order of writes at every step. Inputs reach the
+sequencer only through stalls (a RECV waiting for its slot, a SEND or DONE waiting for room in the up
+queue), which hold issue while the FMA and aux pipelines run on, so a stall adds distance between two
+writes and never brings them into one cycle. Only a START in the middle of a link could restart the
+program with results in flight, and the tile ports allow START only to an idle tile.
+
+Tile, ``u_rf.hit0[23]`` stuck at 0 in the same term. It is the same change on word 23 alone, and the same
+argument holds.
+
+Tile, the mantissa test of ``c_nan`` stuck at 1 (``gup_fma.sv`` line 78). An infinite addend then gives the
+canonical NaN instead of infinity, and nothing else changes. A finite result has only finite operands, so
+every finite value of the program is the same in both, and a value that is not finite stays not finite.
+The seed of an infinite operand can differ from that of a NaN, but every FMA that reads such a seed also
+reads the operand or a value made from it, which is not finite. The branches on finiteness therefore go
+the same way. The two branches on a sign are reached only with finite values: the floor test once
+4 alpha^2 is finite, and the acceptance test, whose operands come from that finite alpha and from the
+uniforms. The path through the program, the random numbers drawn and the DONE word are unchanged. A
+write-back word could differ only where it depends on a value that is not finite, and every such word is
+NaN in both. Each row leaves multiplied by the reciprocal square root of a norm. A word of row 0 or 1, or
+a Gram-Schmidt coefficient, that is not finite makes that norm not finite, and the reciprocal square root
+of a value that is not finite is NaN, because the seed table gives 0 for infinity. The third row is built
+from the first two. ``tb/run_fma.sh`` checks the FMA's own result and holds 71 vectors with an
+infinite addend and a finite product, and fails on this change.
+
+Cluster, bit 1 inverted in the next value of ``free_slot`` in ``gup_link_port`` (line 208, tile 10). It
+changes only the slot field of the tile's FREE words. The stations carry that field, but the crossbar
+passes only a FREE word's valid and its row to the scheduler (``free_valid``, ``free_row``), and nothing
+reads the field.
+
+Cluster, ``link_row[1]`` stuck at 0 in the row reader's ``link_row + 1`` (``gup_fabric.sv`` line 356). The
+counter runs 0, 1, 2, and the sum is taken only while it is 0 or 1, when bit 1 is 0 anyway.
+
+Cluster, ``abort_q`` without its reset (``gup_sched.sv`` line 1102). During a core reset the flop goes on
+following its own logic. The scheduler's state is idle from the first reset edge, where ``abort_q`` is
+cleared at every edge, including the edge on which the state leaves idle, and every reader of ``abort_q``
+lies outside the idle state.
+
+Cluster, ``running`` kept at 1 after DONE in tile 4's sequencer (``gup_seq.sv`` line 247). The idle tile
+runs the link-start steps again and stalls on its first RECV. Those steps write zeros into the staple sum
+and Q and set the loop counters and the subgroup, with no RAND, CNT, SEND or DONE, and the START of the next
+link restarts the program from its first word and repeats them, so nothing changes at the tile's ports as
+long as no CHUNK reaches an idle tile. The tile ports allow a CHUNK only after START, and the scheduler sends
+START before the chunks of every link.
+
+Benches built with each of the four cluster changes, the first and last in every tile, pass all twelve
+runs of the present testbench.
 
 .. list-table:: Other checks
    :header-rows: 1

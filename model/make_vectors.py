@@ -1,4 +1,4 @@
-"""Test vectors for the top and tile benches: one sweep of the sublattice on the tile model."""
+"""Test vectors for the top and tile benches: two sweeps of the sublattice on the tile model."""
 
 import sys
 import time
@@ -97,8 +97,19 @@ def main():
             expected += link_words(lattice, x, mu)
     write("sweep_expected.hex", "per sub-sweep q = 0..7, 128 links in site order: link index L, then 18 words",
           expected)
+
+    # second sweep of the same run, from the first sweep's links and the tiles' generator states
+    second = []
+    for q in range(8):
+        cluster.run_subsweep(lattice, q, seeds.to_word(BETA), states, TILES)
+        for x, mu in cluster.subsweep_links(q):
+            second.append(4 * cluster.site_index(x) + mu)
+            second += link_words(lattice, x, mu)
+    write("sweep2_expected.hex", "second sweep of a run with SWEEPS = 2, sub-sweeps 8..15 in order, 128 links in "
+          "site order: link index L, then 18 words", second)
     print(f"wrote tests/cases: sublattice {count} words, {len(halo_links)} halo links, "
-          f"{sum(1 for _ in requests)} request words, {len(expected)} expected words in {time.time() - started:.0f} s")
+          f"{sum(1 for _ in requests)} request words, {len(expected)} + {len(second)} expected words in "
+          f"{time.time() - started:.0f} s")
 
 
 if __name__ == "__main__":

@@ -237,10 +237,11 @@ module gup_cluster_tb;
     reg_write(SEED_COMMIT, 32'h1);
   endtask
 
-  task automatic configure(input int run);
+  // With keep_run set the host leaves RUN as it stands, which must then read run
+  task automatic configure(input int run, input int sweeps = 1, input bit keep_run = 1'b0);
     reg_write(BETA, parameters[0]);
-    reg_write(SWEEPS, 32'd1);
-    reg_write(RUN, run);
+    reg_write(SWEEPS, sweeps);
+    if (!keep_run) reg_write(RUN, run);
     for (int tile = 0; tile < TILE_COUNT; tile++) commit_seed(tile);
     expect_reg(BETA, 32'hffffffff, parameters[0], "beta");
     expect_reg(RUN, 32'hff, run, "run number");
@@ -307,7 +308,9 @@ module gup_cluster_tb;
     wait_idle(SUBSWEEP_LIMIT, what);
   endtask
 
-  task automatic dump_check();
+  // Two row reads are open at once, three cycles apart, and the crossbar returns one row element a
+  // cycle, so with drain always ready the first two DUMP beats leave three cycles apart
+  task automatic dump_check(input bit timed = 1'b0);
     int waited = 0;
     fabric.start_dump();
     reg_write(CTRL, 32'h4);
@@ -317,6 +320,11 @@ module gup_cluster_tb;
     end
     wait_cycles(64);
     check(fabric.dump_rows == 3072, $sformatf("DUMP gave %0d of 3072 rows", fabric.dump_rows));
+    $display("DUMP of %0d rows in %0d cycles from the first beat to the last, the first two %0d cycles apart",
+             fabric.dump_rows, fabric.last_dump_cycle - fabric.first_dump_cycle, fabric.second_dump_cycle - fabric.first_dump_cycle);
+    if (timed)
+      check(fabric.second_dump_cycle - fabric.first_dump_cycle == 3,
+            $sformatf("first two DUMP beats %0d cycles apart", fabric.second_dump_cycle - fabric.first_dump_cycle));
   endtask
 
   // Transfers while a domain is in reset: the first edge after the asynchronous assertion is
@@ -367,26 +375,37 @@ module gup_cluster_tb;
       fail("LINK beat pending with busy low");
   end
 
-  // Workload: one full sweep with GO at once
+  // Longest sub-sweep of one sweep of a run, GO to DONE
+  function automatic longint longest_of_sweep(input int sweep);
+    longint longest = 0;
+    for (int q = 8 * sweep; q < 8 * sweep + 8; q++)
+      if (fabric.done_cycle[q] - fabric.go_cycle[q] > longest) longest = fabric.done_cycle[q] - fabric.go_cycle[q];
+    return longest;
+  endfunction
+
+  // Workload: two full sweeps in one run with GO at once, the second from the first's links
   task automatic run_workload();
     logic [31:0] value;
     read_case("sweep");
-    configure(1);
+    fabric.load_second_sweep("tests/cases/sweep2");
+    configure(1, 2);
     reg_write(IRQ_ENABLE, 32'h2);
     load_lattice();
     fabric.auto_go = 1'b1;
-    start_run(1, 8);
-    wait_done_subs(8);
-    wait_idle(2000, "end of sweep");
+    start_run(1, 16);
+    wait_done_subs(16);
+    wait_idle(2000, "end of the second sweep");
     check(fabric.ready_seen, "no READY beat");
-    expect_reg(STATUS, 32'h15f, 32'h002, "status after the sweep");
+    expect_reg(STATUS, 32'h15f, 32'h002, "status after the sweeps");
     reg_read(LIMIT_COUNT, value);
-    $display("rejection-limit events in the sweep %0d", value);
+    $display("rejection-limit events in the two sweeps %0d", value);
     check(irq === 1'b1, "done interrupt missing");
     reg_read(CYCLES, value);
-    check(value + 64 >= fabric.done_cycle[7] - fabric.go_cycle[7] && value <= fabric.done_cycle[7] - fabric.go_cycle[7] + 64,
-          $sformatf("CYCLES %0d against %0d seen at the ports", value, fabric.done_cycle[7] - fabric.go_cycle[7]));
+    check(value + 64 >= fabric.done_cycle[15] - fabric.go_cycle[15] && value <= fabric.done_cycle[15] - fabric.go_cycle[15] + 64,
+          $sformatf("CYCLES %0d against %0d seen at the ports", value, fabric.done_cycle[15] - fabric.go_cycle[15]));
     reg_read(TILES, value);
+    $display("longest sub-sweep of the first sweep %0d cycles, of the second %0d", longest_of_sweep(0),
+             longest_of_sweep(1));
     $display("FIGURE subsweep_cycles %0d", fabric.longest_subsweep);
     $display("FIGURE tiles %0d", value);
     expect_reg(DROP_COUNT, 32'hffffffff, 32'h0, "no dropped beats");
@@ -396,8 +415,8 @@ module gup_cluster_tb;
     $display("halo answers offered up to %0d cycles after their request, fill held a beat up to %0d cycles, longest back-to-back answers to one column %0d",
              fabric.latest_answer, fabric.longest_fill_stall, fabric.longest_column_run);
     check(fabric.longest_fill_stall <= 32, $sformatf("fill held a beat for %0d cycles", fabric.longest_fill_stall));
-    dump_check();
-    expected_checks = 8 * 384 + 8 * fabric.request_count[0] + 3072;
+    dump_check(1'b1);
+    expected_checks = 16 * 384 + 16 * fabric.request_count[0] + 3072;
   endtask
 
   // GO withheld, stray grants dropped and counted
@@ -447,6 +466,8 @@ module gup_cluster_tb;
 
   // Drain held back at random and in long stalls
   task automatic run_drain_stall();
+    int waited = 0;
+    string order;
     read_case("sweep");
     configure(2);
     load_lattice();
@@ -463,6 +484,30 @@ module gup_cluster_tb;
     reg_write(CTRL, 32'h4);
     expect_reg(BETA, 32'hffffffff, 32'h0, "BETA written during the run");
     expect_reg(RUN, 32'hffffffff, 32'h66, "RUN written during the run");
+
+    // Drain held from the first LINK row while the first links finish and the tiles ask for halo
+    // chunks. Both sources then have beats waiting, and the round robin sends them in turn.
+    waited = 0;
+    while (fabric.link_rows_total == 0 && waited < SUBSWEEP_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    fabric.drain_random = 1'b0;
+    fabric.drain_hold = 1'b1;
+    wait_cycles(600);
+    fabric.kinds.delete();
+    fabric.log_kinds = 1'b1;
+    fabric.drain_hold = 1'b0;
+    wait_cycles(40);
+    fabric.log_kinds = 1'b0;
+    fabric.drain_random = 1'b1;
+    order = "";
+    foreach (fabric.kinds[n]) order = {order, fabric.kinds[n] == 8 ? "L" : fabric.kinds[n] == 9 ? "H" : "?"};
+    $display("drain beats after a hold of 600 cycles: %s", order);
+    check(fabric.kinds.size() >= 4, "fewer than four drain beats after the hold");
+    for (int n = 1; n < 4 && n < fabric.kinds.size(); n++)
+      check(fabric.kinds[n - 1] inside {8, 9} && fabric.kinds[n] inside {8, 9} && fabric.kinds[n] != fabric.kinds[n - 1],
+            $sformatf("drain beats after the hold in the order %s, not in turn", order));
     fork
       begin
         while (fabric.done_subs < 1) begin
@@ -477,13 +522,14 @@ module gup_cluster_tb;
     fabric.drain_random = 1'b0;
     abort_run("abort after the sub-sweep");
     check(fabric.dump_rows == 0, "DUMP taken while busy");
-    expected_checks = 384 + fabric.request_count[0] + 2;
+    expected_checks = 384 + fabric.request_count[0] + 6;
   endtask
 
   // Stale answers replayed after a core reset
   task automatic run_stale_halo();
     int waited = 0;
     int stale = 0;
+    logic [255:0] old_answer;
     read_case("sweep");
     configure(3);
     load_lattice();
@@ -532,7 +578,137 @@ module gup_cluster_tb;
     expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "stale answers counted");
     expect_reg(STATUS, 32'h40, 32'h40, "dropped beat flag");
     abort_run("abort of the second run");
-    expected_checks = 48 + 64;
+
+    // Run number reused after a core reset: a host that never writes RUN runs run 0, is reset with
+    // halo requests open, and starts run 0 again
+    reload_updated_links();
+    rst_n = 1'b0;
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(16);
+    fabric.dropped_sent = 0;
+    configure(0, 1, 1'b1);
+    fabric.auto_go = 1'b1;
+    start_run(0, 1);
+    wait_running(1000);
+    waited = 0;
+    while ((fabric.halo_open < 3 || !fabric.first_answer_valid) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(fabric.first_answer_valid && fabric.rows_in_sub == 0, "no halo request, or a link drained, before the reset");
+    old_answer = fabric.first_answer;
+    fabric.hold_fill = 1'b1;
+    while (fabric.fill_valid) @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(SKEW);
+    fabric.forget_requests();
+    fabric.stale_beat.delete();
+    wait_cycles(16);
+    rst_n = 1'b1;
+    fabric.hold_fill = 1'b0;
+    wait_cycles(16);
+    configure(0, 1, 1'b1);
+    restart_reused(0, old_answer, "a core reset");
+
+    // the same replay after a START with a new run number
+    reload_updated_links();
+    configure(8'h42);
+    restart_new_run(8'h42, 0, old_answer);
+    expected_checks = 48 + 64 + 6 * TILE_COUNT;
+  endtask
+
+  // A stale answer carries the neighbour's link as it stood in the old run, which here differs
+  // from this run's halo data in one bit
+  function automatic logic [255:0] aged(input logic [255:0] answer);
+    logic [255:0] beat = answer;
+    beat[22] = !beat[22];
+    return beat;
+  endfunction
+
+  // The first link of every tile in sub-sweep 0
+  task automatic wait_first_links();
+    int  link;
+    int  waited = 0;
+    bit  all_seen;
+    do begin
+      all_seen = 1'b1;
+      for (int n = 0; n < TILE_COUNT; n++) begin
+        link = first_subsweep_link(n);
+        if (!(fabric.row_seen[3 * link] && fabric.row_seen[3 * link + 1] && fabric.row_seen[3 * link + 2]))
+          all_seen = 1'b0;
+      end
+      if (!all_seen) begin
+        wait_cycles(50);
+        waited += 50;
+      end
+    end while (!all_seen && waited < SUBSWEEP_LIMIT);
+    check(all_seen, "first links of the tiles not drained");
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!fabric.ready_seen && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(SKEW);
+    check(fabric.ready_seen, "no READY beat");
+  endtask
+
+  task automatic wait_first_request();
+    int waited = 0;
+    while (!fabric.first_answer_valid && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(SKEW);
+    check(fabric.first_answer_valid, "no halo request in the run");
+  endtask
+
+  // Start again with the old run number. The old run's GO (sub-sweep 0), sent after this READY,
+  // and its answer to sequence 0 are taken as this run's, so the tile that asked for sequence 0
+  // updates its link from the old data. The fabric's own GO and answer are then dropped.
+  task automatic restart_reused(input int run, input logic [255:0] old_answer, input string after);
+    int link;
+    reg_write(DROP_COUNT, 32'h0);
+    fabric.dropped_sent = 0;
+    fabric.auto_go = 1'b0;
+    start_run(run, 1);
+    wait_ready();
+    fabric.grant(0);
+    wait_first_request();
+    fabric.queue_beat(aged(old_answer));
+    check(fabric.first_request_tile >= 0, "sequence 0 asked by no known tile");
+    link = first_subsweep_link(fabric.first_request_tile);
+    fabric.tolerated_link = link;
+    fabric.tolerated_rows = 0;
+    fabric.queue_dropped(fabric.go_beat(run, 0));
+    wait_first_links();
+    $display("run %0d reused after a %s: link %0d of tile %0d took the old answer and differs from the model in %0d rows",
+             run, after, link, fabric.first_request_tile, fabric.tolerated_rows);
+    check(fabric.tolerated_rows > 0, $sformatf("link %0d matches the model, so the old answer was not taken", link));
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent + 1, "second GO and the answer to sequence 0 dropped");
+    abort_run({"abort of the run after ", after});
+    fabric.tolerated_link = -1;
+  endtask
+
+  // The same old GO and answer with a new run number are dropped, and every link matches the model
+  task automatic restart_new_run(input int run, input int old_run, input logic [255:0] old_answer);
+    reg_write(DROP_COUNT, 32'h0);
+    fabric.dropped_sent = 0;
+    fabric.auto_go = 1'b0;
+    start_run(run, 1);
+    wait_ready();
+    fabric.queue_dropped(fabric.go_beat(old_run, 0));
+    fabric.grant(0);
+    wait_first_request();
+    fabric.queue_dropped(aged(old_answer));
+    wait_first_links();
+    expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "GO and answer of the old run dropped");
+    abort_run("abort of the run with a new number");
   endtask
 
   // Link index of the n-th link of sub-sweep 0 (direction 0, even sites in site order)
@@ -1196,7 +1372,101 @@ module gup_cluster_tb;
     start_run(12, 1);
     wait_link0();
     abort_run("abort of the third run");
-    expected_checks = 3072 + 3 + 3 + 40;
+
+    // Double flip on a write-back word after the first links, found by its LINK row read. The beat
+    // leaves with the flipped bits and no flag, and dispatch stops.
+    reload_updated_links();
+    clear_errors();
+    configure(13);
+    start_run(13, 1);
+    wait_running(0);
+    wait_link_rows(fabric.link_rows_total + 48);
+    inject_write_back(4);
+    wait_dispatch_stop(4, "first links");
+    check(fabric.links_after_corrupt <= TILE_COUNT + 4 && fabric.rows_in_sub < 384,
+          $sformatf("%0d links drained after the uncorrectable LINK row, %0d rows in all", fabric.links_after_corrupt,
+                    fabric.rows_in_sub));
+    abort_run("abort after the uncorrectable LINK row");
+    check(fabric.done_subs == 0, "DONE sent after the abort");
+
+    // DUMP reads the word again and sends it as it is, with no flag
+    fabric.expect_poison = 1'b0;
+    dump_check();
+    expect_reg(ECC_COUNT0 + 4 * 4, 32'hffffffff, 32'h0002_0000, "second uncorrectable read in bank 4, by DUMP");
+    check(status[0] === 1'b0 && status[3] === 1'b1, "busy or uncorrectable status after the DUMP");
+
+    // The same near the end of a sub-sweep, after the host has reloaded the links: every LINK row
+    // leaves and DONE is still withheld. Armed once 124 links have left, the flip lands on one of the
+    // last links to be written back, after every link has been handed out.
+    reload_updated_links();
+    clear_errors();
+    configure(14);
+    start_run(14, 1);
+    waited = 0;
+    while (fabric.rows_in_sub < 3 * 124 && waited < 2 * SUBSWEEP_LIMIT) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    inject_write_back(7);
+    wait_dispatch_stop(7, "last link");
+    check(fabric.rows_in_sub == 384, $sformatf("%0d of 384 LINK rows: the case needs every link handed out before the flip is read",
+                                               fabric.rows_in_sub));
+    abort_run("abort after the uncorrectable row of the last link");
+    check(fabric.done_subs == 0, "DONE sent after the abort");
+    fabric.expect_poison = 1'b0;
+    fabric.corrupt_mask = '0;
+    expected_checks = 3072 + 3 + 3 + 40 + 48 + 3072 + 381;
+  endtask
+
+  task automatic clear_errors();
+    reg_write(STATUS, 32'hc);
+    for (int bank = 0; bank < 9; bank++) reg_write(ECC_COUNT0 + 4 * bank, 32'h0);
+    wait_cycles(4);
+    check(status[3:2] === 2'b00, "error flags still set");
+  endtask
+
+  // Bank of word w of row i of link L under the rotated map
+  function automatic int word_bank(input int link, input int row, input int word);
+    int site = link >> 2;
+    int rotation = ((site & 3) + ((site >> 2) & 3) + ((site >> 4) & 3) + ((site >> 6) & 3)) % 3;
+    return 3 * ((row + rotation) % 3) + (word / 2 + rotation) % 3;
+  endfunction
+
+  // Two data bits flipped in the next write to a bank, which in a run is a write-back word
+  task automatic inject_write_back(input int bank);
+    fabric.corrupt_words = 0;
+    fabric.links_after_corrupt = 0;
+    fabric.corrupt_mask = 32'h0002_0008;
+    reg_write(INJ_MASK, 32'h0002_0008);
+    reg_write(INJ_CTRL, {1'b1, 19'd0, 4'(bank), 1'b0, 7'h0});
+  endtask
+
+  task automatic wait_dispatch_stop(input int bank, input string where);
+    int waited = 0;
+    while (fabric.corrupt_words == 0 && waited < SUBSWEEP_LIMIT) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    check(fabric.corrupt_words == 1, {"no LINK row with the flipped word: ", where});
+    fabric.expect_poison = 1'b1;
+    expect_reg(INJ_CTRL, 32'h8000_0000, 32'h0, "injection disarmed by the write-back");
+    check(fabric.corrupt_words != 1 || word_bank(fabric.corrupt_link, fabric.corrupt_row, fabric.corrupt_word) == bank,
+          $sformatf("flipped word of link %0d row %0d word %0d is not in bank %0d", fabric.corrupt_link,
+                    fabric.corrupt_row, fabric.corrupt_word, bank));
+    waited = 0;
+    while (cycle - fabric.last_drain_cycle < 3000 && waited < 40000) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    $display("%s: word %0d of LINK %0d row %0d left with bits 17 and 3 flipped, then %0d more links, %0d rows in all",
+             where, fabric.corrupt_word, fabric.corrupt_link, fabric.corrupt_row, fabric.links_after_corrupt,
+             fabric.rows_in_sub);
+    check(status[3] === 1'b1 && irq === 1'b1, "uncorrectable status or interrupt missing");
+    check(status[0] === 1'b1 && fabric.done_subs == 0, "busy fell or DONE sent after an uncorrectable LINK row");
+    expect_reg(STATUS, 32'h0c, 32'h08, "uncorrectable flag alone");
+    for (int k = 0; k < 9; k++)
+      expect_reg(ECC_COUNT0 + 4 * k, 32'hffffffff, k == bank ? 32'h0001_0000 : 32'h0,
+                 $sformatf("bank %0d after one uncorrectable LINK row read in bank %0d", k, bank));
   endtask
 
   // Links that a case rewrites on top of the shared sublattice
@@ -1275,6 +1545,7 @@ module gup_cluster_tb;
   // Abort in mid-sub-sweep
   task automatic run_abort();
     logic [255:0] beat;
+    logic [255:0] old_answer;
     longint fall = 0;
     read_case("sweep");
     configure(8);
@@ -1337,7 +1608,14 @@ module gup_cluster_tb;
     check(fabric.stale_sent >= 6, $sformatf("%0d answers of the aborted run replayed", fabric.stale_sent));
     expect_reg(DROP_COUNT, 32'hffffffff, fabric.dropped_sent, "stale answers of the aborted run counted");
     abort_run("abort of the second run");
-    expected_checks = 3072 + 1024 + 48;
+
+    // run number reused after the abort, with RUN left as it stands
+    check(fabric.first_answer_valid, "no halo answer in the aborted run");
+    old_answer = fabric.first_answer;
+    reload_updated_links();
+    configure(9, 1, 1'b1);
+    restart_reused(9, old_answer, "an abort");
+    expected_checks = 3072 + 1024 + 48 + 3 * TILE_COUNT;
   endtask
 
   // AXI clock edges
@@ -1456,8 +1734,8 @@ module gup_cluster_tb;
     @(posedge clk);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     case (test)
-      "workload":   limit = 400000;
-      "ecc_inject": limit = 150000;
+      "workload":   limit = 800000;
+      "ecc_inject": limit = 250000;
       default:      limit = 120000;
     endcase
     while (cycle < limit) @(posedge clk);

@@ -32,12 +32,12 @@ module gup_fabric_model (
   localparam realtime SKEW = 0.05;
 
   // Case data: the sublattice, the fixed halo links around it with their key words, the sorted
-  // HALO_REQ keys of every sub-sweep, and every link after its update in the sweep
+  // HALO_REQ keys of every sub-sweep, and every link after its update in one or two sweeps
   logic [31:0] sublattice [LINKS * 18];
   logic [31:0] halo_links [HALO_LINKS * 19];
   logic [31:0] request_list [REQUESTS];
   logic [31:0] tile_list [REQUESTS];
-  logic [31:0] expected_list [8 * 128 * 19];
+  logic [31:0] expected_list [16 * 128 * 19];
   logic [31:0] updated [LINKS * 18];
   logic [31:0] shadow  [LINKS * 18];
   int          halo_entry [int];
@@ -59,6 +59,9 @@ module gup_fabric_model (
   int         go_limit = 0;
   bit         expect_poison = 0;
   bit         online = 0;
+  int         tolerated_link = -1;
+  logic [31:0] corrupt_mask = '0;
+  bit         log_kinds = 0;
 
   // Progress
   longint     cycle = 0;
@@ -106,6 +109,19 @@ module gup_fabric_model (
   int         latest_answer = 0;
   longint     go_at = -1;
   int         go_sub = 0;
+  int         tolerated_rows = 0;
+  int         corrupt_words = 0;
+  int         corrupt_link = -1;
+  int         corrupt_row = -1;
+  int         corrupt_word = -1;
+  int         links_after_corrupt = 0;
+  int         first_request_tile = -1;
+  logic [255:0] first_answer;
+  bit         first_answer_valid = 0;
+  int         kinds [$];
+  longint     first_dump_cycle = 0;
+  longint     second_dump_cycle = 0;
+  longint     last_dump_cycle = 0;
 
   // Fill queues: halo answers have their own due cycle and go ahead of other beats
   logic [255:0] answer_beat [$];
@@ -273,17 +289,31 @@ module gup_fabric_model (
     expected_subs = 0;
     for (int q = 0; q < 8; q++) begin
       if (expected_list[q * 128 * 19] == FILLER) break;
-      for (int n = 0; n < 128; n++) begin
-        int link = expected_list[(q * 128 + n) * 19];
-        if (!link_in_sub(link, q)) fail($sformatf("expected link %0d listed in sub-sweep %0d", link, q));
-        for (int w = 0; w < 18; w++) updated[link * 18 + w] = expected_list[(q * 128 + n) * 19 + 1 + w];
-      end
+      set_expected(q);
       expected_subs++;
     end
     if (expected_subs == 0) fail({"expected links missing: ", expected_prefix});
     $display("case %s: %0d halo links, %0d halo requests in sub-sweep 0, %0d sub-sweeps expected",
              expected_prefix, links, request_count[0], expected_subs);
     for (int n = 0; n < LINKS * 18; n++) shadow[n] = sublattice[n];
+  endtask
+
+  // Links of sub-sweep q as the model leaves them
+  function automatic void set_expected(input int q);
+    for (int n = 0; n < 128; n++) begin
+      int link = expected_list[(q * 128 + n) * 19];
+      if (!link_in_sub(link, q)) fail($sformatf("expected link %0d listed in sub-sweep %0d", link, q));
+      for (int w = 0; w < 18; w++) updated[link * 18 + w] = expected_list[(q * 128 + n) * 19 + 1 + w];
+    end
+  endfunction
+
+  // The second sweep of a run, sub-sweeps 8 to 15, whose links are expected from its GO on
+  task automatic load_second_sweep(input string name);
+    int first = 8 * 128 * 19;
+    for (int n = first; n < 16 * 128 * 19; n++) expected_list[n] = FILLER;
+    $readmemh({name, "_expected.hex"}, expected_list, first);
+    if (expected_subs != 8 || expected_list[16 * 128 * 19 - 1] == FILLER) fail({"second sweep missing or short: ", name});
+    else expected_subs = 16;
   endtask
 
   // Test controls
@@ -321,6 +351,8 @@ module gup_fabric_model (
     granted_subs  = 0;
     done_subs     = 0;
     go_at         = -1;
+    first_request_tile = -1;
+    first_answer_valid = 1'b0;
   endtask
 
   task automatic grant(input int sub);
@@ -382,11 +414,33 @@ module gup_fabric_model (
     rows_in_sub++;
     link_rows_total++;
     last_link_cycle = cycle;
-    if (beat[191:0] !== row_of(1'b0, link, row)[191:0] || beat[223:192] !== 32'h0)
-      fail($sformatf("LINK %0d row %0d data %h, expected %h", link, row, beat[223:0], row_of(1'b0, link, row)[223:0]));
-    else pass_check();
+    if (corrupt_words != 0 && row == 0) links_after_corrupt++;
+    if (beat[223:192] !== 32'h0) fail($sformatf("LINK %0d row %0d tag %h", link, row, beat[223:192]));
+    else if (beat[191:0] !== row_of(1'b0, link, row)[191:0]) begin
+      if (link == tolerated_link) tolerated_rows++;
+      else if (!take_corrupt(beat[191:0] ^ row_of(1'b0, link, row)[191:0], link, row))
+        fail($sformatf("LINK %0d row %0d data %h, expected %h", link, row, beat[223:0], row_of(1'b0, link, row)[223:0]));
+    end else pass_check();
     for (int w = 0; w < 6; w++) shadow[link * 18 + 6 * row + w] = beat[32 * w +: 32];
   endtask
+
+  // One word that differs from the model by exactly the injected flips, once
+  function automatic bit take_corrupt(input logic [191:0] difference, input int link, input int row);
+    int words = 0;
+    int found = -1;
+    if (corrupt_mask == '0) return 1'b0;
+    for (int w = 0; w < 6; w++)
+      if (difference[32 * w +: 32] != 32'h0) begin
+        words++;
+        found = w;
+      end
+    if (words != 1 || difference[32 * found +: 32] != corrupt_mask || corrupt_words != 0) return 1'b0;
+    corrupt_words++;
+    corrupt_link = link;
+    corrupt_row = row;
+    corrupt_word = found;
+    return 1'b1;
+  endfunction
 
   task automatic take_halo_request(input logic [255:0] beat);
     logic [31:0] word = beat[255:224];
@@ -432,6 +486,11 @@ module gup_fabric_model (
     answer_beat.push_back(answer);
     answer_due.push_back(due);
     answer_asked.push_back(cycle);
+    if (tag[23:8] == 16'd0) begin
+      first_request_tile = request_tile.exists(key) ? request_tile[key] : -1;
+      first_answer = answer;
+      first_answer_valid = 1'b1;
+    end
     if (request_tile.exists(key)) answer_tile.push_back(request_tile[key]);
     else begin
       answer_tile.push_back(-1);
@@ -442,7 +501,7 @@ module gup_fabric_model (
 
   task automatic take_done(input logic [255:0] beat);
     logic [31:0] word = beat[255:224];
-    if (expect_poison) fail("DONE while a tile is poisoned");
+    if (expect_poison) fail("DONE while dispatch is stopped by an uncorrectable read");
     if (current_sub < 0) begin
       fail("DONE outside a sub-sweep");
       return;
@@ -495,6 +554,9 @@ module gup_fabric_model (
     if (3 * link + row == dump_skip) return;
     if (dump_seen[3 * link + row]) fail($sformatf("DUMP %0d row %0d twice", link, row));
     dump_seen[3 * link + row] = 1'b1;
+    if (dump_rows == 0) first_dump_cycle = cycle;
+    if (dump_rows == 1) second_dump_cycle = cycle;
+    last_dump_cycle = cycle;
     dump_rows++;
     if (beat[191:0] !== row_of(1'b1, link, row)[191:0])
       fail($sformatf("DUMP %0d row %0d data %h, expected %h", link, row, beat[191:0], row_of(1'b1, link, row)[191:0]));
@@ -503,6 +565,7 @@ module gup_fabric_model (
 
   task automatic take_drain(input logic [255:0] beat);
     drain_beats++;
+    if (log_kinds) kinds.push_back(int'(beat[227:224]));
     last_drain_cycle = cycle;
     case (beat[227:224])
       LINK:     take_link(beat);
@@ -529,6 +592,7 @@ module gup_fabric_model (
       granted_subs++;
       rows_in_sub = 0;
       foreach (row_seen[row]) row_seen[row] = 1'b0;
+      if (sub >= 8 && sub < expected_subs) set_expected(sub);
       expect_halo(sub);
     end
   endtask
