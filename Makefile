@@ -71,17 +71,19 @@ CLUSTER_FINAL := $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base
 # The tile's sign-off runs beside the top's build, at TILE_SIGNOFF_JOBS jobs, with its report in
 # build/signoff-tile.log; a missing exit status counts as a failure.
 TILE_SIGNOFF_JOBS ?= 3
+# The release bars are on by default, so that nothing may stand open; SIGNOFF_ARGS= runs the plain checks.
+SIGNOFF_ARGS ?= --release
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views VIEW_STAGE=6_final
 	@failed=""; rm -f build/signoff-tile.rc; \
-	( signoff run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) > build/signoff-tile.log 2>&1; \
+	( signoff run signoff/tile.toml $(SIGNOFF_ARGS) -j $(TILE_SIGNOFF_JOBS) > build/signoff-tile.log 2>&1; \
 		echo $$? > build/signoff-tile.rc ) & \
 	$(MAKE) cluster-final VIEW_STAGE=6_final || failed="$$failed cluster-build"; \
 	wait; cat build/signoff-tile.log; \
 	[ "$$(cat build/signoff-tile.rc 2>/dev/null)" = 0 ] || failed="$$failed tile"; \
 	case "$$failed" in *cluster-build*) echo "make signoff: failed:$$failed"; exit 1;; esac; \
-	signoff run signoff/cluster.toml -j $(JOBS) || failed="$$failed cluster"; \
+	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) -j $(JOBS) || failed="$$failed cluster"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -109,18 +111,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
-# Hand-off views for chip integration
-handoff:
-	mkdir -p build/handoff
-	cp $(TILE_FINAL)/6_final.gds build/handoff/gup_tile.gds
-	cp $(TILE_FINAL)/6_final.v build/handoff/gup_tile.v
-	cp $(TILE_FINAL)/6_final.spef build/handoff/gup_tile.spef
-	cp $(VIEWS_DIR)/gup_tile.lef $(VIEWS_DIR)/gup_tile_*.lib build/handoff/
-	cp $(CLUSTER_FINAL)/6_final.gds build/handoff/gup_cluster.gds
-	cp $(CLUSTER_FINAL)/6_final.v build/handoff/gup_cluster.v
-	cp $(CLUSTER_FINAL)/6_final.spef build/handoff/gup_cluster.spef
-	cp $(CLUSTER_FINAL)/6_final.sdc build/handoff/gup_cluster.sdc
-	$(MAKE) cluster-views
+include flow/handoff.mk
 
 clean:
 	rm -rf build/signoff build/flow-tile build/flow-cluster build/views build/handoff build/scan build/xcheck*

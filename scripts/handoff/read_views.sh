@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# Readings of the handed-off views (make handoff-read): every reading runs to its end, and the script fails
+# if any failed. HANDOFF_DIR holds the views; HANDOFF_*_SIGNOFF the sign-off runs they came from.
+set -uo pipefail
+
+for name in HANDOFF_DIR HANDOFF_WORK HANDOFF_TILE_SIGNOFF HANDOFF_CLUSTER_SIGNOFF FLOW_HOME; do
+    if [ -z "${!name:-}" ]; then
+        echo "read_views: FAIL, $name is not set"
+        exit 1
+    fi
+done
+views=$(realpath -m "$HANDOFF_DIR")
+logs=$(realpath -m "$HANDOFF_WORK")/read
+python=${PYTHON_EXE:-python3}
+rm -rf "$logs"
+mkdir -p "$logs"
+declare -A signoff=([tile]=$HANDOFF_TILE_SIGNOFF [cluster]=$HANDOFF_CLUSTER_SIGNOFF)
+failed=""
+
+# One reading: its log, its figures on the terminal, and its name on the list if it failed
+reading() {
+    local name=$1
+    shift
+    if "$@" > "$logs/$name.log" 2>&1; then
+        grep "^read_views" "$logs/$name.log"
+    else
+        grep -E "^read_views|^  " "$logs/$name.log" | tail -15
+        grep -q "^read_views: FAIL" "$logs/$name.log" || echo "read_views: FAIL $name stopped (log $logs/$name.log)"
+        failed="$failed $name"
+    fi
+}
+
+for level in tile cluster; do
+    reading "gds_$level" "$python" scripts/handoff/read_views.py $level "$views"
+    reading "lef_$level" env READING=lef LEVEL=$level VIEWS="$views" \
+        openroad -exit -no_init -no_splash -threads 1 scripts/handoff/read_views.tcl
+    for corner in slow fast typical; do
+        for mode in func shift; do
+            reading "liberty_${level}_${corner}_$mode" env READING=liberty LEVEL=$level CORNER=$corner MODE=$mode \
+                VIEWS="$views" sta -no_init -no_splash -exit scripts/handoff/read_views.tcl
+        done
+        reading "netlist_${level}_$corner" env READING=netlist LEVEL=$level CORNER=$corner VIEWS="$views" \
+            sta -no_init -no_splash -exit scripts/handoff/read_views.tcl
+        for mode in func shift; do
+            reading "sdc_${level}_${mode}_$corner" env READING=sdc LEVEL=$level CORNER=$corner MODE=$mode \
+                VIEWS="$views" REPORT="${signoff[$level]}/report.json" \
+                sta -no_init -no_splash -exit scripts/handoff/read_views.tcl
+        done
+    done
+done
+
+# One path of the top through its slow view against flat timing of the top and its tiles
+reading flat_path env READING=path LEVEL=cluster CORNER=slow VIEWS="$views" CORNER=slow \
+    TOP_DIR="${signoff[cluster]}" TILE_DIR="${signoff[tile]}" sta -no_init -no_splash -exit scripts/handoff/read_views.tcl
+view=$(grep -h "^read_views: path .* through the view" "$logs/liberty_cluster_slow_func.log" | awk '{print $5}')
+flat=$(grep -h "^read_views: path .*, flat" "$logs/flat_path.log" | awk '{print $5}')
+driver=$(grep -h "^read_views: path .*, flat" "$logs/flat_path.log" | awk '{print $(NF-5)}')
+if [ -n "$view" ] && [ -n "$flat" ] && [ -n "$driver" ]; then
+    echo "read_views: path: view $view ps, flat $flat ps less $driver ps to the clk port," \
+        "difference $(awk -v a="$view" -v b="$flat" -v c="$driver" 'BEGIN {printf "%.1f", a - (b - c)}') ps"
+else
+    echo "read_views: FAIL path comparison has no figure"
+    failed="$failed path"
+fi
+
+# Port slack through each view against the netlist with its parasitics, setup at SS and hold at FF: the
+# difference is the view's error, and positive where the view is optimistic
+for kind in liberty sdc; do
+    grep -h "^read_views: ports" "$logs"/${kind}_*.log | awk -v kind=$kind '{print kind, $3, $4, $5, $6, $8, $11}'
+done | awk '
+    $1 == "liberty" { view[$2 " " $3 " " $4 " " $5] = ($4 == "SS" ? $6 : $7) }
+    $1 == "sdc" { net[$2 " " $3 " " $4 " " $5] = ($4 == "SS" ? $6 : $7) }
+    END {
+        for (key in view) {
+            if (!(key in net) || view[key] == "-" || net[key] == "-") continue
+            split(key, part, " ")
+            if (part[3] == "TT") continue
+            group = part[1] " " part[2] " " part[3]
+            difference = view[key] - net[key]
+            if (!(group in worst) || difference > worst[group]) { worst[group] = difference; port[group] = part[4] }
+        }
+        for (group in worst) printf "read_views: view against netlist, %s: up to %.1f ps optimistic (%s)\n", group, worst[group], port[group]
+    }' | sort
+
+if [ -n "$failed" ]; then
+    echo "read_views: failed:$failed"
+    exit 1
+fi
+echo "read_views: PASS"
