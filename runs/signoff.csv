@@ -1,21 +1,21 @@
 name,figure,value
 cluster,bench_subsweep_cycles,41091
 cluster,bench_tiles,12
-cluster,cell_area_um2,7934.76
+cluster,cell_area_um2,7935.25
 cluster,core_area_um2,203076
 cluster,die_area_um2,207008
 cluster,excepted_endpoints,40
-cluster,exceptions,6
-cluster,hold_slack_ns,0.008872
+cluster,exceptions,5
+cluster,hold_slack_ns,0.007481
 cluster,max_delays_ns,1.111
 cluster,period_ns,1.111
-cluster,power_mw,230.035
-cluster,setup_slack_ns,0.013587
+cluster,power_mw,230.032
+cluster,setup_slack_ns,0.014409
 cluster,subsweep_budget,77091
 cluster,subsweep_cycles,41091
 cluster,synth_cells,42749
-cluster,timed_endpoints,35740
-cluster,wire_length_um,711053
+cluster,timed_endpoints,43704
+cluster,wire_length_um,711156
 tile,cell_area_um2,4596.01
 tile,core_area_um2,7146.5
 tile,die_area_um2,7524

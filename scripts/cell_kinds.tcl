@@ -21,8 +21,9 @@ set kinds {logic flops clock hold repair taps ties banks fill}
 # Kind of one instance
 # Names are the flow's: clkbuf_* and clkload* from the tree builder and the tree scripts, hold* from hold
 # repair, place*, wire*, load_slew*, rebuffer*, split*, clone*, input* and output* from repair and port
-# buffering. A buffer that drives a clock net is a clock buffer whatever its name, because the tree's net
-# repair, the port buffers and the RTL's AXI clock buffer all put plain buffers on clock nets.
+# buffering, and slew_repeater_* from the third ECO round. A buffer that drives a clock net is a clock
+# buffer whatever its name, because the tree's net repair, the port buffers and the RTL's AXI clock buffer
+# all put plain buffers on clock nets.
 proc kind_of {inst tile_master} {
     set master [$inst getMaster]
     set type [$master getType]
@@ -67,7 +68,7 @@ proc kind_of {inst tile_master} {
         if {[regexp {^hold\d*$} $leaf]} {
             return hold
         }
-        if {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout|rebuffer|split|buffer|input|output)\d*$} $leaf]} {
+        if {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout|rebuffer|split|buffer|input|output|slew_repeater_)\d*$} $leaf]} {
             return repair
         }
     }

@@ -50,14 +50,15 @@ for level in tile cluster; do
 done
 
 # One path of the top through its slow view against flat timing of the top and its tiles
-reading flat_path env READING=path LEVEL=cluster CORNER=slow VIEWS="$views" CORNER=slow \
+reading flat_path env READING=path LEVEL=cluster CORNER=slow VIEWS="$views" \
     TOP_DIR="${signoff[cluster]}" TILE_DIR="${signoff[tile]}" sta -no_init -no_splash -exit scripts/handoff/read_views.tcl
+# The wrapper drives the view's clock pin, which carries the tree root's load, with the SDC's driver, as
+# the flat netlist's clock port is driven, so the arrivals compare directly.
 view=$(grep -h "^read_views: path .* through the view" "$logs/liberty_cluster_slow_func.log" | awk '{print $5}')
 flat=$(grep -h "^read_views: path .*, flat" "$logs/flat_path.log" | awk '{print $5}')
-driver=$(grep -h "^read_views: path .*, flat" "$logs/flat_path.log" | awk '{print $(NF-5)}')
-if [ -n "$view" ] && [ -n "$flat" ] && [ -n "$driver" ]; then
-    echo "read_views: path: view $view ps, flat $flat ps less $driver ps to the clk port," \
-        "difference $(awk -v a="$view" -v b="$flat" -v c="$driver" 'BEGIN {printf "%.1f", a - (b - c)}') ps"
+if [ -n "$view" ] && [ -n "$flat" ]; then
+    echo "read_views: path: view $view ps, flat $flat ps, view less flat" \
+        "$(awk -v a="$view" -v b="$flat" 'BEGIN {printf "%.1f", a - b}') ps"
 else
     echo "read_views: FAIL path comparison has no figure"
     failed="$failed path"

@@ -775,12 +775,19 @@ proc flat_path_reading {} {
     if {$path eq ""} {
         fail "no flat path to $port"
     }
-    report_checks -to [get_ports $port] -path_delay max -format full_clock_expanded
+    # report_checks frees the path found above, so its startpoint is taken first.
+    set start [get_full_name [get_property $path startpoint]]
+    sta::redirect_string_begin
+    report_checks -to [get_ports $port] -path_delay max -format full_clock_expanded -digits 3
+    set report [sta::redirect_string_end]
+    puts $report
     # The views were written without a driver on the clock port, so the driver's delay is given apart.
-    set loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
-    set driver [get_property [lindex $loads 0] arrival_max_rise]
+    if {![regexp {\n\s*[-\d.]+\s+([-\d.]+) \^ clk \(in\)} $report -> driver] || \
+            ![regexp {\n\s*([-\d.]+)\s+data arrival time} $report -> arrival]} {
+        fail "unread report of the flat path to $port"
+    }
     note [format "path %s: arrival %.3f ps at SS, flat (%s), of which %.3f ps to the clk port" $port \
-        [arrival_of $path] [get_full_name [get_property $path startpoint]] $driver]
+        $arrival $start $driver]
 }
 
 switch $reading {

@@ -1,0 +1,296 @@
+Hand-off views from top run 8 and tile run 6
+=============================================
+
+``make handoff`` builds the views that chip integration receives for the tile (``gup_tile``) and the top
+(``gup_cluster``), from the databases that ``make signoff`` signed off, and ``make handoff-read`` reads them
+back as an integrator would. Every figure below comes from development copies of top run 8 and tile run 6
+(the top's final files and the sign-off exports and parasitics of both levels, with the committed SDC of
+commit 7da5a85, which is what run 8 was signed off with), built into a development folder. They are to be
+read again on the release databases.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - built from
+   * - ``gup_LEVEL.gds``
+     - the level's ``6_final.gds``
+   * - ``gup_LEVEL.lef``
+     - tile: ``build/views`` (the LEF the top was signed off with); top: ``flow/views.tcl`` on ``6_final.odb``, slow session
+   * - ``gup_LEVEL_CORNER.lib``
+     - slow, fast and typical, one corner a session, without a driving cell (tile: ``build/views``; top: ``flow/views.tcl`` in the hand-off's own ORFS work folder)
+   * - ``gup_LEVEL.v``
+     - sign-off's ``layout/final.v``, whose names the SPEF uses
+   * - ``gup_LEVEL_SS.spef``, ``_FF``, ``_TT``
+     - sign-off's parasitics; a corner that sign-off did not extract is extracted by ``scripts/handoff/extract.tcl`` with the kit's rules
+   * - ``gup_LEVEL_func.sdc``, ``_shift``
+     - ``scripts/handoff/write_sdc.tcl`` from the committed SDC (generated)
+   * - ``rf_table.rst``
+     - ``scripts/rf_table.tcl`` on the tile's final database and SS parasitics
+   * - ``sources.txt``, ``SHA256SUMS``
+     - provenance and checksums
+
+Before anything is built, ``scripts/handoff/provenance.py`` holds the final databases, GDS, tile views and
+SDC files to the hashes that each level's ``report.json`` recorded, and stops on any difference. The views
+are built in ``HANDOFF_WORK`` and move into ``HANDOFF_DIR`` only when all of them exist and both standalone
+SDC files of each level read back cleanly, so a failed build leaves the previous hand-off in place. The
+stamp covers every input and script, and a second ``make handoff`` printed ``handoff: inputs unchanged,
+kept`` in 2.2 s against 11 min 48 s for the build. A second build from the same inputs into another
+folder gave the same checksum for 22 of the 24 files; the extracted TT parasitics differ in their
+``*DATE`` line, and ``sources.txt`` in the commit it names. The target's inputs and outputs are variables:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - variable
+     - default
+     - development run
+   * - ``HANDOFF_TILE_FINAL``
+     - ``$(TILE_FINAL)``
+     - same
+   * - ``HANDOFF_CLUSTER_FINAL``
+     - ``$(CLUSTER_FINAL)``
+     - copy of run 8's results
+   * - ``HANDOFF_TILE_SIGNOFF``
+     - ``build/signoff/tile``
+     - copy of tile run 6's sign-off
+   * - ``HANDOFF_CLUSTER_SIGNOFF``
+     - ``build/signoff/cluster``
+     - run 8's copy, without TT parasitics
+   * - ``HANDOFF_TILE_VIEWS``
+     - ``$(VIEWS_DIR)``
+     - same
+   * - ``HANDOFF_CONSTRAINTS``
+     - ``constraints``
+     - the SDC files of commit 7da5a85
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - ``build/handoff-dev/handoff``
+   * - ``HANDOFF_WORK``
+     - ``build/handoff-work``
+     - ``build/handoff-dev/work``
+   * - ``HANDOFF_THREADS``
+     - 4
+     - 4
+
+The top's sign-off copy was given without its TT parasitics, as the real sign-off leaves them, so the
+build extracted TT itself. With the kit's via resistances from ``setRC.tcl`` and ``rcx_patterns.rules``
+the result equals sign-off's TT file of the same layout apart from its ``*DATE`` line. The SPEF divider is
+set to ``|``, as in sign-off's files, because the flattened layout keeps ``/`` inside instance names.
+
+Standalone SDC
+--------------
+
+The committed SDC sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which names the register
+nearest the mean clock arrival as a reference pin. ``write_sdc.tcl`` evaluates the committed file with its
+commands recorded, keeps the object queries, order and label comments, and turns each such delay into a
+number from the clock's edge: a ``-max`` delay carries the reference register's late arrival at SS and a
+``-min`` delay its early arrival at FF, each measured by ``scripts/handoff/clock_arrival.tcl`` in an
+OpenROAD session that reads the committed SDC as sign-off does. For ``axi_clk``, which is generated on an
+inner pin, only the arrival beyond that pin is added. Where ``at_mean_arrival`` also propagates the clocks
+(the tile's shift SDC does not do so itself), the file says ``set_propagated_clock``; without it the tile's
+shift setup read 5,553.6 ps against sign-off's 5,698.1 ps. The header names the generator, the layout and
+the resolved arrivals (clk 495.057 ps late at SS, 273.164 ps early at FF at the top).
+
+Read in sta with the handed-off netlist, parasitics and Liberty, both files of each level give no
+message and no unmatched object, ``check_setup`` is clean except the forwarded clock's port
+``s_axi_aclk``, and the worst slack equals sign-off's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level, mode
+     - setup at SS (ps)
+     - sign-off
+     - hold at FF (ps)
+     - sign-off
+   * - tile, func
+     - +25.025
+     - +25.025
+     - +17.643
+     - +17.643
+   * - tile, shift
+     - +5,698.088
+     - +5,698.089
+     - +17.643
+     - +17.643
+   * - top, func
+     - +13.587
+     - +13.587
+     - +8.872
+     - +8.872
+   * - top, shift
+     - +389.285
+     - +389.285
+     - +8.872
+     - +8.872
+
+One number per delay cannot follow the clock arrival from corner to corner, so the other checks are off:
+hold at SS reads -107.1 ps at the top and -2.1 ps in the tile (sign-off +43.6 and +46.9), because an input
+may change at FF's early arrival while SS's registers are clocked 160 ps later; hold at TT reads -29.1 ps
+at the top (sign-off +25.7); setup at FF reads +27.6 ps at the top (sign-off +210.8). An integrator
+times setup at SS and hold at FF with these files.
+
+Tile budgets
+------------
+
+The top's files add the budget of every tile port as the tile was signed off with it: 667 ps outside
+(0 ps at least) in func and 4 ns in shift, from the mean clock arrival at the tile's registers. In the
+top a tile input gets an output delay of the tile's own share (the period less the outside delay) and a
+tile output an input delay of it, from the arrival at that tile's clk pin (293 to 380 ps late at SS)
+plus the tile's own reference arrival (195.3 ps late at SS, 98.2 ps early at FF). Worst slack over the
+twelve tiles, func, setup at SS and hold at FF (hold at a tile input includes the view's own check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - tile ports
+     - setup (ps)
+     - hold (ps)
+   * - ``dn_*``, ``up_ready``, ``rst_n``
+     - +239.9
+     - +12.6
+   * - ``up_valid``, ``up_data``, ``up_kind``
+     - +140.4
+     - -68.3
+   * - ``scan_in``
+     - -45.1
+     - -7.9
+   * - ``scan_out``
+     - -144.0
+     - -7.9
+
+The link ports keep their budgets. The tile's outputs do not keep the hold side: the station paths are
+shorter than the 0 ps that the tile was signed off with plus the station's hold, and the top meets hold
+only because the tile's real clock-to-output is later (sign-off hold +8.9 ps at FF through the view). The
+scan ports have no register in the top: a chain runs from ``scan_in[k]`` straight into a tile and from one
+tile's ``scan_out`` into the next tile's ``scan_in``, so two outside budgets meet on one wire (555 + 667 ps
+in func, 4 + 4 ns plus the tile's share in shift, -2,034.3 ps at SS). These are faults of the budgets, not
+of the timing, which passes through the views.
+
+Readings
+--------
+
+``make handoff-read`` runs ``scripts/handoff/read_views.sh``, which runs each reading of
+``read_views.tcl`` (LEF in OpenROAD, the rest in sta) and ``read_views.py`` (GDS in KLayout) to its end and
+fails if any failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72 10
+
+   * - reading
+     - what it gave
+     - verdict
+   * - GDS, tile
+     - one top cell ``gup_tile``, 86.741 x 86.741 um from the origin, equal to the LEF; 153 child cells, no macro, 31 layers
+     - pass
+   * - GDS, top
+     - one top cell ``gup_cluster``, 411.318 x 503.280 um, equal to the LEF; 12 ``gup_tile`` and 9 ``fakeram7_2048x39``; the tile cell matches ``gup_tile.gds`` in layer extents and placements; the bank cell is empty (abstract only in the kit)
+     - pass
+   * - LEF, tile
+     - with the technology LEF: 116 signal pins on the east edge on M6, clk at 42.448 um (middle 43.370), the rest from 27.472 to 49.488 um; obstructions on M1 to M6 from (0.181, 0.949) to (86.741, 86.261) um; VDD and VSS on M6; pins as in the Liberty view
+     - pass
+   * - LEF, top
+     - pins on their edges as the specification's floorplan places them, each on a layer that crosses its edge (north and south on M5 or M7, west and east on M4 or M6); pass-through groups at 281, 380 and 478 um on M4 and M6; clk at 206.652 um (middle 205.659); obstructions over the whole die on M1 to M9; VDD and VSS on M9
+     - pass
+   * - Liberty, tile, 3 corners
+     - read clean; every budgeted port has its arc; in a wrapper against the port budgets the worst port slack is +152.0 ps setup at SS (``up_data``) and +29.2 ps hold at FF (``dn_data``)
+     - pass
+   * - Liberty, top, 3 corners
+     - warnings STA-1212 on ``s_axi_aclk``, arcs from ``s_axi_aclk`` to itself, and no arc on the 96 AXI4-Lite ports and on ``scan_in[9]`` and ``scan_out[9]``; the other ports meet their budgets (+91.2 ps setup at SS on ``fill_valid``, +26.9 ps hold at FF on ``fill_data``)
+     - fail
+   * - netlist and SPEF, tile
+     - 33,457 instances, 33,210 nets; 326 drivers unannotated, none with a load, at SS, FF and TT
+     - pass
+   * - netlist and SPEF, top
+     - 64,432 instances, 65,212 nets; 594 drivers unannotated, none with a load (580 tree dummy loads, 10 unread inputs, 2 tie cells and 2 clock buffers without a load), at SS, FF and TT
+     - pass
+   * - SDC, both levels
+     - see Standalone SDC, at SS, FF and TT
+     - pass
+   * - one path, top
+     - see below
+     - pass
+
+Through the views, port slack is larger than through the netlist with its parasitics: by at most 15.9 ps
+in the tile (``up_ready`` setup at SS) and up to 119.1 ps at the top (hold of ``drain_valid`` at FF,
+187.6 against 68.5 ps); ``rst_n``'s setup at the top reads 192.3 ps more through the view, whose arc
+does not carry the ``set_max_delay -ignore_clock_latency`` of the reset.
+
+One path was followed through the top's slow view and through flat timing: ``clk`` to ``drain_valid``
+(the reset-gated handshake output, launched by ``u_clkrst/u_sync_port/stage[1]``). Flat timing of the top
+with every tile's netlist and parasitics (``scripts/flat_sta.tcl`` on the copies, ``flat_sta: PASS`` with
+setup +13.6 ps and hold +43.6 ps between registers at SS) gives an arrival of 856.1 ps at SS, of which
+34.3 ps is the BUFx4 driver into the clock port. Through the view, in a wrapper with the same driver into
+the view's 14.35 fF clock pin, which is the tree root's load in the netlist, the arrival is 845.4 ps, so the
+view is 10.7 ps early on this path. No tolerance was set for this difference. The path reading failed in
+the full ``make handoff-read`` run on a fault of the reading script (it read the path after
+``report_checks`` had freed it), and this figure comes from the reading run again alone after the fix; the other readings come from the full run.
+
+Bad inputs
+----------
+
+Each reading was run once on a copy of the views with one defect, and each failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - reading
+     - defect
+     - result
+   * - GDS
+     - a second top cell ``stray`` in ``gup_tile.gds``
+     - ``FAIL gup_tile.gds has top cells ['stray', 'gup_tile']``
+   * - LEF
+     - ``clk`` moved to the west edge
+     - ``clk on the west edge, not east``
+   * - Liberty
+     - the arcs of ``dn_valid`` removed
+     - ``1 ports with a budget and no arc: dn_valid``
+   * - netlist
+     - one net's parasitics removed from the SS SPEF
+     - ``1 loaded nets unannotated: _241_/Y``
+   * - SDC
+     - a delay on ``no_such_port``
+     - ``port 'no_such_port' not found``
+   * - path
+     - the tile's sign-off folder without parasitics
+     - ``flat_sta: FAIL, ... SS.spef does not exist``
+
+``make handoff`` itself failed once, as it should, when run on the working tree's SDC files, whose scan
+enable is now timed in shift: ``provenance: FAIL constraints/tile_shift.sdc differs from the
+constraints/tile_shift.sdc that was signed off``. It left the hand-off folder untouched.
+
+Failed or open
+--------------
+
+- The top's Liberty views cannot be used for the AXI4-Lite interface. ``write_timing_model`` models only
+  clocks that enter at an input port, so the ports timed against ``axi_clk_out`` (generated on the output
+  ``s_axi_aclk``) and ``axi_clk`` (generated on ``u_clkrst/u_axi_clk_buf/Y``) get no arc, and
+  ``s_axi_aclk`` gets arcs related to itself. The falling-edge arc of that pin holds a value that was never
+  computed: 2.5e29 ps in a trial run of ``flow/views.tcl`` and -1,107 ps in both builds of the target, so
+  the top's Liberty files cannot be trusted to repeat. Until the views carry the AXI interface, the chip
+  times it from the netlist and parasitics with the handed-off SDC.
+- The top's views are optimistic against the netlist by up to 119 ps of hold at FF (above); they were not
+  judged against a tolerance.
+- Both levels' Liberty views list VDD and VSS as signal inputs rather than supply pins, and give the cell
+  area (4,595.6 and 93,224.7 um2), not the footprint.
+- The top's LEF obstructs M8 and M9 over the whole die, where its own supply straps and pins are, so the
+  chip cannot route over the cluster on any layer.
+- The standalone SDC is exact for setup at SS and hold at FF only; hold at SS and TT and setup at FF read
+  otherwise (above).
+- The tile budgets fail on the scan ports and on the hold side of the tile outputs (above).
+- The bank cell in the top's GDS is empty; the chip must merge the SRAM's layout.
+- The Gauge-update cluster interface gives no pin side or layer; the LEF readings hold the pins to the
+  specification's Floorplan section and the integration notes instead.
+- The working tree's shift SDC files differ from run 8's, so ``make handoff`` on the current checkout
+  needs a new sign-off of both levels before it builds.
