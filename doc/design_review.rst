@@ -11,8 +11,9 @@ change that fixed C1 (top run 5). Each fix is now part of the Gauge-update
 cluster specification.
 
 In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
-the sign-off bench configuration, and all of them pass (cluster runs at commit 9bf9fc8, tile runs in tile
-run 3 at commit 5fd0206). The message model is ``model/murphi/messages.m`` and the pipeline model
+the sign-off bench configuration, and all of them pass on the RTL (cluster runs in the release sign-off of
+top run 9 at commit eede7a6, tile runs in tile run 6). Gate-level simulation of ``drain_stall`` fails at one
+of its three seeds, see Status. The message model is ``model/murphi/messages.m`` and the pipeline model
 ``model/murphi/pipeline.m``, which follows the scheduler of commit 9119c8f. Both pass. A check that has not
 been run is said to be so, and what is still open for the top is listed under Status.
 
@@ -98,8 +99,9 @@ been run is said to be so, and what is still open for the top is listed under St
        second sweep sees double errors and status bits go X.
      - medium
      - Own bank model with plain write and hold, ECC flags gated by a read valid.
-     - ``scripts/xcheck.sh`` on the RTL, ``+test=workload`` (later sub-sweeps read rewritten words with no
-       flagged read in STATUS, and the final DUMP checks every word), ``+test=ecc_inject`` (ECC_COUNT
+     - ``scripts/xcheck.sh`` on the RTL, ``+test=workload`` (two sweeps, the second reading only rewritten
+       words, every LINK row of both checked against the model with no flagged read in STATUS, and the
+       final DUMP checks every word), ``+test=ecc_inject`` (ECC_COUNT
        fields exact after 351 single flips)
    * - B1
      - The top needs about 25,000 cells once ECC (about 4,500), bank-input hold buffers (about 2,300),
@@ -130,7 +132,8 @@ been run is said to be so, and what is still open for the top is listed under St
      - A READY beat with the run number after each start. GO and DONE carry the run and sub-sweep number,
        and a GO with another number, or one that comes when none is awaited, is dropped and counted. The
        host writes a new run number before every start.
-     - ``+test=go_delay``, ``+test=abort``, message model
+     - ``+test=go_delay``, ``+test=abort`` and ``+test=stale_halo`` (an old GO and HALO answer replayed
+       into a run with the same number are taken as its own, and with a new number dropped), message model
    * - S2
      - Busy falls as soon as abort is written while tiles still hold links. Their write-backs land after
        the host has started to reload the banks, and LINK beats leave after busy is low.
@@ -154,8 +157,9 @@ been run is said to be so, and what is still open for the top is listed under St
      - high
      - The tile is poisoned. Its write-back and LINK beats are discarded and DONE is withheld until the host
        aborts. A new START clears the poison.
-     - ``+test=ecc_inject`` (one uncorrectable read in bank 0, no LINK row of the poisoned link), message
-       model
+     - ``+test=ecc_inject`` (one uncorrectable read in bank 0, no LINK row of the poisoned link, and an
+       uncorrectable word in a LINK row read, which leaves with its two flipped bits, stops dispatch and
+       withholds DONE), message model
    * - S5
      - The core domain is reset while the AXI side waits for the answer to an accepted access. The host
        waits for ever, or a response from before the reset is taken for a later access.
@@ -228,17 +232,12 @@ been run is said to be so, and what is still open for the top is listed under St
 Status
 ======
 
-Every case above is covered at RTL, by the benches and the protocol models. The tile is signed off (tile
-run 4). The top is routed and has a GDS (top runs E2, 5 and 6), and its full sign-off runs cover the routed
-channels of B3 (routing and drc pass) and gate-level simulation of the final netlist. E2's run found C1,
-and the four-state run on the fix found C2. Top run 6 is built from the RTL with both changes: its
-crossings check passes (C1), and the four-state reset run on its final netlist passes (C2). Flat timing of
-the top with its tiles and the scan shift and four-state runs on the top's final netlist are the project's
-own checks; their results are in ``runs/cluster_run6.rst`` and ``runs/cluster_run7.rst``, and the open
-ones in ``signoff/pending``. Top run 7, built by ``make signoff`` from the same RTL, passes crossings and
-gate-level simulation in its sign-off as well; of its own checks, flat timing and the scan shift passed,
-and the four-state run, the SLVT share, the floorplan checks and the register file table had not reported
-when that build folder was lost with its machine, so their last results are run 6's. Top run 8 is built
-from the same RTL (``runs/cluster_run8.rst``): its sign-off passes crossings (C1) and gate-level simulation
-of the final netlist, routing and drc (B3), and of its own checks the four-state reset run on the final
-netlist (C2, 395 samples, 0 unknown), flat timing and the scan shift pass.
+Every case above is covered at RTL, by the benches and the protocol models. Release 1.0 comes from one
+``make signoff`` at commit eede7a6 on tile run 6 and top run 9 (``runs/cluster_run9.rst``). The tile passes
+sign-off with its release bars. The top passes every check but gate-level simulation of ``drain_stall`` at
+its third seed, whose drain order check assumes a halo request that the bench's random stalls do not always
+leave waiting (a bench miss, listed in ``signoff/pending``). In that run the top's crossings check passes
+(C1, with the resets listed in both modes), routing and drc pass (B3), and gate-level simulation of the
+final netlist passes every other case. Of the project's own checks, the four-state reset run on the final
+netlist (C2), flat timing with the tiles, the scan shift at both levels, the SLVT share, the floorplan checks
+and the register file table are run by the same ``make signoff``, and their results are in the run record.

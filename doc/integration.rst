@@ -2,239 +2,461 @@
 Integration notes
 ==================
 
-The cluster is handed over as one hard block, ``gup_cluster``, which contains twelve placements of the hard
-tile ``gup_tile`` in an array of four columns and three rows, and nine fakeram7_2048x39 banks. The chip
-places 24 of them around four HBM3E stacks, with the halo-exchange bus running from each cluster's west edge
-to its east edge and on into the next cluster. This note lists the views and what the chip must provide.
-Ports, beats and registers are specified in the Gauge-update cluster interface, and the design in the
-Gauge-update cluster specification.
+The cluster is handed over for release 1.0 as one hard block, ``gup_cluster``. It holds twelve placements of
+the hard tile ``gup_tile`` in four columns and three rows, above nine fakeram7_2048x39 banks that store the
+1,024 links of a 4^4 sublattice. A scheduler streams each tile the links of its staples, from the banks or,
+across the sublattice boundary, from the HBM fabric, and each tile updates one link at a time on one
+binary32 FMA. The chip places 24 clusters around four HBM3E stacks. A cluster takes links and halo answers
+from the fabric on its fill port and returns links and halo requests on its drain port, serves the host
+through an AXI4-Lite slave on a clock that it forwards, and carries the chip's halo-exchange bus from its
+west edge to its east edge in two register stages. The block runs at 900 MHz on ASAP7. Its die is
+411.318 x 503.280 um and the tile's 86.741 um square.
 
-Status
-======
-
-The block is not signed off, but the tile is. Tile run 4, rebuilt from the committed files, passed all 26
-sign-off checks that apply to it, with +25.0 ps of setup slack at SS, +17.6 ps of hold slack at FF, 182 ps
-of clock latency and 20 ps of skew at SS, an IR drop of 0.29% and 13.0 mW. The top is routed with 12 tiles
-and has a GDS (top run E2). Its sign-off run meets setup and hold at every corner in both modes and passes
-drc and lvs, but 32 pins break the slew limit at SS, the pass-through port registers spread 67.4 ps against
-55.6 ps, the static drop on VSS is 2.069% against 2%, and the AXI divider's reset is released asynchronously
-(an RTL change is due). Flat timing with the tiles misses setup by 10.1 ps at SS on the fill port's input
-paths and hold by 21.9 ps at FF inside tiles 2 and 3, so the chip's budgets at the fill port and the tiles'
-link inputs are not yet final. The open items and their figures are listed in ``signoff/pending``.
+Ports, beats and registers are given in the Gauge-update cluster interface, and the design in the
+Gauge-update cluster specification. This note gives what the chip needs beyond them.
 
 Views
 =====
 
-The views are built by ``make`` with the installed tools, into ``build/``.
+``make handoff`` collects the views into ``build/handoff/``. The stages behind them are built by ``make
+signoff`` from an empty build folder, and a stage whose inputs have not changed is kept by its stamp.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 34 22
+   :widths: 22 12 24 42
 
    * - view
-     - make target
-     - location
-     - status
-   * - tile LEF
-     - ``tile-views VIEW_STAGE=6_final``
-     - ``build/views/gup_tile.lef``
-     - built from the routed tile of run 3
-   * - tile Liberty, slow, fast and typical
-     - ``tile-views VIEW_STAGE=6_final``
-     - ``build/views/gup_tile_{slow,fast,typical}.lib``
-     - as the LEF, one corner a session, with extracted parasitics
-   * - tile GDS
-     - ``tile-final``
-     - ``build/flow-tile/results/asap7/gup_tile/base/6_final.gds``
-     - tile run 3
-   * - tile netlist and SPEF
-     - ``signoff``
-     - ``build/signoff/tile/layout/final.v``, ``build/signoff/tile/parasitics/{SS,TT,FF}.spef``
-     - written by the sign-off of tile run 3
-   * - top netlist
-     - ``cluster-synth``
-     - ``build/flow-cluster/results/asap7/gup_cluster/base/1_2_yosys.v``
-     - synthesized netlist with the tile as a black box
-   * - top LEF, Liberty, GDS, SPEF, final netlist
-     - ``cluster-final``, ``cluster-views``
-     - ``build/flow-cluster/results/asap7/gup_cluster/base/``, ``build/views-cluster/``
-     - see Status
-   * - SDC
-     -
-     - ``constraints/cluster_func.sdc``, ``cluster_shift.sdc``, ``tile_func.sdc``, ``tile_shift.sdc``
-     - in the repository
+     - levels
+     - built by
+     - read in the signed-off runs by
+   * - GDS
+     - tile, top
+     - ``make tile-final``, ``make cluster-final``
+     - drc and lvs of each level's sign-off
+   * - LEF
+     - tile, top
+     - ``make tile-views``, ``make cluster-views``
+     - tile: the top's floorplan, route and sign-off. Top: nothing.
+   * - Liberty, slow, fast and typical
+     - tile, top
+     - ``make tile-views``, ``make cluster-views``
+     - tile: the top's flow and the top's sign-off timing. Top: nothing.
+   * - final netlist
+     - tile, top
+     - ``make tile-final``, ``make cluster-final``
+     - equivalence with the synthesized netlist, gate-level simulation of the top, scan shift, four-state
+       reset run and flat timing
+   * - SPEF, SS, TT and FF
+     - tile, top
+     - ``make signoff``
+     - sign-off timing and flat timing
+   * - SDC, ``func`` and ``shift``
+     - top
+     - ``make handoff``
+     - nothing, since the sign-off read the repository's constraints, which call a helper of the sign-off
+       tool. The hand-off copies stand alone and carry the tiles' budgets.
    * - register file table
-     - ``own-checks``
-     - ``build/handoff/rf_table.rst``, and the copy of tile run 3 with the run records in ``runs/``
-     - Tile run 3: 1,503.7 um2 (32.8% of the tile's cell area), 9,076 cells, 1,776 flops, worst setup
-       slack at SS into read ports A, B and C of +386.5, +349.3 and +332.5 ps
+     - tile
+     - ``make own-checks``
+     - written from the routed tile and its SS parasitics
 
-``make signoff`` builds both levels to GDS and runs sign-off and the project's own checks on both, and
-``make handoff`` collects the views. ``scripts/rf_table.tcl`` writes the register file table from the routed
-tile's database and parasitics. The top's SDC times the tile through its Liberty view, and the tile's own
-port budgets (667 ps outside on every port) are in the tile SDC. No PDK file, GDS, netlist or SPEF is kept
-in the repository.
+The Liberty views are written one corner a session from the routed database and its extracted parasitics,
+without a driving cell, which ``write_timing_model`` would count into every arc. The three SPEF files of a
+level are identical, because the kit has one set of extraction rules. The corners differ in cell delay
+only. The top's GDS holds the tiles' layout, but each bank is an empty cell, because the kit's bank is an
+abstract view only. No GDS, netlist or SPEF is kept in the repository. How each file in ``build/handoff/``
+was read back, and what the reading showed, is recorded in Hand-off views.
+
+Sign-off results
+================
+
+The figures come from one ``make signoff`` at commit eede7a6 with the release bars, on tile run 6 and top
+run 9, and from the ``--record`` run of the top on the same databases. The tile is signed off. The top
+passes every check but gate-level simulation of one bench case at one seed, a fault of the bench case
+(Gauge-update cluster specification, section Status), so it is not signed off under the release bars. The
+run records are in Runs, those of run 9 in Top run 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 28 16
+
+   * - figure
+     - tile run 6
+     - top run 9
+     - limit
+   * - sign-off
+     - SIGNOFF PASS, 28 checks, release bars
+     - every check but gatesim of ``drain_stall`` at seed 3
+     -
+   * - setup slack at SS, ``func``
+     - +25.0 ps
+     - +14.4 ps
+     - 0
+   * - hold slack at FF, both modes
+     - +17.6 ps
+     - +10.5 ps (``func``), +7.5 ps (``shift``)
+     - 0
+   * - setup slack at SS, ``shift`` (worst path from ``scan_en``)
+     - +5,553.6 ps
+     - +481.1 ps
+     - 0
+   * - reset recovery from ``rst_n`` at SS
+     -
+     - +388.8 ps
+     - 0
+   * - flat timing of the top with its tiles, between registers (own check)
+     -
+     - setup +14.4 ps at SS, hold +7.9 ps at FF
+     - 0
+   * - mean clock arrival at the port registers, SS, TT and FF
+     - 181.6, 133.4 and 105.9 ps
+     - ``clk`` 464.3, 355.0 and 292.5 ps, ``axi_clk`` 256.6, 179.9 and 136.1 ps
+     -
+   * - port register skew at SS
+     - 10.5 ps (114 registers)
+     - ``clk`` 54.6 ps (998 registers), ``axi_clk`` 0.9 ps (90)
+     - 55.6 ps, ``axi_clk`` 111.1 ps
+   * - clock pin slew at TT
+     - 15.8 ps
+     - 33.6 ps
+     - 60 ps
+   * - worst slew at SS
+     - 298.1 ps
+     - 299.7 ps
+     - 320 ps
+   * - static IR drop, VDD and VSS
+     - 0.29% and 0.28%
+     - 1.65% and 1.74%
+     - 1% and 2%
+   * - power at TT
+     - 13.03 mW (``test=link``)
+     - 230.0 mW (``test=workload``), of which 206.4 mW in tiles and banks
+     -
+   * - standard-cell area
+     - 4,596.0 um2
+     - 7,935.3 um2, the top's own cells
+     -
+   * - routing
+     - 0 violations, 0 of 33,210 nets open
+     - 0 violations, 0 of 65,213 nets open
+     -
+   * - drc windows run
+     - 36 of 81
+     - 429 of 2,142
+     -
+   * - longest 128-link sub-sweep, sign-off bench
+     -
+     - 41,091 cycles
+     - 42,000
+   * - register file, cell area and worst read-port slack at SS
+     - 1,503.7 um2, +332.5 ps
+     -
+     -
+
+Port register skew and slew at SS pass by little. A change to the top's clock tree or to its ECO rounds can
+move either over its limit.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 72
+   :widths: 16 38 14 14 18
 
    * - clock
-     - period
-     - note
+     - source
+     - ``func``
+     - ``shift``
+     - use
    * - ``clk``
+     - port ``clk``, middle of the north edge
      - 1.111 ns
-     - From the chip, pin at the middle of the north edge. Setup uncertainty 33 ps, hold 8 ps, 5% OCV
-       derate (10% on the banks, which have a typical view only). 10 ns in scan shift.
+     - 10 ns
+     - tiles and the top's core domain
    * - ``axi_clk``
+     - ``clk`` divided by two, defined on ``u_clkrst/u_axi_clk_buf``
      - 2.222 ns
-     - ``clk`` divided by two inside the block. The SDC defines it on the output of
-       ``u_clkrst/u_axi_clk_buf``, because a generated clock on the divider flop's own output stops the
-       clock tree builder. 20 ns in scan shift, because the divider keeps running.
+     - 20 ns
+     - AXI front end and scan chain 9
    * - ``axi_clk_out``
+     - output port ``s_axi_aclk``, forwarded from ``u_clkrst/u_axi_clk_buf``
      - 2.222 ns
-     - The same clock forwarded on the output port ``s_axi_aclk``.
+     - 20 ns
+     - the host's AXI master and the AXI port budgets
 
-The host's AXI master must run on ``s_axi_aclk``. The AXI port budgets (1,000 ps in and out) count from that
-port, so the chip sees an ordinary synchronous interface at it. The three clocks keep a fixed phase, and the
-paths between them are timed, not cut. The divider stops only while ``rst_n`` and ``s_axi_aresetn`` are
-both low, and starts two ``clk`` cycles after the first of them is released. There is no clock gating in the block.
+The clocks have 33 ps of setup and 8 ps of hold uncertainty and a 5% on-chip variation derate, 10% on the
+banks. ``axi_clk`` stands on the divider's clock buffer, because a generated clock on the divider flop's own
+output stops the clock tree builder, and the tree builder's clones of that buffer carry it too. The three
+clocks keep a fixed phase, and the paths between them are timed, not cut. There is no clock gating.
 
-Inside the top, the clock tree is to reach each tile's clock pin early by the tile's own insertion delay
-(182 ps at SS in tile run 3), so that tile and station registers see the same clock, and the bank clock
-pins hang on the register tree.
+The host's AXI master runs on ``s_axi_aclk``. The AXI budgets count from that pin, which gives the chip an
+ordinary synchronous interface there. The chip's tree from ``s_axi_aclk`` to the master's registers counts
+inside the budgets. The divider is held only while ``rst_n`` and ``s_axi_aresetn`` are both low, when
+``s_axi_aclk`` stops low. It is released through a synchronizer of ``clk``, and ``s_axi_aclk`` first rises on
+the third ``clk`` edge after the first of the two resets is released.
+
+The budgets of the ``clk`` ports count from the mean clock arrival at the block's port registers, not from
+the ``clk`` pin. A chip register that talks to the block sees the same clock when the chip's tree reaches
+the block's ``clk`` pin earlier than that register by this arrival (Sign-off results), which is how the
+top's tree treats each tile.
 
 Ports and budgets
 =================
 
+The outside figure is the external delay, in and out, that the chip may use. The inside figure is what the
+block keeps for itself in ``func`` after the 33 ps setup uncertainty.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 24 28
+   :widths: 26 26 16 12 20
 
    * - ports
      - edge
-     - external delay (ps)
+     - outside, ``func`` (ps)
+     - inside (ps)
      - reference
    * - ``fill_*``, ``drain_*``
      - south, middle
      - 555 in, 555 out
+     - 523
      - ``clk``
-   * - ``pass_in_*``
-     - west
-     - 445 in
-     - ``clk``
-   * - ``pass_out_*``
-     - east
-     - 445 out
+   * - ``pass_in_*``, ``pass_out_*``
+     - west in, east out
+     - 445 in, 445 out
+     - 633
      - ``clk``
    * - ``s_axi_*``
      - north, west of the clock
      - 1,000 in, 1,000 out
+     - 1,189
      - ``axi_clk_out`` (``s_axi_aclk``)
    * - ``status[3:0]``, ``irq``
      - north, east of the clock
      - 600 out
+     - 478
      - ``clk``
    * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 5
      - beside tile row k / 2, west for even k, east for odd k
-     - 555 in and out in ``func``, 4,000 in ``shift``
+     - 555 in, 555 out
+     - 523
      - ``clk``
-   * - ``scan_en``, ``scan_*[9:6]``
+   * - ``scan_en``, ``scan_in[9:6]``, ``scan_out[9:6]``
      - north, east of the clock
-     - 555 in and out in ``func``, 4,000 in ``shift``
+     - 555 in, 555 out
+     - 523
      - ``clk``, bit 9 ``axi_clk``
    * - ``rst_n``, ``s_axi_aresetn``
      - north, west of the clock
      - asynchronous
-     - bounded to 1,111 ps from the pin
+     - 1,111 from the pin
+     -
+   * - tile ports
+     - tile, middle of the east edge
+     - 667 in, 667 out
+     - 411
+     - ``clk``
 
-Every input is modelled as driven by BUFx4_ASAP7_75t_L and every output as loading 10 fF. Every output comes
-from a register except ``s_axi_aclk`` and the handshake outputs ``fill_ready``, ``drain_valid``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, which pass
-one AND gate with their domain's reset synchronizer so that they fall as soon as the reset is asserted. Fill
-takes at most one beat every two cycles, holds a matching HALO beat while both halo staging registers are
-busy (the benches fail beyond 32 cycles) and takes a LOAD beat at most every four cycles. Drain sends at
-most one beat every two cycles and may be stalled for any time without loss. The host and the fabric must
-keep the rules in the Gauge-update cluster specification, section Rules for the host and the fabric.
+In ``shift`` the ports of both levels have 4,000 ps outside, against ``clk`` at 10 ns, the AXI ports against
+``axi_clk_out`` and ``scan_*[9]`` against ``axi_clk``. The minimum external delay is zero on all ports.
+Inputs are modelled as driven by BUFx4_ASAP7_75t_L and outputs as loading 10 fF.
+
+All outputs come from a register except ``s_axi_aclk`` and the handshake outputs ``fill_ready``,
+``drain_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid``. These pass one AND gate with their domain's reset synchronizer and fall as soon as
+their reset is asserted. Both resets assert asynchronously and are released through two-flop
+synchronizers. Only their path from the pin is bounded, to one core cycle. Removal at the pins is not
+checked.
 
 Pass-through bus
 ================
 
-``pass_out_valid`` and ``pass_out_data`` are ``pass_in_valid`` and ``pass_in_data`` delayed by exactly two
-``clk`` cycles. The two stages have no reset and load every cycle, so they carry on through either reset of
-the cluster and are valid two cycles after the clock starts. The bus is split into three groups, each
-entering the west edge and leaving the east edge at the height of its channel, on M4 and M6.
+``pass_out_valid`` and ``pass_out_data`` are ``pass_in_valid`` and ``pass_in_data`` two ``clk`` cycles
+later. The two stages have no reset and load on each cycle. They carry on through either reset of the
+cluster and are valid two cycles after the clock starts. The bus is split into three groups, each entering
+the west edge and leaving the east edge in its own window on M4 and M6. The first stage of each group sits
+at one third of the block's width and the second at two thirds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - group
+     - channel
+     - pin window in top run 8, west and east (um from the south edge)
+   * - data 85:0
+     - between tile rows 0 and 1 (row 0 is next to the banks)
+     - 281.5 to 290.1, 280.8 to 289.6
+   * - data 171:86
+     - between tile rows 1 and 2
+     - 380.2 to 388.7, 379.6 to 388.1
+   * - valid, data 255:172
+     - the lower 12 um of the host band above tile row 2
+     - 478.2 to 486.8, 478.4 to 487.1
+
+The windows of a group line up across the block, but the bits within them do not. The pin placer put each
+bit anywhere in its window on each edge, and in run 8's layout most bits of ``pass_out_data`` stand at
+another height than the same bit of ``pass_in_data``, often on the other layer. Two clusters placed edge to
+edge therefore need a strip between them in which the chip routes the bus.
+
+The path from one cluster's second stage to its neighbour's first stage crosses both blocks. Each block
+meets its own 445 ps budget, but that alone does not fit both halves and the strip into one cycle. The
+chip has to time this path from both clusters' views. It was not timed in the signed-off runs. The fabric's
+timing plan counts both stages of each cluster.
+
+Power grid and bumps
+====================
+
+The top's M9 straps are its supply pins, 2 um wide and 21.6 um apart for each net, with VDD 2.4 um east of
+VSS. M8 straps of the same size below them carry power only, M7 straps over the whole core land on the
+tiles' M6 supply pins, and M5 straps cross the banks' M4 rails every 2.7 um. The tile has M1 and M2 rails
+and M5 and M6 straps every 5.4 um, and its M6 straps are its supply pins.
+
+The sign-off feeds the grid at bump positions on the M9 straps, written by ``scripts/bump_sources.py`` for
+this die. The positions below are from the block's lower left corner. The chip's bumps must stand there, or
+the script must be run again with the chip's positions and the IR drop judged again.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - group
-     - channel
-   * - data 85:0
-     - between tile rows 0 and 1 (row 0 is next to the banks)
-   * - data 171:86
-     - between tile rows 1 and 2
-   * - valid, data 255:172
-     - the lower 12 um of the host band above tile row 2
+   * - item
+     - value
+   * - columns
+     - 10, 43.2 um apart, the first on the VSS strap at x = 6.16 um and the VDD strap at x = 8.56 um
+   * - bumps in a column
+     - 6 of each net, 80 um apart, the nets alternating every 40 um from y = 20 um, even columns starting
+       with VDD and odd ones with VSS
+   * - feed points
+     - three a bump, 7 um apart along its strap
+   * - in all
+     - 60 VDD and 60 VSS bumps, 180 feed points a net
 
-Neighbouring clusters should abut so that these pins line up. The stages sit at one third and two thirds of
-the block's width (411.3 um). Each stage is timed inside the block, and the fabric's timing plan counts
-both.
-
-Power
-=====
-
-The chip supplies power on M9 at bump positions, which the flow takes as the grid's sources. The top
-carries M8 and M9 straps for power only and M7 straps that land on the tiles' M6 supply pins. The banks'
-M4 rails are crossed by M5 straps. The static IR-drop budget of 3% is shared as 1% inside the tile and 2% in
-the top. The grid's sources are the M9 bump positions, so the chip's own drop up to the bumps lies outside
-this budget. The bump positions in the sign-off configuration follow the 411.3 x 503.3 um die and the
-2 um M9 straps, and come from ``scripts/bump_sources.py``, which must be run again if the die or the
-straps change. Each SRAM is assumed to draw 3 mW (27 mW for the nine), an estimate, because the
-kit's bank has an abstract model only. The routed tile (run 3) draws 13.0 mW and drops 0.29%.
+The static drop budget of 3% is shared as 1% inside the tile and 2% in the top. The drop is computed with
+ideal supplies at the feed points, and the chip's own drop up to the bumps lies outside this budget. The
+figures are in Sign-off results.
 
 Scan
 ====
 
-The block has ten chains. Chain k (k = 0 to 5) runs from ``scan_in[k]`` through both chains of tiles 2k and
-2k + 1 to ``scan_out[k]``. Chains 6 and 7 have no tiles at 12 tiles, so ``scan_in[7:6]`` are unused and
-``scan_out[7:6]`` are tied low. Chain 8 holds the top's core-clock flops, including the pass-through stages,
-and chain 9 the AXI-clock flops. No chain mixes two clocks. ``scan_en`` must be held low in functional mode.
-The core chains shift at 100 MHz and chain 9 at 50 MHz, because the AXI clock keeps dividing in shift. Every
-scan stage is an SDFHx flop, which drives only QN, so each stage inverts the shifted bit, and the pattern
-generator must work from the stitched netlist. The divider and the reset synchronizers are left out of the
-chains, so ``rst_n`` and ``s_axi_aresetn`` must be held high while shifting. Chain lengths come from the
-stitched netlist. Each tile has two chains of 2,042 stages, so chains 0 to 5 hold 8,168 tile stages each.
-The shift simulation (``scripts/scan/scan_shift.sh``) passes on tile run 2's netlist, and the top's is
-listed under Status. Note that each ``scan_out`` bit is driven by the last flop of its chain, which can be a
-data register without reset, so it is unknown after reset until the chain is shifted.
+All flops except the AXI clock divider and the reset synchronizers are scan flops. Chains are stitched
+after placement and their lengths come from the final netlists.
 
-Reset sequencing
-================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 16 26
 
-Both resets assert asynchronously and may come from any clock domain. Their paths from the pin are bounded
-to one core cycle, and their release is taken by two-flop synchronizers inside the block.
+   * - chain
+     - contents
+     - clock
+     - stages in top run 8
+   * - 0 to 5
+     - both chains of tiles 2k and 2k + 1
+     - ``clk``
+     - 8,168 each
+   * - 6, 7
+     - none, ``scan_in[7:6]`` unused and ``scan_out[7:6]`` tied low
+     -
+     - 0
+   * - 8
+     - the top's core-clock flops, the pass-through stages among them
+     - ``clk``
+     - 7,862
+   * - 9
+     - the AXI front end's flops
+     - ``axi_clk``
+     - 90
+   * - in all
+     -
+     -
+     - 56,960
 
-#. At power-up, hold ``rst_n`` and ``s_axi_aresetn`` low with ``clk`` running. The tiles need three rising
-   edges of ``clk`` with ``rst_n`` low, and the benches hold both resets for 24 cycles.
-#. Release them in either order. ``s_axi_aclk`` starts with the first release. The AXI ready and valid
-   outputs are low while ``s_axi_aresetn`` is low, and the other AXI outputs are defined from the first
-   ``s_axi_aclk`` edge after its release, so the host's AXI master should stay in reset until then, which
-   holding it on ``s_axi_aresetn`` gives.
-#. The core domain leaves reset two ``clk`` edges after ``rst_n`` rises and the tiles two edges later.
-   ``fill_ready`` rises then, and the AXI slave takes an access once the core is out of reset.
-#. ``rst_n`` alone may be applied at any time, for example after an uncorrectable error. ``fill_ready`` and
-   ``drain_valid`` fall at once. The sweep, the registers and the tile seeds are lost, the link store is
-   kept, and accesses in flight on AXI end with SLVERR. Because the AXI front end registers the core
-   reset once, a handshake can still complete at the second ``s_axi_aclk`` edge after ``rst_n`` falls, and
-   it is answered SLVERR as well. Halo answers still on their way are dropped by their tags and counted.
-   The host then commits the seeds, writes the registers with a new RUN value and reloads the links of the
-   interrupted sub-sweep from its own copy.
-#. ``s_axi_aresetn`` alone affects only the AXI slave. A sweep goes on.
+To shift, hold ``rst_n`` and ``s_axi_aresetn`` high, set ``scan_en`` high and clock ``clk`` at 10 ns or
+slower. The divider keeps running, and chain 9 moves one stage every two ``clk`` cycles, with
+``scan_in[9]`` and ``scan_out[9]`` timed against ``axi_clk`` at 20 ns. The scan flops are SDFHx cells,
+which drive only QN. Each stage inverts the bit it passes on, and patterns must be made from the final
+netlist. Each ``scan_out`` bit is driven by the last flop of its chain, which can be a data register without
+reset. It is unknown after reset until the chain has been shifted. ``scan_en`` must be low in functional
+mode.
 
-What a reset of each domain does at every port is given in the Gauge-update cluster interface, section
-Resets.
+In ``shift``, ``scan_en`` is timed at both levels as an ordinary input at the shift clock, within the mode's
+4,000 ps budget, and the capture paths are timed at the shift clock with the chains. The tester may
+therefore switch ``scan_en`` between shift and capture cycles at the shift clock, with capture at 10 ns as
+well. The functional constraints hold ``scan_en`` at 0. Tile run 6 and top run 8 were signed off with the
+earlier shift constraints, which held ``scan_en`` at 1 by case analysis, so their figures cover neither the
+paths from ``scan_en`` nor the capture paths in ``shift``.
+
+The shift simulation (``scripts/scan/scan_shift.sh``) passed all chains of the final netlists of tile run 6
+and top run 8. It ties the registers' clock pins to ``clk``. Chain 9 was therefore shifted at the core
+rate, and the divider was not simulated. The shift mode's timing at both levels is in Sign-off results.
+
+Resets
+======
+
+Each reset can be applied alone at any time. What each does at each port is given in the Gauge-update
+cluster interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the scheduler, fabric unit, crossbar, stations, bank logic and registers at the first ``clk``
+       edge and the tiles two edges later. ``fill_ready`` and ``drain_valid`` fall at once. The link store
+       keeps its contents and RUN reads 0. Accesses in flight on AXI, and a handshake that completes at the
+       second ``s_axi_aclk`` edge after ``rst_n`` falls, are answered SLVERR. ``s_axi_aclk`` and the
+       pass-through stages carry on.
+   * - ``s_axi_aresetn`` alone
+     - Clears the AXI front end. The AXI ready and valid outputs fall at once, and an access in flight gets
+       no response. A sweep goes on, the registers keep their values, and ``s_axi_aclk`` keeps running.
+   * - both, at power-up
+     - Hold both low with ``clk`` running for at least three rising edges (the benches hold 24 cycles),
+       then release them in either order. ``s_axi_aclk`` starts as above, and the core leaves reset two
+       ``clk`` edges after the divider starts, when the AXI front end has had its first edge. The
+       host's AXI master should stay in reset until the first ``s_axi_aclk`` edge after ``s_axi_aresetn``
+       rises, because BRESP, RRESP and RDATA are undefined until then.
+
+After ``rst_n`` the host commits the seeds, writes BETA, SWEEPS and a new RUN value, and reloads from its
+own copy the links of any sub-sweep that was running, because the link store is not rolled back.
+
+Rules for the host and the fabric
+=================================
+
+The cluster relies on these rules. They are given with their reasons in the Gauge-update cluster
+specification, section Rules for the host and the fabric.
+
+#. The host writes a new RUN value before every START, after an abort and after a core reset as well.
+#. The fabric sends GO for a run's first sub-sweep only after READY of that run from every cluster whose
+   links it reads, and GO for sub-sweep q + 1 only after this cluster's DONE of q and its neighbours' DONE of
+   q or later. An early GO is dropped, and the cluster then waits for ever.
+#. The fabric answers each HALO_REQ with one HALO beat, in request order, with its tag echoed. The
+   throughput figures assume the answer within 64 cycles of the request leaving drain.
+#. Fill takes at most one beat every two cycles and a LOAD beat at most every four. A matching HALO beat
+   may wait on fill while both halo staging registers are busy, and the benches fail when it waits more
+   than 32 cycles. Drain may be stalled for any time without loss.
+#. The host waits for busy to fall before LOAD beats, after an abort as well.
+#. After an uncorrectable-error interrupt the host reloads the links from its own copy.
+#. A DROP_COUNT that grows after an abort or a reset is expected and is not an error.
+
+Estimates and open items
+========================
+
+Some figures rest on estimates.
+
+- The kit's bank has a typical timing view only. Paths through a bank are estimates at SS and FF, and the
+  banks get twice the derate of the other cells (10%) to cover it.
+- Each bank is taken to draw 3 mW (27 mW for the nine), because the bank's model has no power. The top's
+  power and IR drop rest on this figure. The top counts each tile at the tile's own power.
+- Switching activity comes from simulation without cell delays. Glitch power is left out.
+
+Some checks were not done in full.
+
+- drc ran on a sample of windows of each die (Sign-off results), as ``signoff`` does at these sizes. The
+  other windows were not run.
+- lvs traced the GDS's metal and vias to the cells' pins and extracted no devices, because the kit has no
+  LVS deck. The top's lvs traced the tiles to their pins only and took the banks as their LEF pins.
+- The paths from ``scan_en`` and the capture paths in ``shift`` were not timed in the signed-off runs, nor
+  was the pass-through path between clusters (see Scan and Pass-through bus).
+- The project's floorplan check of the tile fails one item. The routed tile of tile run 6 fills 64.1% of
+  its free core area against the 64% that the check allows, and the item is listed as pending.

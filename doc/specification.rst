@@ -20,25 +20,26 @@ in the plan, with their fixes, in the Design review.
 
    * - target
      - value
-     - status
+     - status, release 1.0
    * - longest 128-link sub-sweep, 12 tiles
      - 42,000 cycles
-     - model 40,379, workload bench 41,064 at commit 9119c8f (met by 936)
+     - 41,091 cycles in the sign-off bench of top run 9 (model 40,379)
    * - longest sub-sweep, 16 tiles
      - 30,000 cycles
      - workload bench 29,873 at commit 4bf8cc3, the last 16-tile design
    * - tile size
      - 27,000 cells planned
-     - 33,457 placed and routed cells (tile run 3), see Sizes and margins
+     - 28,552 logic cells and flops, 34,555 cells without fill (tile run 6), see Sizes and margins
    * - top's own logic
      - 15,000 cells planned
-     - 41,951 synthesized at commit 9119c8f
+     - 42,749 synthesized, 37,893 logic cells and flops in the final top (top run 9)
    * - total placed cells
      - 447,000
-     - 443,435 from the measured figures, see Sizes and margins
+     - 500,744 final cells without fill (tile run 6, top run 9), see Sizes and margins
    * - core clock
      - 1.111 ns at SS, 0.63 V, 100 C
-     - tile signed off with +25.0 ps setup slack (tile run 3), top see Status
+     - tile: setup +25.0 ps at SS, hold +17.6 ps at FF (tile run 6); top: setup +14.4 ps at SS, hold
+       +7.5 ps at FF (top run 9)
 
 The throughput target follows from the specification's limit that the workload's longest sub-sweep plus
 3,000 cycles a tile stays within 78,000 cycles, which gives 30,000 cycles at 16 tiles and 42,000 at 12.
@@ -46,64 +47,71 @@ The throughput target follows from the specification's limit that the workload's
 Status
 ======
 
-The tile is signed off. Tile run 3 (commit 5fd0206) passed all 26 sign-off checks that apply to the tile,
-with the figures below. Its bench, coverage and mutant figures are given in the Verification plan.
+Release 1.0 comes from one ``make signoff`` at commit eede7a6, which runs ``signoff run`` with its release
+bars on the tile (tile run 6) and the top (top run 9) and then the project's own checks. The tile passes
+the release bars. The top passes every check but one. Gate-level simulation of ``drain_stall`` fails at the
+third simulator seed, because the bench's drain order check assumes that both drain sources have beats
+waiting when a 600-cycle hold ends, and at that seed the bench's own random stalls leave no halo request
+waiting then. The RTL run and the other seeds pass. The miss is listed in ``signoff/pending``, so the top
+is not signed off under the release bars. The own checks passed (``own checks: PASS``), among them flat timing
+with the tiles (setup +14.4 ps at SS, hold +7.9 ps at FF) and the four-state reset run (395 samples, 0
+unknown). The stages up to the top's second ECO round were kept by their
+stamps from run 8, which was built from an empty build folder, so this was not a build from empty at one
+commit. The records are ``runs/cluster_run8.rst`` and ``runs/cluster_run9.rst``, and the figures below come
+from the sign-off runs of that ``make signoff`` and of the ``--record`` run before it on the same databases.
 
-.. list-table:: Tile run 3
+.. list-table:: Release figures
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - figure
-     - value
-   * - setup slack, SS
+     - tile run 6
+     - top run 9
+   * - sign-off, ``make signoff`` with the release bars
+     - SIGNOFF PASS, 28 checks
+     - every check passes except gate-level simulation of ``drain_stall`` at seed 3, a bench miss
+   * - setup slack at SS, ``func``
      - +25.0 ps
-   * - hold slack, FF
-     - +17.6 ps
-   * - clock latency at SS, skew
-     - 182 ps, 20 ps
-   * - placed cells, cell area
-     - 33,457, 4,596 um2
-   * - utilization
-     - 64.8%
-   * - static IR drop
-     - 0.29%
-   * - power
+     - +14.4 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +17.6 ps, +17.6 ps
+     - +10.5 ps, +7.5 ps (``scan_en`` to a pass-through scan enable)
+   * - ``scan_en`` setup in ``shift`` at SS, 4 ns budget
+     - +5,553.6 ps
+     - +481.1 ps
+   * - port register skew at SS, limit 55.6 ps
+     - 10.5 ps
+     - 54.6 ps
+   * - worst slew at SS, limit 320 ps
+     - 298.1 ps
+     - 299.7 ps (run 8: 318.7 ps)
+   * - clock pin slew at TT, limit 60 ps
+     - 15.8 ps
+     - 33.6 ps
+   * - static IR drop, VDD and VSS
+     - 0.29%, 0.28%
+     - 1.65%, 1.74%
+   * - power at TT
      - 13.0 mW
+     - 230.0 mW, 206.4 mW of it in tiles and banks (estimate, see below)
+   * - standard-cell area
+     - 4,596.0 um2
+     - 7,935.3 um2
+   * - mutants, all and control
+     - 90%, 100%
+     - 93.3%, 90%
+   * - line and branch coverage
+     - 94.2%, 93.6%
+     - 95.8%, 93.9%
+   * - drc windows run by the deck
+     - 36 of 81
+     - 429 of 2,142
 
-The top is synthesized (42,749 cells), placed, given its clock tree, routed and repaired by three scripted
-timing ECO rounds on the routed database, the third routed incrementally (top run 6, records in
-``runs/cluster_run6.rst``). Sign-off of run 6 meets setup at every corner (+17.0 ps at SS) and passes the
-RTL comparison, the clock tree structure, slew, clock pin slew, crossings, IR drop (1.735% on VSS, 1.653% on
-VDD), placement, routing, drc, lvs, gate-level simulation, structure, equivalence, mutants and power. It is
-not signed off: hold misses by 11.0 ps at FF on two endpoints (the scan input of a port register whose
-clock pin the third round moved), and port register skew is 77.3 ps at SS against 55.6 ps, on the u_pass
-stage-1 registers at the top edge, whose level buffers stand 95 to 130 um away. Flat timing across the top
-and its tiles agrees with the top's own (hold -11.0 ps at FF on the same endpoint, setup +17.0 ps at SS).
-
-Top run 7 carries the fixes for both misses (``runs/cluster_run7.rst``): the tree step gives the leaf
-buffers that stand more than 60 um from their level buffer, where no nearer level net can take them, a
-level buffer of their own beside them, fed from the net that feeds their level buffer; the third ECO round
-also hangs late port-register leaves behind far or moved level buffers on the level net above them (up to
-150 um), and late leaves with no near level net on the nearest level net within 60 um whose predicted
-arrival lies near the mean; and a fourth ECO round repairs setup and hold on the third round's routed
-database with the parasitics that the third round extracted, and routes only the changed nets. Sign-off of
-run 7 meets hold (+7.7 ps at FF) and setup (+9.6 ps at SS) at every corner. Port register skew is still
-open (91.4 ps at SS, 34 of 998 port registers over): the drain_data registers are now on time, and the late
-ones are the u_pass group-2 registers at the top edge, 95 to 140 um above the level buffers of their quarter
-of the tree. Clock pin slew at TT (60.8 ps on 3 pins, on the leaf that the third round gave 59 port
-registers) and slew at SS (328.7 ps on one scan input) are new misses of run 7.
-
-Top run 8 (``runs/cluster_run8.rst``) changes the tree step for the top edge: a group of far leaves more
-than 80 um from the buffer that drives its feed is fed on a BUFx24 trunk from two levels up, so that the
-long wire takes the place of one level of the tree, and leaves behind the flow's wire repeaters are hung
-there too. ``make cluster-tree-check`` routes the clock nets of the built tree alone and reads the port
-registers' clock arrival at SS from their extracted wires; on run 8's tree it reads +39.6 and -34.1 ps from
-the mean, and on run 8's fully routed top (R6) +43.8 and -55.0 ps, against the limit of 55.6 ps (run 7's
-sign-off: +91.4 ps). Sign-off of run 8 passes every item of every check in both modes: port register skew
-54.5 ps at SS against 55.6 ps (0 of 998 over), clock pin slew 33.6 ps at TT, slew 318.7 ps at SS, setup
-+13.6 ps at SS and hold +8.9 ps at FF; flat timing with the tiles passes at both corners (hold +6.3 ps at
-FF between registers). Skew and slew pass with 1.1 and 1.3 ps of margin. With the pending rows of run 7's
-misses removed, ``make signoff`` gives SIGNOFF PASS for both the tile and the top.
+Skew at the port registers and slew at SS pass with little margin. The port registers that set the skew
+are the pass-through stage-1 registers in the band above the top row of tiles, whose leaves are fed from
+trunk buffers in the channel below that row over about 180 um of clock wire round tile 9, because the
+tiles block M1 to M6. Widening that margin needs a level of the tree in that band, which is a change to the
+clock tree step and reruns the top from there.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
@@ -114,8 +122,7 @@ because the core left reset before the AXI front end's first clock edge, and the
 now wait for the divider. The RTL comparison of run 5 then found one output that differs (``outputs: 1 of
 562 outputs differ from the RTL: drain_data[227]``): the drain output register had no reset, every beat type
 writes a 1 to that bit, and synthesis made it a constant. The core reset now clears ``drain_data``, and the
-cluster bench checks that it reads zero while the core is in reset. Top run 6 is built from that RTL, and
-the four-state reset run on its final netlist passes.
+cluster bench checks that it reads zero while the core is in reset. Top runs 6 to 9 are built from that RTL.
 
 Function
 ========
@@ -854,8 +861,8 @@ synthesis with the tile as a black box. Tile run 3 is the signed-off tile (die 8
      - 12 x 33,457 + 41,951
    * - cluster, final without fill
      -
-     - 500,743
-     - tile run 6 and top run 8, by kind below
+     - 500,744
+     - tile run 6 and top run 9, by kind below
 
 ``TILES`` was set from these counts at commit f7edae1. The routed tile then held 33,025 logic cells and the
 top's own logic synthesized to 51,352 cells at 12 tiles, and the top grows with every station and tile row.
@@ -885,12 +892,12 @@ cells for the tile and 30,000 for the top, and sign-off accepts a synthesized co
 (81,000 and 45,000). The tile stands at 0.60 of its figure and the top at 1.40.
 
 The table below counts the cells of the final databases by kind, tile run 6 (``6_final.odb`` of the tile
-flow) and top run 8 at commit 888c2d6 (``6_final.odb`` of its last ECO round). ``scripts/cell_kinds.tcl``
+flow) and top run 9 (``6_final.odb`` of its final stage, built from commit 42e3979). ``scripts/cell_kinds.tcl``
 sorts every instance by the names and cells that the flow gives it and stops on any instance that fits no
-kind. Fill and decap cells are left out (34,065 in the tile and 252,018 in the top). The cluster column
+kind. Fill and decap cells are left out (34,065 in the tile and 252,027 in the top). The cluster column
 counts each tile's cells twelve times and adds the top's own.
 
-.. list-table:: Final cells by kind, tile run 6 and top run 8
+.. list-table:: Final cells by kind, tile run 6 and top run 9
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -912,12 +919,12 @@ counts each tile's cells twelve times and adds the top's own.
      - 10,092
    * - hold cells
      - 2,033
-     - 19,234
-     - 43,630
+     - 19,233
+     - 43,629
    * - repeaters and repair buffers
      - 1,866
-     - 5,648
-     - 28,040
+     - 5,650
+     - 28,042
    * - taps
      - 1,098
      - 21,672
@@ -928,19 +935,19 @@ counts each tile's cells twelve times and adds the top's own.
      - 3,616
    * - total without fill
      - 34,555
-     - 86,083
-     - 500,743
+     - 86,084
+     - 500,744
    * - SRAM banks
      - 0
      - 9
      - 9
 
 Without its taps, the tile of run 6 has the 33,457 cells of tile run 3. Against the 447,000 placed cells
-of the plan, the cluster holds 500,743, 12% more with four tiles fewer. The plan assumed 16 tiles, and its
+of the plan, the cluster holds 500,744, 12% more with four tiles fewer. The plan assumed 16 tiles, and its
 estimates of 27,000 cells a tile and 15,000 for the top come closest to the logic and flops alone, of
 which a tile holds 28,552 and the top 37,893. At 12 tiles these come to 380,517, 15% below the plan. The
-other 120,226 cells are added by the flow: hold cells (43,630), taps (34,848), repeaters and repair
-buffers (28,040), clock buffers and inverters (10,092) and ties (3,616). The 443,435 above adds a routed
+other 120,227 cells are added by the flow: hold cells (43,629), taps (34,848), repeaters and repair
+buffers (28,042), clock buffers and inverters (10,092) and ties (3,616). The 443,435 above adds a routed
 tile without taps to a synthesized top, so it is not a count of the same kind.
 
 Register file

@@ -1,15 +1,44 @@
-Hand-off views from top run 8 and tile run 6
-=============================================
+Hand-off views
+==============
 
 ``make handoff`` builds the views that chip integration receives for the tile (``gup_tile``) and the top
 (``gup_cluster``), from the databases that ``make signoff`` signed off, and ``make handoff-read`` reads them
-back as an integrator would. Every figure below comes from development copies of top run 8 and tile run 6
-(the top's final files and the sign-off exports and parasitics of both levels, with the committed SDC of
-commit 7da5a85, which is what run 8 was signed off with), built into a development folder. They are to be
-read again on the release databases.
+back as an integrator would. The scripts were written and first read on development copies of top run 8 and
+tile run 6; the sections after Release build give those figures. The release views were then built from
+top run 9 and tile run 6.
+
+Release build
+-------------
+
+``make handoff HANDOFF_TILE_SIGNOFF=build/scanen/tile-release HANDOFF_CLUSTER_SIGNOFF=build/signoff/cluster-rec``
+at commit eede7a6 took the tile's ``--release`` sign-off run and the top's ``--record`` run as its record of
+inputs. Both ran on the same databases as the release ``make signoff``, which was still running. The
+provenance step found every database, GDS, tile view and SDC file equal to what those runs had read (it
+prints each run's verdict, ``cluster FAIL`` for the gate-level miss of ``drain_stall``), and the target
+wrote 24 files into ``build/handoff``.
+
+``make handoff-read`` on them gave the same picture as on the development copies:
+
+.. code-block:: text
+
+   read_views: gds gup_cluster: PASS
+   read_views: lef gup_cluster: PASS
+   read_views: FAIL liberty gup_cluster slow func: 3 faults
+     arcs from a pin to itself on s_axi_aclk
+     2 messages while it is read
+     98 ports with a budget and no arc: s_axi_araddr[7:0] ... scan_in[9] scan_out[9]
+   read_views: path: view 847.313 ps, flat 857.926 ps, view less flat -10.6 ps
+   read_views: failed: liberty_cluster_slow_func ... liberty_cluster_typical_shift
+
+Every reading of the tile passes, and every reading of the top passes except its Liberty views at all three
+corners, for the reasons given below. The top's AXI4-Lite interface must be timed from its netlist and
+SPEF until the view is mended.
+
+Development readings (top run 8)
+--------------------------------
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +113,7 @@ the result equals sign-off's TT file of the same layout apart from its ``*DATE``
 set to ``|``, as in sign-off's files, because the flattened layout keeps ``/`` inside instance names.
 
 Standalone SDC
---------------
+~~~~~~~~~~~~~~
 
 The committed SDC sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which names the register
 nearest the mean clock arrival as a reference pin. ``write_sdc.tcl`` evaluates the committed file with its
@@ -138,7 +167,7 @@ at the top (sign-off +25.7); setup at FF reads +27.6 ps at the top (sign-off +21
 times setup at SS and hold at FF with these files.
 
 Tile budgets
-------------
+~~~~~~~~~~~~
 
 The top's files add the budget of every tile port as the tile was signed off with it: 667 ps outside
 (0 ps at least) in func and 4 ns in shift, from the mean clock arrival at the tile's registers. In the
@@ -176,7 +205,7 @@ in func, 4 + 4 ns plus the tile's share in shift, -2,034.3 ps at SS). These are 
 of the timing, which passes through the views.
 
 Readings
---------
+~~~~~~~~
 
 ``make handoff-read`` runs ``scripts/handoff/read_views.sh``, which runs each reading of
 ``read_views.tcl`` (LEF in OpenROAD, the rest in sta) and ``read_views.py`` (GDS in KLayout) to its end and
@@ -236,7 +265,7 @@ the full ``make handoff-read`` run on a fault of the reading script (it read the
 ``report_checks`` had freed it), and this figure comes from the reading run again alone after the fix; the other readings come from the full run.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each reading was run once on a copy of the views with one defect, and each failed:
 
@@ -271,7 +300,7 @@ enable is now timed in shift: ``provenance: FAIL constraints/tile_shift.sdc diff
 constraints/tile_shift.sdc that was signed off``. It left the hand-off folder untouched.
 
 Failed or open
---------------
+~~~~~~~~~~~~~~
 
 - The top's Liberty views cannot be used for the AXI4-Lite interface. ``write_timing_model`` models only
   clocks that enter at an input port, so the ports timed against ``axi_clk_out`` (generated on the output
