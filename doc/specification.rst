@@ -1239,8 +1239,12 @@ cycles (22.5 s) and ``ecc_inject`` 148,000 (5.4 s). All eleven tile runs pass in
    * - ``drain_stall``
      - Drain held at random and in long stalls, busy covering every pending LINK beat, BETA and RUN written
        during the run without effect, START and DUMP ignored while busy. Drain is first held for 600 cycles
-       from the first LINK row, and the first four beats after the hold must alternate between LINK and
-       HALO_REQ, as the round robin between the drain sources gives.
+       from the first LINK row. LINK beats then wait, several links' worth, so the first HALO_REQ beat
+       after a LINK beat shows both sources waiting, and the beat after it must be a LINK beat, as the
+       round robin between the drain sources gives. Up to commit 885d239 the first four beats after the
+       hold had to alternate, which assumed a halo request waiting when the hold ended. At the simulator's
+       third seed in gate-level simulation the bench's own random stalls left none, the beats read
+       ``LLLHLHLH``, and that check failed with the arbiter taking what was waiting (top run 9).
    * - ``stale_halo``
      - Core reset with halo requests open, the stale answers replayed into the next run with a new run
        number, dropped and counted. Then the run number reused after a core reset (see below).
@@ -1330,8 +1334,10 @@ Sign-off's mutant and coverage checks run on both benches.
 
 Two control mutants of the cluster that survived the bench as committed at 7da5a85 are caught by the
 present one. With ``!source_found`` stuck at 1 in the drain arbiter of ``gup_fabric``, the source that sent
-last wins again while it has a beat, and ``drain_stall`` sees three LINK beats in a row after its hold
-(``LLLHHH``, against ``LHLH`` from the RTL). With bit 0 of the row reader's spacing constant inverted, row
+last wins again while it has a beat, and ``drain_stall`` sees a HALO_REQ beat after a LINK beat followed
+by a second HALO_REQ beat (``LLLHHH``, against ``LHLH`` from the RTL). With the check as it stands, the
+RTL bench with this mutant failed at simulator seeds 1, 2, 4, 5 and 7 and passed at seeds 3 and 6, where
+its first HALO_REQ beat came when no other was waiting. With bit 0 of the row reader's spacing constant inverted, row
 reads go out four cycles apart instead of three, and the workload sees its first two DUMP beats four
 cycles apart.
 

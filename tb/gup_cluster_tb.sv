@@ -32,8 +32,9 @@ module gup_cluster_tb;
   // Clocks, resets and quiet inputs
   real     period_ns = 1.111;
   logic    clk = 1'b0;
-  logic    rst_n = 1'b0;
-  logic    s_axi_aresetn = 1'b0;
+  // Both resets start high and fall in power_on, so that the asynchronous clears see an edge
+  logic    rst_n = 1'b1;
+  logic    s_axi_aresetn = 1'b1;
   logic    scan_en = 1'b0;
   logic [9:0] scan_in = '0;
   longint  cycle = 0;
@@ -210,7 +211,13 @@ module gup_cluster_tb;
   endtask
 
   // Flow steps
+  // The resets fall before the first clock edge. A synchronizer's asynchronous clear acts on that falling
+  // edge; a reset held low from time 0 gives no edge, and a synchronizer whose clock does not run during
+  // the reset (the AXI domain's, behind the stopped divider) then kept its random start. From such a
+  // start the AXI domain was never reset and its first write was not answered, or answered twice, in
+  // about one random start in five (simulator seeds 5, 7, 9 and 14 of the RTL bench).
   task automatic power_on();
+    #(SKEW);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     wait_cycles(24);
@@ -504,10 +511,25 @@ module gup_cluster_tb;
     order = "";
     foreach (fabric.kinds[n]) order = {order, fabric.kinds[n] == 8 ? "L" : fabric.kinds[n] == 9 ? "H" : "?"};
     $display("drain beats after a hold of 600 cycles: %s", order);
+    // The check reads the round robin where the bench can see both sources waiting. LINK beats wait from the
+    // hold on, several links' worth, so the first HALO_REQ beat that follows a LINK beat shows a halo request
+    // waiting beside LINK beats, and the next beat must be a LINK beat. Up to commit 885d239 the check
+    // wanted the first four beats in turn, which assumed a halo request waiting when the hold ended; at
+    // simulator seed 3 of the gate-level run the bench's random stalls left none, the beats read
+    // LLLHLHLH..., and the check failed with the arbiter taking what was waiting.
     check(fabric.kinds.size() >= 4, "fewer than four drain beats after the hold");
-    for (int n = 1; n < 4 && n < fabric.kinds.size(); n++)
-      check(fabric.kinds[n - 1] inside {8, 9} && fabric.kinds[n] inside {8, 9} && fabric.kinds[n] != fabric.kinds[n - 1],
-            $sformatf("drain beats after the hold in the order %s, not in turn", order));
+    foreach (fabric.kinds[n])
+      check(fabric.kinds[n] inside {8, 9}, $sformatf("drain beats after the hold in the order %s, not LINK or HALO_REQ", order));
+    begin
+      int first_switch = -1;
+      for (int n = 1; n < fabric.kinds.size() && first_switch < 0; n++)
+        if (fabric.kinds[n - 1] == 8 && fabric.kinds[n] == 9) first_switch = n;
+      check(first_switch >= 1 && first_switch + 1 < fabric.kinds.size(),
+            $sformatf("drain beats after the hold in the order %s: no HALO_REQ beat after a LINK beat with a beat behind it", order));
+      if (first_switch >= 1 && first_switch + 1 < fabric.kinds.size())
+        check(fabric.kinds[first_switch + 1] == 8,
+              $sformatf("drain beats after the hold in the order %s, not in turn once both sources wait", order));
+    end
     fork
       begin
         while (fabric.done_subs < 1) begin
