@@ -1396,6 +1396,18 @@ START before the chunks of every link.
 Benches built with each of the four cluster changes, the first and last in every tile, pass all twelve
 runs of the present testbench.
 
+Sign-off's gate-level simulation runs every case from three random starts and from all ones. A probe of
+the RTL bench of commit 885d239 at more random starts (``+verilator+rand+reset+2`` with simulator seeds 1
+to 18, one case each) failed at seeds 5, 7, 9 and 14 before any case had begun: the first AXI write was
+not answered, or was answered before it was made. Both resets were held low from time 0, so the
+synchronizers' asynchronous clears saw no falling edge. A synchronizer clocked by ``clk`` still cleared at
+the first clock edge of the reset, but ``u_sync_axi`` is clocked by ``axi_clk``, which stops while both
+resets are low, and it kept its random start; from ``11`` the AXI front end never saw its reset. A
+flip-flop's asynchronous clear acts on its level, so the design does not depend on the edge; the bench
+did. The bench now starts both resets high and lowers them 50 ps before the first clock edge, and the
+same probe passes at seeds 5, 7, 9, 14 and 19 to 26, as do all twelve runs at seeds 1 to 3 and from all
+ones. Sign-off's three seeds (1 to 3) had passed before, so sign-off did not show this.
+
 .. list-table:: Other checks
    :header-rows: 1
    :widths: 26 50 24
