@@ -241,3 +241,11 @@ leave waiting (a bench miss, listed in ``signoff/pending``). In that run the top
 final netlist passes every other case. Of the project's own checks, the four-state reset run on the final
 netlist (C2), flat timing with the tiles, the scan shift at both levels, the SLVT share, the floorplan checks
 and the register file table are run by the same ``make signoff``, and their results are in the run record.
+
+Commit 1c56bc5 corrects that check: it now reads the round robin at the first HALO_REQ beat after a LINK
+beat, where both sources are seen waiting, and it still fails with the arbiter's ``!source_found`` stuck at 1
+(RTL bench, seeds 1, 2, 4, 5 and 7). The same commit lowers the bench's resets after time 0, since with
+resets held low from time 0 the AXI domain's synchronizer kept its random start and the first AXI write
+failed at four of 18 random starts of the RTL bench (see the specification's verification plan). The
+top's sign-off at that commit, by ``make signoff`` from an empty build folder (run 10), is not yet
+recorded.

@@ -60,6 +60,12 @@ stamps from run 8, which was built from an empty build folder, so this was not a
 commit. The records are ``runs/cluster_run8.rst`` and ``runs/cluster_run9.rst``, and the figures below come
 from the sign-off runs of that ``make signoff`` and of the ``--record`` run before it on the same databases.
 
+Commit 1c56bc5 corrects the ``drain_stall`` check (see Verification plan) and the bench's power-on reset,
+and empties ``signoff/pending``; the design, constraints, flow and sign-off configuration are unchanged from
+eede7a6. ``make signoff`` from an empty build folder at that commit (run 10, ``runs/cluster_run10.rst``) gave
+``SIGNOFF PASS`` for the tile with tile run 6's figures and repeated run 8's and run 9's top stages through
+its second ECO round; its top verdict is not yet recorded.
+
 .. list-table:: Release figures
    :header-rows: 1
    :widths: 40 30 30

@@ -1,0 +1,117 @@
+Run 10: ``make signoff`` from an empty build folder at one commit
+=================================================================
+
+Tile run 7 and top run 10 were built by one ``make signoff JOBS=10`` (release bars, ``SIGNOFF_ARGS`` at its
+default ``--release``) started at 21:48 UTC on an empty build folder, from a clean checkout of commit
+1c56bc5. Between release 1.0 (commit eede7a6) and 1c56bc5 only the cluster bench, ``signoff/pending`` (now
+empty), the documents and the run records changed: the RTL, the constraints, the flow scripts and the
+sign-off configuration are those of release 1.0. The flow stages ran at the thread counts of
+``flow/flow.mk``. ``.ci/run`` ran on a clean clone of the same commit beside the tile's flow for its first
+16 minutes.
+
+Changes
+-------
+
+==================================================  ======================================================================
+change                                              line that called for it
+==================================================  ======================================================================
+``drain_stall`` reads the round robin at the first  ``fail synth/test=drain_stall: fails from seed3: ... drain beats
+HALO_REQ beat that follows a LINK beat: the beat    after the hold in the order LLLHLHLHLLHHLH, not in turn`` (top run
+after it must be a LINK beat. The first four beats  9 sign-off); the check assumed a halo request waiting when the hold
+no longer have to alternate.                        ended, which the bench's own random stalls at that seed did not leave
+the cluster bench starts both resets high and       ``ERROR axi 1: write to 10 not answered``, ``ERROR axi 1: write
+lowers them 50 ps before the first clock edge       response with no write open`` (RTL bench, ``+verilator+rand+reset+2``
+                                                    at simulator seeds 5, 7, 9 and 14 of 18, a probe outside sign-off)
+==================================================  ======================================================================
+
+The probe and its cause are in the verification plan of the Gauge-update cluster specification (random
+starts). With both changes all twelve RTL runs passed at simulator seeds 1 to 3 and from all ones, and
+``drain_stall`` at seeds 1 to 7. The sticky-arbiter mutant (``!source_found`` stuck at 1 in
+``gup_fabric``), built into the RTL by hand, failed ``drain_stall`` at seeds 1, 2, 4, 5 and 7 and passed
+at 3 and 6:
+
+.. code-block:: text
+
+   fix seed 3: drain beats after a hold of 600 cycles: LLLHLHLHLLHHLH BENCH PASS
+   mut seed 1: drain beats after a hold of 600 cycles: LLLHHHHHHHLLHHHLH ERROR bench 1: cycle 17505: drain beats after the hold in the order LLLHHHHHHHLLHHHLH, not in turn once both sources wait
+   mut seed 3: drain beats after a hold of 600 cycles: LLLHLHHLLLHHHL BENCH PASS
+
+Stage times
+-----------
+
+By the machine's clock, from the stage logs (``Elapsed time`` where ORFS prints it, else the file times):
+
+==============================================  ===========  ==========  =======================================
+stage                                           start (UTC)  minutes     note
+==============================================  ===========  ==========  =======================================
+tile synthesis, floorplan, placement            21:48        5.7
+tile tree and global route                      21:54        7.2
+tile detailed route                             22:01        43.3        run 8: 35.6; ``.ci/run`` ran beside it
+                                                                         for its first 4 minutes
+tile final stage and views                      22:44        4.0
+tile sign-off (3 jobs, beside the top)          22:48        16          ``SIGNOFF PASS tile: 28 passed``
+top synthesis and floorplan                     22:48        3.3
+top placement                                   22:51        6.0
+top tree                                        22:57        2.4
+top global route                                23:00        3.0
+top detailed route                              23:03        38.2        run 8: 34.0
+E1 (whole top routed again)                     23:41        49.2        run 8: 43
+E2 (whole top routed again)                     00:30        45.4        run 8: 43
+E3, repair and global route                     01:16        1.9
+E3, route attempt 1                             01:18        13.9        stopped by DRT-1231, as in run 9
+E3, route attempt 2                             01:32        running                              
+==============================================  ===========  ==========  =======================================
+
+Every stage repeated its earlier result. The tile's sign-off gave tile run 6's figures to the last digit
+(setup +25.0 ps at SS, hold +17.6 ps at FF, 4,596 um2, 13.031 mW). The top's tree step added the same 30
+level buffers and 9,834 hold buffers as run 8, global route read the same 790,788 um, and the first ECO
+round read the same views before (setup -29.3 ps at SS, hold -32.7 ps at FF) and after its route (setup
++11.4 ps, hold +4.2 ps) as run 8.
+
+The second round's view after its route and the third round's lines up to its route equal run 8's and
+run 9's:
+
+.. code-block:: text
+
+   eco: after
+   eco: setup slow -3.8 ps, TNS -19.5 ps
+   eco: hold fast 16.6 ps, TNS 0.0 ps
+   eco: 1 pins over the slew limit at SS after the route
+   eco3: 72 pins within 10% of the slew limit at SS after sizing, 2 repeaters
+   eco3: after repair: setup 13.5 ps at SS, hold 11.0 ps at FF, hold 33.1 ps at SS
+   eco3: 35 cells added or resized
+   [ERROR DRT-1231] Pin u_sched/read_hist_bank\[3\]\[1\]$_DFF_P_/SE does not have access point
+   Error: eco_route.tcl, 81 eco3: attempt 1 stopped on DRT-1231 at 1 pins
+
+The third round stops on the same untouched pin in every run that starts from E2's database. One cause
+was ruled out on run 9's databases (a scratch odb comparison, not a stage of the flow): no cell within 2 um
+of ``u_sched/read_hist_bank[3][1]`` or of ``u_sched/cfg_data[1]``, the pin of attempt 2, was added, moved
+or resized between E2's database (``5_5_eco2.odb``) and E3's database after global route
+(``5_6_eco3_groute.odb``), so no changed neighbour takes the pins' access. The cause is still open.
+
+Sign-off
+--------
+
+When this record was written the run was in E3's second route attempt. E4, the final stage, the top's
+sign-off and the own checks had not run, so this record gives no verdict for the top at commit 1c56bc5.
+The log of the run is ``make-signoff.log`` in the build machine's log folder; the record of its end goes
+here.
+
+Where the time goes
+-------------------
+
+The top's four ECO rounds take most of the run. E1 and E2 each route the whole top again (49 and 45
+minutes here), because an incremental route on a database that the round had extracted broke 3,505 nets in
+run 8 (``cluster_eco_readings.rst``); their hold margins of 25 and 35 ps were set to cover hold moving by up
+to 36 ps with the clock wires in such a full route, and they added 2,904 and 6,466 hold buffers in run 8.
+E3 loses two route attempts to DRT-1231 on pins it did not touch (47 minutes in run 9), and every attempt
+pays the router's setup over the whole top.
+
+What the route leaves for the rounds to repair sets their number, and a full reroute sets their length.
+The change that would shorten the flow at that cause is for E1 and E2 to route only the nets they change,
+as E3 and E4 already do (``flow/cluster/eco_route.tcl``), with their opening view read from a SPEF written
+by a separate session on a copy of the input database, so that the database the round routes is never
+extracted. Without a full reroute the clock wires keep their place, the hold margins can come down to the
+later rounds' 10 ps, and E1 and E2 could become one round. It changes the flow from E1 on and needs its own
+run from the route stage before a build from empty; it was not made here, since this run was to build the
+release flow from empty at one commit.

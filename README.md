@@ -24,14 +24,18 @@ rebuilt from commit 42e3979. `make signoff` took 99 minutes for the sign-off of 
 own checks. From an empty build folder it took about six hours in run 8, and it was not run from empty for
 this release.
 
-**The tile is signed off. The top is not signed off under the release bars**: it passes every check of
-`signoff` but one, gate-level simulation of the `drain_stall` case at the simulator's third seed, which is
-a fault of that bench case (below) and stands in `signoff/pending`.
+**The tile is signed off. The top is not signed off under the release bars**: at release 1.0 it passed
+every check of `signoff` but one, gate-level simulation of the `drain_stall` case at the simulator's third
+seed, which was a fault of that bench case. Commit 1c56bc5 corrects the case and the bench's power-on reset
+(below) and empties `signoff/pending`. `make signoff` was started from an empty build folder at that commit
+(run 10, `runs/cluster_run10.rst`); when this was written it had passed the tile's sign-off and was in the
+top's ECO rounds, every stage so far repeating run 8's and run 9's results, so the top's verdict at that
+commit is not yet recorded.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile run 6, `make signoff` at eede7a6 | closed |
-| top sign-off, release bars | SIGNOFF PASS | every check passes but gatesim of `drain_stall` at seed 3 | top run 9, `make signoff` at eede7a6 | open (bench miss) |
+| top sign-off, release bars | SIGNOFF PASS | every check passes but gatesim of `drain_stall` at seed 3 | top run 9, `make signoff` at eede7a6 | open: case corrected at 1c56bc5, run 10's verdict not yet recorded |
 | own checks | pass | `own checks: PASS` (flat timing setup +14.4 ps SS, hold +7.9 ps FF; scan shift; four-state run; SLVT share; floorplan; register file table) | `make signoff` at eede7a6 | closed |
 | die area | tile 7,525 um2, top 207,010 um2 | 7,524.0 and 207,008.1 um2 | tile run 6, top run 9 | met |
 | core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 6 | closed |
@@ -49,7 +53,7 @@ a fault of that bench case (below) and stands in `signoff/pending`.
 | mutants | 85% of 30 | tile 90%, top 93.3% (control 90%) | release sign-off | met |
 | coverage | 90% of lines and branches | tile 94.2% and 93.6%, top 95.8% and 93.9% | release sign-off | met |
 | register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 6 | `runs/rf_table.rst` |
-| CI time | 20 minutes | 1,015 s on a clean clone with an empty HOME at commit fc1f29b | `.ci/run` | met |
+| CI time | 20 minutes | 960 s on a clean clone with an empty HOME at commit 1c56bc5 | `.ci/run` | met |
 
 ## What is closed and what is open
 
@@ -66,13 +70,21 @@ Closed in this release:
 - The three unexplained readings of run 8's ECO rounds are traced (`runs/cluster_eco_readings.rst`).
 - The bench covers a RUN number reused after a reset or an abort, an uncorrectable word in a LINK row read
   and two sweeps back to back.
+- After the release (commit 1c56bc5): `drain_stall` reads the drain round robin at the first HALO_REQ beat
+  after a LINK beat, where both sources are seen waiting, instead of assuming a halo request waiting when
+  its hold ends; and the bench lowers both resets after time 0, so that the synchronizers' asynchronous
+  clears see an edge. Before that, a probe of the RTL bench at 18 random starts failed at the first AXI
+  write at four of them (the AXI domain's synchronizer, whose clock stops during the reset, kept its random
+  start). All twelve runs pass at seeds 1 to 3 and from all ones. `signoff/pending` is empty.
 - `make handoff` builds GDS, LEF, Liberty (slow, fast, typical), netlist and SPEF (SS, FF, TT) of both
   levels, standalone SDC files for both modes and the register file table (`runs/handoff.rst`).
 
 Open:
-- Gate-level simulation of `drain_stall` fails at the simulator's third seed (`signoff/pending`). The case's
-  drain order check assumes that both drain sources have beats waiting when a 600-cycle hold ends, and at
-  that seed the bench's random stalls leave no halo request waiting. The RTL run and the other seeds pass.
+- The top's sign-off with the corrected bench: run 10's `make signoff` from an empty build folder at commit
+  1c56bc5 had not finished when this was written. Its stage times so far are in `runs/cluster_run10.rst`;
+  a build from empty takes about six and a half hours, most of it in the top's four ECO rounds, and the
+  change that would shorten it (the first two rounds routing only what they change) is described there
+  and not made.
 - Port register skew passes by 1.0 ps. The pass-through stage-1 registers above the top row of tiles set
   it; widening the margin needs a level of the clock tree in that band.
 - `scan_en` at the top runs through a chain of about 40 placement buffers (5.4 ns at SS).
@@ -81,7 +93,6 @@ Open:
   (`doc/integration.rst`), and the `pass_out_data` ports read up to 427 ps of slew at SS in the third
   round's view, which sign-off does not check at ports.
 - The drc check ran its deck on 429 of the die's 2,142 windows, as `signoff` does at this size.
-- The release was not built from an empty build folder at one commit.
 
 RTL freeze is declared. No RTL change was made in this release.
 
@@ -100,8 +111,9 @@ The test command, which `.ci/run` calls:
 It runs the benches, mutant and coverage checks of both levels through `signoff`, the FMA vectors, the
 four-state reset run, the tile's flow through placement, `signoff run --early` on the placed tile and the
 synthesized top, and the floorplan and scan check of the placed tile. On a clean clone with an empty HOME
-at commit fc1f29b, `.ci/run` took 1,015 s beside a sign-off run on the same machine (789 s at commit
-7da5a85 with the earlier bench). The top's mutant check (918 s) sets its length.
+at commit 1c56bc5, `.ci/run` took 960 s, beside the tile flow of run 10 on the same machine (1,015 s at
+commit fc1f29b, 789 s at commit 7da5a85 with the earlier bench). The top's mutant check (869 s) sets its
+length.
 
 Other targets: `make generate` (ROM, seed tables and chunk list from the program in `model/`), `make
 vectors`, `make model` (Murphi models), `make lint`, `make tile-final`, `make cluster-place`, `make cluster-eco`, `make cluster-eco2`, `make cluster-eco3`, `make cluster-eco4` and `make cluster-final` (flow
