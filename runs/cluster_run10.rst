@@ -12,17 +12,21 @@ sign-off configuration are those of release 1.0. The flow stages ran at the thre
 Changes
 -------
 
-==================================================  ======================================================================
-change                                              line that called for it
-==================================================  ======================================================================
-``drain_stall`` reads the round robin at the first  ``fail synth/test=drain_stall: fails from seed3: ... drain beats
-HALO_REQ beat that follows a LINK beat: the beat    after the hold in the order LLLHLHLHLLHHLH, not in turn`` (top run
-after it must be a LINK beat. The first four beats  9 sign-off); the check assumed a halo request waiting when the hold
-no longer have to alternate.                        ended, which the bench's own random stalls at that seed did not leave
-the cluster bench starts both resets high and       ``ERROR axi 1: write to 10 not answered``, ``ERROR axi 1: write
-lowers them 50 ps before the first clock edge       response with no write open`` (RTL bench, ``+verilator+rand+reset+2``
-                                                    at simulator seeds 5, 7, 9 and 14 of 18, a probe outside sign-off)
-==================================================  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - line that called for it
+   * - ``drain_stall`` reads the round robin at the first HALO_REQ beat that follows a LINK beat: the beat
+       after it must be a LINK beat. The first four beats no longer have to alternate.
+     - ``fail synth/test=drain_stall: fails from seed3: ... drain beats after the hold in the order
+       LLLHLHLHLLHHLH, not in turn`` (top run 9 sign-off); the check assumed a halo request waiting when the
+       hold ended, which the bench's own random stalls at that seed did not leave
+   * - the cluster bench starts both resets high and lowers them 50 ps before the first clock edge
+     - ``ERROR axi 1: write to 10 not answered`` and ``ERROR axi 1: write response with no write open``
+       (RTL bench, ``+verilator+rand+reset+2`` at simulator seeds 5, 7, 9 and 14 of 18, a probe outside
+       sign-off)
 
 The probe and its cause are in the verification plan of the Gauge-update cluster specification (random
 starts). With both changes all twelve RTL runs passed at simulator seeds 1 to 3 and from all ones, and
