@@ -64,7 +64,7 @@ Commit 1c56bc5 corrects the ``drain_stall`` check (see Verification plan) and th
 and empties ``signoff/pending``; the design, constraints, flow and sign-off configuration are unchanged from
 eede7a6. ``make signoff`` from an empty build folder at that commit (run 10, ``runs/cluster_run10.rst``) gave
 ``SIGNOFF PASS`` for the tile with tile run 6's figures and repeated run 8's and run 9's top stages through
-its second ECO round; its top verdict is not yet recorded.
+its third ECO round; its top verdict is not yet recorded.
 
 .. list-table:: Release figures
    :header-rows: 1

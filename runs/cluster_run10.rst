@@ -63,7 +63,11 @@ E1 (whole top routed again)                     23:41        49.2        run 8: 
 E2 (whole top routed again)                     00:30        45.4        run 8: 43
 E3, repair and global route                     01:16        1.9
 E3, route attempt 1                             01:18        13.9        stopped by DRT-1231, as in run 9
-E3, route attempt 2                             01:32        running                              
+E3, route attempt 2                             01:32        28.5        stopped by DRT-1231 on
+                                                                         ``u_sched/cfg_data[1]/SI``, as in run 9
+E3, route attempt 3, extraction, reports        02:01        30.1        0 violations
+E4, repair and global route                     02:31        1.9
+E4, route attempt 1                             02:33        n/a         running at landing
 ==============================================  ===========  ==========  =======================================
 
 Every stage repeated its earlier result. The tile's sign-off gave tile run 6's figures to the last digit
@@ -86,6 +90,11 @@ run 9's:
    eco3: 35 cells added or resized
    [ERROR DRT-1231] Pin u_sched/read_hist_bank\[3\]\[1\]$_DFF_P_/SE does not have access point
    Error: eco_route.tcl, 81 eco3: attempt 1 stopped on DRT-1231 at 1 pins
+   eco3: attempt 3 closed with 0 violations, 0 in .../eco3_route_drc.rpt
+   eco3: after the route: setup 13.6 ps at SS, 212.4 ps at FF; hold -5.2 ps at FF, 11.6 ps at SS
+
+E3 took 74.7 minutes, 42.4 of them in the two stopped attempts. E4 then repaired hold with the same 24 BUFx2
+cells as in run 9.
 
 The third round stops on the same untouched pin in every run that starts from E2's database. One cause
 was ruled out on run 9's databases (a scratch odb comparison, not a stage of the flow): no cell within 2 um
@@ -96,7 +105,7 @@ or resized between E2's database (``5_5_eco2.odb``) and E3's database after glob
 Sign-off
 --------
 
-When this record was written the run was in E3's second route attempt. E4, the final stage, the top's
+When this record was written, at 02:40 UTC, the run was in E4's detailed route. The final stage, the top's
 sign-off and the own checks had not run, so this record gives no verdict for the top at commit 1c56bc5.
 The log of the run is ``make-signoff.log`` in the build machine's log folder; the record of its end goes
 here.
