@@ -67,7 +67,8 @@ E3, route attempt 2                             01:32        28.5        stopped
                                                                          ``u_sched/cfg_data[1]/SI``, as in run 9
 E3, route attempt 3, extraction, reports        02:01        30.1        0 violations
 E4, repair and global route                     02:31        1.9
-E4, route attempt 1                             02:33        n/a         running at landing
+E4, route attempt 1                             02:33        n/a         closed with 0 violations by 03:02;
+                                                                         extraction running at landing
 ==============================================  ===========  ==========  =======================================
 
 Every stage repeated its earlier result. The tile's sign-off gave tile run 6's figures to the last digit
@@ -105,7 +106,8 @@ or resized between E2's database (``5_5_eco2.odb``) and E3's database after glob
 Sign-off
 --------
 
-When this record was written, at 02:40 UTC, the run was in E4's detailed route. The final stage, the top's
+When this record was written, at 03:02 UTC, E4's route had closed with 0 violations and its extraction was
+running. The final stage, the top's
 sign-off and the own checks had not run, so this record gives no verdict for the top at commit 1c56bc5.
 The log of the run is ``make-signoff.log`` in the build machine's log folder; the record of its end goes
 here.
