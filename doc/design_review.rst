@@ -246,6 +246,7 @@ Commit 1c56bc5 corrects that check: it now reads the round robin at the first HA
 beat, where both sources are seen waiting, and it still fails with the arbiter's ``!source_found`` stuck at 1
 (RTL bench, seeds 1, 2, 4, 5 and 7). The same commit lowers the bench's resets after time 0, since with
 resets held low from time 0 the AXI domain's synchronizer kept its random start and the first AXI write
-failed at four of 18 random starts of the RTL bench (see the specification's verification plan). The
-top's sign-off at that commit, by ``make signoff`` from an empty build folder (run 10), is not yet
-recorded.
+failed at four of 18 random starts of the RTL bench (see the specification's verification plan). At that
+commit ``make signoff`` from an empty build folder (run 10, ``runs/cluster_run10.rst``) gave ``SIGNOFF
+PASS`` for both levels, with gate-level simulation of every case passing at all its seeds, and the own
+checks passed, the four-state reset run on the final netlist (C2) among them.

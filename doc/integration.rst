@@ -70,23 +70,25 @@ was read back, and what the reading showed, is recorded in Hand-off views.
 Sign-off results
 ================
 
-The figures come from one ``make signoff`` at commit eede7a6 with the release bars, on tile run 6 and top
-run 9, and from the ``--record`` run of the top on the same databases. The tile is signed off. The top
-passes every check but gate-level simulation of one bench case at one seed, a fault of the bench case
-(Gauge-update cluster specification, section Status), so it is not signed off under the release bars. The
-run records are in Runs, those of run 9 in Top run 9.
+The figures come from one ``make signoff`` from an empty build folder at commit 1c56bc5 with the release
+bars (tile run 7 and top run 10), which gave ``SIGNOFF PASS`` for both levels and passed the project's own
+checks. That run rebuilt the layouts of tile run 6 and top run 9 of release 1.0: the tile's final database
+and the top's final netlist and DEF are the same files, so the figures below are those of both. Release 1.0
+itself had passed every check of the top but gate-level simulation of one bench case at one seed, a fault of
+the bench case that commit 1c56bc5 corrects (Gauge-update cluster specification, section Status). The run
+records are in Runs, those of run 10 in Run 10.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 28 16
 
    * - figure
-     - tile run 6
-     - top run 9
+     - tile run 6 and run 7
+     - top run 9 and run 10
      - limit
    * - sign-off
      - SIGNOFF PASS, 28 checks, release bars
-     - every check but gatesim of ``drain_stall`` at seed 3
+     - SIGNOFF PASS, 30 checks, release bars (run 10; run 9 failed gatesim of ``drain_stall`` at seed 3)
      -
    * - setup slack at SS, ``func``
      - +25.0 ps

@@ -47,35 +47,34 @@ The throughput target follows from the specification's limit that the workload's
 Status
 ======
 
-Release 1.0 comes from one ``make signoff`` at commit eede7a6, which runs ``signoff run`` with its release
-bars on the tile (tile run 6) and the top (top run 9) and then the project's own checks. The tile passes
-the release bars. The top passes every check but one. Gate-level simulation of ``drain_stall`` fails at the
-third simulator seed, because the bench's drain order check assumes that both drain sources have beats
-waiting when a 600-cycle hold ends, and at that seed the bench's own random stalls leave no halo request
-waiting then. The RTL run and the other seeds pass. The miss is listed in ``signoff/pending``, so the top
-is not signed off under the release bars. The own checks passed (``own checks: PASS``), among them flat timing
-with the tiles (setup +14.4 ps at SS, hold +7.9 ps at FF) and the four-state reset run (395 samples, 0
-unknown). The stages up to the top's second ECO round were kept by their
-stamps from run 8, which was built from an empty build folder, so this was not a build from empty at one
-commit. The records are ``runs/cluster_run8.rst`` and ``runs/cluster_run9.rst``, and the figures below come
-from the sign-off runs of that ``make signoff`` and of the ``--record`` run before it on the same databases.
+The current figures come from one ``make signoff`` from an empty build folder at commit 1c56bc5 (tile run 7
+and top run 10, ``runs/cluster_run10.rst``), which runs ``signoff run`` with its release bars on the tile
+and the top and then the project's own checks. Both levels pass the release bars (``SIGNOFF PASS``, 28
+checks for the tile and 30 for the top, with the record compared), ``signoff/pending`` is empty, and the own
+checks pass (``own checks: PASS``), among them flat timing with the tiles (setup +14.4 ps at SS, hold +7.9 ps
+at FF) and the four-state reset run (395 samples, 0 unknown). The run was stopped once, by the end of a
+machine session during the top's final stage, and was started again at the same commit with no file
+changed; it resumed from its stamps, ran the final stage and both sign-offs again and took about 6.7 hours
+of run time without the repeated steps. It rebuilt tile run 6's figures exactly and the top's final netlist
+and DEF of run 9 byte for byte, so the figures below are those of both runs.
 
-Commit 1c56bc5 corrects the ``drain_stall`` check (see Verification plan) and the bench's power-on reset,
-and empties ``signoff/pending``; the design, constraints, flow and sign-off configuration are unchanged from
-eede7a6. ``make signoff`` from an empty build folder at that commit (run 10, ``runs/cluster_run10.rst``) gave
-``SIGNOFF PASS`` for the tile with tile run 6's figures and repeated run 8's and run 9's top stages through
-its third ECO round; its top verdict is not yet recorded.
+Release 1.0 (commit eede7a6, top run 9) passed every check of the top but one: gate-level simulation of
+``drain_stall`` failed at the third simulator seed, because the bench's drain order check assumed that both
+drain sources had beats waiting when a 600-cycle hold ended. Commit 1c56bc5 corrects that check (see
+Verification plan) and the bench's power-on reset, and empties ``signoff/pending``; the design,
+constraints, flow and sign-off configuration are unchanged from eede7a6.
 
 .. list-table:: Release figures
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - tile run 6
-     - top run 9
+     - tile run 6 and run 7
+     - top run 9 and run 10
    * - sign-off, ``make signoff`` with the release bars
      - SIGNOFF PASS, 28 checks
-     - every check passes except gate-level simulation of ``drain_stall`` at seed 3, a bench miss
+     - SIGNOFF PASS, 30 checks (run 10 at commit 1c56bc5; run 9 failed only gate-level simulation of
+       ``drain_stall`` at seed 3, a bench miss)
    * - setup slack at SS, ``func``
      - +25.0 ps
      - +14.4 ps

@@ -67,8 +67,15 @@ E3, route attempt 2                             01:32        28.5        stopped
                                                                          ``u_sched/cfg_data[1]/SI``, as in run 9
 E3, route attempt 3, extraction, reports        02:01        30.1        0 violations
 E4, repair and global route                     02:31        1.9
-E4, route attempt 1                             02:33        n/a         closed with 0 violations by 03:02;
-                                                                         extraction running at landing
+E4, route attempt 1, extraction, reports        02:33        29.4        0 violations
+final stage, first start                        03:02        2.5         stopped with the session in the
+                                                                         final extraction
+final stage, resumed from its stamp             03:19        7.2         the same commit's files, in a new
+                                                                         session
+tile sign-off again (3 jobs, beside the top)    03:20        18          ``SIGNOFF PASS tile: 28 passed``
+top sign-off (10 jobs)                          03:38        58          ``SIGNOFF PASS cluster: 30 passed``
+own checks                                      04:36        26          ``own checks: PASS``; beside a route
+                                                                         at 12 threads from 04:36
 ==============================================  ===========  ==========  =======================================
 
 Every stage repeated its earlier result. The tile's sign-off gave tile run 6's figures to the last digit
@@ -106,11 +113,66 @@ or resized between E2's database (``5_5_eco2.odb``) and E3's database after glob
 Sign-off
 --------
 
-When this record was written, at 03:02 UTC, E4's route had closed with 0 violations and its extraction was
-running. The final stage, the top's
-sign-off and the own checks had not run, so this record gives no verdict for the top at commit 1c56bc5.
-The log of the run is ``make-signoff.log`` in the build machine's log folder; the record of its end goes
-here.
+The machine's session ended at about 03:05 UTC, while the final stage's report was extracting the routed
+top, and every process of the run stopped with it. In the next session the same checkout, still at commit
+1c56bc5 with no file changed (``git status`` empty), ran ``make signoff JOBS=10`` again at 03:19:55. Every
+stage up to E4 was kept by its stamp (``cluster eco4: inputs unchanged, kept``), the final stage ran again
+from its start, the tile's sign-off ran again, and the command ended at 05:02:35 with exit status 0 after
+6,160 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_sta: slow tiles 12, between registers: setup WNS 14.4 ps hold WNS 43.6 ps
+   flat_sta: fast tiles 12, between registers: setup WNS 337.2 ps hold WNS 7.9 ps
+   scan_shift tile: PASS, 4084 scan flops on every chain
+   scan_shift cluster: PASS, 56960 scan flops on every chain
+   395 samples, 0 unknown
+   XCHECK PASS
+   vt_share: cells 64228, RVT 49422, LVT 14806, SLVT 0 (0.0%, limit 35.0%)
+   check_floorplan tile: all passed
+   check_floorplan cluster: all passed
+   rf_table: PASS
+   own checks: PASS
+   make signoff rc=0 at 2026-12-25T05:02:35Z, 6160 s
+
+Both levels are signed off under the release bars, with ``signoff/pending`` empty, and the record check
+compared the top's figures with ``runs/signoff.csv`` (``record 19 of 19 items passed``). The top's final
+netlist and final DEF are byte for byte those of run 9, and its final SPEF differs from run 9's only in its
+date line, so the figures are run 9's:
+
+==========================================  ==================  ==================
+figure (``signoff``, release bars)          run 9               run 10
+==========================================  ==================  ==================
+setup at SS, ``func``                       +14.4 ps            +14.4 ps
+hold at FF, ``func``                        +10.5 ps            +10.5 ps
+hold at FF, ``shift``                       +7.5 ps             +7.5 ps
+``scan_en`` setup at SS, ``shift``          +481.1 ps           +481.1 ps
+port register skew at SS (limit 55.6 ps)    54.6 ps             54.6 ps
+worst slew at SS (limit 320 ps)             299.7 ps            299.7 ps
+clock pin slew at TT (limit 60 ps)          33.6 ps             33.6 ps
+IR drop, VDD and VSS                        1.65%, 1.74%        1.65%, 1.74%
+power at TT                                 230.0 mW            230.0 mW
+standard-cell area                          7,935.3 um2         7,935.3 um2
+wire length                                 711,156 um          711,156 um
+router violations                           0                   0
+timed endpoints                             43,704              43,704
+verdict                                     SIGNOFF FAIL        SIGNOFF PASS
+                                            (gatesim)
+==========================================  ==================  ==================
+
+The tile's sign-off gave tile run 6's figures (setup +25.0 ps at SS, hold +17.6 ps at FF, 4,596.0 um2,
+13.031 mW). The routed picture ``cluster_final.png`` was made from run 9's final database; run 10's final
+DEF is the same file, so the picture was not made again.
+
+Run time
+--------
+
+The run took 317 minutes in the first session (21:48 to about 03:05) and 103 minutes in the second, 420
+minutes in all. Of these, 18 minutes (the tile's sign-off run a second time) and about 3 minutes (the final
+stage's stopped start) were spent only because the run was resumed, which leaves about 400 minutes, or
+6.7 hours, for one uninterrupted run. The top's four ECO rounds took 201 minutes of it (E1 49.2, E2 45.4, E3 74.7, E4 31.3).
 
 Where the time goes
 -------------------

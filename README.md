@@ -10,54 +10,51 @@ hardened in two levels, `tile` (`gup_tile`) and `cluster` (`gup_cluster`), on AS
 
 <img src="runs/cluster_final.png" width="360" alt="Routed top: 4 x 3 tiles above the nine banks">
 
-The picture shows the routed top of release 1.0 (top run 9, final database): the tile array above the
-banks, the scheduler and crossbar between the bank groups, and the pins. The routed tile is in
-`runs/tile_final.png`, the placed top in `runs/cluster_placed.png`.
+The picture shows the routed top (top run 9's final database, whose DEF top run 10 rebuilt byte for byte):
+the tile array above the banks, the scheduler and crossbar between the bank groups, and the pins. The routed
+tile is in `runs/tile_final.png`, the placed top in `runs/cluster_placed.png`.
 
-## Release 1.0
+## Status
 
-Release 1.0 is tagged `v1.0`. Its figures come from one `make signoff` at commit eede7a6, whose design,
-flow and sign-off files the release carries unchanged, on tile run 6 and top run 9 (`runs/cluster_run9.rst`). That run
-kept every stage by its stamp up to the top's final stage. The top's stages to its second ECO round are
-those of run 8, built from an empty build folder, and its third and fourth rounds and final stage were
-rebuilt from commit 42e3979. `make signoff` took 99 minutes for the sign-off of both levels and the
-own checks. From an empty build folder it took about six hours in run 8, and it was not run from empty for
-this release.
-
-**The tile is signed off. The top is not signed off under the release bars**: at release 1.0 it passed
-every check of `signoff` but one, gate-level simulation of the `drain_stall` case at the simulator's third
-seed, which was a fault of that bench case. Commit 1c56bc5 corrects the case and the bench's power-on reset
-(below) and empties `signoff/pending`. `make signoff` was started from an empty build folder at that commit
-(run 10, `runs/cluster_run10.rst`); when this was written it had passed the tile's sign-off and was in the
-top's ECO rounds, every stage so far repeating run 8's and run 9's results, so the top's verdict at that
-commit is not yet recorded.
+**Both levels are signed off.** One `make signoff` from an empty build folder at commit 1c56bc5 (tile run 7
+and top run 10, `runs/cluster_run10.rst`) gave `SIGNOFF PASS` for the tile (28 checks) and the top (30
+checks) under `signoff`'s release bars, with `signoff/pending` empty, and `own checks: PASS`. The run was
+stopped once by the end of a machine session, in the top's final stage, and resumed from its stamps at the
+same commit with no file changed; without the steps that the resume repeated it took about 6.7 hours. The
+figures below come from that run. Its layouts are those of release 1.0 (tag `v1.0`, commit eede7a6, tile
+run 6 and top run 9): the tile's final database and the top's final netlist and DEF are the same files.
+Release 1.0 had failed the top's gate-level simulation of the `drain_stall` case at the simulator's third
+seed, a fault of that bench case, which commit 1c56bc5 corrects together with the bench's power-on reset;
+the design, constraints, flow and sign-off configuration are those of release 1.0.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile run 6, `make signoff` at eede7a6 | closed |
-| top sign-off, release bars | SIGNOFF PASS | every check passes but gatesim of `drain_stall` at seed 3 | top run 9, `make signoff` at eede7a6 | open: case corrected at 1c56bc5, run 10's verdict not yet recorded |
-| own checks | pass | `own checks: PASS` (flat timing setup +14.4 ps SS, hold +7.9 ps FF; scan shift; four-state run; SLVT share; floorplan; register file table) | `make signoff` at eede7a6 | closed |
-| die area | tile 7,525 um2, top 207,010 um2 | 7,524.0 and 207,008.1 um2 | tile run 6, top run 9 | met |
-| core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 6 | closed |
-| core clock, top | 1,111 ps at SS | setup +14.4 ps SS, hold +10.5 ps FF (func), +7.5 ps FF (shift) | top run 9 | closed |
-| `scan_en` in shift | 4 ns budget | tile +5,553.6 ps, top +481.1 ps setup at SS | tile run 6, top run 9 | closed |
-| longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,091 | top run 9 sign-off (bench) | met |
-| cells | about 447,000 placed | 500,744 final cells without fill (12 x 34,555 + 86,084) | tile run 6, top run 9 | 12% over, 12 tiles |
-| tile utilization | square, 58% at the start | 58% start, 60.1% placed, 64.1% routed (bound 68.0%) | tile run 6 (own check) | met |
-| slew at SS | 320 ps | top 299.7 ps (run 8: 318.7 ps) | top run 9 | closed |
-| port register skew | 55.6 ps | top 54.6 ps at SS, 0 of 998 over | top run 9 | closed, thin margin |
-| clock pin slew | 60 ps at TT | top 33.6 ps | top run 9 | closed |
+| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile run 7, `make signoff` at 1c56bc5 | closed |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top run 10, `make signoff` at 1c56bc5 | closed |
+| own checks | pass | `own checks: PASS` (flat timing setup +14.4 ps SS, hold +7.9 ps FF; scan shift; four-state run; SLVT share; floorplan; register file table) | `make signoff` at 1c56bc5 | closed |
+| die area | tile 7,525 um2, top 207,010 um2 | 7,524.0 and 207,008.1 um2 | tile run 7, top run 10 | met |
+| core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | tile run 7 | closed |
+| core clock, top | 1,111 ps at SS | setup +14.4 ps SS, hold +10.5 ps FF (func), +7.5 ps FF (shift) | top run 10 | closed |
+| `scan_en` in shift | 4 ns budget | tile +5,553.6 ps, top +481.1 ps setup at SS | tile run 7, top run 10 | closed |
+| longest 128-link sub-sweep at 12 tiles | 42,000 cycles | 41,091 | top run 10 sign-off (bench) | met |
+| cells | about 447,000 placed | 500,744 final cells without fill (12 x 34,555 + 86,084) | tile run 7, top run 10 | 12% over, 12 tiles |
+| tile utilization | square, 58% at the start | 58% start, 60.1% placed, 64.1% routed (bound 68.0%) | tile run 7 (own check) | met |
+| slew at SS | 320 ps | top 299.7 ps (run 8: 318.7 ps) | top run 10 | closed |
+| port register skew | 55.6 ps | top 54.6 ps at SS, 0 of 998 over | top run 10 | closed, thin margin |
+| clock pin slew | 60 ps at TT | top 33.6 ps | top run 10 | closed |
 | SLVT share | at most 35% | tile 0.0%, top 0.0% | own check | met |
-| static IR drop | tile 1%, top 2% | tile 0.29%; top VDD 1.65%, VSS 1.74% | tile run 6, top run 9 | met |
-| power at TT | none | top 230.0 mW (206.4 mW in tiles and banks, the banks an estimate) | top run 9 | recorded |
-| mutants | 85% of 30 | tile 90%, top 93.3% (control 90%) | release sign-off | met |
-| coverage | 90% of lines and branches | tile 94.2% and 93.6%, top 95.8% and 93.9% | release sign-off | met |
-| register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 6 | `runs/rf_table.rst` |
+| static IR drop | tile 1%, top 2% | tile 0.29%; top VDD 1.65%, VSS 1.74% | tile run 7, top run 10 | met |
+| power at TT | none | top 230.0 mW (206.4 mW in tiles and banks, the banks an estimate) | top run 10 | recorded |
+| mutants | 85% of 30 | tile 90%, top 93.3% (control 90%) | run 10 sign-off | met |
+| coverage | 90% of lines and branches | tile 94.2% and 93.6%, top 95.8% and 93.9% | run 10 sign-off | met |
+| register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 7 | `runs/rf_table.rst` |
 | CI time | 20 minutes | 960 s on a clean clone with an empty HOME at commit 1c56bc5 | `.ci/run` | met |
 
 ## What is closed and what is open
 
-Closed in this release:
+Closed:
+- Both levels signed off under the release bars by one `make signoff` from an empty build folder at commit
+  1c56bc5 (run 10), with `signoff/pending` empty and every own check passing.
 - The third and fourth ECO rounds route in an OpenROAD process of their own from the database written after
   their global route, retry only from that database on DRT-1231 and fail on any violation left at the end
   of the route (`flow/cluster/eco_route.tcl`). Run 9's third round closed with 0 violations where run 8's
@@ -80,11 +77,9 @@ Closed in this release:
   levels, standalone SDC files for both modes and the register file table (`runs/handoff.rst`).
 
 Open:
-- The top's sign-off with the corrected bench: run 10's `make signoff` from an empty build folder at commit
-  1c56bc5 had not finished when this was written. Its stage times so far are in `runs/cluster_run10.rst`;
-  a build from empty takes about six and a half hours, most of it in the top's four ECO rounds, and the
-  change that would shorten it (the first two rounds routing only what they change) is described there
-  and not made.
+- Flow time: a build from empty took about 6.7 hours of run time in run 10, 201 minutes of it in the top's
+  four ECO rounds, where the first two route the whole top again and the third loses two route attempts to
+  DRT-1231 (`runs/cluster_run10.rst`). The flow was not shortened.
 - Port register skew passes by 1.0 ps. The pass-through stage-1 registers above the top row of tiles set
   it; widening the margin needs a level of the clock tree in that band.
 - `scan_en` at the top runs through a chain of about 40 placement buffers (5.4 ns at SS).
