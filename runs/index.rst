@@ -76,6 +76,6 @@ whose closing report stopped after its route, and E3 the changed round of commit
 give the ECO stage's own figures, and the E4 row sign-off's), ``cluster_run8.rst`` (tile run 6, the tile
 rebuilt on another new machine, and top run 8: trunks for far leaves in tree C10, the tree check, routing
 R6 and the ECO rounds; E1a is the incrementally routed first round, which stopped with the detailed
-router's crash; C10 gives corner_check's figures, R6 to E3 the ECO stages' own views, and the E4 row sign-off's; E3's DRC column counts its detailed router's closing markers, which E4's route removed). ``cluster_run9.rst`` (top run 9: run 8's database from its second ECO round, with the third and fourth rounds routed in processes of their own, the slew margin and ``scan_en`` timed in ``shift``; E3 gives the round's own view after its route, and the E4 row sign-off's). ``cluster_run10.rst`` (tile run 7 and top run 10: ``make signoff`` from an empty build folder at commit 1c56bc5, with the corrected cluster bench; the first build from empty at one commit to sign off both levels; tile 7 and top 10 E4 give sign-off's figures, and top 10 E2 and E3 the rounds' own views). ``cluster_eco_readings.rst`` traces the ECO rounds' cell counts, the wires that the repair deletes and the crash of run 8's incremental first round. ``handoff.rst`` records how the hand-off views were read. Pictures: ``tile_final.png`` (tile run 3),
+router's crash; C10 gives corner_check's figures, R6 to E3 the ECO stages' own views, and the E4 row sign-off's; E3's DRC column counts its detailed router's closing markers, which E4's route removed). ``cluster_run9.rst`` (top run 9: run 8's database from its second ECO round, with the third and fourth rounds routed in processes of their own, the slew margin and ``scan_en`` timed in ``shift``; E3 gives the round's own view after its route, and the E4 row sign-off's). ``cluster_run10.rst`` (tile run 7 and top run 10: ``make signoff`` from an empty build folder at commit 1c56bc5, with the corrected cluster bench; the first build from empty at one commit to sign off both levels; tile 7 and top 10 E4 give sign-off's figures, and top 10 E2 and E3 the rounds' own views). ``cluster_pin_access.rst`` traces the DRT-1231 stops of the ECO routes to wire ends on the router's box edges and adds a check of the pins at risk. ``cluster_eco_readings.rst`` traces the ECO rounds' cell counts, the wires that the repair deletes and the crash of run 8's incremental first round. ``handoff.rst`` records how the hand-off views were read. Pictures: ``tile_final.png`` (tile run 3),
 ``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 9, routed; run 10's final DEF is the same file). The register file table of tile run 3 is
 ``rf_table.rst``.

@@ -21,6 +21,18 @@ cluster-tree-check: cluster-cts
 		TREE_CHECK_DB=$(abspath $(CLUSTER_RESULTS))/4_cts.odb TREE_CHECK_OUT=$(abspath $(TREE_CHECK_OUT))
 	$(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/tree_skew.tcl RUN_LOG_NAME_STEM=tree_skew \
 		TREE_CHECK_OUT=$(abspath $(TREE_CHECK_OUT))
+# Judge of an ECO round's routing input (flow/cluster/pin_check.tcl, scripts/pin_check.py): the pins where a
+# wire of their net ends on a line of the router's cell grid with the pin's access point off that line, at
+# which the detailed route can stop with DRT-1231. It fails when it names a pin. The flow does not read its
+# output.
+PIN_CHECK_DB ?= $(FLOW_WORK_cluster)/results/asap7/gup_cluster/base/5_6_eco3_groute.odb
+PIN_CHECK_OUT ?= build/pin-check
+.PHONY: cluster-pin-check
+cluster-pin-check:
+	rm -rf $(PIN_CHECK_OUT) && mkdir -p $(PIN_CHECK_OUT)
+	PIN_CHECK_DB=$(abspath $(PIN_CHECK_DB)) PIN_CHECK_OUT=$(abspath $(PIN_CHECK_OUT)) \
+		openroad -no_init -no_splash -exit -threads 1 flow/cluster/pin_check.tcl
+	python3 scripts/pin_check.py $(PIN_CHECK_OUT)
 CLUSTER_TILE_GDS := $(FLOW_WORK_tile)/results/asap7/gup_tile/base/6_final.gds
 $(eval $(call flow_stage,cluster,route,cts,flow/cluster/config.mk,$(ORFS_ROUTE)))
 # Routing and the stages after it run at twelve threads; private keeps the earlier stages at their own count

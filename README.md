@@ -79,7 +79,9 @@ Closed:
 Open:
 - Flow time: a build from empty took about 6.7 hours of run time in run 10, 201 minutes of it in the top's
   four ECO rounds, where the first two route the whole top again and the third loses two route attempts to
-  DRT-1231 (`runs/cluster_run10.rst`). The flow was not shortened.
+  DRT-1231 (`runs/cluster_run10.rst`). The flow was not shortened. The DRT-1231 stops are traced to wire ends
+  that an earlier route left on the router's box edges, and `make cluster-pin-check` names the pins at risk
+  (`runs/cluster_pin_access.rst`); the flow does not use that check at this commit.
 - Port register skew passes by 1.0 ps. The pass-through stage-1 registers above the top row of tiles set
   it; widening the margin needs a level of the clock tree in that band.
 - `scan_en` at the top runs through a chain of about 40 placement buffers (5.4 ns at SS).
@@ -112,7 +114,7 @@ length.
 
 Other targets: `make generate` (ROM, seed tables and chunk list from the program in `model/`), `make
 vectors`, `make model` (Murphi models), `make lint`, `make tile-final`, `make cluster-place`, `make cluster-eco`, `make cluster-eco2`, `make cluster-eco3`, `make cluster-eco4` and `make cluster-final` (flow
-stages, redone when their inputs' content changes), `make cluster-tree-check` (the tree's clock nets routed
+stages, redone when their inputs' content changes), `make cluster-pin-check PIN_CHECK_DB=<database>` (the pins at which an ECO round's detailed route can stop with DRT-1231, `runs/cluster_pin_access.rst`), `make cluster-tree-check` (the tree's clock nets routed
 alone and the port register skew at SS, in `build/tree-check`), `make signoff` (both levels to GDS, `signoff` with its release bars and the
 project's own checks; `SIGNOFF_ARGS=` runs the plain checks), `make handoff` (the hand-off views into
 `build/handoff`) and `make handoff-read` (the readings of those views).
