@@ -187,8 +187,53 @@ pays the router's setup over the whole top.
 What the route leaves for the rounds to repair sets their number, and a full reroute sets their length.
 The change that would shorten the flow at that cause is for E1 and E2 to route only the nets they change,
 as E3 and E4 already do (``flow/cluster/eco_route.tcl``), with their opening view read from a SPEF written
-by a separate session on a copy of the input database, so that the database the round routes is never
-extracted. Without a full reroute the clock wires keep their place, the hold margins can come down to the
-later rounds' 10 ps, and E1 and E2 could become one round. It changes the flow from E1 on and needs its own
-run from the route stage before a build from empty; it was not made here, since this run was to build the
-release flow from empty at one commit.
+by a separate session, so that the database the round routes is never extracted. Without a full reroute
+the clock wires keep their place, the hold margins can come down, and E1 and E2 can become one round.
+
+Trial T1: the first two rounds as one, routing only their changes
+-----------------------------------------------------------------
+
+Trial T1 tried that change on a copy of run 9's build folder, whose stamps up to E4 equal run 10's, beside
+run 10's sign-off. Its scripts are commit 8cdb105 on the branch ``eco-inc``, not on ``main``: a session of
+its own extracts the route stage's database into a SPEF (``flow/cluster/eco_extract.tcl``), and the first
+round reads the same database unextracted with that SPEF, repairs slew as E2 does (``eco_slew.tcl``), setup
+with a 15 ps margin and hold with a 20 ps margin, writes its database after the incremental global route,
+and routes only the nets on changed cells in a process of its own (``eco_route.tcl``). E2 is left out.
+
+.. code-block:: text
+
+   eco: before
+   eco: setup slow -29.3 ps, TNS -534.4 ps
+   eco: hold fast -32.7 ps, TNS -1018.9 ps
+   eco: 214 pins over the slew limit at SS
+   eco: 13 signal drivers sized up, 0 pins over the slew limit at SS
+   eco: 1772 cells added or resized
+   eco: 3360 nets on changed cells, 1430 without a wire after the repair, 1930 wires removed
+   eco: after repair
+   eco: setup slow 19.2 ps, TNS 0.0 ps
+   eco: hold fast 20.0 ps, TNS 0.0 ps
+
+The extraction and the repair took 3.6 minutes, and the round changed 1,772 cells where run 10's E1 and E2
+changed 2,920 and 7,156. The route did not close:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6836.      (iteration 0, 11.6 minutes)
+   [INFO DRT-0199]   Number of violations = 210.       (iteration 1, 11.6 minutes)
+   [ERROR DRT-1231] Pin g_bank\[5\].u_bank/ram_wdata\[23\]$_DFF_P_/SI does not have access point
+   Error: eco_route.tcl, 81 eco1: attempt 1 stopped on DRT-1231 at 1 pins
+   [ERROR DRT-1231] Pin g_tile\[6\].u_station/chain_out_data\[11\]$_DFFE_PN_/SE does not have access point
+   Error: eco_route.tcl, 81 eco1: attempt 2 stopped on DRT-1231 at 1 pins
+
+Both attempts stopped in iteration 2, after 26.7 and 26.8 minutes, so the round's route costs about as much
+as a full reroute before any retry: the 3,360 changed nets are spread over the whole top, and the first
+iteration met 6,836 violations among the existing wires. The first try of attempt 1 had been stopped by the
+operating system for lack of memory at 04:03, beside the top's sign-off; the attempts above ran after it.
+The third attempt was stopped by hand, since the trial had shown what it was to show, and the trial's
+timing after a route was not read. Both pins that stopped it are among the nine that the pin check names
+on the trial's database before the route (``cluster_pin_access.rst``).
+
+T1 therefore does not shorten the flow as it stands: a merged round saves E2 (45 minutes) only if its route
+closes at the first attempt, and its route is as long as a full one. The cause of the stops is traced in
+``cluster_pin_access.rst``, and removing the named nets' wires before the first attempt is the next change;
+a merged round routed that way was not tried.
