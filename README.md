@@ -16,7 +16,7 @@ tile is in `runs/tile_final.png`, the placed top in `runs/cluster_placed.png`.
 
 ## Status
 
-**Both levels are signed off.** One `make signoff` from an empty build folder at commit 1c56bc5 (tile run 7
+**Both levels are signed off** (release 1.1, tag `v1.1`). One `make signoff` from an empty build folder at commit 1c56bc5 (tile run 7
 and top run 10, `runs/cluster_run10.rst`) gave `SIGNOFF PASS` for the tile (28 checks) and the top (30
 checks) under `signoff`'s release bars, with `signoff/pending` empty, and `own checks: PASS`. The run was
 stopped once by the end of a machine session, in the top's final stage, and resumed from its stamps at the
