@@ -89,12 +89,21 @@ cluster-eco2: cluster-eco
 			&& echo $$new > $$stamp; \
 	fi
 # Detailed route of the third and fourth rounds (flow/cluster/eco_route.tcl), in a process of its own from
-# the database that the round wrote after its global route. On DRT-1231 the route script names the pins in
-# $(1)_route_N.pins and fails, and the next attempt starts again from the same database; any other failure,
-# or a third DRT-1231, fails the stage. $(1) round, $(2) database after global route, $(3) SPEF written.
+# the database that the round wrote after its global route. The pin check (flow/cluster/pin_check.tcl,
+# scripts/pin_check.py) first names the pins at which the route can stop with DRT-1231, in
+# $(1)_route_0.pins, and the first attempt removes the wires of their nets (runs/cluster_pin_access.rst). On
+# DRT-1231 the route script names the pins in $(1)_route_N.pins and fails, and the next attempt starts again
+# from the same database; any other failure, or a third DRT-1231, fails the stage. $(1) round, $(2) database
+# after global route, $(3) SPEF written.
 CLUSTER_REPORTS := $(FLOW_WORK_cluster)/reports/asap7/gup_cluster/base
 define eco_route
 	rm -f $(CLUSTER_REPORTS)/$(1)_route_*.pins; \
+	rm -rf $(CLUSTER_REPORTS)/$(1)_pin_check && mkdir -p $(CLUSTER_REPORTS)/$(1)_pin_check && \
+	PIN_CHECK_DB=$(abspath $(CLUSTER_RESULTS))/$(2) PIN_CHECK_OUT=$(abspath $(CLUSTER_REPORTS))/$(1)_pin_check \
+		openroad -no_init -no_splash -exit -threads 1 flow/cluster/pin_check.tcl \
+		> $(CLUSTER_REPORTS)/$(1)_pin_check/pin_check.log 2>&1 && \
+	python3 scripts/pin_check.py --pins-out $(CLUSTER_REPORTS)/$(1)_route_0.pins $(CLUSTER_REPORTS)/$(1)_pin_check \
+		&& rm -f $(CLUSTER_REPORTS)/$(1)_pin_check/wires.def || exit 1; \
 	routed=0; \
 	for attempt in 1 2 3; do \
 		if $(call orfs,cluster) run RUN_SCRIPT=$(CURDIR)/flow/cluster/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
@@ -112,7 +121,8 @@ endef
 # round extracted after its route.
 cluster-eco3: cluster-eco2
 	@stamp=$(FLOW_WORK_cluster)/hash/eco3; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco2 flow/cluster/eco_last.tcl flow/cluster/eco_route.tcl constraints/cluster_func.sdc) || exit 1; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco2 flow/cluster/eco_last.tcl flow/cluster/eco_route.tcl flow/cluster/pin_check.tcl \
+		scripts/pin_check.py constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco3: inputs unchanged, kept"; \
@@ -135,7 +145,8 @@ cluster-eco3: cluster-eco2
 ECO4_ARGS := ECO4_SETUP_MARGIN=5 ECO4_HOLD_MARGIN=10
 cluster-eco4: cluster-eco3
 	@stamp=$(FLOW_WORK_cluster)/hash/eco4; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl constraints/cluster_func.sdc) || exit 1; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl flow/cluster/pin_check.tcl \
+		scripts/pin_check.py constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" $(ECO4_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco4: inputs unchanged, kept"; \

@@ -5,10 +5,13 @@
 # the process that had repaired the design. It stopped twice on DRT-1231 and routed again in that process,
 # and the last attempt closed with 247 shorts and spacing faults that the stage did not count.
 #
+# Before the first attempt the make rule runs the pin check (flow/cluster/pin_check.tcl,
+# scripts/pin_check.py), which names in ${round}_route_0.pins the pins where a wire of their net ends on a
+# line of the router's cell grid with the pin's access point off that line (runs/cluster_pin_access.rst).
 # On DRT-1231 the named pins are written to a file of this attempt and the stage stops. The make rule then
-# starts the next attempt, which reads the same database again and first removes the wires of the nets on
-# every pin that an earlier attempt named, keeping their guides. A router error or any violation left at
-# the end of the route fails the stage.
+# starts the next attempt, which reads the same database again. Every attempt first removes the wires of
+# the nets on every pin that the pin check or an earlier attempt named, keeping their guides. A router
+# error or any violation left at the end of the route fails the stage.
 
 set round $::env(ECO_ROUND)
 set attempt $::env(ECO_ROUTE_ATTEMPT)
@@ -26,9 +29,9 @@ read_db $results/$::env(ECO_ROUTE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Nets named by earlier attempts
+# Nets named by the pin check (file 0) and by earlier attempts
 set removed {}
-for {set earlier 1} {$earlier < $attempt} {incr earlier} {
+for {set earlier 0} {$earlier < $attempt} {incr earlier} {
     set file $reports/${round}_route_$earlier.pins
     if {![file exists $file]} {
         error "$round: attempt $attempt, but $file of attempt $earlier is missing"
@@ -36,6 +39,7 @@ for {set earlier 1} {$earlier < $attempt} {incr earlier} {
     set channel [open $file]
     set pins [split [string trim [read $channel]] "\n"]
     close $channel
+    set pins [lsearch -all -inline -not -exact $pins {}]
     foreach pin $pins {
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -55,7 +59,8 @@ for {set earlier 1} {$earlier < $attempt} {incr earlier} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        puts "$round: wire of [$net getName] removed for the pin $pin named by attempt $earlier"
+        set by [expr {$earlier == 0 ? "the pin check" : "attempt $earlier"}]
+        puts "$round: wire of [$net getName] removed for the pin $pin named by $by"
     }
 }
 
