@@ -62,7 +62,14 @@ Release 1.0 (commit eede7a6, top run 9) passed every check of the top but one: g
 ``drain_stall`` failed at the third simulator seed, because the bench's drain order check assumed that both
 drain sources had beats waiting when a 600-cycle hold ended. Commit 1c56bc5 corrects that check (see
 Verification plan) and the bench's power-on reset, and empties ``signoff/pending``; the design,
-constraints, flow and sign-off configuration are unchanged from eede7a6.
+constraints, flow and sign-off configuration are unchanged from eede7a6. That state is release 1.1.
+
+Since release 1.1 the third and fourth ECO rounds run a pin check before their detailed route and remove
+the wires of the nets whose pins could stop it with DRT-1231 (commit 426179b, ``runs/cluster_pin_access.rst``).
+Top run 11 (``runs/cluster_run11.rst``) rebuilt the top from its third round with that change, on run 10's
+stamps for the earlier stages, and both levels again passed the release bars and the own checks. Its
+figures differ from those below by less than 0.1 ps of slack (3 ps for ``scan_en`` in ``shift``); a build
+from empty at that commit has not been run.
 
 .. list-table:: Release figures
    :header-rows: 1

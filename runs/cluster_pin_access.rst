@@ -106,13 +106,14 @@ a database path that does not exist                  fails         ``Error: pin_
 ===================================================  ============  =================================================
 
 The E3 rows and the last row were made by ``make cluster-pin-check``, the T1 and E4 rows by the same two
-scripts called by hand, on run 10's build folder and the trial's; the script takes about 5 seconds after a
-DEF write of about a minute.
+scripts called by hand, on run 10's build folder and the trial's. The whole check takes about half a
+minute on the top.
 
 What was not checked
 --------------------
 
-- Whether routing E3 with the named nets' wires removed before its first attempt closes in one attempt.
-  The check is not part of the flow at this commit.
+- At commit d694de1 the check was not part of the flow. From commit 426179b the third and fourth rounds
+  run it before their first route attempt and remove the named nets' wires; top run 11 closed E3 in one
+  attempt that way (``cluster_run11.rst``).
 - The router's own iteration table (offsets and box size), and why the workers of iteration 1 stopped on no
   pin.

@@ -27,6 +27,13 @@ Release 1.0 had failed the top's gate-level simulation of the `drain_stall` case
 seed, a fault of that bench case, which commit 1c56bc5 corrects together with the bench's power-on reset;
 the design, constraints, flow and sign-off configuration are those of release 1.0.
 
+Since release 1.1 the third and fourth ECO rounds run a pin check before their detailed route and remove
+the wires of the nets whose pins could stop the route with DRT-1231 (commit 426179b). Top run 11
+(`runs/cluster_run11.rst`), one `make signoff` at that commit on a copy of run 10's build folder, rebuilt
+the top from its third round, kept the earlier stages by their stamps, and gave `SIGNOFF PASS` for both
+levels and `own checks: PASS`. Its third round took 31 minutes instead of 75, and its sign-off figures
+differ from run 10's by less than 0.1 ps of slack (3 ps for `scan_en` in `shift`) and 1 um of wire. No build from an empty folder has been run at that commit.
+
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile run 7, `make signoff` at 1c56bc5 | closed |
@@ -53,6 +60,9 @@ the design, constraints, flow and sign-off configuration are those of release 1.
 ## What is closed and what is open
 
 Closed:
+- The DRT-1231 stops of the ECO routes are traced to wire ends that an earlier route left on the router's
+  box edges inside a pin (`runs/cluster_pin_access.rst`). The third and fourth rounds run a pin check first
+  and remove the named nets' wires; run 11's third round closed in its first attempt.
 - Both levels signed off under the release bars by one `make signoff` from an empty build folder at commit
   1c56bc5 (run 10), with `signoff/pending` empty and every own check passing.
 - The third and fourth ECO rounds route in an OpenROAD process of their own from the database written after
@@ -78,10 +88,10 @@ Closed:
 
 Open:
 - Flow time: a build from empty took about 6.7 hours of run time in run 10, 201 minutes of it in the top's
-  four ECO rounds, where the first two route the whole top again and the third loses two route attempts to
-  DRT-1231 (`runs/cluster_run10.rst`). The flow was not shortened. The DRT-1231 stops are traced to wire ends
-  that an earlier route left on the router's box edges, and `make cluster-pin-check` names the pins at risk
-  (`runs/cluster_pin_access.rst`); the flow does not use that check at this commit.
+  four ECO rounds, where the first two route the whole top again (`runs/cluster_run10.rst`). The pin check
+  removes the third round's two lost route attempts (44 minutes, run 11), which leaves about 5.9 hours, not
+  run from empty. A trial of the first two rounds as one round routing only its changes did not shorten the
+  flow: its route took as long as a full one and stopped on DRT-1231 before the pin check existed.
 - Port register skew passes by 1.0 ps. The pass-through stage-1 registers above the top row of tiles set
   it; widening the margin needs a level of the clock tree in that band.
 - `scan_en` at the top runs through a chain of about 40 placement buffers (5.4 ns at SS).
