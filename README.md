@@ -55,7 +55,7 @@ differ from run 10's by less than 0.1 ps of slack (3 ps for `scan_en` in `shift`
 | mutants | 85% of 30 | tile 90%, top 93.3% (control 90%) | run 10 sign-off | met |
 | coverage | 90% of lines and branches | tile 94.2% and 93.6%, top 95.8% and 93.9% | run 10 sign-off | met |
 | register file table | area and slack per read port | 1,503.7 um2, worst +332.5 ps | tile run 7 | `runs/rf_table.rst` |
-| CI time | 20 minutes | 960 s on a clean clone with an empty HOME at commit 1c56bc5 | `.ci/run` | met |
+| CI time | 20 minutes | 960 s on a clean clone with an empty HOME at commit 1c56bc5; 826 s at commit 75689da | `.ci/run` | met |
 
 ## What is closed and what is open
 
@@ -118,7 +118,8 @@ The test command, which `.ci/run` calls:
 It runs the benches, mutant and coverage checks of both levels through `signoff`, the FMA vectors, the
 four-state reset run, the tile's flow through placement, `signoff run --early` on the placed tile and the
 synthesized top, and the floorplan and scan check of the placed tile. On a clean clone with an empty HOME
-at commit 1c56bc5, `.ci/run` took 960 s, beside the tile flow of run 10 on the same machine (1,015 s at
+at commit 75689da, `.ci/run` took 826 s on an otherwise idle machine (the commit after it changed only this
+README); at commit 1c56bc5 it took 960 s, beside the tile flow of run 10 on the same machine (1,015 s at
 commit fc1f29b, 789 s at commit 7da5a85 with the earlier bench). The top's mutant check (869 s) sets its
 length.
 
