@@ -39,9 +39,12 @@ set_input_delay {*}$outside -max 667 $link_in
 set_input_delay {*}$outside -min 0 $link_in
 
 # Column bus, up words
+# The tile holds its up words for 80 ps after the clock at the fast corner. The station register sits beside
+# the pin in the top and is clocked later than the tile's port flops, so the hold margin of that wire is
+# bought here once rather than in twelve copies of the station.
 set link_out [get_ports {up_valid up_kind[*] up_data[*]}]
 set_output_delay {*}$outside -max 667 $link_out
-set_output_delay {*}$outside -min 0 $link_out
+set_output_delay {*}$outside -min -80 $link_out
 
 # Reset
 # The tile reset is synchronous and comes from a register in the top, so it is an ordinary data input.
@@ -49,8 +52,11 @@ set_input_delay {*}$outside -max 667 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports
-set scan_in [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 667 $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
-set_output_delay {*}$outside -max 667 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# A chain runs from one tile's scan_out to the next tile's scan_in with no register between, so both ends
+# keep a quarter of the cycle and the wire in the top gets the half that is left.
+set_input_delay {*}$outside -max 667 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 833 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 833 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {scan_out[*]}]
