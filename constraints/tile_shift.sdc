@@ -25,13 +25,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Every port at the shift budget
-# The chain ports keep 1 ns inside, so that a top port, a tile and the wire between fit one shift cycle.
+# The chain ports and scan_en keep 1 ns inside, so that a top port, a tile and the wire between fit one shift
+# cycle.
 set outside [at_mean_arrival clk]
-set inputs [get_ports {rst_n dn_* up_ready scan_en}]
+set inputs [get_ports {rst_n dn_* up_ready}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_input_delay {*}$outside -max 9000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 9000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set outputs [get_ports {up_valid up_kind[*] up_data[*]}]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min -80 $outputs

@@ -33,8 +33,9 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Chain ports keep a quarter of the core cycle and 1 ns of the shift cycle inside, because a chain runs from
-# tile to tile with no register in the top. Chain outputs and up words hold for 40 and 80 ps after the clock.
+# Chain ports keep a quarter of the core cycle and 1 ns of the shift cycle inside (scan_en too in shift),
+# because a chain runs from tile to tile with no register in the top. Chain outputs and up words hold for 40
+# and 80 ps after the clock.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -50,7 +51,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_in*"
+name = ["scan_en", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 driver = "BUFx4_ASAP7_75t_L"
