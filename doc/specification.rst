@@ -1066,16 +1066,150 @@ Port budgets
      - 4,000 in, 4,000 out
      - ``clk`` at 10 ns
      - 5,967
-   * - tile down and up words, reset, scan
-     - tile east edge
-     - 667 in, 667 out
-     - ``clk``
-     - 411 inside the tile
 
-Every input is driven by BUFx4_ASAP7_75t_L and every output loaded with 10 fF. The tile's ports are
-registered on both sides of its edge. The station's side gets 667 ps (60% of the cycle), because its path
-crosses the channel and carries the skew of the top's tree, while the tile's port flops sit at the pin band
-and need about a third of the 411 ps left.
+Every input is driven by BUFx4_ASAP7_75t_L and every output loaded with 10 fF. The tile's ports on the
+east edge have budgets of their own, given below.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+A wire between the top and a tile is timed in three pieces: the launching side in its own sign-off, the
+wire in the top's, and the receiving side in its own. Each piece counts from the mean clock arrival at its
+own registers and gives up its own 33 ps of setup and 8 ps of hold uncertainty. The tile's SDC gives each
+port an outside delay, and the tile keeps the rest of the cycle. For example, ``scan_in`` at 833 ps outside
+in ``func`` leaves the tile 278 ps from its pin to its registers, and ``scan_out`` at ``-min -40`` promises
+that the port holds its value for 40 ps after the tile's clock.
+
+Most tile ports are registered on both sides of the edge, by the tile's port flops and by the station in
+the top. The station's side gets 667 ps (60% of the cycle), because its path crosses the channel and
+carries the skew of the top's tree, while the tile's port flops sit at the pin band and need about a third
+of the 411 ps that is left. The scan chains have no register in the top. Top chain k enters tile 2k at
+``scan_in[0]``, leaves at ``scan_out[0]`` and comes back in at ``scan_in[1]``, runs from that tile's
+``scan_out[1]`` into tile 2k + 1 in the same way, and leaves at the top's ``scan_out[k]``. In ``shift``
+``scan_en`` also runs from its top port straight to every tile. On these wires two budgets meet, and the
+two shares plus one uncertainty must fit the cycle:
+
+.. list-table:: Shares of one cycle on the wires at the tile edge (ps, ``func`` / ``shift``)
+   :header-rows: 1
+   :widths: 26 16 16 14 28
+
+   * - wire
+     - launch side keeps
+     - capture side keeps
+     - top's wire gets
+     - hold
+   * - station to tile (``dn_*``, ``up_ready``, ``rst_n``)
+     - the top's path
+     - tile 444 / 6,000
+     - 634 / 3,967
+     - the tile accepts a change from its clock on
+   * - tile to station (``up_valid``, ``up_kind``, ``up_data``)
+     - tile 444 / 6,000
+     - the top's path
+     - 634 / 3,967
+     - the tile holds 80
+   * - top port to tile (``scan_in[k]``)
+     - chip 555 / 4,000
+     - tile 278 / 1,000
+     - 245 / 4,967
+     - the chip holds 0, the tile accepts from 0
+   * - tile to top port (``scan_out[k]``)
+     - tile 278 / 1,000
+     - chip 555 / 4,000
+     - 245 / 4,967
+     - the tile holds 40, the chip accepts from 0
+   * - tile to tile (chains)
+     - tile 278 / 1,000
+     - tile 278 / 1,000
+     - 522 / 7,967
+     - the tile holds 40
+   * - top port to tile (``scan_en``, ``shift`` only)
+     - chip 4,000
+     - tile 1,000
+     - 4,967
+     - the chip holds 0, the tile accepts from 0
+
+The top's wire gets the period less both shares and 33 ps (for example 1,111 - 278 - 278 - 33 = 522 ps
+between two tiles), counted from the launching side's reference clock to the capturing side's. A
+capturing end clocked later than the launching one adds the difference. The tile's reference in the top is
+the clock at its ``clk`` pin plus the tile's insertion beyond the pin, which is its sign-off's reference
+arrival less the driving cell into ``clk``: 181.1 ps late at SS and 91.1 ps early at FF in tile run 7. In
+top run 11 the tiles' references lie between 473.3 and 561.0 ps late at SS and between 260.3 and 315.5 ps
+early at FF, against the top's own 494.9 and 273.2 ps. For hold, the launching side's hold time plus the
+shortest wire must reach the capturing side's reference plus 8 ps. The tile's insertion at FF is half
+that at SS, and the top's tree is balanced at SS, so at FF a station register can be clocked well after
+the tile's registers (83.9 ps for the register behind ``up_data[2]`` of tile 9). The up words therefore
+hold for 80 ps. A chain output needs only 40 ps, because it ends at another tile, clocked within a few
+picoseconds in the same row, or at the top's port reference, which is at most 12.9 ps later than a tile's
+at FF.
+
+Both chain ends keep a quarter of the ``func`` cycle (278 ps), so that the wire between two tiles gets
+about half. In ``shift`` they and ``scan_en`` keep 1 ns, which leaves the top 4,967 ps behind the chip's
+4,000 ps, enough for the top's ``scan_en`` distribution. At 4,000 ps outside, as in release 1.1,
+``scan_en`` left the tile 6,000 ps and the top's wire 10,000 - 4,000 - 6,000 - 33 = -33 ps, which no
+layout of the top can meet, so it moved to 9,000 ps outside with the chain ports (commit 00d02d4).
+
+Against the new budgets tile run 7, laid out with the old ones, has +47.9 ps of setup at SS on ``scan_in``
+and +32.0 ps on ``scan_out`` in ``func``, +769.9 and +754.0 ps in ``shift``, and +553.6 ps on
+``scan_en`` with it at 9,000 ps in ``shift``. Hold at FF is +36.7 ps on ``scan_out``, +7.8 ps on ``up_valid``,
++6.8 ps on ``up_kind`` and -13.5 ps on ``up_data``, which the next tile layout's hold repair must buy.
+
+``scripts/handoff/read_budgets.tcl`` times the top's own paths against these budgets. It reads the top's
+netlist and parasitics with the tile's Liberty view and one standalone SDC from
+``scripts/handoff/write_sdc.tcl``, which takes the tile budgets from the tile's committed SDC of that
+mode. Setup is read at SS and hold at FF. Every path that starts or ends at a tile pin is classed by its
+two ends, and the view's own checks at the tile inputs are disabled, so that each input is timed against
+its budget alone. The reading fails on a class with negative slack, on a tile port with no budget path
+(unless case analysis holds it) and on a tile input that is timed by anything but its budget. On top run
+11 with the views of tile run 7 and the tile budgets of commit 401fcf5 it gives:
+
+.. list-table:: Worst slack of the top's paths against the tile budgets, top run 11 (ps)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - wire
+     - ``func`` setup, SS
+     - ``func`` hold, FF
+     - ``shift`` setup, SS
+     - ``shift`` hold, FF
+   * - station to tile
+     - +256.2
+     - +19.8
+     - +3,589.2
+     - +19.8
+   * - tile to station
+     - +154.7
+     - +6.1
+     - +3,487.7
+     - +6.1
+   * - top port to tile, ``scan_in``
+     - +106.2
+     - +23.0
+     - +4,828.2
+     - +23.0
+   * - top port to tile, ``scan_en``
+     - held at 0
+     - held at 0
+     - -3,197.9
+     - +51.8
+   * - tile to top port
+     - +36.3
+     - +83.7
+     - +4,758.3
+     - +83.7
+   * - tile to tile
+     - +520.7
+     - +32.1
+     - +7,965.7
+     - +32.1
+
+Every class meets its budget except ``scan_en`` in ``shift``, whose top path takes 3,222 ps from the port
+to the pin of tile 0 through the placement's buffer chain (see Clocks, resets and modes). With the tile's
+``scan_en`` at 9,000 ps outside, the same reading gives +1,802.1 ps there and passes. With the budgets
+before commit 401fcf5 it fails in ``func`` at -59.8 ps (top port to tile) and -129.7 ps (tile to top port)
+of setup and at -73.9 ps (tile to station) and -7.9 ps (tile to tile) of hold. The worst paths are
+``scan_out[1]`` of tile 3 to the top's ``scan_out[1]`` at SS and ``up_data[2]`` of tile 9 into its
+station at FF. With the views' own checks at the tile inputs left in, every figure is the same.
 
 Floorplan
 ---------

@@ -30,9 +30,12 @@ proc read_arrivals {path} {
     foreach line [split [read $file] \n] {
         switch -- [lindex $line 0] {
             clock {
-                lassign $line - name pin late early source_late source_early
+                if {[llength $line] != 9} {
+                    error "write_sdc: unread line in $path: $line"
+                }
+                lassign $line - name pin late early source_late source_early entry_late entry_early
                 dict set found clock $name [dict create pin $pin late $late early $early source_late $source_late \
-                    source_early $source_early]
+                    source_early $source_early entry_late $entry_late entry_early $entry_early]
             }
             macro {
                 lassign $line - name master late early
@@ -209,6 +212,13 @@ proc arrival_of {level clock side} {
     return [expr {$time - [dict get $clocks $clock source_$key]}]
 }
 
+# Clock at a level's registers after its clock port, without the SDC's driving cell into that port
+proc insertion_of {level clock side} {
+    set corner [expr {$side eq "max" ? "slow" : "fast"}]
+    set key [expr {$side eq "max" ? "late" : "early"}]
+    return [expr {[arrival_of $level $clock $side] - [dict get $::arrival($level,$corner) clock $clock entry_$key]}]
+}
+
 proc port_delay {direction arguments} {
     set clock ""
     set mean ""
@@ -270,12 +280,12 @@ proc top_command {command args} {
             lappend ::clocks_propagated {*}[concat {*}[lrange $query 1 end]]
         }
     }
+    if {$command eq "create_clock"} {
+        set period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+        set ::periods($::role,[lindex $args [expr {[lsearch -exact $args -name] + 1}]]) $period
+    }
     if {$::role eq "emit"} {
         emit $command {*}$args
-    } elseif {$command eq "create_clock"} {
-        set index [lsearch -exact $args -period]
-        set ::tile_period [lindex $args [expr {$index + 1}]]
-        set ::tile_clock [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
     }
 }
 foreach command $top_commands {
@@ -284,6 +294,9 @@ foreach command $top_commands {
 proc delay_command {direction args} {
     set delay [port_delay $direction $args]
     if {$::role eq "budget"} {
+        if {[dict get $delay mean] eq "" || [dict get $delay mean] ne [dict get $delay clock]} {
+            error "write_sdc: a tile budget not from the mean arrival of its own clock: $args"
+        }
         lappend ::tile_delays [dict replace $delay direction $direction]
         return
     }
@@ -326,15 +339,28 @@ set top_output $output
 set output {}
 
 # Tile budgets, in the top only
+# They are read from the tile's committed SDC of the same mode, so the top's file carries whatever the tile
+# is signed off with. The tile's clock must be a clock of the top with the same period.
 set tile_delays {}
-set tile_period ""
-set tile_clock ""
 if {$top_level eq "cluster"} {
     evaluate tile budget $::env(HANDOFF_TILE_SDC)
-}
-if {$top_level eq "cluster" && ($tile_period eq "" || ![dict exists [dict get $arrival(cluster,slow) clock] $tile_clock])} {
-    puts stderr "write_sdc: the tile SDC's clock '$tile_clock' is not a clock of the top"
-    exit 1
+    set tile_clocks [lmap key [array names periods budget,*] {string range $key 7 end}]
+    if {[llength $tile_clocks] != 1} {
+        puts stderr "write_sdc: the tile SDC defines [llength $tile_clocks] clocks"
+        exit 1
+    }
+    set tile_clock [lindex $tile_clocks 0]
+    set tile_period $periods(budget,$tile_clock)
+    if {![info exists periods(emit,$tile_clock)] || $periods(emit,$tile_clock) != $tile_period} {
+        puts stderr "write_sdc: the tile's clock $tile_clock ($tile_period ps) is not a clock of the top with that period"
+        exit 1
+    }
+    foreach delay $tile_delays {
+        if {[dict get $delay clock] ne $tile_clock} {
+            puts stderr "write_sdc: a tile budget on clock [dict get $delay clock]"
+            exit 1
+        }
+    }
 }
 
 # Tile ports a delay names, as compact pin patterns: a whole bus as NAME[*]
@@ -390,9 +416,10 @@ proc tile_ports {query} {
 }
 
 # Tile budgets
-# In the top, a tile input is an output delay of the tile's own share of the cycle (the period less the outside
-# delay it was signed off with), and a tile output an input delay of it. Both count from the mean clock
-# arrival at the tile's registers: the clock at its clk pin plus the tile's own mean insertion.
+# In the top a tile input is an output delay of the tile's own share of the cycle (the period less the outside
+# delay it is signed off with) and a tile output an input delay of it. A -min outside delay of -40 makes a
+# -min share of 40, the time the tile holds its output after the clock. Both count from the mean clock arrival
+# at the tile's registers, which in the top is the clock at its clk pin plus the tile's insertion beyond it.
 set budget_lines {}
 if {$top_level eq "cluster"} {
     set tiles {}
@@ -407,22 +434,29 @@ if {$top_level eq "cluster"} {
         exit 1
     }
 
-    set tile_late [arrival_of tile $tile_clock max]
-    set tile_early [arrival_of tile $tile_clock min]
-    set outside_values {}
+    set tile_late [insertion_of tile $tile_clock max]
+    set tile_early [insertion_of tile $tile_clock min]
+    lappend budget_lines "" "# Tile budgets" \
+        "# Outside delays of constraints/[file tail $::env(HANDOFF_TILE_SDC)] from the mean clock arrival at the tile's registers:"
+    set shares {}
     foreach delay $tile_delays {
+        set key [list [dict get $delay direction] [tile_ports [dict get $delay objects]]]
         foreach side [dict get $delay sides] {
-            dict lappend outside_values $side [dict get $delay value]
+            dict set shares $key $side [dict get $delay value]
         }
     }
-    set outside_text [join [lmap side {max min} {
-        string cat [join [lsort -unique -real [dict get $outside_values $side]] /] " ps " $side
-    }] ", "]
-    lappend budget_lines "" "# Tile budgets" \
-        "# Every tile was signed off with $outside_text outside each port, from the mean clock arrival at its" \
-        [format "# registers (%.3f ps late at SS, %.3f ps early at FF after its clk pin). In the top a tile input is an" \
+    dict for {key sides} $shares {
+        lassign $key direction ports
+        set words [lmap side {max min} {
+            expr {[dict exists $sides $side] ? "-$side [dict get $sides $side]" : [continue]}
+        }]
+        lappend budget_lines "#   $direction [join $ports { }]: [join $words {, }]"
+    }
+    lappend budget_lines \
+        [format "# The tile's registers are clocked %.3f ps late at SS and %.3f ps early at FF after its clk pin" \
             $tile_late $tile_early] \
-        "# output delay of the tile's own share and a tile output an input delay of it, from that arrival."
+        "# (its sign-off's reference arrival less the driving cell into clk). In the top a tile input gets an output" \
+        "# delay of the tile's own share (the period less the outside delay) and a tile output an input delay of it."
 
     foreach name $tiles {
         set pin_late [dict get $arrival(cluster,slow) macro $name late]
