@@ -94,6 +94,9 @@ own-checks:
 		CORNER=$$corner TOP_DIR=build/signoff/cluster TILE_DIR=build/signoff/tile \
 			sta -no_init -no_splash -exit scripts/flat_sta.tcl || failed="$$failed flat_sta_$$corner"; \
 	done; \
+	$(PYTHON) scripts/port_electrical.py tile build/signoff/tile || failed="$$failed ports_tile"; \
+	$(PYTHON) scripts/port_electrical.py cluster build/signoff/cluster build/signoff/tile \
+		|| failed="$$failed ports_cluster"; \
 	bash scripts/scan/scan_shift.sh tile build/signoff/tile/layout/final.v || failed="$$failed scan_tile"; \
 	bash scripts/scan/scan_shift.sh cluster build/signoff/cluster/layout/final.v build/signoff/tile/layout/final.v \
 		|| failed="$$failed scan_cluster"; \
@@ -110,6 +113,12 @@ own-checks:
 		OUT=build/handoff/rf_table.rst openroad -exit -no_init -no_splash scripts/rf_table.tcl || failed="$$failed rf_table"; \
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# Two clusters edge to edge: the pass-through bus from one's second stage to the other's first stage, from the
+# top's sign-off netlist and parasitics, setup at SS and hold at FF
+.PHONY: pass-abutted
+pass-abutted:
+	TOP_DIR=build/signoff/cluster VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit scripts/pass_abutted.tcl
 
 include flow/handoff.mk
 
