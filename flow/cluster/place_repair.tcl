@@ -9,6 +9,8 @@ estimate_parasitics -placement
 # as it is.
 set_dont_touch [get_cells -hierarchical *u_axi_clk_buf]
 
+source [file dirname [info script]]/scan_enable_tree.tcl
+
 report_worst_slack -max -digits 1
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 detailed_placement
