@@ -54,27 +54,29 @@ foreach inst $chain {
 puts "scan enable tree: [llength $chain] buffers removed, [llength $sinks] loads ($scan_pins scan enables)"
 
 # Bisection by region
-# A group is split at its median across its longer side until it has at most size members. Each member is
-# a list of x, y and an object.
-proc scan_enable_split {members size} {
-    if {[llength $members] <= $size} {
-        return [list $members]
-    }
+# A group is split at its median across its longer side until it has at most size members and its box's
+# half perimeter is at most span. Each member is a list of x, y and an object.
+proc scan_enable_split {members size span} {
     set xs [lsort -integer [lmap member $members {lindex $member 0}]]
     set ys [lsort -integer [lmap member $members {lindex $member 1}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $members] == 1 || ([llength $members] <= $size && $width + $height <= $span)} {
+        return [list $members]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set members [lsort -integer -index $axis $members]
     set half [expr {[llength $members] / 2}]
-    return [concat [scan_enable_split [lrange $members 0 [expr {$half - 1}]] $size] \
-        [scan_enable_split [lrange $members $half end] $size]]
+    return [concat [scan_enable_split [lrange $members 0 [expr {$half - 1}]] $size $span] \
+        [scan_enable_split [lrange $members $half end] $size $span]]
 }
 
 # One buffer for each group, on the member nearest the group's centre, so that it starts on a row and
 # outside the macros. Legalization moves it to a free site.
-proc scan_enable_level {block members size master prefix} {
+proc scan_enable_level {block members size span master prefix} {
     set drivers {}
     set index 0
-    foreach group [scan_enable_split $members $size] {
+    foreach group [scan_enable_split $members $size $span] {
         set sum_x 0.0
         set sum_y 0.0
         foreach member $group {
@@ -118,15 +120,18 @@ foreach iterm $sinks {
     }
     lappend members [list $x $y $iterm]
 }
+# A leaf spans at most 60 um, so that no leaf net reaches across a tile: one that spanned two channels read
+# 227 ps of slew at SS.
 set leaf_size 32
-set members [scan_enable_level $block $members $leaf_size $buffer_master scan_en_leaf]
+set leaf_span [expr {60 * [$block getDbUnitsPerMicron]}]
+set members [scan_enable_level $block $members $leaf_size $leaf_span $buffer_master scan_en_leaf]
 puts "scan enable tree: [llength $members] leaves of at most $leaf_size loads"
 
 # Branches up to the root
 set branch_size 8
 set level 1
 while {[llength $members] > 1} {
-    set members [scan_enable_level $block $members $branch_size $buffer_master scan_en_branch$level]
+    set members [scan_enable_level $block $members $branch_size inf $buffer_master scan_en_branch$level]
     puts "scan enable tree: level $level, [llength $members] buffers"
     incr level
 }
@@ -140,14 +145,15 @@ $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin
 
 # Repeaters
 # A branch can span 400 um, and unrepeated that read 1.2 ns and 2.6 ns of slew at SS in the placement's
-# estimate. Every branch longer than the step gets a line of repeaters, each on the scan flop nearest its
-# point on the straight line, which lies in a channel.
-set step_um 70
+# estimate. Every branch longer than the step gets a line of repeaters, each on the standard cell nearest
+# its point on the straight line, which lies in a channel. Snapped to scan flops only, two repeaters stood
+# 185 um apart (258 ps of slew at SS).
+set step_um 60
 set step [expr {$step_um * [$block getDbUnitsPerMicron]}]
 set spots {}
-foreach iterm $sinks {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
-        lappend spots [[$iterm getInst] getLocation]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+        lappend spots [$inst getLocation]
     }
 }
 set repeaters 0
