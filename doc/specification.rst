@@ -703,12 +703,15 @@ Resets, gives the outcome at every port.
 The modes are ``func`` and ``shift`` (scan test, ``clk`` at 10 ns). In ``func`` the constraints hold
 ``scan_en`` low. In ``shift`` the tester switches ``scan_en`` between shift and capture cycles at the shift
 clock, so it is not held there. It is timed as an ordinary input within the 4 ns shift budget, and the
-capture paths are timed at 10 ns along with the chains. At the top, ``scan_en`` reaches its flops through a
-chain of about 40 placement buffers (BUFx3 and BUFx5, each driving some 40 scan enables and the next
-buffer), which the placement's design repair built, and arrives 5.4 ns after the port at SS. In flat timing
-of top run 8 with the shift constraints this still met setup by 463 ps at SS and hold by 19.3 ps at FF. A
-buffer tree would cut the delay to a few hundred picoseconds, but it needs a new placement, so the chain
-stands. The divider keeps
+capture paths are timed at 10 ns along with the chains. At the top, ``scan_en`` is distributed by a buffer
+tree that the flow builds after legalization (``flow/cluster/scan_enable_tree.tcl``). Up to top run 11 the
+design repair at global placement strung it through a chain of about 40 buffers instead (BUFx3 and BUFx5,
+each driving some 40 scan enables and the next buffer), because the flow gives the enable no setup to
+repair, and in top run 10 it arrived 5.4 ns after the port at SS and met the shift budget by 481 ps. The
+script removes that chain and splits the loads (the top's scan enables and the tiles' ``scan_en`` pins) by
+bisection into leaves of at most 32 loads within 60 um. The leaves are joined in groups of eight up to a
+root beside the port, and a branch longer than 60 um gets repeaters. Every cell of the tree is a BUFx12f,
+and its cells and nets are dont_touch, so the later repairs leave it as built. The divider keeps
 running in ``shift``, so the AXI domain's chain shifts at 20 ns. Every flop except the divider and the
 synchronizers (all in ``u_clkrst``) is swapped for a scan flop (SDFHx, which drives only QN, so each stage inverts the shifted
 bit). Each tile has two chains on ``clk``. Top chain k runs through both chains of tiles 2k and 2k + 1,
