@@ -29,14 +29,17 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     # Functional mode shifts nothing. The flow sets SCAN_EN_FREE instead, so that shift paths get hold repair.
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # In the flow the enable itself gets no setup repair. It is constant in both sign-off modes, and at the
-    # functional budget its tree to every scan flop read 650 ps short after placement.
+    # In the flow the enable itself gets no setup repair, because it reaches its loads through the buffer tree
+    # that scan_enable_tree.tcl builds after placement. Sign-off times it in shift at the shift clock.
     set_false_path -setup -from [get_ports scan_en]
 }
 
 # Boundary cells
 # The timing views are written without a driving cell, because write_timing_model would count it into every arc.
 set_load 10 [all_outputs]
+# The library's 320 ps slew limit stands only on cell pins, so it is set on the design as well, so that repair
+# and sign-off see the wire into an output port (pass_out_data read 426.8 ps at SS in release 1.1).
+set_max_transition 320 [current_design]
 if {![info exists ::env(WRITE_TIMING_VIEWS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }

@@ -30,6 +30,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Boundary cells
 set_load 10 [all_outputs]
+# The library's 320 ps slew limit stands only on cell pins, so it is set on the design as well, so that repair
+# and sign-off see the wire into an output port (pass_out_data read 426.8 ps at SS in release 1.1).
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # On-chip variation
