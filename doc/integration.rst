@@ -284,24 +284,24 @@ at one third of the block's width and the second at two thirds.
 
    * - group
      - channel
-     - pin window in top run 8, west and east (um from the south edge)
+     - pin window, west and east (um from the south edge)
    * - data 85:0
      - between tile rows 0 and 1 (row 0 is next to the banks)
-     - 281.5 to 290.1, 280.8 to 289.6
+     - 281.4 to 289.5
    * - data 171:86
      - between tile rows 1 and 2
-     - 380.2 to 388.7, 379.6 to 388.1
+     - 380.1 to 388.2
    * - valid, data 255:172
      - the lower 12 um of the host band above tile row 2
-     - 478.2 to 486.8, 478.4 to 487.1
+     - 478.9 to 486.9
 
-The windows of a group line up across the block, but the bits within them do not. The pin placer put each
-bit anywhere in its window on each edge, and in run 8's layout most bits of ``pass_out_data`` stand at
-another height than the same bit of ``pass_in_data``, often on the other layer. Two clusters placed edge to
-edge therefore need a strip between them in which the chip routes the bus.
+Each bit's pins stand at the same height on the same layer on both edges, as the Gauge-update cluster
+interface gives them in its section Pass-through pins, so two clusters placed edge to edge join the bus
+with straight wires and need no strip between them. Up to release 1.1 the pin placer put each bit
+anywhere in its group's window, often at another height or on the other layer on the east edge.
 
 The path from one cluster's second stage to its neighbour's first stage crosses both blocks. Each block
-meets its own 445 ps budget, but that alone does not fit both halves and the strip into one cycle. The
+meets its own 445 ps budget, but that alone does not fit both halves into one cycle. The
 chip has to time this path from both clusters' views. It was not timed in the signed-off runs. The fabric's
 timing plan counts both stages of each cluster.
 

@@ -195,6 +195,41 @@ reset synchronizer so that they fall as soon as their reset is asserted.
        placement. In the netlist, bit k is the last flop of chain k, which can be a data register without
        reset, so its value after reset is unknown until the chain is shifted.
 
+Pass-through pins
+-----------------
+
+Bit i of ``pass_in_data`` on the west edge and bit i of ``pass_out_data`` on the east edge stand at the
+same height on the same layer, and so do ``pass_in_valid`` and ``pass_out_valid``. Two clusters placed
+edge to edge therefore join the bus with straight wires. Each group of the bus takes the horizontal
+channel above one tile row, and within a group the bits are numbered k from 0 in the order given below.
+Even k are on M4 and odd k on M6, and the pins of one layer are 0.192 um apart (four M4 or three M6
+tracks). The heights are pin centres from the south edge of the 411.3 x 503.3 um die, as
+``flow/cluster/pins.tcl`` places them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group, k = 0 first
+     - channel above tile row
+     - M4, even k: y (um)
+     - M6, odd k: y (um)
+   * - data 0 to 85
+     - 0
+     - 281.436 + 0.096 k
+     - 281.424 + 0.096 (k - 1)
+   * - data 86 to 171
+     - 1
+     - 380.124 + 0.096 k
+     - 380.112 + 0.096 (k - 1)
+   * - data 172 to 255, then valid (k = 84)
+     - 2
+     - 478.860 + 0.096 k
+     - 478.928 + 0.096 (k - 1)
+
+For example, ``pass_in_data[87]`` and ``pass_out_data[87]`` (group 1, k = 1) stand on M6 at y = 380.112
+um, and the valid pins on M4 at y = 486.924 um.
+
 There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
 transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
 AXI protocol allows. When a read and a write wait together they are taken in turn, a write first after

@@ -90,20 +90,38 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$west_end / doub
     -pin_names [port_names $block {fill_* drain_*}]
 
 # Pass-through bus by channel
+# Bit k of a group takes M4 for even k and M6 for odd k, on a 0.192 um step that lies on both layers' track
+# grids (four M4 and three M6 tracks), centred in the channel. The in and out pins of a bit stand at the
+# same height on the same layer, so that clusters placed edge to edge join the bus with straight wires.
 set groups [dict create 0 {} 1 {} 2 {}]
-foreach name [port_names $block {pass_in_* pass_out_*}] {
-    if {[regexp {\[(\d+)\]} $name -> bit]} {
-        set group [expr {$bit < 86 ? 0 : ($bit < 172 ? 1 : 2)}]
-    } else {
-        set group 2
-    }
-    dict lappend groups $group $name
+foreach name [port_names $block {pass_in_data*}] {
+    regexp {\[(\d+)\]} $name -> bit
+    set group [expr {$bit < 86 ? 0 : ($bit < 172 ? 1 : 2)}]
+    dict lappend groups $group [string range $name 7 end]
 }
-dict for {group names} $groups {
+dict lappend groups 2 _valid
+set step [expr {round(0.192 * $dbu)}]
+dict for {group suffixes} $groups {
     lassign [channel_of $block $group] y0 y1
-    set span [format "%.3f-%.3f" [expr {$y0 / double($dbu) + 1}] [expr {$y1 / double($dbu) - 1}]]
-    set_io_pin_constraint -region left:$span -pin_names [lsearch -all -inline $names pass_in_*]
-    set_io_pin_constraint -region right:$span -pin_names [lsearch -all -inline $names pass_out_*]
+    set middle [expr {($y0 + $y1) / 2}]
+    foreach layer {M4 M6} {
+        set pins [expr {([llength $suffixes] + ($layer eq "M4")) / 2}]
+        lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridPatternY 0] origin tracks pitch
+        set low [expr {$middle - ($pins - 1) * $step / 2}]
+        set low [expr {$origin + round(($low - $origin) / double($pitch)) * $pitch}]
+        if {$low < $y0 + $dbu || $low + ($pins - 1) * $step > $y1 - $dbu} {
+            error "pins: pass-through group $group does not fit its channel on $layer"
+        }
+        dict set base $layer $low
+    }
+    set index 0
+    foreach suffix $suffixes {
+        set layer [expr {$index % 2 ? "M6" : "M4"}]
+        set y [expr {([dict get $base $layer] + $index / 2 * $step) / double($dbu)}]
+        place_pin -pin_name pass_in$suffix -layer $layer -location [list 0 $y] -force_to_die_boundary
+        place_pin -pin_name pass_out$suffix -layer $layer -location [list $die_x1 $y] -force_to_die_boundary
+        incr index
+    }
 }
 
 # Scan chains through the tiles
