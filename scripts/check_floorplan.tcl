@@ -526,6 +526,29 @@ if {$level eq "tile"} {
         }
     }
     check [expr {![llength $misplaced]}] "pin sides ([llength $misplaced] wrong, e.g. [lindex $misplaced 0])"
+
+    # Pass-through pins in line
+    set pairs 0
+    set apart {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^pass_in(_.*)$} [$bterm getName] -> suffix]} {
+            continue
+        }
+        set partner [$block findBTerm pass_out$suffix]
+        if {$partner eq "NULL"} {
+            lappend apart "pass_out$suffix missing"
+            continue
+        }
+        incr pairs
+        lassign [pin_place $bterm] side layer x y
+        lassign [pin_place $partner] partner_side partner_layer partner_x partner_y
+        if {$layer != $partner_layer || $y != $partner_y} {
+            lappend apart [format "pass_out%s on M%d at %.3f um, pass_in%s on M%d at %.3f um" $suffix $partner_layer \
+                [um $partner_y] $suffix $layer [um $y]]
+        }
+    }
+    check [expr {$pairs == 257 && ![llength $apart]}] \
+        "$pairs pass-through pin pairs, [llength $apart] not in line (e.g. [lindex $apart 0])"
 }
 
 if {$failures} {

@@ -5,7 +5,7 @@
 CLUSTER_SOURCES := design.json $(call design_files,design.json)
 $(eval $(call flow_stage,cluster,synth,,$(CLUSTER_SOURCES) constraints/cluster_func.sdc flow/cluster/config.mk flow/cluster/synth_names.tcl,do-yosys-canonicalize do-yosys))
 $(eval $(call flow_stage,cluster,floorplan,synth,$(TILE_VIEWS) flow/cluster/floorplan.tcl flow/cluster/macros.tcl flow/scan_swap.tcl flow/cluster/pdn.tcl flow/cluster/config.mk,do-1_synth $(ORFS_FLOORPLAN)))
-$(eval $(call flow_stage,cluster,place,floorplan,flow/scan_stitch.tcl flow/cluster/pins.tcl flow/cluster/release_fences.tcl flow/cluster/place_repair.tcl constraints/cluster_func.sdc flow/cluster/config.mk,$(ORFS_PLACE)))
+$(eval $(call flow_stage,cluster,place,floorplan,flow/scan_stitch.tcl flow/cluster/pins.tcl flow/cluster/port_buffers.tcl flow/cluster/release_fences.tcl flow/cluster/place_repair.tcl constraints/cluster_func.sdc flow/cluster/config.mk,$(ORFS_PLACE)))
 $(eval $(call flow_stage,cluster,cts,place,flow/cts_pre.tcl flow/cts_post.tcl flow/cluster/cts_post.tcl flow/cluster/tree_repair.tcl constraints/cluster_func.sdc,$(ORFS_CTS)))
 cluster-floorplan: tile-views
 

@@ -73,6 +73,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk 8 1 axi_clk 9 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TNS_PERCENT = 20
