@@ -1,10 +1,10 @@
 # Pass-through output buffers at their pins
 
 # Port buffering puts each output buffer beside the register that drives it, and global placement leaves it
-# there, because either end of a two-pin chain is as short. The pass_out buffers stood 113 to 143 um from
-# their pins, and the ports, which have no slew limit for repair to see, read up to 426.8 ps at SS in the routed
-# top of release 1.1. Each buffer moves to its pin before repair, so that the long wire ends at
-# the buffer's input, where repair and sign-off check the slew.
+# there, because either end of a two-pin chain is as short. The pass_out buffers stood 94 to 144 um from
+# their pins, and the ports, which have no slew limit for repair to see, read up to 426.8 ps at SS in the
+# routed top of release 1.1. Each buffer moves to its pin before repair, so that the long wire ends at the
+# buffer's input, where repair and sign-off check the slew.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x1 [[$block getCoreArea] xMax]
