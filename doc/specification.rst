@@ -1132,15 +1132,18 @@ east of it, and bank 8 faces a channel of its own. The scheduler is fenced in th
 way up the banks, with the fabric unit below it next to the fill and drain pins at the middle of the south
 edge, and the crossbar above it next to the column heads.
 
-The pass-through bus is split over three channels, 86, 86 and 85 bits, because all 257 wires would take
-about 79% of one channel's derated M4 and M6 tracks. Group 0 runs between tile rows 0 and 1, group 1 between
-rows 1 and 2, and group 2 in the lower 12 um of the host band above row 2. Each group enters the west edge at
-its channel's height on M4 and M6, its first stage sits at one third of the width and its second at two
-thirds, and it leaves the east edge at the same height. The clock enters at the middle of the north edge,
-with the resets and the AXI ports west of it and the status, interrupt, scan enable and the ports of chains
-6 to 9 east of it. The ports of chain k (k = 0 to 5) sit beside tile row k / 2, on the west edge for even k
-and the east edge for odd k, because from the north edge their paths to the row-0 tiles missed the
-functional budget.
+The pass-through bus is split over three channels, 86, 86 and 85 bits, because all 257 wires would take about
+79% of one channel's derated M4 and M6 tracks. Group 0 runs between tile rows 0 and 1, group 1 between rows 1
+and 2, and group 2 in the lower 12 um of the host band above row 2. Each group enters the west edge at its
+channel's height on M4 and M6, its first stage sits at one third of the width and its second at two thirds,
+and it leaves the east edge at the same height. The in and out pins of each bit stand at the same height on
+the same layer, which the Gauge-update cluster interface gives in its section Pass-through pins. The output
+buffers of the bus are placed at their pins before placement repair, so the wire from the second stage ends at
+a buffer input, where repair and sign-off check its slew, and not at the port. The clock enters at the middle
+of the north edge, with the resets and the AXI ports west of it and the status, interrupt, scan enable and the
+ports of chains 6 to 9 east of it. The ports of chain k (k = 0 to 5) sit beside tile row k / 2, on the west
+edge for even k and the east edge for odd k, because from the north edge their paths to the row-0 tiles missed
+the functional budget.
 
 Signal routing ends at M6 in the tile and at M7 in the top. M8 and M9 carry power only. Synthesis and repair
 use RVT and LVT cells only, which keeps both levels under the limit of 35% SLVT cells. Tile run 3 holds no
@@ -1150,10 +1153,13 @@ Clocking plan
 -------------
 
 The clock enters at the middle of the north edge. The top's tree is to arrive at each tile's clock pin early
-by the tile's own insertion delay (182 ps at SS in tile run 3), so that tile and station
-registers see the same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree.
-The AXI clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is
-forwarded to ``s_axi_aclk``.
+by the tile's own insertion delay (182 ps at SS in tile run 3), so that tile and station registers see the
+same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The band above the
+top row of tiles, which holds the pass-through registers of group 2, has a level of the tree of its own. Its
+leaves hang on a level buffer in the band, which a trunk feeds up the column channel from beside a level
+buffer two levels above, because from the level buffers below that row their clock ran round a tile. The AXI
+clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is forwarded
+to ``s_axi_aclk``.
 
 Power
 -----
