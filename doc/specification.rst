@@ -1154,12 +1154,9 @@ Clocking plan
 
 The clock enters at the middle of the north edge. The top's tree is to arrive at each tile's clock pin early
 by the tile's own insertion delay (182 ps at SS in tile run 3), so that tile and station registers see the
-same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The band above the
-top row of tiles, which holds the pass-through registers of group 2, has a level of the tree of its own. Its
-leaves hang on a level buffer in the band, which a trunk feeds up the column channel from beside a level
-buffer two levels above, because from the level buffers below that row their clock ran round a tile. The AXI
-clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is forwarded
-to ``s_axi_aclk``.
+same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The AXI clock starts
+at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is forwarded to
+``s_axi_aclk``.
 
 Power
 -----

@@ -116,101 +116,6 @@ foreach name [dict keys $::level_nets] {
 }
 puts "clock tree: $moved registers moved from level nets to leaves"
 
-# Band above the top row of tiles
-# The leaves in that band, which clock the pass-through registers of group 2, hung on level nets below the
-# top row. The far leaves step below gave them far buffers, one of them outside the band, fed on trunks that
-# stood beside a level buffer 75 um from the net that feeds them, and the stage-1 registers set the port
-# register skew of top run 10 at 54.6 ps against 55.6 ps at SS. The band now has a level of its own. Its
-# leaves are taken in groups at most 60 um wide, and each group hangs on a level buffer at its centre. That
-# buffer is fed on a trunk that stands beside the level buffer two levels above the group's own and takes
-# that buffer's input, so the feed net gains no wire and the long wire up the column channel replaces one
-# level of the tree, as for the far leaves.
-set band_y 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "gup_tile"} {
-        set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
-    }
-}
-set band_leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
-        continue
-    }
-    set registers 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-            incr registers
-        }
-    }
-    set name [[lindex [leaf_level $inst] 0] getName]
-    lassign [$inst getLocation] x y
-    if {!$registers || $y < $band_y || ![dict exists $::level_nets $name] || [lindex [[level_driver $name] getLocation] 1] >= $band_y} {
-        continue
-    }
-    lappend band_leaves [list $inst $x $name]
-}
-set band_groups {}
-set group {}
-foreach entry [lsort -integer -index 1 $band_leaves] {
-    if {[llength $group] && [lindex $entry 1] - [lindex $group 0 1] > 60 * $dbu} {
-        lappend band_groups $group
-        set group {}
-    }
-    lappend group $entry
-}
-if {[llength $group]} {
-    lappend band_groups $group
-}
-set trunk_cell BUFx24_ASAP7_75t_L
-set band 0
-foreach group $band_groups {
-    set counts {}
-    set sum_x 0
-    set sum_y 0
-    foreach entry $group {
-        dict incr counts [lindex $entry 2]
-        lassign [[lindex $entry 0] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-    set above [level_driver $name]
-    for {set step 0} {$step < 2} {incr step} {
-        set above [clock_net_driver [[$above findITerm A] getNet]]
-        while {$above ne "" && [is_repeater $above]} {
-            set above [clock_net_driver [[$above findITerm A] getNet]]
-        }
-        if {$above eq "" || ![regexp {^clkbuf_[0-9]+_} [$above getName]]} {
-            error "clock tree: no level buffer two levels above $name for the band"
-        }
-    }
-    incr band
-    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clkbuf_band_trunk_$band]
-    set trunk_net [odb::dbNet_create $block clknet_band_trunk_$band]
-    $trunk_net setSigType CLOCK
-    [$trunk findITerm A] connect [[$above findITerm A] getNet]
-    [$trunk findITerm Y] connect $trunk_net
-    lassign [$above getLocation] x y
-    $trunk setLocation $x $y
-    $trunk setPlacementStatus PLACED
-    set buffer [odb::dbInst_create $block [[level_driver $name] getMaster] clkbuf_band_$band]
-    set band_net [odb::dbNet_create $block clknet_band_$band]
-    $band_net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm Y] connect $band_net
-    foreach entry $group {
-        leaf_connect [lindex $entry 0] $band_net
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set ::level_nets [$band_net getName] [list $buffer [level_group $name]]
-    puts [format "clock tree: %d band leaves on clkbuf_band_%d at (%.0f %.0f) um through clkbuf_band_trunk_%d beside %s" \
-        [llength $group] $band [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $band [$above getName]]
-}
-puts "clock tree: $band level buffers in the band above the top row of tiles"
-
 # A leaf more than 60 um from its level buffer moves to a level net whose driver is at most half as far,
 # while that net feeds at most 16 leaves
 set far_limit [expr {60 * $dbu}]
@@ -278,6 +183,7 @@ foreach inst [$block getInsts] {
 # 120 um into the buffer, on a level net that also fed its near loads) kept their u_pass leaves at the top
 # edge 35 to 52 ps late after the route
 set trunk_limit [expr {80 * $dbu}]
+set trunk_cell BUFx24_ASAP7_75t_L
 set trunks 0
 set count 0
 foreach name [dict keys $far_groups] {
