@@ -195,6 +195,12 @@ reset synchronizer so that they fall as soon as their reset is asserted.
        placement. In the netlist, bit k is the last flop of chain k, which can be a data register without
        reset, so its value after reset is unknown until the chain is shifted.
 
+There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
+transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
+AXI protocol allows. When a read and a write wait together they are taken in turn, a write first after
+reset. An offset that is not listed under Registers, including any offset that is not a multiple of four,
+reads as zero and ignores writes, with an OKAY response.
+
 Pass-through pins
 -----------------
 
@@ -229,12 +235,6 @@ tracks). The heights are pin centres from the south edge of the 411.3 x 503.3 um
 
 For example, ``pass_in_data[87]`` and ``pass_out_data[87]`` (group 1, k = 1) stand on M6 at y = 380.112
 um, and the valid pins on M4 at y = 486.924 um.
-
-There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
-transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
-AXI protocol allows. When a read and a write wait together they are taken in turn, a write first after
-reset. An offset that is not listed under Registers, including any offset that is not a multiple of four,
-reads as zero and ignores writes, with an OKAY response.
 
 Fill and drain beats
 ====================
