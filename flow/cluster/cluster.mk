@@ -55,7 +55,7 @@ ECO2_ARGS := ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=35 ECO_REPAIR_SLEW=1 ECO_SLEW_M
 .PHONY: cluster-eco cluster-eco2 cluster-eco3 cluster-eco4
 cluster-eco: cluster-route
 	@stamp=$(FLOW_WORK_cluster)/hash/eco; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/route flow/cluster/eco.tcl constraints/cluster_func.sdc) || exit 1; \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/route flow/cluster/eco.tcl flow/cluster/setup_repair.tcl constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" $(ECO1_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 		echo "cluster eco: inputs unchanged, kept"; \
@@ -73,7 +73,7 @@ cluster-eco: cluster-route
 # run 5). This round also mends the slew that sign-off of E1 found over the limit.
 cluster-eco2: cluster-eco
 	@stamp=$(FLOW_WORK_cluster)/hash/eco2; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl flow/cluster/eco_slew.tcl constraints/cluster_func.sdc) \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco flow/cluster/eco.tcl flow/cluster/setup_repair.tcl flow/cluster/eco_slew.tcl constraints/cluster_func.sdc) \
 		|| exit 1; \
 	new=$$(printf '%s\n' "$$sums" $(ECO2_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
@@ -121,7 +121,7 @@ endef
 # round extracted after its route.
 cluster-eco3: cluster-eco2
 	@stamp=$(FLOW_WORK_cluster)/hash/eco3; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco2 flow/cluster/eco_last.tcl flow/cluster/eco_route.tcl flow/cluster/pin_check.tcl \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco2 flow/cluster/eco_last.tcl flow/cluster/setup_repair.tcl flow/cluster/eco_route.tcl flow/cluster/pin_check.tcl \
 		scripts/pin_check.py constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \
@@ -145,7 +145,7 @@ cluster-eco3: cluster-eco2
 ECO4_ARGS := ECO4_SETUP_MARGIN=5 ECO4_HOLD_MARGIN=10
 cluster-eco4: cluster-eco3
 	@stamp=$(FLOW_WORK_cluster)/hash/eco4; \
-	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl flow/cluster/eco_route.tcl flow/cluster/pin_check.tcl \
+	sums=$$(sha256sum $(FLOW_WORK_cluster)/hash/eco3 flow/cluster/eco_hold.tcl flow/cluster/setup_repair.tcl flow/cluster/eco_route.tcl flow/cluster/pin_check.tcl \
 		scripts/pin_check.py constraints/cluster_func.sdc) || exit 1; \
 	new=$$(printf '%s\n' "$$sums" $(ECO4_ARGS) | sha256sum | cut -c1-16); \
 	if [ "$$new" = "$$(cat $$stamp 2>/dev/null)" ]; then \

@@ -79,7 +79,8 @@ global_route -start_incremental
 if {[info exists ::env(ECO_REPAIR_SLEW)] && $::env(ECO_REPAIR_SLEW)} {
     source [file dirname [info script]]/eco_slew.tcl
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+source [file dirname [info script]]/setup_repair.tcl
+eco_setup_repair $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 
 # Added and resized cells move; every other cell is locked

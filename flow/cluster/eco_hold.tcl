@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO4_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+source [file dirname [info script]]/setup_repair.tcl
+eco_setup_repair $::env(ECO4_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO4_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 report_corners "after repair"
 

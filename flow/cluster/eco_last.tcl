@@ -620,7 +620,8 @@ foreach entry $before {
 puts "eco3: [llength [slew_violators]] pins within 10% of the slew limit at SS after sizing, $repeaters repeaters"
 set_max_transition 320 [current_design]
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+source [file dirname [info script]]/setup_repair.tcl
+eco_setup_repair 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
 report_corners "after repair"
 
