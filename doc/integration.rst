@@ -35,11 +35,11 @@ signoff`` from an empty build folder, and a stage whose inputs have not changed 
      - drc and lvs of each level's sign-off
    * - LEF
      - tile, top
-     - ``make tile-views``, ``make cluster-views``
+     - ``make tile-views``, ``make handoff``
      - tile: the top's floorplan, route and sign-off. Top: nothing.
    * - Liberty, slow, fast and typical
      - tile, top
-     - ``make tile-views``, ``make cluster-views``
+     - ``make tile-views``, ``make handoff``
      - tile: the top's flow and the top's sign-off timing. Top: nothing.
    * - final netlist
      - tile, top
@@ -60,12 +60,122 @@ signoff`` from an empty build folder, and a stage whose inputs have not changed 
      - ``make own-checks``
      - written from the routed tile and its SS parasitics
 
-The Liberty views are written one corner a session from the routed database and its extracted parasitics,
-without a driving cell, which ``write_timing_model`` would count into every arc. The three SPEF files of a
-level are identical, because the kit has one set of extraction rules. The corners differ in cell delay
-only. The top's GDS holds the tiles' layout, but each bank is an empty cell, because the kit's bank is an
-abstract view only. No GDS, netlist or SPEF is kept in the repository. How each file in ``build/handoff/``
-was read back, and what the reading showed, is recorded in Hand-off views.
+The Liberty views are written one corner a session from the routed database and its extracted parasitics.
+The tile's final stage keeps no SPEF, so its session extracts one with the kit's rules, as sign-off does.
+The three SPEF files of a level are identical, because the kit has one set of extraction rules. The corners
+differ in cell delay only. The top's GDS holds the tiles' layout, but each bank is an empty cell, because
+the kit's bank is an abstract view only. No GDS, netlist or SPEF is kept in the repository. How each file in
+``build/handoff/`` was read back, and what the reading showed, is recorded in Hand-off views.
+
+Timing views
+------------
+
+Each Liberty view holds one cell of the level's footprint (7,524.0 um2 for the tile, 207,008.1 um2 for the
+top), with ``VDD`` and ``VSS`` as pg_pins of primary power and ground and the corner's voltage in the
+library's voltage_map. Every port with a budget has its arcs, all related to ``clk``: a setup and a hold
+check on an input and a rising-edge delay on an output. The clock pin keeps the capacitance and the clock
+tree latency that ``write_timing_model`` gives it.
+
+The arcs are measured on the routed netlist with its parasitics under the level's SDC. A check is the
+port's slack at zero input delay against the next edge of the clock that the port's budget counts from,
+so an exception of the SDC stays in the view. The resets are an example: their ``set_max_delay
+-ignore_clock_latency`` bound becomes the setup value of ``rst_n`` and ``s_axi_aresetn``, where
+``write_timing_model`` had counted the clock's latency in their favour. A check includes the SDC's
+derates, because a timer does not derate checks. A delay does not, because the chip derates the view as
+its own cells (0.95 early, 1.05 late). Each view serves one check of its corner. The slow and typical
+views carry the latest clock-to-output delay, for setup, and the fast view the earliest, for hold, so
+hold is read at FF and setup at SS or TT. The delay tables keep the driving cell's slope against load and
+give the netlist's arrival at 10 fF. The timer adds the pin's own capacitance in the view, which is the
+wire inside the block, to that load. The clock pin is measured behind the SDC's BUFx4 driver, as a chip
+drives it, with the driver's own delay taken off. ``make handoff`` measures the top's data inputs the same
+way (``VIEW_INPUT_DRIVERS``). The tile's are measured from an ideal edge, because its views were handed to
+the top's flow before this was added, and they read up to 6.9 ps optimistic for it (below).
+
+The AXI4-Lite ports and scan chain 9 are timed inside against ``axi_clk_out`` and ``axi_clk``, which are
+generated inside the block from ``clk``. ``write_timing_model`` models only clocks that enter at a port, so
+their arcs are written from the same measurements and related to ``clk`` as well. They count from the
+``clk`` edge on which ``axi_clk`` rises, and their checks are against the next ``axi_clk`` edge, two
+``clk`` periods later. ``s_axi_aclk`` has a rising-edge arc from ``clk`` whose rise and fall delays are the
+latency of its own edges, each from the ``clk`` edge that launches it. A chip defines the forwarded clock
+on the instance's pin, where it takes that latency from the arc, and moves the AXI paths to the
+``axi_clk`` edges with multicycle paths (``u_cluster`` standing for the instance):
+
+.. code-block:: tcl
+
+   create_generated_clock -name axi_clk_out -source [get_pins u_cluster/clk] -divide_by 2 \
+       [get_pins u_cluster/s_axi_aclk]
+   set axi_pins [get_pins {u_cluster/s_axi_* u_cluster/scan_in[9] u_cluster/scan_out[9]}]
+   set_multicycle_path 2 -setup -end -from [get_clocks axi_clk_out] -through $axi_pins -to [get_clocks clk]
+   set_multicycle_path 1 -hold -end -from [get_clocks axi_clk_out] -through $axi_pins -to [get_clocks clk]
+   set_multicycle_path 2 -setup -start -from [get_clocks clk] -through $axi_pins -to [get_clocks axi_clk_out]
+   set_multicycle_path 1 -hold -start -from [get_clocks clk] -through $axi_pins -to [get_clocks axi_clk_out]
+
+The AXI budgets count from ``s_axi_aclk`` and apply to ``axi_clk_out`` as they stand. The budgets of
+``scan_in[9]`` and ``scan_out[9]`` count from ``axi_clk`` at the divider's buffer, which leads
+``s_axi_aclk`` by the forwarded clock's lead in the table below. Against ``axi_clk_out`` the chip takes
+the input budget less the lead and the output budget plus the lead.
+
+The views are held to the netlist by ``make handoff-read``. Each port group is timed through the view in a
+wrapper with the handed-off SDC, the SDC's driver on every input and the recipe above, and through the
+netlist and its parasitics with the same SDC. Setup is compared at SS and hold at FF, in both modes. The
+view may be at most 10 ps optimistic and 25 ps pessimistic, and the reading fails outside these bounds.
+The bounds come from what the views cannot carry, as measured on release 1.1's layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - cause
+     - optimistic (ps)
+     - pessimistic (ps)
+   * - the tile's data inputs measured from an ideal edge
+     - 6.9
+     -
+   * - a driver into the view's lumped pin against the pin's wire in the netlist
+     - 3
+     - 3
+   * - no reconvergence credit between ``axi_clk_out`` and the AXI registers, whose clock shares ``clk``'s
+       tree and the divider, across two arcs of the view
+     -
+     - 17.7
+   * - the resets' bound, which counts no clock latency, so the clock driver's delay that every check has
+       taken off returns as a margin
+     -
+     - 20.1
+   * - bound
+     - 10
+     - 25
+
+On release 1.1's layouts (tile run 7, top run 11) the views built with these scripts read as follows, the
+same in ``func`` and ``shift``:
+
+.. list-table:: View less netlist port slack, from the lowest to the highest port group (ps)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - setup at SS
+     - hold at FF
+   * - tile
+     - +2.2 (``up_kind``) to +6.9 (``up_ready``)
+     - -1.8 (``up_kind``) to +0.4 (``scan_in``)
+   * - top
+     - -20.1 (``s_axi_aresetn``) to +2.7 (``s_axi_wstrb``)
+     - -12.3 (``scan_out``) to +4.4 (``fill_valid``)
+
+The forwarded clock's lead on these layouts is 114.4 ps late at SS and 53.8 ps early at FF. The path from
+``clk`` to ``drain_valid`` arrives 1.5 ps later through the slow view (859.5 ps) than through flat timing
+of the top and its tiles at SS (857.9 ps).
+
+LEF pins
+--------
+
+The LEF views are written by ``write_abstract_lef`` from the slow session. The LEF reading holds each
+pass-through pair to the positions of the Gauge-update cluster interface (section Pass-through pins): bit i
+of ``pass_in_data`` and of ``pass_out_data``, and the two valid pins, must be on one layer with centres at
+the same height to within 1 nm, the west pin starting at x = 0 and the east pin ending at the die's east
+edge. Release 1.1's LEF fails it on 254 of its 257 pairs, whose pins were placed in groups but not
+opposite each other.
 
 Sign-off results
 ================

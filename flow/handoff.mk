@@ -63,6 +63,8 @@ handoff:
 		$(HANDOFF_ENV) bash scripts/handoff/build.sh && echo $$new > $$stamp; \
 	fi
 
-# Readings of the handed-off views, as chip integration reads them (runs/handoff.rst)
+# Readings of the handed-off views, as chip integration reads them (runs/handoff.rst). HANDOFF_LEVELS
+# limits them to one level.
+HANDOFF_LEVELS ?= tile cluster
 handoff-read:
-	$(HANDOFF_ENV) bash scripts/handoff/read_views.sh
+	$(HANDOFF_ENV) HANDOFF_LEVELS='$(HANDOFF_LEVELS)' bash scripts/handoff/read_views.sh

@@ -76,11 +76,11 @@ for corner in slow fast typical; do
     cp "$tile_views/gup_tile_$corner.lib" "$out/"
 done
 
-# Top views, one corner a session
+# Top views, one corner a session, with the SDC that sign-off read
 for corner in slow fast typical; do
     echo "handoff: gup_cluster views, $corner"
     orfs_run cluster "views_cluster_$corner" RUN_SCRIPT="$root/flow/views.tcl" RESULTS_DIR="${final[cluster]}" \
-        VIEW_CORNER=$corner VIEW_STAGE=6_final VIEWS_OUT="$out"
+        GUP_SDC="$constraints/cluster_func.sdc" VIEW_INPUT_DRIVERS=1 VIEW_CORNER=$corner VIEW_STAGE=6_final VIEWS_OUT="$out"
 done
 
 # Clock arrival at the reference registers, as sign-off reads the committed SDC

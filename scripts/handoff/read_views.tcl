@@ -164,11 +164,28 @@ proc read_sdc_reading {} {
             group_figures [lmap port [get_ports *] {
                 expr {[get_full_name $port] in $allowed || [get_clocks -quiet [get_full_name $port]] ne "" ? [continue] : $port}
             }]
+            forwarded_lead
         } else {
             budget_figures
         }
         incr part
     }
+}
+
+# How far axi_clk at the divider's buffer leads axi_clk_out at s_axi_aclk, late at SS and early at FF. The
+# view's readers need it for the scan ports of chain 9, which are budgeted against axi_clk.
+proc forwarded_lead {} {
+    if {$::level ne "cluster" || $::process eq "TT"} {
+        return
+    }
+    set side [expr {$::process eq "SS" ? "max" : "min"}]
+    set buffer [get_pins -hierarchical {u_clkrst/u_axi_clk_buf/Y}]
+    set port [sta::get_port_pin [get_ports s_axi_aclk]]
+    if {[llength $buffer] != 1 || $port eq ""} {
+        fail "no divider buffer or s_axi_aclk for the forwarded clock's lead"
+    }
+    set lead [expr {[get_property $port arrival_${side}_rise] - [get_property $buffer arrival_${side}_rise]}]
+    note [format "forwarded clock lead %s: %.3f ps" $::process $lead]
 }
 
 # check_setup, where only the port of a forwarded clock may go without an output delay: the generated clock
@@ -317,6 +334,7 @@ proc lef_reading {} {
 
     # Pins
     set faults {}
+    set geometry {}
     set sides {}
     set spans {}
     foreach mterm [$master getMTerms] {
@@ -342,6 +360,7 @@ proc lef_reading {} {
         }
         set x [expr {($x0 + $x1) / 2}]
         set y [expr {($y0 + $y1) / 2}]
+        dict set geometry $name [list $layers $x0 $x1 $y]
         set side [lindex [lsort -real -stride 2 -index 0 [list $x west [expr {$width - $x}] east $y south \
             [expr {$height - $y}] north]] 1]
         set expected [expected_side $name]
@@ -370,6 +389,9 @@ proc lef_reading {} {
         note [format "lef %s: %s from %.3f to %.3f um along its edge" $design $group [lindex $values 0] [lindex $values end]]
     }
     middle_checks $width $height $spans faults
+    if {$level eq "cluster"} {
+        pass_pairs $geometry $width faults
+    }
 
     # Obstructions
     # The abstract bloats the occupied area, so its obstruction may stop short of the die edge, within the
@@ -403,23 +425,46 @@ proc lef_reading {} {
         }
     }
 
-    # Pins against the slow Liberty view, whose own messages are the Liberty reading's to judge
+    # Pins against the slow Liberty view, whose own messages are the Liberty reading's to judge. The supply
+    # pins must be its pg_pins, and its area the block's footprint.
+    set path [view ${design}_slow.lib]
     capture_begin
-    read_liberty [view ${design}_slow.lib]
+    read_liberty $path
     capture_end
     set liberty {}
     foreach pin [get_lib_pins $design/*] {
         dict set liberty [get_name $pin] [get_property $pin direction]
     }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set supplies {}
+    foreach {- name type} [regexp -all -inline {pg_pin\("([^"]+)"\)\s*\{[^\}]*pg_type\s*:\s*(\w+)\s*;} $text] {
+        dict set supplies $name $type
+    }
+    set area [get_property [get_lib_cells */$design] area]
+    note [format "lef %s: Liberty area %.3f um2, footprint %.3f um2" $design $area [expr {$width * $height}]]
+    if {abs($area - $width * $height) > 0.01} {
+        lappend faults "Liberty area $area um2 is not the footprint"
+    }
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
         set direction [string tolower [$mterm getIoType]]
-        if {![dict exists $liberty $name]} {
+        set type [$mterm getSigType]
+        if {$type in {POWER GROUND}} {
+            set expected [dict get {POWER primary_power GROUND primary_ground} $type]
+            if {![dict exists $supplies $name] || [dict get $supplies $name] ne $expected} {
+                lappend faults "supply pin $name is not a pg_pin of type $expected in the Liberty view"
+            } else {
+                note "lef $design: supply pin $name is a pg_pin, $expected"
+            }
+            if {[dict exists $liberty $name]} {
+                lappend faults "supply pin $name is also a signal pin in the Liberty view"
+            }
+        } elseif {![dict exists $liberty $name]} {
             lappend faults "$name is not in the Liberty view"
-        } elseif {[$mterm getSigType] ni {POWER GROUND} && [dict get $liberty $name] ne $direction} {
+        } elseif {[dict get $liberty $name] ne $direction} {
             lappend faults "$name is $direction in the LEF and [dict get $liberty $name] in the Liberty view"
-        } elseif {[$mterm getSigType] in {POWER GROUND}} {
-            note "lef $design: supply pin $name has direction [dict get $liberty $name] in the Liberty view"
         }
         dict unset liberty $name
     }
@@ -439,6 +484,56 @@ proc lef_reading {} {
         }
         fail "lef $design: [llength $faults] faults"
     }
+}
+
+# Pass-through pairs
+# Bit i of pass_in_data and of pass_out_data, and the two valid pins, face each other on the west and east
+# edges at the same height and on the same layer, so that clusters abut. Positions are compared to 1 nm.
+proc pass_pairs {geometry width faults_name} {
+    upvar $faults_name faults
+    set pairs 0
+    set mismatches 0
+    foreach name [lsort -dictionary [dict keys $geometry]] {
+        if {![regexp {^pass_in_(valid|data\[\d+\])$} $name -> bit]} {
+            continue
+        }
+        incr pairs
+        set partner pass_out_$bit
+        if {![dict exists $geometry $partner]} {
+            lappend faults "pass pair $bit: no pin $partner"
+            incr mismatches
+            continue
+        }
+        lassign [dict get $geometry $name] west_layers west_x0 - west_y
+        lassign [dict get $geometry $partner] east_layers - east_x1 east_y
+        set problems {}
+        if {[llength $west_layers] != 1 || $west_layers ne $east_layers} {
+            lappend problems "layers $west_layers and $east_layers"
+        }
+        if {abs($west_y - $east_y) > 0.001} {
+            lappend problems [format "y %.4f and %.4f um" $west_y $east_y]
+        }
+        if {abs($west_x0) > 0.001} {
+            lappend problems [format "west pin starts at x %.4f um" $west_x0]
+        }
+        if {abs($east_x1 - $width) > 0.001} {
+            lappend problems [format "east pin ends at x %.4f um, the edge is at %.4f um" $east_x1 $width]
+        }
+        if {[llength $problems]} {
+            incr mismatches
+            lappend faults "pass pair $bit: [join $problems {, }]"
+        }
+    }
+    foreach name [dict keys $geometry] {
+        if {[regexp {^pass_out_(valid|data\[\d+\])$} $name -> bit] && ![dict exists $geometry pass_in_$bit]} {
+            incr mismatches
+            lappend faults "pass pair $bit: no pin pass_in_$bit"
+        }
+    }
+    if {!$pairs} {
+        lappend faults "no pass-through pins"
+    }
+    note "lef $::design: $pairs pass-through pairs, $mismatches not facing each other"
 }
 
 # Edge of each port, as the specification's floorplan places it
@@ -571,8 +666,9 @@ proc liberty_reading {} {
     }
 
     # Port constraints of the handed-off SDC: commands on inner pins and cells, and delays against the
-    # clocks that those define, have no object here. The derates apply to the view's arcs, as they do where
-    # the top is timed with the tile's view.
+    # clocks that those define, have no object here. The top's AXI clocks are defined on the view's
+    # forwarded clock pin instead. The derates apply to the view's arcs, as they do where the top is timed
+    # with the tile's view.
     set sdc [view ${design}_$mode.sdc]
     set file [open $sdc]
     set lines [split [read $file] \n]
@@ -597,6 +693,13 @@ proc liberty_reading {} {
         }
         set names {}
         set clock ""
+        # A chip has no axi_clk, so chain 9's budgets move to axi_clk_out by the lead that the netlist reading found.
+        if {$level eq "cluster" && [regexp {^set_(input|output)_delay -clock axi_clk (-max|-min) ([-\d.]+) (.*)$} $command -> \
+                direction side value rest]} {
+            set lead [forwarded_lead_given $side]
+            set value [expr {$direction eq "input" ? $value - $lead : $value + $lead}]
+            set command [format "set_%s_delay -clock axi_clk_out %s %.3f %s" $direction $side $value $rest]
+        }
         if {[regexp {^set_(input|output)_delay -clock (\S+).*\[get_ports (?:\{([^\}]*)\}|(\S+))\]} $command -> - clock braced plain]} {
             set names [concat $braced $plain]
         } elseif {[regexp {^set_(input|output)_delay -clock (\S+).*\[all_(in|out)puts\]} $command -> - clock side]} {
@@ -614,10 +717,14 @@ proc liberty_reading {} {
         if {[regexp {^set_case_analysis \S+ \[get_ports (?:\{([^\}]*)\}|(\S+))\]} $command -> braced plain]} {
             lappend held {*}$braced {*}$plain
         }
+        lappend kept $command
         if {[regexp {^create_clock -name (\S+)} $command -> name]} {
             lappend clocks $name
+            if {$level eq "cluster" && $name eq "clk"} {
+                lappend kept {*}[forwarded_clocks]
+                lappend clocks axi_clk_out
+            }
         }
-        lappend kept $command
     }
     set temporary [file join $views .read_views_[pid].sdc]
     set file [open $temporary w]
@@ -681,6 +788,27 @@ proc liberty_reading {} {
     if {[llength $faults]} {
         fail "liberty $design $::corner $mode: [llength $faults] faults"
     }
+}
+
+# The AXI clock as a chip defines it on the view's forwarded clock pin (integration notes, section Timing
+# views)
+proc forwarded_clocks {} {
+    return {
+        {create_generated_clock -name axi_clk_out -source [get_ports clk] -divide_by 2 [get_ports s_axi_aclk]}
+        {set_multicycle_path 2 -setup -end -from [get_clocks axi_clk_out] -to [get_clocks clk]}
+        {set_multicycle_path 1 -hold -end -from [get_clocks axi_clk_out] -to [get_clocks clk]}
+        {set_multicycle_path 2 -setup -start -from [get_clocks clk] -to [get_clocks axi_clk_out]}
+        {set_multicycle_path 1 -hold -start -from [get_clocks clk] -to [get_clocks axi_clk_out]}
+    }
+}
+
+# The forwarded clock's lead for a -max (SS) or -min (FF) budget, from FORWARD_LEAD_SS and FORWARD_LEAD_FF
+proc forwarded_lead_given {side} {
+    set name FORWARD_LEAD_[expr {$side eq "-max" ? "SS" : "FF"}]
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+        fail "$name is not given, so chain 9's budgets can't be moved to axi_clk_out"
+    }
+    return $::env($name)
 }
 
 proc figure {figures side} {
