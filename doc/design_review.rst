@@ -7,7 +7,8 @@ changes, and budgets), and only faults that a case could show were kept. Finding
 check. A second pass over the rules for runs, aborts and errors gave S1 to S5. Later changes to the
 architecture were put through the same check and gave A1 to A4. C1 was found by the crossings check of the
 top's first full sign-off run (E2), after the plan's review, and C2 by the four-state reset run on the
-change that fixed C1 (top run 5). Each fix is now part of the Gauge-update
+change that fixed C1 (top run 5). H1 to H6 were found by reading the hand-off views of release 1.1 as chip
+integration reads them (``runs/handoff.rst``). Each fix is now part of the Gauge-update
 cluster specification.
 
 In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
@@ -228,6 +229,54 @@ been run is said to be so, and what is still open for the top is listed under St
        leaves reset two ``clk`` edges after the divider starts. A core reset alone is not delayed.
      - the four-state reset run (``make xcheck``), which failed with 395 of 395 samples unknown before the
        change and passes after it; ``+test=core_reset``
+   * - H1
+     - A scan chain runs from a top port into a tile and from one tile's ``scan_out`` straight into the next
+       tile's ``scan_in``. Each tile kept 444 ps of the cycle at both chain ports (6 ns in ``shift``), so the
+       wire in the top between two budgets was left 223 ps (0 ns in ``shift``, and -33 ps on ``scan_en``).
+     - high
+     - Chain ports keep 278 ps in ``func`` and 1 ns in ``shift``, and ``scan_en`` 1 ns in ``shift``
+       (specification, Tile port budgets).
+     - tile sign-off with the new budgets (tile run 8); ``scripts/handoff/read_budgets.tcl`` on the top,
+       which fails on the old budgets (-59.8 and -129.7 ps of setup)
+   * - H2
+     - A station register in the top is clocked up to 84 ps after the tile's registers at FF, because the
+       tile's insertion at FF is half that at SS and the top's tree is balanced at SS. A tile output that
+       changes right after the tile's clock breaks the station's hold.
+     - high
+     - The tile holds its up words for 80 ps and its chain outputs for 40 ps after its clock.
+     - tile sign-off (``up_data`` hold +16.1 ps at FF in tile run 8); ``read_budgets.tcl`` (-73.9 ps
+       before)
+   * - H3
+     - An output port has no slew limit in the library, so repair left the pass-through outputs behind
+       buffers up to 144 um from their pins, and the chip saw up to 426.8 ps of slew.
+     - medium
+     - The output buffers move to their pins before placement repair, and the top's SDC sets 320 ps on
+       the design.
+     - ``scripts/port_electrical.py`` in the own checks (fails on release 1.1's top); sign-off's electrical
+       check, which now reads the SDC's limit at ports
+   * - H4
+     - Two clusters placed edge to edge. The pass-through pins were placed in groups on each edge, not
+       opposite each other, so the bus needs a routing strip between the blocks.
+     - medium
+     - Bit i of ``pass_in`` and ``pass_out`` stand at one height on one layer (interface, Pass-through
+       pins).
+     - the placed floorplan check and the hand-off's LEF reading (both fail on release 1.1's layout);
+       ``make pass-abutted``
+   * - H5
+     - The top's Liberty views gave no arc to the AXI4-Lite ports, because their clock is generated inside
+       the block, and read up to 192.6 ps optimistic against the netlist (the resets' max-delay bound, and
+       slow clock-to-output in the fast view).
+     - high
+     - Arcs measured on the netlist with parasitics, AXI ports related to ``clk`` with the chip's recipe
+       for the forwarded clock (integration notes, Timing views).
+     - ``make handoff-read``, which holds every port group of both views to the netlist within 10 ps
+       optimistic and fails on release 1.1's views
+   * - H6
+     - ``scan_en`` reached the top's scan flops through 36 stages of repair buffers, 5.1 ns after the port,
+       and its hold at FF was the top's worst (+7.5 ps).
+     - medium
+     - ``scan_en`` is distributed by a buffer tree built after placement and kept from later repair.
+     - sign-off timing of the ``shift`` mode; the scan shift run in the own checks
 
 Status
 ======
