@@ -2,7 +2,7 @@
 Integration notes
 ==================
 
-The cluster is handed over for release 1.0 as one hard block, ``gup_cluster``. It holds twelve placements of
+The cluster is handed over as one hard block, ``gup_cluster``. It holds twelve placements of
 the hard tile ``gup_tile`` in four columns and three rows, above nine fakeram7_2048x39 banks that store the
 1,024 links of a 4^4 sublattice. A scheduler streams each tile the links of its staples, from the banks or,
 across the sublattice boundary, from the HBM fabric, and each tile updates one link at a time on one
@@ -364,13 +364,14 @@ block keeps for itself in ``func`` after the 33 ps setup uncertainty.
      -
    * - tile ports
      - tile, middle of the east edge
-     - 667 in, 667 out
-     - 411
+     - see Tile budgets
+     -
      - ``clk``
 
-In ``shift`` the ports of both levels have 4,000 ps outside, against ``clk`` at 10 ns, the AXI ports against
-``axi_clk_out`` and ``scan_*[9]`` against ``axi_clk``. The minimum external delay is zero on all ports.
-Inputs are modelled as driven by BUFx4_ASAP7_75t_L and outputs as loading 10 fF.
+In ``shift`` the top's ports have 4,000 ps outside, against ``clk`` at 10 ns, the AXI ports against
+``axi_clk_out`` and ``scan_*[9]`` against ``axi_clk``. The minimum external delay is zero on all of the
+top's ports. Inputs are modelled as driven by BUFx4_ASAP7_75t_L and outputs as loading 10 fF, and every
+port of both levels is held to the 320 ps slew limit at SS with that driver and load.
 
 All outputs come from a register except ``s_axi_aclk`` and the handshake outputs ``fill_ready``,
 ``drain_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
@@ -378,6 +379,23 @@ All outputs come from a register except ``s_axi_aclk`` and the handshake outputs
 their reset is asserted. Both resets assert asynchronously and are released through two-flop
 synchronizers. Only their path from the pin is bounded, to one core cycle. Removal at the pins is not
 checked.
+
+Tile budgets
+------------
+
+The tile's ports have budgets of their own, which the specification derives in its section Tile port
+budgets. From release 1.2 the scan chain ports keep 278 ps inside the tile in ``func`` (833 ps outside) and
+1 ns in ``shift`` (9 ns outside), as does ``scan_en`` in ``shift``, because a chain runs from one tile
+straight into the next with no register in the top. The tile holds its up words for 80 ps and its chain
+outputs for 40 ps after its clock. The link and reset ports keep 667 ps outside. The standalone SDC of the
+top (``make handoff``) carries these budgets at every tile pin, taken from the tile's committed SDC, and
+``scripts/handoff/read_budgets.tcl`` times the top's own paths against them.
+
+On top run 11, the layout of release 1.1, with the budgets of release 1.2, every class of wire passes at
+SS setup and FF hold in both modes (worst: up words into the station, +6.1 ps of hold at FF; tile to top
+port, +36.3 ps of setup at SS). With the budgets of release 1.1 the same reading fails, at -129.7 ps of
+setup on a tile's ``scan_out`` to the top's port and -73.9 ps of hold on the up words. The top of run 12,
+built for release 1.2, has not been read yet.
 
 Pass-through bus
 ================
@@ -411,9 +429,15 @@ with straight wires and need no strip between them. Up to release 1.1 the pin pl
 anywhere in its group's window, often at another height or on the other layer on the east edge.
 
 The path from one cluster's second stage to its neighbour's first stage crosses both blocks. Each block
-meets its own 445 ps budget, but that alone does not fit both halves into one cycle. The
-chip has to time this path from both clusters' views. It was not timed in the signed-off runs. The fabric's
-timing plan counts both stages of each cluster.
+meets its own 445 ps budget, but that alone does not fit both halves into one cycle, so ``make
+pass-abutted`` (``scripts/pass_abutted.tcl``) times it through two instances of the top's sign-off netlist
+with their parasitics, the tiles by their views, one cluster's ``pass_out`` joined to the other's
+``pass_in`` by a wire of zero length. Both ``clk`` pins are driven from one ideal chip clock through
+BUFx4_ASAP7_75t_L with equal arrival, and each cluster's own tree is propagated with the 5% derates on all of
+both trees, which is pessimistic. On top run 11 it gives +361.2 ps of setup at SS
+(``group2_stage2[28]`` to the neighbour's ``group2_stage1[28]``) and +100.8 ps of hold at FF. That layout
+had its pins in groups, not opposite each other, so the zero-length joint was an assumption there. The
+top of run 12, whose pins face each other, has not been read yet.
 
 Power grid and bumps
 ====================
@@ -493,12 +517,16 @@ mode.
 In ``shift``, ``scan_en`` is timed at both levels as an ordinary input at the shift clock, within the mode's
 4,000 ps budget, and the capture paths are timed at the shift clock with the chains. The tester may
 therefore switch ``scan_en`` between shift and capture cycles at the shift clock, with capture at 10 ns as
-well. The functional constraints hold ``scan_en`` at 0. Tile run 6 and top run 8 were signed off with the
-earlier shift constraints, which held ``scan_en`` at 1 by case analysis, so their figures cover neither the
-paths from ``scan_en`` nor the capture paths in ``shift``.
+well. The functional constraints hold ``scan_en`` at 0.
 
-The shift simulation (``scripts/scan/scan_shift.sh``) passed all chains of the final netlists of tile run 6
-and top run 8. It ties the registers' clock pins to ``clk``. Chain 9 was therefore shifted at the core
+In release 1.1 the top's ``scan_en`` reached its scan flops through a chain of 36 stages of repair buffers,
+5.1 ns after the port at SS. From release 1.2 it is distributed by a buffer tree built after placement
+(leaves of at most 32 scan enables within 60 um, two branch levels and repeaters every 60 um, all
+BUFx12f), which reached its loads 374 to 940 ps after the port at SS in placement readings. The tile's
+``scan_en`` keeps 1 ns inside the tile in ``shift``.
+
+The shift simulation (``scripts/scan/scan_shift.sh``) passed all chains of the final netlists of every
+signed-off run. It ties the registers' clock pins to ``clk``. Chain 9 was therefore shifted at the core
 rate, and the divider was not simulated. The shift mode's timing at both levels is in Sign-off results.
 
 Resets
@@ -568,7 +596,6 @@ Some checks were not done in full.
   other windows were not run.
 - lvs traced the GDS's metal and vias to the cells' pins and extracted no devices, because the kit has no
   LVS deck. The top's lvs traced the tiles to their pins only and took the banks as their LEF pins.
-- The paths from ``scan_en`` and the capture paths in ``shift`` were not timed in the signed-off runs, nor
-  was the pass-through path between clusters (see Scan and Pass-through bus).
-- The project's floorplan check of the tile fails one item. The routed tile of tile run 6 fills 64.1% of
-  its free core area against the 64% that the check allows, and the item is listed as pending.
+- The figures of this note come from release 1.1 (tile run 7, top runs 10 and 11) unless they name run 12.
+  Release 1.2 is not signed off: tile run 8 passed sign-off with the new budgets, and top run 12 had not
+  finished its sign-off (``runs/cluster_run12.rst``).
