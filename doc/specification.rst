@@ -71,6 +71,14 @@ stamps for the earlier stages, and both levels again passed the release bars and
 figures differ from those below by less than 0.1 ps of slack (3 ps for ``scan_en`` in ``shift``); a build
 from empty at that commit has not been run.
 
+Release 1.2, which changes the block's boundary for chip integration, is in progress and not signed off.
+Its tile budgets are derived under Port budgets (Tile port budgets), and tile run 8 passed sign-off with
+them under the release bars (setup +32.9 ps at SS, hold +15.9 ps at FF). Top run 12 carries the
+pass-through pins placed by bit, the pass-through output buffers at their pins, the 320 ps slew limit on
+the top's design and the ``scan_en`` buffer tree (``runs/cluster_run12.rst``). The band level of the clock
+tree (Clocking plan) came after it and has been judged by the tree check only. The table below gives
+release 1.1's figures.
+
 .. list-table:: Release figures
    :header-rows: 1
    :widths: 40 30 30
