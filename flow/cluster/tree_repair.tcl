@@ -153,6 +153,98 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $rehung leaf buffers moved to a nearer level net"
 
+# Band above the top row of tiles
+# The register leaves in this band hang on level nets below the top row, so their clock runs round a tile.
+# Each group of them, at most 60 um wide, gets a level buffer at its centre, fed on a trunk that stands
+# beside the level buffer two levels above and takes that buffer's input, so the long wire up the column
+# channel replaces one level of the tree. The band nets are kept out of the level nets, because a later step
+# that could hang a far leaf on them would slow the band buffer.
+set band_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "gup_tile"} {
+        set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
+    }
+}
+set band_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set registers 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            incr registers
+        }
+    }
+    set name [[lindex [leaf_level $inst] 0] getName]
+    lassign [$inst getLocation] x y
+    if {!$registers || $y < $band_y || ![dict exists $::level_nets $name]
+        || [lindex [[level_driver $name] getLocation] 1] >= $band_y} {
+        continue
+    }
+    lappend band_leaves [list $inst $x $name]
+}
+set band_groups {}
+set group {}
+foreach entry [lsort -integer -index 1 $band_leaves] {
+    if {[llength $group] && [lindex $entry 1] - [lindex $group 0 1] > 60 * $dbu} {
+        lappend band_groups $group
+        set group {}
+    }
+    lappend group $entry
+}
+if {[llength $group]} {
+    lappend band_groups $group
+}
+set trunk_cell BUFx24_ASAP7_75t_L
+set band 0
+foreach group $band_groups {
+    set counts {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+        dict incr counts [lindex $entry 2]
+        lassign [[lindex $entry 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set above [level_driver $name]
+    for {set step 0} {$step < 2} {incr step} {
+        set above [clock_net_driver [[$above findITerm A] getNet]]
+        while {$above ne "" && [is_repeater $above]} {
+            set above [clock_net_driver [[$above findITerm A] getNet]]
+        }
+        if {$above eq "" || ![regexp {^clkbuf_[0-9]+_} [$above getName]]} {
+            error "clock tree: no level buffer two levels above $name for the band"
+        }
+    }
+    incr band
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clkbuf_band_trunk_$band]
+    set trunk_net [odb::dbNet_create $block clknet_band_trunk_$band]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect [[$above findITerm A] getNet]
+    [$trunk findITerm Y] connect $trunk_net
+    lassign [$above getLocation] x y
+    $trunk setLocation $x $y
+    $trunk setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [[level_driver $name] getMaster] clkbuf_band_$band]
+    set band_net [odb::dbNet_create $block clknet_band_$band]
+    $band_net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $band_net
+    foreach entry $group {
+        leaf_connect [lindex $entry 0] $band_net
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %d band leaves on clkbuf_band_%d at (%.0f %.0f) um through clkbuf_band_trunk_%d beside %s" \
+        [llength $group] $band [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $band [$above getName]]
+}
+puts "clock tree: $band level buffers in the band above the top row of tiles"
+
 # Leaves still far from their level buffer get a level buffer of their own beside them
 # Sign-off of top run 6 read port register skew of 77.3 ps at SS: the u_pass stage-1 leaves at the top edge
 # (clkbuf_leaf_123 to 129) hung on level nets whose buffers stand 95 to 130 um away in the channel between
@@ -183,7 +275,6 @@ foreach inst [$block getInsts] {
 # 120 um into the buffer, on a level net that also fed its near loads) kept their u_pass leaves at the top
 # edge 35 to 52 ps late after the route
 set trunk_limit [expr {80 * $dbu}]
-set trunk_cell BUFx24_ASAP7_75t_L
 set trunks 0
 set count 0
 foreach name [dict keys $far_groups] {
