@@ -157,8 +157,8 @@ puts "clock tree: $rehung leaf buffers moved to a nearer level net"
 # The register leaves in this band hang on level nets below the top row, so their clock runs round a tile.
 # Each group of them, at most 60 um wide, gets a level buffer at its centre, fed on a trunk that stands
 # beside the level buffer two levels above and takes that buffer's input, so the long wire up the column
-# channel replaces one level of the tree. The band nets are kept out of the level nets, because a later step
-# that could hang a far leaf on them would slow the band buffer.
+# channel replaces one level of the tree. The band nets are kept out of the level nets, so that no later step
+# hangs a far leaf on them: in commit 3763c47 a band buffer also drove a far buffer and took 51 ps.
 set band_y 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "gup_tile"} {
