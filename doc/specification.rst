@@ -119,11 +119,13 @@ from empty at that commit has not been run.
      - 36 of 81
      - 429 of 2,142
 
-Skew at the port registers and slew at SS pass with little margin. The port registers that set the skew
-are the pass-through stage-1 registers in the band above the top row of tiles, whose leaves are fed from
-trunk buffers in the channel below that row over about 180 um of clock wire round tile 9, because the
-tiles block M1 to M6. Widening that margin needs a level of the tree in that band, which is a change to the
-clock tree step and reruns the top from there.
+Skew at the port registers and slew at SS pass with little margin. The port registers that set the skew are
+the pass-through stage-1 registers in the band above the top row of tiles, whose leaves are fed from trunk
+buffers in the channel below that row over about 180 um of clock wire round tile 9, because the tiles block
+M1 to M6. The tree step now gives that band a level of its own. ``make cluster-tree-check`` on that tree
+(commit 03ea3f2, 3 threads) reads the band's registers between -7.5 and +14.0 ps of the mean, but the routed
+top has not been built with it. On release 1.1's tree the check read the band's stage-1 registers at +11.1
+to +30.6 ps, where sign-off read 54.6 ps.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
@@ -1291,9 +1293,12 @@ Clocking plan
 
 The clock enters at the middle of the north edge. The top's tree is to arrive at each tile's clock pin early
 by the tile's own insertion delay (182 ps at SS in tile run 3), so that tile and station registers see the
-same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The AXI clock starts
-at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines it) and is forwarded to
-``s_axi_aclk``.
+same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The band above the
+top row of tiles, which holds the pass-through registers of group 2, has a level of the tree of its own. Each
+group of its leaves hangs on a level buffer in the band, fed on a trunk that climbs the centre column channel
+from beside a level buffer two levels above, because from the level buffers below that row their clock ran
+round a tile. The AXI clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines
+it) and is forwarded to ``s_axi_aclk``.
 
 Power
 -----

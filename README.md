@@ -92,8 +92,11 @@ Open:
   removes the third round's two lost route attempts (44 minutes, run 11), which leaves about 5.9 hours, not
   run from empty. A trial of the first two rounds as one round routing only its changes did not shorten the
   flow: its route took as long as a full one and stopped on DRT-1231 before the pin check existed.
-- Port register skew passes by 1.0 ps. The pass-through stage-1 registers above the top row of tiles set
-  it; widening the margin needs a level of the clock tree in that band.
+- Port register skew passes by 1.0 ps in release 1.1. The pass-through stage-1 registers above the top row of
+  tiles set it. The band now has a level of the clock tree (commit 03ea3f2), and `make cluster-tree-check` (3
+  threads) reads its registers at -7.5 to +14.0 ps from the mean (commit 8ee49d1: +6.5 to +30.7 ps), but the
+  check read release 1.1's band at most 30.6 ps late where sign-off read 54.6 ps, so the routed figure is
+  still open.
 - `scan_en` at the top runs through a chain of about 40 placement buffers (5.4 ns at SS).
 - The top's Liberty views have no arcs for the AXI4-Lite ports, and the hand-off readings list further view
   defects (`runs/handoff.rst`). The pass-through pins of neighbouring clusters do not line up
