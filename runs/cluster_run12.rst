@@ -119,3 +119,69 @@ The tree check (``make cluster-tree-check FLOW_CORES=4``, a judging run at four 
 passed with the port registers between -37.9 ps (``u_fabric/drain_data[238]``) and +36.6 ps
 (``u_pass/group0_stage1[8]``) of the mean (475.1 ps at SS), against release 1.1's tree check at -34.1 and
 +39.6 ps.
+
+ECO rounds
+----------
+
+The first round stopped in its setup repair, about three minutes in, with the tool's error:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_xbar/stage_tile\[4\]$_DFFE_PP_/QN'
+   and net 'u_xbar/_00666_' at grid (208335, 114855): found route to 1 pins, expected 11
+   Error: eco.tcl, 82 RSZ-0074
+
+Rebuffering builds its trees from the global routes, and the route that the incremental global router
+held for this net from the routed database reached one of its eleven pins. The cause of that short route
+was not traced. Commit f0065a4 runs the setup repair of every round through ``setup_repair.tcl``, which
+repeats the repair without buffering when it stops on RSZ-0074 and keeps the moves it had made. The round
+then ran to its end:
+
+.. code-block:: text
+
+   eco: before
+   eco: setup slow -42.5 ps, TNS -1157.3 ps
+   eco: hold fast -39.0 ps, TNS -404.8 ps
+   eco: setup repair stopped on RSZ-0074, repeated without buffering
+   eco: 2711 cells added or resized
+   eco: after
+   eco: setup slow -7.4 ps, TNS -7.4 ps
+   eco: hold fast 15.7 ps, TNS 0.0 ps
+
+   eco: 173 pins over the slew limit at SS
+   eco: 14 signal drivers sized up, 0 pins over the slew limit at SS
+   eco: 6513 cells added or resized
+   eco: after
+   eco: setup slow 18.6 ps, TNS 0.0 ps
+   eco: hold fast 4.9 ps, TNS 0.0 ps
+   eco: 4 pins over the slew limit at SS after the route
+
+The second round's 173 pins over the limit are new with the SDC's limit on the design, which the round's
+slew step now reads at the ports as well; sizing 14 drivers mended them before the route.
+
+====================  =====================  =====================  =====================
+round                 run 10, after route    run 12, before         run 12, after route
+====================  =====================  =====================  =====================
+E1 setup, SS          +11.4 ps               -42.5 ps               -7.4 ps
+E1 hold, FF           +4.2 ps                -39.0 ps               +15.7 ps
+E2 setup, SS          -3.8 ps                -7.4 ps                +18.6 ps
+E2 hold, FF           +16.6 ps               +15.9 ps               +4.9 ps
+====================  =====================  =====================  =====================
+
+The third round found the early extreme of the tree check again, the drain registers at the bottom edge
+about 50 ps before the mean, and moved eleven of them to leaves near the mean. It also hung the leaf behind
+the repeater ``wire12561``, which had set the late extreme of the tree check, on its level net:
+
+.. code-block:: text
+
+   eco3: 998 port registers of the register tree, mean clock arrival 504.3 ps at SS
+   eco3: clkbuf_leaf_46_clk_regs (534.6 ps at its output) from wire12561 to clknet_6_33__leaf_clk_regs, 46 um from its driver
+   eco3: 11 port registers moved to a leaf near the mean
+   eco3: after the clock moves: port registers' clock -40.0 ps from the first mean at worst (u_fabric/fill_beat\[195\]$_DFFE_PP_), 0 over 40 ps
+   eco3: after repair: setup 19.3 ps at SS, hold 10.5 ps at FF, hold 37.5 ps at SS
+   pin_check: 200530 pins on nets with a wire
+   eco3: attempt 1 closed with 0 violations, 0 in .../eco3_route_drc.rpt
+   eco3: after the route: setup 17.4 ps at SS, 203.4 ps at FF; hold 0.2 ps at FF, 30.7 ps at SS
+
+The pin check named eight pins, three of them scan enables on leaf nets of the ``scan_en`` tree, and the
+first route attempt, with their nets' wires removed, closed with 0 violations.
