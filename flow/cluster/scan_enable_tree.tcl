@@ -200,6 +200,11 @@ foreach driver [$block getInsts] {
 }
 puts "scan enable tree: $repeaters repeaters at a step of $step_um um"
 
+# Supplies of the new cells
+# global_connect skips dont_touch cells, so the later rounds' calls would leave the tree's VDD and VSS pins
+# on no net (488 cells in top run 12, which sign-off's grid check found).
+global_connect
+
 # Kept from repair
 # ODB refuses a connection to a dont_touch cell, so the marks are set once the tree stands.
 $port_net setDoNotTouch 1
