@@ -185,3 +185,103 @@ the repeater ``wire12561``, which had set the late extreme of the tree check, on
 
 The pin check named eight pins, three of them scan enables on leaf nets of the ``scan_en`` tree, and the
 first route attempt, with their nets' wires removed, closed with 0 violations.
+
+The fourth round repaired hold with 8 cells, and its first route attempt closed with 0 violations:
+
+.. code-block:: text
+
+   eco4: after repair: setup 17.4 ps at SS, 203.4 ps at FF; hold 10.5 ps at FF, 37.5 ps at SS
+   eco4: 8 cells added or resized
+   eco4: attempt 1 closed with 0 violations, 0 in .../eco4_route_drc.rpt
+   eco4: after the route: setup 17.4 ps at SS, 203.4 ps at FF; hold 6.0 ps at FF, 37.5 ps at SS
+
+Stage times
+-----------
+
+==============================================  ===========  ==========  =======================================
+stage                                           start (UTC)  minutes     note
+==============================================  ===========  ==========  =======================================
+tile synthesis to global route                  11:08        14          ``make tile-final`` at 401fcf5
+tile detailed route                             11:22        50.8        beside four judging runs of the top
+tile final stage                                12:13        4
+tile views and sign-off                         12:17        19          ``SIGNOFF PASS tile: 28 passed``
+top synthesis and floorplan                     12:18        5           ``make signoff JOBS=10`` at 8ee49d1
+top placement                                   12:23        7
+top tree                                        12:30        3
+top global route                                12:33        3.8         0 overflow
+top detailed route                              12:37        42.9        0 violations
+E1, first start                                 13:20        2           stopped on RSZ-0074
+E1, resumed                                     13:32        42          ``make -o tile-views cluster-final``
+                                                                         at f0065a4
+E2                                              14:14        41
+E3                                              14:55        30          first route attempt closed
+E4                                              15:27        26          first route attempt closed
+final stage                                     15:53        8
+top sign-off, layout and timing checks          16:01        18          own ``--out``, see below
+==============================================  ===========  ==========  =======================================
+
+The top took 3 hours 43 minutes from synthesis to its final stage, without the lost start of E1; the ECO
+rounds took 139 minutes of it (run 10: 201 minutes, with 42 lost to DRT-1231).
+
+Sign-off
+--------
+
+The release ``make signoff`` could not be run to its end in the session, so the top's layout was judged by
+``signoff run signoff/cluster.toml --only size,equiv,rtl,structure,crossings,placement,macros,grid,routing,
+antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j
+14 --out build/signoff/cluster-r12`` at commit 685bb06 (the flow of f0065a4 and the band level, which this
+run does not use). It left out the bench, coverage and mutants, which read only the RTL and bench of release
+1.1, and gate-level simulation and drc, for time:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 206 s
+           fail pins: 976 supply pins are on no net of their kind (global_connect ties cells that were added late): scan_en_leaf_244/VDD, ...
+   PASS  slack        48 of 48 items passed, 207 s
+   ERROR ir           0 of 1 items passed, 540 s
+           error run: the current of scan_en_leaf_244, scan_en_leaf_246, scan_en_leaf_247 and 485 more cannot be counted, since their supply pins are on no supply net
+   FAIL  clocks       15 of 16 items passed, 565 s
+           fail port_skew/func/SS/clk: 0.058318 ns (at most 0.05555), u_pass/group1_stage1[58]$_DFF_P_/CLK at 0.5294, mean 0.4711; 27 of 998 port registers over
+   PASS  routing      6 of 6 items passed, 1077 s
+   SIGNOFF FAIL cluster (not signed off): 18 passed; failed: grid, ir, clocks, goals; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, frozen, drc, rebuilt, faults, record
+
+The goals fail only because the sub-sweep figure comes from the bench, which this run left out. Equivalence,
+the RTL comparison, structure, crossings, electrical, routing and lvs pass.
+
+The grid and ir misses have one cause. ``scan_enable_tree.tcl`` marks the tree's cells dont_touch once the
+tree stands, and ``global_connect``, which the first ECO round runs for every cell added after the
+floorplan, skips dont_touch cells, so the 488 cells of the tree kept their supply pins on no net. In the
+placed database, clearing the marks and running ``global_connect`` left no cell without supplies (5,789
+before, the repair buffers among them). Commit 685bb06 runs ``global_connect`` in the script before the
+marks are set. It has not been rebuilt.
+
+The port register skew is 58.3 ps at SS against 55.6 ps. The late registers are the pass-through stage-1
+registers of the channel above tile row 1 (``group1_stage1``), 27 of them over the limit. The tree check
+had read 37.9 ps at worst, with ``group0_stage1[8]`` latest, and the third round's clock moves 40.0 ps
+before its route, so the full route and the ECO rounds moved this channel's leaves by about 20 ps. The band
+level that came after this run serves the channel above the top row only. A cause in the routed clock
+wires of channel 1 has not been traced.
+
+==========================================  ==================  ==================
+figure (``signoff``)                        run 10              run 12
+==========================================  ==================  ==================
+setup at SS, ``func``                       +14.4 ps            +19.3 ps
+hold at FF, ``func`` and ``shift``          +10.5, +7.5 ps      +6.0, +6.0 ps
+setup at SS, ``shift`` (worst path)         +481.1 ps           +325.3 ps (``rst_n``'s
+                                            (``scan_en``)       max-delay bound)
+port register skew at SS, limit 55.6 ps     54.6 ps             58.3 ps (fail)
+clock pin slew at TT, limit 60 ps           33.6 ps             44.1 ps
+standard-cell area                          7,935.3 um2         8,110.9 um2
+wire length                                 n/a                 720,708 um
+power at TT                                 230.0 mW            229.6 mW
+==========================================  ==================  ==================
+
+Own readings on the same sign-off netlist and parasitics (not the own checks of ``make signoff``, which were
+not run): ``scripts/port_electrical.py`` passes at both levels (top: 1,158 ports, worst slew 301.0 ps at
+``scan_out[3]`` against 320 ps, worst capacitance 31.86 fF; tile run 8: PASS), and ``scan_en`` meets the
+``shift`` budget by 4,857.8 ps at SS (worst at ``g_tile[1].u_tile/scan_en``; run 10: +481.1 ps). The
+placed floorplan check passed, with 257 pass-through pin pairs in line.
+
+Not run on this layout: the bench, gate-level simulation, drc, the own checks of ``make signoff`` (flat
+timing, scan shift, four-state run), ``make handoff``, ``make handoff-read``, ``read_budgets.tcl`` and
+``make pass-abutted``.
