@@ -299,3 +299,10 @@ failed at four of 18 random starts of the RTL bench (see the specification's ver
 commit ``make signoff`` from an empty build folder (run 10, ``runs/cluster_run10.rst``) gave ``SIGNOFF
 PASS`` for both levels, with gate-level simulation of every case passing at all its seeds, and the own
 checks passed, the four-state reset run on the final netlist (C2) among them.
+
+H1 to H6 are covered for release 1.2 as follows. Tile run 8 passed sign-off with the new tile budgets (H1,
+H2). Top run 12 carries the fixes of H3, H4 and H6; its floorplan check holds every pin pair in line (H4),
+the port check passes with 301.0 ps at worst (H3), and ``scan_en`` meets the ``shift`` budget by 4,857.8
+ps (H6), but that run's sign-off found the tree's cells without supplies, so H6 is not closed until the top
+is rebuilt. The hand-off readings (H5) and the budget reading of the top (H1, H2) ran on release 1.1's
+layouts only (``runs/cluster_run12.rst``, ``runs/handoff.rst``).

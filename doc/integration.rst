@@ -597,5 +597,6 @@ Some checks were not done in full.
 - lvs traced the GDS's metal and vias to the cells' pins and extracted no devices, because the kit has no
   LVS deck. The top's lvs traced the tiles to their pins only and took the banks as their LEF pins.
 - The figures of this note come from release 1.1 (tile run 7, top runs 10 and 11) unless they name run 12.
-  Release 1.2 is not signed off: tile run 8 passed sign-off with the new budgets, and top run 12 had not
-  finished its sign-off (``runs/cluster_run12.rst``).
+  Release 1.2 is not signed off: tile run 8 passed sign-off with the new budgets, and a sign-off run of
+  top run 12's layout and timing checks failed on port register skew (58.3 ps against 55.6 ps) and on the
+  supplies of the ``scan_en`` tree's cells (``runs/cluster_run12.rst``).

@@ -75,9 +75,12 @@ Release 1.2, which changes the block's boundary for chip integration, is in prog
 Its tile budgets are derived under Port budgets (Tile port budgets), and tile run 8 passed sign-off with
 them under the release bars (setup +32.9 ps at SS, hold +15.9 ps at FF). Top run 12 carries the
 pass-through pins placed by bit, the pass-through output buffers at their pins, the 320 ps slew limit on
-the top's design and the ``scan_en`` buffer tree (``runs/cluster_run12.rst``). The band level of the clock
-tree (Clocking plan) came after it and has been judged by the tree check only. The table below gives
-release 1.1's figures.
+the top's design and the ``scan_en`` buffer tree (``runs/cluster_run12.rst``). A sign-off run of its
+layout and timing checks passed setup (+19.3 ps at SS), hold (+6.0 ps at FF), slew and routing, and failed
+on port register skew (58.3 ps against 55.6 ps, the pass-through stage-1 registers above tile row 1) and on
+the supplies of the ``scan_en`` tree's cells, which ``global_connect`` had skipped as dont_touch; the flow
+now connects them first. The band level of the clock tree (Clocking plan) came after run 12 and has been
+judged by the tree check only. The table below gives release 1.1's figures.
 
 .. list-table:: Release figures
    :header-rows: 1
