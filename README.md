@@ -57,7 +57,7 @@ reading), `runs/cluster_run12.rst`.
 | cells | about 447,000 placed | 500,744 final cells without fill | tile run 8: 33,453 placed | recorded |
 | mutants | 85% of 30 | tile 90%, top 93.3% (control 90%) | tile 90% (control 100%) | met |
 | coverage | 90% of lines and branches | tile 94.2% and 93.6%, top 95.8% and 93.9% | tile 94.2% and 93.6% | met |
-| CI time | 20 minutes | 826 s at commit 75689da | not timed at this commit | open |
+| CI time | 20 minutes | 826 s at commit 75689da | 917 s at commit 3421d07, clean clone, empty HOME | met |
 
 ## What is closed and what is open
 
@@ -120,7 +120,7 @@ The test command, which `.ci/run` calls:
 It runs the benches, mutant and coverage checks of both levels through `signoff`, the FMA vectors, the
 four-state reset run, the tile's flow through placement, `signoff run --early` on the placed tile and the
 synthesized top, and the floorplan and scan check of the placed tile. On a clean clone with an empty HOME
-at commit 75689da, `.ci/run` took 826 s on an otherwise idle machine (the commit after it changed only this
+at commit 3421d07, `.ci/run` took 917 s on an otherwise idle machine; at commit 75689da it took 826 s (the commit after it changed only this
 README); at commit 1c56bc5 it took 960 s, beside the tile flow of run 10 on the same machine (1,015 s at
 commit fc1f29b, 789 s at commit 7da5a85 with the earlier bench). The top's mutant check (869 s) sets its
 length.
