@@ -120,8 +120,8 @@ The test command, which `.ci/run` calls:
 It runs the benches, mutant and coverage checks of both levels through `signoff`, the FMA vectors, the
 four-state reset run, the tile's flow through placement, `signoff run --early` on the placed tile and the
 synthesized top, and the floorplan and scan check of the placed tile. On a clean clone with an empty HOME
-at commit 3421d07, `.ci/run` took 917 s on an otherwise idle machine; at commit 75689da it took 826 s (the commit after it changed only this
-README); at commit 1c56bc5 it took 960 s, beside the tile flow of run 10 on the same machine (1,015 s at
+at commit 3421d07, `.ci/run` took 917 s on an otherwise idle machine (the commits after it change only
+this README); at commit 75689da it took 826 s, and at commit 1c56bc5 it took 960 s, beside the tile flow of run 10 on the same machine (1,015 s at
 commit fc1f29b, 789 s at commit 7da5a85 with the earlier bench). The top's mutant check (869 s) sets its
 length.
 
