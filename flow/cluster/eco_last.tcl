@@ -12,7 +12,7 @@
 # 95 um away. In run 7 the tree step had put those leaves behind level buffers of their own at the top edge
 # (far buffers, or a level buffer moved 126 um from its driver), and they stayed 35 to 52 ps late; the
 # drain_data leaves at the bottom edge hung again behind repeaters from level nets 170 um above them.
-# This round hangs each port register whose clock arrives more than 40 ps from the mean on the
+# This round hangs each port register whose clock arrives more than 30 ps from the mean on the
 # nearest leaf buffer within 25 um whose output is within 20 ps of the mean; hangs each late leaf of port
 # registers that sits behind such repeaters, far buffers or a level buffer more than 100 um from its own
 # driver on the level net above them, if that net's driver is at most 150 um away (run 7's top-edge leaves:
@@ -192,10 +192,14 @@ if {[llength $port_clock_pins] == 0} {
 set mean [expr {$sum / [llength $port_clock_pins]}]
 puts [format "eco3: %d port registers of the register tree, mean clock arrival %.1f ps at SS" \
     [llength $port_clock_pins] $mean]
+# Window around the mean, in ps. Sign-off of top run 12 read the port registers up to 58.3 ps from the mean
+# where this round's view had left none beyond 40 ps, so the round leaves 25 ps for its route and sign-off's
+# extraction.
+set port_window 30
 set moved 0
 foreach entry $port_clock_pins {
     lassign $entry inst clock at
-    if {abs($at - $mean) <= 40} {
+    if {abs($at - $mean) <= $port_window} {
         continue
     }
     set best ""
@@ -377,7 +381,7 @@ set groups {}
 foreach entry $port_clock_pins {
     lassign $entry inst clock
     set at [arrival [get_pins [$inst getName]/CLK]]
-    if {abs($at - $mean) <= 40} {
+    if {abs($at - $mean) <= $port_window} {
         continue
     }
     set best ""
@@ -487,12 +491,12 @@ proc port_spread {label} {
             set worst [expr {$at - $::mean}]
             set worst_name [$inst getName]
         }
-        if {abs($at - $::mean) > 40} {
+        if {abs($at - $::mean) > $::port_window} {
             incr over
         }
     }
-    puts [format "eco3: %s: port registers' clock %+.1f ps from the first mean at worst (%s), %d over 40 ps" \
-        $label $worst $worst_name $over]
+    puts [format "eco3: %s: port registers' clock %+.1f ps from the first mean at worst (%s), %d over %d ps" \
+        $label $worst $worst_name $over $::port_window]
 }
 port_spread "after the clock moves"
 

@@ -153,17 +153,30 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $rehung leaf buffers moved to a nearer level net"
 
-# Band above the top row of tiles
-# The register leaves in this band hang on level nets below the top row, so their clock runs round a tile.
-# Each group of them, at most 60 um wide, gets a level buffer at its centre, fed on a trunk that stands
-# beside the level buffer two levels above and takes that buffer's input, so the long wire up the column
-# channel replaces one level of the tree. The band nets are kept out of the level nets, so that no later step
-# hangs a far leaf on them: in commit 3763c47 a band buffer also drove a far buffer and took 51 ps.
-set band_y 0
+# Bands above the tile rows
+# The register leaves in the channel above a row of tiles hang on level nets outside that channel, so their
+# clock runs round a tile. Each group of them, at most 60 um wide, gets a level buffer at its centre, fed on a
+# trunk that stands beside the level buffer two levels above and takes that buffer's input, so the long wire
+# up the column channel replaces one level of the tree. The band nets are kept out of the level nets, so that
+# no later step hangs a far leaf on them: in commit 3763c47 a band buffer also drove a far buffer and took
+# 51 ps. Top run 12 had the band above the top row only, and sign-off read the pass-through registers of the
+# channel above row 1 58.3 ps after the mean (group1_stage1), where the tree check had read group0_stage1 of
+# the channel above row 0 latest.
+set row_tops {}
+set row_bottoms {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "gup_tile"} {
-        set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
+        set box [$inst getBBox]
+        dict set row_tops [$box yMin] [$box yMax]
+        dict set row_bottoms [$box yMin] 1
     }
+}
+set channels {}
+set bottoms [lsort -integer [dict keys $row_bottoms]]
+for {set row 0} {$row < [llength $bottoms]} {incr row} {
+    set low [dict get $row_tops [lindex $bottoms $row]]
+    set high [expr {$row + 1 < [llength $bottoms] ? [lindex $bottoms [expr {$row + 1}]] : [[$block getDieArea] yMax]}]
+    lappend channels [list $low $high]
 }
 set band_leaves {}
 foreach inst [$block getInsts] {
@@ -177,12 +190,19 @@ foreach inst [$block getInsts] {
         }
     }
     set name [[lindex [leaf_level $inst] 0] getName]
-    lassign [$inst getLocation] x y
-    if {!$registers || $y < $band_y || ![dict exists $::level_nets $name]
-        || [lindex [[level_driver $name] getLocation] 1] >= $band_y} {
+    if {!$registers || ![dict exists $::level_nets $name]} {
         continue
     }
-    lappend band_leaves [list $inst $x $name]
+    lassign [$inst getLocation] x y
+    set driver_y [lindex [[level_driver $name] getLocation] 1]
+    set index 0
+    foreach channel $channels {
+        lassign $channel low high
+        if {$y >= $low && $y < $high && ($driver_y < $low || $driver_y >= $high)} {
+            lappend band_leaves [list $inst [expr {$index * 1000000000 + $x}] $name]
+        }
+        incr index
+    }
 }
 set band_groups {}
 set group {}
@@ -243,7 +263,7 @@ foreach group $band_groups {
     puts [format "clock tree: %d band leaves on clkbuf_band_%d at (%.0f %.0f) um through clkbuf_band_trunk_%d beside %s" \
         [llength $group] $band [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $band [$above getName]]
 }
-puts "clock tree: $band level buffers in the band above the top row of tiles"
+puts "clock tree: $band level buffers in the bands above the tile rows"
 
 # Leaves still far from their level buffer get a level buffer of their own beside them
 # Sign-off of top run 6 read port register skew of 77.3 ps at SS: the u_pass stage-1 leaves at the top edge
