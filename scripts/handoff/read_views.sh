@@ -22,10 +22,10 @@ reading() {
     local name=$1
     shift
     if "$@" > "$logs/$name.log" 2>&1; then
-        grep "^read_views" "$logs/$name.log"
+        grep -E "^read_(views|budgets)" "$logs/$name.log"
     else
-        grep -E "^read_views|^  " "$logs/$name.log" | tail -15
-        grep -q "^read_views: FAIL" "$logs/$name.log" || echo "read_views: FAIL $name stopped (log $logs/$name.log)"
+        grep -E "^read_(views|budgets)|^  " "$logs/$name.log" | tail -15
+        grep -qE "^read_(views|budgets): FAIL" "$logs/$name.log" || echo "read_views: FAIL $name stopped (log $logs/$name.log)"
         failed="$failed $name"
     fi
 }
@@ -71,6 +71,19 @@ if [[ " $levels " == *" cluster "* ]]; then
         echo "read_views: FAIL path comparison has no figure"
         failed="$failed path"
     fi
+fi
+
+# The top's own paths against the tile budgets of its standalone SDC, setup at SS and hold at FF in each mode
+if [[ " $levels " == *" cluster "* ]]; then
+    for mode in func shift; do
+        for corner in slow fast; do
+            process=$([ $corner = slow ] && echo SS || echo FF)
+            reading "budgets_${mode}_$corner" env BUDGET_NETLIST="${signoff[cluster]}/layout/final.v" \
+                BUDGET_SPEF="${signoff[cluster]}/parasitics/$process.spef" BUDGET_TILE_LIB="$views/gup_tile_$corner.lib" \
+                BUDGET_SDC="$views/gup_cluster_$mode.sdc" BUDGET_CORNER=$corner \
+                sta -no_init -no_splash -exit scripts/handoff/read_budgets.tcl
+        done
+    done
 fi
 
 # Port slack through each view against the netlist with its parasitics, setup at SS and hold at FF. The
