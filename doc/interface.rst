@@ -422,7 +422,10 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - CYCLES
      - R
      - 0
-     - Cycles from the accepted GO to the accepted DONE beat of the last finished sub-sweep.
+     - Cycles of the last finished sub-sweep, from the cycle after its GO is decoded (two cycles after the
+       GO's handshake) to the cycle in which its DONE beat enters the drain register. A stall of that beat
+       on drain is not counted, so with drain ready CYCLES is two less than the cycles from the GO
+       handshake to the DONE handshake.
    * - 0x3C
      - DROP_COUNT
      - R, write clears
@@ -457,11 +460,13 @@ clear counts as the first event after it, and an event in the cycle of a W1C wri
 set. The commands take effect in the core domain about two core cycles after the AXI handshake, and the
 response follows once the core has returned the access's tag.
 
-The STATUS events are set as follows. DONE is set when the DONE beat of the last sub-sweep of a run has been
-accepted, or at once by a START with SWEEPS = 0. CORRECTED and UNCORRECTABLE are set by any bank read with a
-single or a double error. ZERO_SEED is set by a tile whose committed seed was all zero, at every link it
-finishes until its next commit. DROPPED is set with each DROP_COUNT increment, and LIMIT with each LIMIT_COUNT
-increase. WAIT_GO is high from the cycle after a READY or DONE beat is accepted until a matching GO arrives.
+The STATUS events are set as follows. Busy falls in the cycle after the DONE beat of the last sub-sweep of a
+run enters the drain register, and DONE is set in the cycle after that. The beat then waits there for
+``drain_ready``, and only a core reset drops it. A START with SWEEPS = 0 sets DONE at once. CORRECTED and
+UNCORRECTABLE are set by any bank read with a single or a double error. ZERO_SEED is set by a tile whose
+committed seed was all zero, at every link it finishes until its next commit. DROPPED is set with each
+DROP_COUNT increment, and LIMIT with each LIMIT_COUNT increase. WAIT_GO is high from the cycle after a READY
+or DONE beat enters the drain register until a matching GO arrives or an ABORT takes effect.
 
 Interrupt
 =========
@@ -753,7 +758,8 @@ statement that the order is free.
 Status
 ======
 
-The behaviour given here is that of the RTL, checked by the cluster bench at commit 9bf9fc8 and the tile
-bench, and the tile's ports were also simulated at gate level in tile run 3 (commit 5fd0206). Gate-level
-simulation of the top has not been run, because the top's detailed routing (top run R1) did not converge
-and no final netlist of the top exists.
+The behaviour given here is that of the RTL. Release 1.1's ``make signoff`` at commit 1c56bc5 (tile run 7
+and top run 10) ran every run of the cluster bench and of the tile bench on the RTL, and again at gate level
+on each level's synthesized and final netlists, from three random starts and from all ones. Both levels
+passed (``SIGNOFF PASS tile: 28 passed``, ``SIGNOFF PASS cluster: 30 passed``). The RTL and the benches
+have not changed since that commit.

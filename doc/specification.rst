@@ -1596,31 +1596,37 @@ ones. Sign-off's three seeds (1 to 3) had passed before, so sign-off did not sho
        that ``scripts/cell_models.py`` writes. ``scan_out`` is left out of the check and reported as a
        note, because in a netlist it is the last scan flop of its chain, which can be a data register
        without reset, and its value matters only while shifting.
-     - On the top's clock-tree netlist every other control output is known after reset, and
-       ``scan_out[5:0]`` is unknown. Not run on a final netlist.
+     - Final netlists of tile run 7 and top run 10 (release 1.1): 395 samples, 0 unknown,
+       ``XCHECK PASS``.
    * - ``scripts/scan/scan_shift.sh``
      - Scan shift simulation of a level's netlist in Verilator. Every register clock pin is tied to the
        clock port (an ideal clock), and registers are simulated by nonblocking models, because the kit's
        primitive-based models let a flop take its neighbour's new bit in the same edge. Each chain must
        repeat a pseudo-random stream after a fixed number of stages, and the stages must add up to the
        netlist's scan flops.
-     - Tile run 2's netlist: two chains of 2,042 stages, pass. A netlist with one scan input cut fails.
-       Not run on the top.
+     - Final netlists of release 1.1: tile run 7 ``PASS, 4084 scan flops on every chain``, top run 10
+       ``PASS, 56960 scan flops on every chain``. A netlist with one scan input cut fails.
    * - ``scripts/vt_share.tcl``
      - Share of SLVT cells among the logic cells of a placed or routed database, failing above 35%
-     - Tile run 3: 33,171 logic cells, 21,116 RVT, 12,055 LVT, no SLVT (0.0%). Not run on the top.
+     - Passes on the final databases of tile run 7 and top run 10 (release 1.1). The record of run 10
+       gives one of the two readings, 64,228 logic cells, 49,422 RVT, 14,806 LVT, no SLVT (0.0%), which
+       by its size is the top's.
    * - ``scripts/check_floorplan.tcl``
      - Floorplan, pin sides, channel fences, scheduler gap and scan chains of a placed database
-     - passes on the placed tile and on top run P6
+     - passes on the final databases of tile run 7 and top run 10 (release 1.1) and on the placed
+       database of top run 12
    * - ``scripts/flat_sta.tcl``
      - Flat timing of the top with every tile's netlist and parasitics at the slow and fast corners
-     - not run, it needs the top's sign-off run
+     - Top run 10 with tile run 7 (release 1.1), between registers: setup +14.4 ps and hold +43.6 ps
+       at the slow corner, setup +337.2 ps and hold +7.9 ps at the fast corner
    * - ``scripts/rf_table.tcl``
      - Area, cells and read-port slack of the register file in a routed tile (see Register file)
-     - tile run 3
+     - tile run 3 for the table, and passes on tile run 7 (release 1.1)
 
 ``make own-checks`` runs the four-state run on the final netlists and the last five checks on the final
-netlists and databases of both levels, and is part of ``make signoff``.
+netlists and databases of both levels, and is part of ``make signoff``. Top run 12 of release 1.2 has not
+run ``make own-checks``. Its record gives two own readings, both passing: ``scripts/port_electrical.py`` on
+the sign-off netlist and the floorplan check on the placed database.
 
 Each finding of the message model has a bench case.
 
