@@ -195,11 +195,11 @@ reset synchronizer so that they fall as soon as their reset is asserted.
        placement. In the netlist, bit k is the last flop of chain k, which can be a data register without
        reset, so its value after reset is unknown until the chain is shifted.
 
-There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one
-transaction at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the
-AXI protocol allows. When a read and a write wait together they are taken in turn, a write first after
-reset. An offset that is not listed under Registers, including any offset that is not a multiple of four,
-reads as zero and ignores writes, with an OKAY response.
+There is no PROT on the AXI4-Lite port, and the address is eight bits wide. The slave handles one transaction
+at a time. It raises AWREADY and WREADY together, once both AWVALID and WVALID are high, as the AXI protocol
+allows. When a read and a write wait together, the one of the other kind than the last access taken goes
+first, a write after an AXI reset. An offset that is not listed under Registers, including any offset that is
+not a multiple of four, reads as zero and ignores writes, with an OKAY response.
 
 Pass-through pins
 -----------------
@@ -337,7 +337,7 @@ before it goes to the banks. The three LINK rows of a link are read one after th
 links are drained in the order their DONE words reached the scheduler. READY is sent once after each START
 that runs (SWEEPS not zero). DONE for a sub-sweep is sent after every LINK beat of its 128 links has been
 accepted. A run of SWEEPS sweeps sends 8 x SWEEPS DONE beats and 3 x 128 LINK beats for each. DUMP sends
-3,072 beats, links 0 to 1,023, rows 0 to 2.
+3,072 beats, links 0 to 1,023, rows 0 to 2. Busy falls in the cycle after the last DUMP beat is accepted.
 
 The host and the fabric must keep the rules given in the Gauge-update cluster specification, section Rules
 for the host and the fabric. The rows of Where requests meet that rest on them say so.
@@ -368,7 +368,7 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - 0
      - [0] BUSY (read only), [1] DONE, [2] CORRECTED, [3] UNCORRECTABLE, [4] WAIT_GO (read only),
        [5] ZERO_SEED, [6] DROPPED, [7] LIMIT, [8] SEED_REFUSED. Bits 1 to 3 and 5 to 8 are sticky and
-       cleared by writing 1.
+       cleared by writing 1, in bytes whose strobe is set.
    * - 0x08
      - IRQ_ENABLE
      - RW
@@ -383,13 +383,13 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - BETA
      - RW
      - 0
-     - [31:0] beta, binary32. Copied at START.
+     - [31:0] beta, binary32. Copied at START. Must not be negative.
    * - 0x14
      - SWEEPS
      - RW
      - 0
-     - [15:0] sweeps in a run. Copied at START. A START with 0 sets STATUS.DONE at once and sends no
-       beat.
+     - [15:0] sweeps in a run. Copied at START. A START with 0 sets STATUS.DONE at once, sends no beat
+       and leaves busy low.
    * - 0x18
      - RUN
      - RW
@@ -416,8 +416,8 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - SEED_COMMIT
      - W, reads 0
      - 0
-     - [0] writing 1 sends SEED0 to SEED3 to tile SEED_TILE. While busy the commit is refused and
-       STATUS.SEED_REFUSED is set.
+     - [0] writing 1 sends SEED0 to SEED3 to tile SEED_TILE (byte strobe 0 needed). While busy the commit
+       is refused and STATUS.SEED_REFUSED is set.
    * - 0x38
      - CYCLES
      - R
@@ -448,7 +448,8 @@ Offsets are bytes. Reset values apply after a core reset. Bits not listed read a
      - 0
      - [6:0] check bits 38:32 flipped, [11:8] bank, [31] ARM. Writing 1 to ARM (byte strobe 3 needed)
        flips the chosen bits of the encoded word of the next write to that bank, once. ARM reads 1 until
-       that write has happened, and writing 0 disarms.
+       that write has happened, and writing 0 disarms. A bank of 9 to 15 names no bank, and ARM then
+       stays 1 until it is written.
    * - 0x6C
      - LIMIT_COUNT
      - R, write clears
@@ -496,6 +497,11 @@ toggles on every ``clk`` edge.
      - Scheduler, fabric unit, crossbar, stations, bank logic and registers at the first ``clk`` edge,
        the tiles two edges later. The link store keeps its contents, including links already written back
        by an interrupted sub-sweep, and open halo requests are forgotten. RUN reads 0 again.
+       A LOAD row accepted fewer than 5 cycles before ``rst_n`` falls may be written in part or not at
+       all. Its three pairs of words reach the SRAMs at the third, fourth and fifth clock edges after the
+       handshake (fill register, write registers, bank input registers, SRAM), and nothing delays them.
+       A LOAD is taken only while idle, when no write-back word waits, and a DUMP that starts meanwhile
+       reads whole rows, so it issues no read onto the row's banks while a pair of the row waits.
      - ``fill_ready`` and ``drain_valid`` fall as soon as ``rst_n`` falls, so no beat completes at the
        edge that resets the logic behind them. The AXI front end registers the core reset once, so an AXI
        handshake can still complete at the second ``s_axi_aclk`` edge after ``rst_n`` falls. That access,
@@ -520,8 +526,9 @@ The pass-through stages have no reset. They load every cycle, so their outputs a
 the clock starts and no reset of this cluster drops a neighbour's beat.
 
 After a core reset the host must commit the seeds and write BETA, SWEEPS and a new RUN value again, and
-should reload from its own copy the links of any sub-sweep that was running, because the link store is not
-rolled back. The tiles' generators restart from their nonzero reset state.
+should reload from its own copy any LOAD row accepted fewer than 5 cycles before ``rst_n`` fell and the
+links of any sub-sweep that was running, because the link store is not rolled back. The tiles' generators
+restart from their nonzero reset state.
 
 Tile ports
 ==========
@@ -727,7 +734,8 @@ statement that the order is free.
    * - INJ_CTRL write and the injected write in one cycle
      - The host write wins, so a new arming is never cleared by the old injection.
    * - START while busy or during DUMP, DUMP while busy, ABORT while idle
-     - Ignored. START and ABORT in one write while idle start a run.
+     - Ignored. START and ABORT in one write while idle start a run. START and DUMP in one write while
+       idle are taken as a START, and the DUMP is ignored. ABORT during a DUMP is ignored.
    * - ABORT with links in flight and halo requests open
      - No new link is handed out. Tiles with a link keep receiving its chunks, including new halo requests,
        and finish it. Answers to open requests are taken. Busy stays high until no tile has a link, every
