@@ -1491,6 +1491,272 @@ module gup_cluster_tb;
                  $sformatf("bank %0d after one uncorrectable LINK row read in bank %0d", k, bank));
   endtask
 
+  // INJ_CTRL re-armed around the injected write of a LOAD row
+  localparam int REARM_OFFSETS = 11;
+  localparam int REARM_EARLIEST = -4;
+  localparam int REARM_CASES = 3 * REARM_OFFSETS;
+  localparam int REARM_LEAD = 4;
+  // Two data bits, so that the DUMP sends each flipped word as it is and shows which write took an arming
+  localparam logic [31:0] REARM_MASK = 32'h0000_2010;
+
+  // Handshake cycles at the ports, read before the fabric and the host move on
+  longint fill_handshake = -1;
+  longint aw_handshake = -1;
+  longint w_handshake = -1;
+
+  always @(posedge clk) begin
+    #(SKEW / 2.0);
+    if (fabric.fill_take) fill_handshake = cycle;
+  end
+
+  always @(posedge s_axi_aclk) begin
+    #(SKEW / 2.0);
+    if (host.aw_take) aw_handshake = cycle;
+    if (host.w_take) w_handshake = cycle;
+  end
+
+  // Cycles from an AXI write's start to its handshake, less those from queueing a fill beat to its
+  // handshake. Both are fixed on an idle cluster, so rearm_calibrate measures them once.
+  int rearm_lag = 2;
+
+  // An AXI write and a LOAD beat, placed so that the write's handshake comes offset cycles after the beat's
+  task automatic place_write(input logic [7:0] address, input logic [31:0] value, input logic [255:0] beat,
+                             input int offset, output longint load_cycle, output longint write_cycle);
+    logic [1:0] response;
+    bit abandoned = 0;
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    fork
+      begin
+        wait_cycles(2 * REARM_LEAD);
+        host.write(address, value, response, abandoned, 1'b1);
+      end
+      begin
+        wait_cycles(2 * REARM_LEAD + rearm_lag - offset);
+        #(SKEW);
+        fabric.queue_beat(beat);
+      end
+    join
+    check(!abandoned && response == OKAY, $sformatf("write %h to %h answered %b", value, address, response));
+    load_cycle = fill_handshake;
+    write_cycle = aw_handshake > w_handshake ? aw_handshake : w_handshake;
+  endtask
+
+  // A clean row written again, with a disarming write at the same time
+  task automatic rearm_calibrate(input int link);
+    longint load_cycle;
+    longint write_cycle;
+    place_write(INJ_CTRL, 32'h0, fabric.load_beat(link, 0), 0, load_cycle, write_cycle);
+    rearm_lag += int'(write_cycle - load_cycle);
+    check(2 * REARM_LEAD + rearm_lag - (REARM_EARLIEST + REARM_OFFSETS - 1) >= 0,
+          $sformatf("a lag of %0d cycles leaves no time to queue the LOAD beat at the latest offset", rearm_lag));
+    wait_cycles(16);
+  endtask
+
+  // Links with rotation 0, in site order. Row r of such a link has elements 0, 1 and 2 in banks 3r, 3r + 1
+  // and 3r + 2.
+  function automatic int rotation_zero_link(input int n);
+    int count = 0;
+    for (int link = 0; link < 1024; link++) begin
+      if (word_bank(link, 0, 0) == 0) begin
+        if (count == n) return link;
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Banks of the three kinds of case: 3 then 4 (both written by the row), 3 then 0 (not written by it),
+  // and 8 twice
+  function automatic int first_bank_of(input int kind);
+    return kind == 2 ? 8 : 3;
+  endfunction
+
+  function automatic int new_bank_of(input int kind);
+    return kind == 0 ? 4 : kind == 1 ? 0 : 8;
+  endfunction
+
+  function automatic int pair_place(input int place);
+    return place < 0 ? 0 : place > 3 ? 3 : place;
+  endfunction
+
+  // Words flipped by the two armings: bits 5:0 are words re0, im0, re1, im1, re2 and im2 of the row,
+  // bits 11:6 the same words of the next row loaded for the re-armed bank, and bit 12 is ARM read after
+  // the row. The row is written in pairs 0 to 2 (re0 and re1, re2 and im0, im1 and im2). The first arming
+  // flips the first write to its bank if that comes in a pair before old_end. The re-arm flips the first
+  // write to its bank in pair new_start or later, else the next row's, and ARM reads 1 until then.
+  function automatic logic [12:0] rearm_outcome(input int kind, input int old_end, input int new_start);
+    logic [12:0] outcome = '0;
+    case (kind)
+      0: begin
+        // row 1: bank 3 has re0 in pair 0, and bank 4 has re1 in pair 0 and im1 in pair 2
+        outcome[0] = old_end > 0;
+        outcome[2] = new_start == 0;
+        outcome[3] = new_start == 1 || new_start == 2;
+        outcome[8] = new_start == 3;
+        outcome[12] = new_start == 3;
+      end
+      1: begin
+        // bank 0 waits for re0 of the next row, row 0
+        outcome[0] = old_end > 0;
+        outcome[6] = 1'b1;
+        outcome[12] = 1'b1;
+      end
+      default: begin
+        // row 2: bank 8 has re2 in pair 1 and im2 in pair 2, and a re-arm in force by pair 1 takes the first write
+        outcome[4] = old_end > 1 || new_start <= 1;
+        outcome[5] = new_start == 2;
+        outcome[10] = new_start == 3;
+        outcome[12] = new_start == 3;
+      end
+    endcase
+    return outcome;
+  endfunction
+
+  function automatic bit rearm_possible(input int kind, input logic [12:0] seen);
+    for (int place = -1; place <= 4; place++)
+      for (int gap = -1; gap <= 1; gap++)
+        if (rearm_outcome(kind, pair_place(place + gap), pair_place(place)) == seen) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string rearm_words(input logic [12:0] outcome);
+    string names [6] = '{"re0", "im0", "re1", "im1", "re2", "im2"};
+    string text = "";
+    for (int w = 0; w < 12; w++)
+      if (outcome[w]) text = {text, text == "" ? "" : " ", w < 6 ? "" : "next ", names[w % 6]};
+    return $sformatf("%s, ARM %0d after the row", text == "" ? "no word" : text, outcome[12]);
+  endfunction
+
+  int rearm_row_link [REARM_CASES];
+  int rearm_next_link [REARM_CASES];
+  bit rearm_armed_after_row [REARM_CASES];
+
+  // First arming, a LOAD row over its bank with the re-arm placed around it, then the next row loaded for
+  // the re-armed bank
+  task automatic rearm_one(input int kind, input int offset, input int index);
+    int first_bank = first_bank_of(kind);
+    int new_bank = new_bank_of(kind);
+    logic [31:0] value;
+    longint load_cycle;
+    longint write_cycle;
+
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    rst_n = 1'b1;
+    wait_cycles(16);
+    reg_write(INJ_MASK, REARM_MASK);
+    reg_write(INJ_CTRL, {1'b1, 19'd0, 4'(first_bank), 8'h0});
+    expect_reg(INJ_CTRL, 32'h8000_0f7f, {1'b1, 19'd0, 4'(first_bank), 8'h0}, "first arming");
+
+    place_write(INJ_CTRL, {1'b1, 19'd0, 4'(new_bank), 8'h0}, fabric.load_beat(rearm_row_link[index], first_bank / 3),
+                offset, load_cycle, write_cycle);
+    check(write_cycle - load_cycle == offset, $sformatf("INJ_CTRL handshake %0d cycles after the LOAD beat's, not %0d",
+                                                        write_cycle - load_cycle, offset));
+    wait_cycles(16);
+    reg_read(INJ_CTRL, value);
+    check(value[11:0] == {4'(new_bank), 8'h0}, $sformatf("INJ_CTRL reads %h after the re-arm for bank %0d", value, new_bank));
+    rearm_armed_after_row[index] = value[31];
+
+    fabric.queue_beat(fabric.load_beat(rearm_next_link[index], new_bank / 3));
+    fabric.wait_fill_idle(100);
+    wait_cycles(16);
+    expect_reg(INJ_CTRL, 32'h8000_0000, 32'h0, $sformatf("ARM after the next write to bank %0d, re-armed at offset %0d",
+                                                         new_bank, offset));
+  endtask
+
+  // The interface gives no cycle for a LOAD row's writes after its beat, and a register write takes effect
+  // only about two cycles after its handshake, so the bench does not fix where the re-arm falls in the row.
+  // It accepts any place that moves by one pair for each cycle of offset, the same for every kind of case
+  // (new_start = offset + shift, clamped to 0 to 3), if the sweep reaches from before the row to after it.
+  // Because of that "about", we also let the first arming end up to one pair before or after the re-arm
+  // starts (old_end = new_start + gap, gap -1 to 1), so a first arming replaced near its own write may flip
+  // that write or not. Everything else is fixed: the re-arm flips exactly one write, the first to its bank
+  // once it is in force, ARM reads 1 after the row exactly when that write is in the next row, and no other
+  // word is flipped.
+  task automatic run_inj_rearm();
+    string kinds [3] = '{"bank 3 then 4", "bank 3 then 0", "bank 8 twice"};
+    logic [12:0] seen [REARM_CASES];
+    int bank_flips [9];
+    int best_fits = -1;
+    int best_shift = 0;
+    int best_gap = 0;
+    int gaps [3] = '{0, -1, 1};
+    read_case("sweep");
+    reg_write(INJ_CTRL, 32'h0);
+    load_lattice();
+    for (int n = 0; n < REARM_CASES; n++) begin
+      rearm_row_link[n] = rotation_zero_link(2 * n);
+      rearm_next_link[n] = rotation_zero_link(2 * n + 1);
+    end
+    rearm_calibrate(rearm_row_link[0]);
+    for (int n = 0; n < REARM_CASES; n++) rearm_one(n / REARM_OFFSETS, REARM_EARLIEST + n % REARM_OFFSETS, n);
+
+    // one DUMP reads every flipped word back
+    fabric.dump_flips.delete();
+    fabric.dump_record = 1'b1;
+    dump_check();
+    fabric.dump_record = 1'b0;
+    foreach (bank_flips[k]) bank_flips[k] = 0;
+    foreach (fabric.dump_flips[key]) bank_flips[word_bank(key / 18, key % 18 / 6, key % 6)]++;
+    for (int k = 0; k < 9; k++)
+      expect_reg(ECC_COUNT0 + 4 * k, 32'hffffffff, bank_flips[k] << 16,
+                 $sformatf("bank %0d after a DUMP over %0d flipped words", k, bank_flips[k]));
+
+    // flipped words of each case
+    for (int n = 0; n < REARM_CASES; n++) begin
+      seen[n] = '0;
+      seen[n][12] = rearm_armed_after_row[n];
+      for (int w = 0; w < 12; w++) begin
+        int row = (w < 6 ? first_bank_of(n / REARM_OFFSETS) : new_bank_of(n / REARM_OFFSETS)) / 3;
+        int key = 18 * (w < 6 ? rearm_row_link[n] : rearm_next_link[n]) + 6 * row + w % 6;
+        if (fabric.dump_flips.exists(key)) begin
+          seen[n][w] = 1'b1;
+          check(fabric.dump_flips[key] == REARM_MASK, $sformatf("word %0d of link %0d row %0d flipped by %h", w % 6, key / 18,
+                                                                row, fabric.dump_flips[key]));
+          fabric.dump_flips.delete(key);
+        end
+      end
+    end
+    foreach (fabric.dump_flips[key])
+      fail($sformatf("word %0d of link %0d row %0d in bank %0d flipped by %h, which no arming asked for", key % 6, key / 18,
+                     key % 18 / 6, word_bank(key / 18, key % 18 / 6, key % 6), fabric.dump_flips[key]));
+
+    // one place of the re-arm in the row for every offset
+    for (int shift = -12; shift <= 12; shift++) begin
+      foreach (gaps[g]) begin
+        int fits = 0;
+        bit spans = pair_place(REARM_EARLIEST + shift + (gaps[g] > 0 ? gaps[g] : 0)) == 0
+                    && pair_place(REARM_EARLIEST + REARM_OFFSETS - 1 + shift + (gaps[g] < 0 ? gaps[g] : 0)) == 3;
+        for (int n = 0; n < REARM_CASES; n++) begin
+          int place = REARM_EARLIEST + n % REARM_OFFSETS + shift;
+          if (rearm_outcome(n / REARM_OFFSETS, pair_place(place + gaps[g]), pair_place(place)) == seen[n]) fits++;
+        end
+        if (spans && fits > best_fits) begin
+          best_fits = fits;
+          best_shift = shift;
+          best_gap = gaps[g];
+        end
+      end
+    end
+    $display("inj_rearm: %0d of %0d cases fit the re-arm in force from pair offset %s %0d and the first arming until pair offset %s %0d",
+             best_fits, REARM_CASES, best_shift < 0 ? "-" : "+", best_shift < 0 ? -best_shift : best_shift,
+             best_shift + best_gap < 0 ? "-" : "+", best_shift + best_gap < 0 ? -(best_shift + best_gap) : best_shift + best_gap);
+    for (int n = 0; n < REARM_CASES; n++) begin
+      int place = REARM_EARLIEST + n % REARM_OFFSETS + best_shift;
+      logic [12:0] fitted = rearm_outcome(n / REARM_OFFSETS, pair_place(place + best_gap), pair_place(place));
+      string what = $sformatf("%s, re-arm at offset %0d: %s", kinds[n / REARM_OFFSETS], REARM_EARLIEST + n % REARM_OFFSETS,
+                              rearm_words(seen[n]));
+      if (!rearm_possible(n / REARM_OFFSETS, seen[n])) fail({what, ", which no place of the re-arm gives"});
+      else if (seen[n] != fitted) $display("inj_rearm: %s, where the other offsets give %s", what, rearm_words(fitted));
+      else $display("inj_rearm: %s", what);
+    end
+    check(best_fits == REARM_CASES, "no single place of the re-arm in the row fits every offset");
+    expected_checks = 3072 - 2 * REARM_CASES + 6 * REARM_CASES + 9 + 1;
+  endtask
+
   // Links that a case rewrites on top of the shared sublattice
   task automatic load_patch(input string name);
     logic [31:0] patch [1 + 19 * 8];
@@ -1758,6 +2024,7 @@ module gup_cluster_tb;
     case (test)
       "workload":   limit = 800000;
       "ecc_inject": limit = 250000;
+      "inj_rearm":  limit = 60000;
       default:      limit = 120000;
     endcase
     while (cycle < limit) @(posedge clk);
@@ -1788,7 +2055,15 @@ module gup_cluster_tb;
         expected_checks += clock_checks;
       end
       "pass_reset":        run_pass_reset();
-      "ecc_inject":        run_ecc_inject();
+      "ecc_inject": begin
+        // INJ_CTRL re-arming shares this run, because sign-off takes at most twelve runs of a bench
+        int inject_checks;
+        run_ecc_inject();
+        inject_checks = expected_checks;
+        run_inj_rearm();
+        expected_checks += inject_checks;
+      end
+      "inj_rearm":         run_inj_rearm();
       "beta0_zero_seed":   run_beta0_zero_seed();
       "abort":             run_abort();
       default:             fail({"unknown test ", test});

@@ -62,6 +62,7 @@ module gup_fabric_model (
   int         tolerated_link = -1;
   logic [31:0] corrupt_mask = '0;
   bit         log_kinds = 0;
+  bit         dump_record = 0;
 
   // Progress
   longint     cycle = 0;
@@ -122,6 +123,8 @@ module gup_fabric_model (
   longint     first_dump_cycle = 0;
   longint     second_dump_cycle = 0;
   longint     last_dump_cycle = 0;
+  // DUMP words that differ from the shadow, by word index 18 link + 6 row + word, with their flipped bits
+  logic [31:0] dump_flips [int];
 
   // Fill queues: halo answers have their own due cycle and go ahead of other beats
   logic [255:0] answer_beat [$];
@@ -558,9 +561,13 @@ module gup_fabric_model (
     if (dump_rows == 1) second_dump_cycle = cycle;
     last_dump_cycle = cycle;
     dump_rows++;
-    if (beat[191:0] !== row_of(1'b1, link, row)[191:0])
+    if (beat[191:0] === row_of(1'b1, link, row)[191:0]) pass_check();
+    else if (dump_record) begin
+      for (int w = 0; w < 6; w++)
+        if (beat[32 * w +: 32] !== shadow[link * 18 + 6 * row + w])
+          dump_flips[link * 18 + 6 * row + w] = beat[32 * w +: 32] ^ shadow[link * 18 + 6 * row + w];
+    end else
       fail($sformatf("DUMP %0d row %0d data %h, expected %h", link, row, beat[191:0], row_of(1'b1, link, row)[191:0]));
-    else pass_check();
   endtask
 
   task automatic take_drain(input logic [255:0] beat);
