@@ -163,18 +163,29 @@ module gup_regs
   assign seed_words = {seed[3], seed[2], seed[1], seed[0]};
   assign inj_mask = {inj_ctrl_word[6:0], inj_mask_word};
 
-  // Injection arming. A host write in the same cycle as inj_done wins.
+  // Injection arming
+  // The banks see an arming one cycle late and report its write one cycle late, so an injection of the old
+  // arming can report up to two cycles after a new INJ_CTRL write. Its done clears the arming only when no
+  // INJ_CTRL write was taken in that cycle or the one before, and every bank is disarmed for one cycle after
+  // the write, so that the bank of a new arming starts with its taken flag clear.
   logic inj_ctrl_write;
+  logic inj_ctrl_update;
+  logic inj_ctrl_updated;
 
   assign inj_ctrl_write = write_hit && offset == REG_INJ_CTRL && access_wstrb[3];
+  assign inj_ctrl_update = write_hit && offset == REG_INJ_CTRL && (access_wstrb[3] || access_wstrb[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inj_armed <= 1'b0;
-    end else if (inj_ctrl_write) begin
-      inj_armed <= access_wdata[31];
-    end else if (inj_done) begin
-      inj_armed <= 1'b0;
+      inj_ctrl_updated <= 1'b0;
+    end else begin
+      inj_ctrl_updated <= inj_ctrl_update;
+      if (inj_ctrl_write) begin
+        inj_armed <= access_wdata[31];
+      end else if (inj_done && !inj_ctrl_updated) begin
+        inj_armed <= 1'b0;
+      end
     end
   end
 
@@ -183,7 +194,7 @@ module gup_regs
       inj_armed_bank <= '0;
     end else begin
       for (int k = 0; k < BANKS; k++) begin
-        inj_armed_bank[k] <= inj_armed && inj_ctrl_word[11:8] == 4'(k);
+        inj_armed_bank[k] <= inj_armed && !inj_ctrl_update && inj_ctrl_word[11:8] == 4'(k);
       end
     end
   end
