@@ -1444,7 +1444,15 @@ cycles (22.5 s) and ``ecc_inject`` 148,000 (5.4 s). All eleven tile runs pass in
        bank 0 only and interrupting. A double flip poisons its tile, counted as exactly one uncorrectable
        read in bank 0, DONE withheld and busy high until abort, the poisoned link never drained, and a third
        run shows the poisoned write-back never reached the banks. Then the uncorrectable word in a LINK row
-       read (see below).
+       read (see below). Last, INJ_CTRL is armed and armed again around the injected write of a LOAD row
+       (also run alone as ``+test=inj_rearm``): bank 3 then bank 4, bank 3 then bank 0 and bank 8 twice,
+       with the second write's handshake 4 cycles before to 6 cycles after the LOAD beat's, 33 cases after
+       a core reset each. A double flip (INJ_MASK 0x2010) leaves the words uncorrected, so one DUMP shows
+       which word each arming flipped. The second arming must flip exactly one write, the first to its bank
+       once it is in force, in the next row when ARM reads 1 after this one, and no other word may be
+       flipped. The bench accepts one place in the row at which the second arming takes over, the same for
+       every case and moving one word pair a cycle of offset, and lets the first arming end up to one pair
+       either side of it.
    * - ``beta0_zero_seed``
      - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set. Then every tile gets a seed
        with a single bit set (tile 11 has bit 29 of x), tile 7's first link cancels exactly in a staple, and

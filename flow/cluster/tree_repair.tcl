@@ -178,9 +178,11 @@ for {set row 0} {$row < [llength $bottoms]} {incr row} {
     set high [expr {$row + 1 < [llength $bottoms] ? [lindex $bottoms [expr {$row + 1}]] : [[$block getDieArea] yMax]}]
     lappend channels [list $low $high]
 }
+# Only the register tree's leaves take part: the macro tree hangs a few register leaves on level 1, near its
+# root, where run 13's first tree stopped with no level buffer two levels above.
 set band_leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
         continue
     }
     set registers 0
@@ -236,8 +238,12 @@ foreach group $band_groups {
             set above [clock_net_driver [[$above findITerm A] getNet]]
         }
         if {$above eq "" || ![regexp {^clkbuf_[0-9]+_} [$above getName]]} {
-            error "clock tree: no level buffer two levels above $name for the band"
+            break
         }
+    }
+    if {$above eq "" || ![regexp {^clkbuf_[0-9]+_} [$above getName]]} {
+        puts "clock tree: [llength $group] band leaves of $name left in place, no level buffer two levels above"
+        continue
     }
     incr band
     set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clkbuf_band_trunk_$band]
