@@ -769,5 +769,9 @@ Status
 The behaviour given here is that of the RTL. Release 1.1's ``make signoff`` at commit 1c56bc5 (tile run 7
 and top run 10) ran every run of the cluster bench and of the tile bench on the RTL, and again at gate level
 on each level's synthesized and final netlists, from three random starts and from all ones. Both levels
-passed (``SIGNOFF PASS tile: 28 passed``, ``SIGNOFF PASS cluster: 30 passed``). The RTL and the benches
-have not changed since that commit.
+passed (``SIGNOFF PASS tile: 28 passed``, ``SIGNOFF PASS cluster: 30 passed``). Since then the INJ_CTRL
+arming has changed in ``gup_regs`` (every bank is disarmed in the cycle after an INJ_CTRL write, and an
+injection's done no longer clears an arming written in its cycle or the one before), and the ``ecc_inject``
+run also arms INJ_CTRL again around an injected write. All twelve cluster runs pass on the RTL of commit
+705aaeb (``signoff run signoff/cluster.toml --only lock,design,bench``, 15 of 15 items, longest sub-sweep
+41,091 cycles). The gate-level runs of that RTL belong to the sign-off of release 1.2.

@@ -1380,11 +1380,11 @@ every halo position has its own data), the host over AXI4-Lite and both pass-thr
 every drained LINK row bit-exactly against the model, every HALO_REQ against the staple lists of the
 sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles by
 ``model/make_vectors.py`` and ``tests/make_corner_cases.py``. All twelve cluster runs pass in the bench run
-of commit 7da5a85 with the testbench described here (``build/verif/cluster.bench``), in 41.5 s of
-simulation by sign-off's count on a shared machine, above the 40 s that sign-off asks of all runs
-together. They simulate 1,187,000 core cycles, against 797,000 cycles in 22.3 s for the bench of commit
-7da5a85 as committed, so at that run's speed they would take about 33 s. The workload takes 684,000 of the
-cycles (22.5 s) and ``ecc_inject`` 148,000 (5.4 s). All eleven tile runs pass in tile run 3, in 0.26 s.
+of commit 705aaeb with the testbench described here (``signoff run signoff/cluster.toml --only
+lock,design,bench``), in 74.0 s of simulation by sign-off's count, on a machine that ran a layout flow and
+two other simulations beside it, above the 40 s that sign-off asks of all runs together (41.5 s at commit
+7da5a85 on a shared machine). The workload takes 684,000 cycles and ``ecc_inject`` 181,500, of which the
+INJ_CTRL re-arm cases take 33,900. All eleven tile runs pass in tile run 3, in 0.26 s.
 
 .. list-table:: Cluster runs
    :header-rows: 1
