@@ -389,7 +389,8 @@ budgets. From release 1.2 the scan chain ports keep 278 ps inside the tile in ``
 straight into the next with no register in the top. The tile holds its up words for 80 ps and its chain
 outputs for 40 ps after its clock. The link and reset ports keep 667 ps outside. The standalone SDC of the
 top (``make handoff``) carries these budgets at every tile pin, taken from the tile's committed SDC, and
-``scripts/handoff/read_budgets.tcl`` times the top's own paths against them.
+``scripts/handoff/read_budgets.tcl`` times the top's own paths against them, in both modes with setup at SS
+and hold at FF, as part of ``make handoff-read``.
 
 On top run 11, the layout of release 1.1, with the budgets of release 1.2, every class of wire passes at
 SS setup and FF hold in both modes (worst: up words into the station, +6.1 ps of hold at FF; tile to top

@@ -20,13 +20,16 @@ in the plan, with their fixes, in the Design review.
 
    * - target
      - value
-     - status, release 1.0
+     - status, with the run that measured it
    * - longest 128-link sub-sweep, 12 tiles
      - 42,000 cycles
-     - 41,091 cycles in the sign-off bench of top run 9 (model 40,379)
+     - met: 41,091 cycles in the sign-off bench of commit 705aaeb, as in top run 9 (model 40,379)
    * - longest sub-sweep, 16 tiles
      - 30,000 cycles
-     - workload bench 29,873 at commit 4bf8cc3, the last 16-tile design
+     - **missed**: 30,494 to 30,659 cycles over four simulator seeds (30,528 at seed 1, the seed of the
+       other figures) in the workload bench built with ``TILES`` = 16 at commit 705aaeb (``make
+       workload-tiles``). The 16-tile design met it at commit 4bf8cc3 (29,873); commit 9119c8f's up path
+       costs about 650 cycles a sub-sweep at 16 tiles (see Update program).
    * - tile size
      - 27,000 cells planned
      - 28,552 logic cells and flops, 34,555 cells without fill (tile run 6), see Sizes and margins
@@ -437,9 +440,21 @@ The figures below come from ``python3 model/report.py``, which runs one sweep of
 The plan's budget of 3,500 cycles a link is missed by about 130 cycles, mostly in overrelaxation (749 against
 600) and the staples (1,442 against 1,400). The sub-sweep target is what counts. With 12 tiles a tile takes
 10 or 11 links, 11 x 3,629 = 39,919 cycles plus the start, and the slowest tile sets the tail. The workload
-bench measures 41,064 cycles for the longest sub-sweep at commit 9119c8f, 685 cycles (1.7%) above the model.
+bench measures 41,091 cycles for the longest sub-sweep at commit 705aaeb, 712 cycles (1.8%) above the model.
 The station's write-back rate of two words in three cycles and the single up register add a few cycles to
 every link, and the rest of the gap is not yet accounted for.
+
+At 16 tiles the same RTL misses the 30,000-cycle target. The bench built with ``TILES`` = 16 gives 29,873
+cycles on the RTL of commit 4bf8cc3 and 30,502 on that of 9119c8f (seed 1), and the commits after it add
+only seed noise. Commit 9119c8f rebuilt the up path: one entry of up FIFO a column instead of four, a
+column chain that stops after every write-back or DONE word, which also holds the FREE words that return
+other tiles' receive credits, and one merged up register. Counts of the sequencers' stall cycles at seed 1
+put receive stalls at 678 cycles a tile (334 before that commit) and up-queue stalls at up to 290 in
+row 0, next to the crossbar, against 12 before. With four tiles a column each column carries a third more
+write-back bursts than at 12 tiles, which the one-entry FIFO was sized for. The stall counts came from a
+probe added to a copy of the bench and are a reading of where the cycles go, not a tested cause. The
+same commit also halved the bank chunk pool and added a stage to the tile pick, which the counts do not
+separate.
 
 .. list-table:: Workload bench, longest sub-sweep, by commit
    :header-rows: 1
@@ -469,6 +484,18 @@ every link, and the rest of the gap is not yet accounted for.
      - 12
      - 41,064
      - encoding in the write registers, one up register, two-entry up skid
+   * - 9119c8f
+     - 16
+     - 30,502
+     - the same RTL built with ``TILES`` = 16 on the bench of commit 705aaeb (seed 1)
+   * - 705aaeb
+     - 12
+     - 41,091
+     - two sweeps in the workload (from commit 8e914e5), INJ_CTRL re-arm mend; seed 1
+   * - 705aaeb
+     - 16
+     - 30,528
+     - ``make workload-tiles``, seed 1 (30,494 to 30,659 over four seeds)
 
 Top
 ===
