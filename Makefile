@@ -21,6 +21,14 @@ vectors: generate
 model:
 	bash model/murphi/run.sh
 
+# Cluster workload at another tile count, outside CI, with SEEDS empty for none and seeds 1 to 3
+TILES ?= 16
+OUT ?= build/workload-$(TILES)
+SEEDS ?=
+.PHONY: workload-tiles
+workload-tiles:
+	bash scripts/workload_tiles.sh $(TILES) $(OUT) $(SEEDS)
+
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module gup_cluster \
 		$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') sim/fakeram7_2048x39.sv \

@@ -1,5 +1,6 @@
 """Test vectors for the top and tile benches: two sweeps of the sublattice on the tile model."""
 
+import argparse
 import sys
 import time
 from pathlib import Path
@@ -14,6 +15,7 @@ from report import BETA, tile_seeds  # noqa: E402
 TILES = 12
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+WORKERS = 3
 
 
 def link_words(lattice, site, mu):
@@ -91,7 +93,7 @@ def main():
     states = [(state, False) for state in seeds_list]
     expected = []
     for q in range(8):
-        cluster.run_subsweep(lattice, q, seeds.to_word(BETA), states, TILES)
+        cluster.run_subsweep(lattice, q, seeds.to_word(BETA), states, TILES, WORKERS)
         for x, mu in cluster.subsweep_links(q):
             expected.append(4 * cluster.site_index(x) + mu)
             expected += link_words(lattice, x, mu)
@@ -101,16 +103,22 @@ def main():
     # second sweep of the same run, from the first sweep's links and the tiles' generator states
     second = []
     for q in range(8):
-        cluster.run_subsweep(lattice, q, seeds.to_word(BETA), states, TILES)
+        cluster.run_subsweep(lattice, q, seeds.to_word(BETA), states, TILES, WORKERS)
         for x, mu in cluster.subsweep_links(q):
             second.append(4 * cluster.site_index(x) + mu)
             second += link_words(lattice, x, mu)
     write("sweep2_expected.hex", "second sweep of a run with SWEEPS = 2, sub-sweeps 8..15 in order, 128 links in "
           "site order: link index L, then 18 words", second)
-    print(f"wrote tests/cases: sublattice {count} words, {len(halo_links)} halo links, "
+    print(f"wrote {CASES}: sublattice {count} words, {len(halo_links)} halo links, "
           f"{sum(1 for _ in requests)} request words, {len(expected)} + {len(second)} expected words in "
           f"{time.time() - started:.0f} s")
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Write the sweep and tile-link vectors.")
+    parser.add_argument("--tiles", type=int, default=TILES, help="tile count of the cluster (default %(default)s)")
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder (default tests/cases)")
+    parser.add_argument("--workers", type=int, default=WORKERS, help="model processes (default %(default)s)")
+    args = parser.parse_args()
+    TILES, CASES, WORKERS = args.tiles, args.out, args.workers
     main()

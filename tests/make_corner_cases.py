@@ -4,6 +4,7 @@ seeds and an exact cancellation in the cluster), links with extreme staple data 
 FMA operands aimed at its special-value, zero and cancellation logic, and the tile behind every halo
 request of a sweep."""
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -297,4 +298,15 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    parser = argparse.ArgumentParser(description="Write the corner-case vectors.")
+    parser.add_argument("--tiles", type=int, default=TILES, help="tile count of the cluster (default %(default)s)")
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder (default tests/cases)")
+    parser.add_argument("--request-tiles", action="store_true",
+                        help="write only sweep_request_tiles.hex, the one file here that the sweep runs read")
+    args = parser.parse_args()
+    TILES, CASES = args.tiles, args.out
+    CASES.mkdir(parents=True, exist_ok=True)
+    if args.request_tiles:
+        request_tiles()
+    else:
+        main()
