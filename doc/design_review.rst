@@ -8,8 +8,8 @@ check. A second pass over the rules for runs, aborts and errors gave S1 to S5. L
 architecture were put through the same check and gave A1 to A4. C1 was found by the crossings check of the
 top's first full sign-off run (E2), after the plan's review, and C2 by the four-state reset run on the
 change that fixed C1 (top run 5). H1 to H6 were found by reading the hand-off views of release 1.1 as chip
-integration reads them (``runs/handoff.rst``). Each fix is now part of the Gauge-update
-cluster specification.
+integration reads them (``runs/handoff.rst``), and V1 by checking the RTL against the interface. Each fix
+is now part of the Gauge-update cluster specification.
 
 In the last column, ``+test=NAME`` is a run of the cluster bench unless it says tile. Every named run is in
 the sign-off bench configuration, and all of them pass on the RTL (cluster runs in the release sign-off of
@@ -277,6 +277,16 @@ been run is said to be so, and what is still open for the top is listed under St
      - medium
      - ``scan_en`` is distributed by a buffer tree built after placement and kept from later repair.
      - sign-off timing of the ``shift`` mode; the scan shift run in the own checks
+   * - V1
+     - The host arms bank 4 in INJ_CTRL while a LOAD row's injected write to bank 3 is under way. The
+       banks see an arming one cycle after the registers and report its write one cycle after it, so the
+       old injection's done clears the new arming, and a new arming of the same bank never fires, because
+       the bank's armed input does not fall and its taken flag stays set.
+     - medium
+     - A done clears the arming only when no INJ_CTRL write was taken in its cycle or the one before, and
+       every bank is disarmed for the cycle after such a write.
+     - ``+test=ecc_inject`` (re-arm cases, also ``+test=inj_rearm``), which fails in 5 of its 33 cases
+       before the fix
 
 Status
 ======
