@@ -74,16 +74,17 @@ stamps for the earlier stages, and both levels again passed the release bars and
 figures differ from those below by less than 0.1 ps of slack (3 ps for ``scan_en`` in ``shift``); a build
 from empty at that commit has not been run.
 
-Release 1.2, which changes the block's boundary for chip integration, is in progress and not signed off.
-Its tile budgets are derived under Port budgets (Tile port budgets), and tile run 8 passed sign-off with
-them under the release bars (setup +32.9 ps at SS, hold +15.9 ps at FF). Top run 12 carries the
-pass-through pins placed by bit, the pass-through output buffers at their pins, the 320 ps slew limit on
-the top's design and the ``scan_en`` buffer tree (``runs/cluster_run12.rst``). A sign-off run of its
-layout and timing checks passed setup (+19.3 ps at SS), hold (+6.0 ps at FF), slew and routing, and failed
-on port register skew (58.3 ps against 55.6 ps, the pass-through stage-1 registers above tile row 1) and on
-the supplies of the ``scan_en`` tree's cells, which ``global_connect`` had skipped as dont_touch; the flow
-now connects them first. The band level of the clock tree (Clocking plan) came after run 12 and has been
-judged by the tree check only. The table below gives release 1.1's figures.
+Release 1.2, which changes the block's boundary for chip integration and mends the INJ_CTRL re-arming in
+``gup_regs`` (design review V1), is in progress and not signed off. Its tile budgets are derived under Port
+budgets (Tile port budgets). Tile run 9, built from an empty build folder for release 1.2, passed sign-off
+under the release bars with the figures of tile run 8 (setup +32.9 ps at SS, hold +15.9 ps at FF). Top run
+13, built from the same folder (``runs/cluster_run13.rst``), carries the pass-through pins placed by bit,
+the pass-through output buffers at their pins, the 320 ps slew limit on the top's design, the ``scan_en``
+buffer tree with its supplies joined, the band level in the channels above the tile rows and the third ECO
+round's 30 ps window, and it had not reached its final stage when this was written. Top run 12, which had
+the same flow without the last three, failed its sign-off on port register skew (58.3 ps against 55.6 ps,
+the pass-through stage-1 registers above tile row 1) and on the supplies of the ``scan_en`` tree's cells
+(``runs/cluster_run12.rst``). The table below gives release 1.1's figures.
 
 .. list-table:: Release figures
    :header-rows: 1
@@ -133,13 +134,15 @@ judged by the tree check only. The table below gives release 1.1's figures.
      - 36 of 81
      - 429 of 2,142
 
-Skew at the port registers and slew at SS pass with little margin. The port registers that set the skew are
-the pass-through stage-1 registers in the band above the top row of tiles, whose leaves are fed from trunk
-buffers in the channel below that row over about 180 um of clock wire round tile 9, because the tiles block
-M1 to M6. The tree step now gives that band a level of its own. ``make cluster-tree-check`` on that tree
-(commit 03ea3f2, 3 threads) reads the band's registers between -7.5 and +14.0 ps of the mean, but the routed
-top has not been built with it. On release 1.1's tree the check read the band's stage-1 registers at +11.1
-to +30.6 ps, where sign-off read 54.6 ps.
+Skew at the port registers and slew at SS pass with little margin. In release 1.1 the port registers that
+set the skew were the pass-through stage-1 registers in the band above the top row of tiles, whose leaves
+were fed from trunk buffers in the channel below that row over about 180 um of clock wire round tile 9,
+because the tiles block M1 to M6. On release 1.1's tree the tree check read them at +11.1 to +30.6 ps, where
+sign-off read 54.6 ps. The tree step now gives every channel above a tile row a level of its own where its
+leaves hang on level buffers outside it. In top run 12 the late registers were those of the channel above
+row 1 (58.3 ps), whose leaves hang on level buffers 10 to 20 um away in their own channel (top run 13), so
+the band level does not reach them, and the third ECO round now moves every port register beyond 30 ps of
+the mean (40 ps before).
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
@@ -1331,11 +1334,14 @@ Clocking plan
 
 The clock enters at the middle of the north edge. The top's tree is to arrive at each tile's clock pin early
 by the tile's own insertion delay (182 ps at SS in tile run 3), so that tile and station registers see the
-same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The band above the
-top row of tiles, which holds the pass-through registers of group 2, has a level of the tree of its own. Each
-group of its leaves hangs on a level buffer in the band, fed on a trunk that climbs the centre column channel
-from beside a level buffer two levels above, because from the level buffers below that row their clock ran
-round a tile. The AXI clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines
+same clock. The SRAM clock pins hang on the register tree, not on a separate macro tree. The channel above
+each row of tiles, which holds one group of the pass-through registers, has a level of the register tree
+of its own wherever its leaves hang on level buffers outside the channel. Each group of such leaves, at
+most 60 um wide, hangs on a level buffer in the channel, fed on a trunk that runs up the column channel
+from beside a level buffer two levels above, because from the level buffers beside the tile rows their
+clock ran round a tile. In top run 13 this gave one band buffer in the channel above row 0 and three in the
+band above row 2. The leaves of the channel above row 1 hang on level buffers within that channel's height
+and keep them. The AXI clock starts at the divider flop, goes through ``u_axi_clk_buf`` (where the SDC defines
 it) and is forwarded to ``s_axi_aclk``.
 
 Power
