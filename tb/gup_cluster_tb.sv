@@ -1492,6 +1492,9 @@ module gup_cluster_tb;
   endtask
 
   // INJ_CTRL re-armed around the injected write of a LOAD row
+  // A loop with constant bounds and no timing control is unrolled by Verilator, with every call in it inlined,
+  // which would make the checking loops of this case some 550,000 lines of C++. Each such for loop is marked
+  // unroll_disable to keep it a loop.
   localparam int REARM_OFFSETS = 11;
   localparam int REARM_EARLIEST = -4;
   localparam int REARM_CASES = 3 * REARM_OFFSETS;
@@ -1614,15 +1617,19 @@ module gup_cluster_tb;
   endfunction
 
   function automatic bit rearm_possible(input int kind, input logic [12:0] seen);
-    for (int place = -1; place <= 4; place++)
+    /* verilator unroll_disable */
+    for (int place = -1; place <= 4; place++) begin
+      /* verilator unroll_disable */
       for (int gap = -1; gap <= 1; gap++)
         if (rearm_outcome(kind, pair_place(place + gap), pair_place(place)) == seen) return 1'b1;
+    end
     return 1'b0;
   endfunction
 
   function automatic string rearm_words(input logic [12:0] outcome);
     string names [6] = '{"re0", "im0", "re1", "im1", "re2", "im2"};
     string text = "";
+    /* verilator unroll_disable */
     for (int w = 0; w < 12; w++)
       if (outcome[w]) text = {text, text == "" ? "" : " ", w < 6 ? "" : "next ", names[w % 6]};
     return $sformatf("%s, ARM %0d after the row", text == "" ? "no word" : text, outcome[12]);
@@ -1687,6 +1694,7 @@ module gup_cluster_tb;
     read_case("sweep");
     reg_write(INJ_CTRL, 32'h0);
     load_lattice();
+    /* verilator unroll_disable */
     for (int n = 0; n < REARM_CASES; n++) begin
       rearm_row_link[n] = rotation_zero_link(2 * n);
       rearm_next_link[n] = rotation_zero_link(2 * n + 1);
@@ -1706,9 +1714,11 @@ module gup_cluster_tb;
                  $sformatf("bank %0d after a DUMP over %0d flipped words", k, bank_flips[k]));
 
     // flipped words of each case
+    /* verilator unroll_disable */
     for (int n = 0; n < REARM_CASES; n++) begin
       seen[n] = '0;
       seen[n][12] = rearm_armed_after_row[n];
+      /* verilator unroll_disable */
       for (int w = 0; w < 12; w++) begin
         int row = (w < 6 ? first_bank_of(n / REARM_OFFSETS) : new_bank_of(n / REARM_OFFSETS)) / 3;
         int key = 18 * (w < 6 ? rearm_row_link[n] : rearm_next_link[n]) + 6 * row + w % 6;
@@ -1725,11 +1735,13 @@ module gup_cluster_tb;
                      key % 18 / 6, word_bank(key / 18, key % 18 / 6, key % 6), fabric.dump_flips[key]));
 
     // one place of the re-arm in the row for every offset
+    /* verilator unroll_disable */
     for (int shift = -12; shift <= 12; shift++) begin
       foreach (gaps[g]) begin
         int fits = 0;
         bit spans = pair_place(REARM_EARLIEST + shift + (gaps[g] > 0 ? gaps[g] : 0)) == 0
                     && pair_place(REARM_EARLIEST + REARM_OFFSETS - 1 + shift + (gaps[g] < 0 ? gaps[g] : 0)) == 3;
+        /* verilator unroll_disable */
         for (int n = 0; n < REARM_CASES; n++) begin
           int place = REARM_EARLIEST + n % REARM_OFFSETS + shift;
           if (rearm_outcome(n / REARM_OFFSETS, pair_place(place + gaps[g]), pair_place(place)) == seen[n]) fits++;
@@ -1744,6 +1756,7 @@ module gup_cluster_tb;
     $display("inj_rearm: %0d of %0d cases fit the re-arm in force from pair offset %s %0d and the first arming until pair offset %s %0d",
              best_fits, REARM_CASES, best_shift < 0 ? "-" : "+", best_shift < 0 ? -best_shift : best_shift,
              best_shift + best_gap < 0 ? "-" : "+", best_shift + best_gap < 0 ? -(best_shift + best_gap) : best_shift + best_gap);
+    /* verilator unroll_disable */
     for (int n = 0; n < REARM_CASES; n++) begin
       int place = REARM_EARLIEST + n % REARM_OFFSETS + best_shift;
       logic [12:0] fitted = rearm_outcome(n / REARM_OFFSETS, pair_place(place + best_gap), pair_place(place));
