@@ -772,6 +772,6 @@ on each level's synthesized and final netlists, from three random starts and fro
 passed (``SIGNOFF PASS tile: 28 passed``, ``SIGNOFF PASS cluster: 30 passed``). Since then the INJ_CTRL
 arming has changed in ``gup_regs`` (every bank is disarmed in the cycle after an INJ_CTRL write, and an
 injection's done no longer clears an arming written in its cycle or the one before), and the ``ecc_inject``
-run also arms INJ_CTRL again around an injected write. All twelve cluster runs pass on the RTL of commit
-705aaeb (``signoff run signoff/cluster.toml --only lock,design,bench``, 15 of 15 items, longest sub-sweep
-41,091 cycles). The gate-level runs of that RTL belong to the sign-off of release 1.2.
+run also arms INJ_CTRL again around an injected write. All twelve cluster runs pass on the RTL and bench of
+commit 7c1ec47 (``signoff run signoff/cluster.toml --only lock,design,bench``, 15 of 15 items, longest
+sub-sweep 41,091 cycles). The gate-level runs of that RTL belong to the sign-off of release 1.2.
