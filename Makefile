@@ -95,21 +95,25 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-# Own checks on the sign-off runs' final netlists and parasitics
+# Own checks on the sign-off runs' final netlists and parasitics. OWN_TILE and OWN_CLUSTER name the sign-off
+# folders that they read: by default those of the release runs, or a run of the same layouts in a folder of
+# its own (--out).
+OWN_TILE ?= build/signoff/tile
+OWN_CLUSTER ?= build/signoff/cluster
 own-checks:
 	@failed=""; \
 	for corner in slow fast; do \
-		CORNER=$$corner TOP_DIR=build/signoff/cluster TILE_DIR=build/signoff/tile \
+		CORNER=$$corner TOP_DIR=$(OWN_CLUSTER) TILE_DIR=$(OWN_TILE) \
 			sta -no_init -no_splash -exit scripts/flat_sta.tcl || failed="$$failed flat_sta_$$corner"; \
 	done; \
-	$(PYTHON) scripts/port_electrical.py tile build/signoff/tile || failed="$$failed ports_tile"; \
-	$(PYTHON) scripts/port_electrical.py cluster build/signoff/cluster build/signoff/tile \
+	$(PYTHON) scripts/port_electrical.py tile $(OWN_TILE) || failed="$$failed ports_tile"; \
+	$(PYTHON) scripts/port_electrical.py cluster $(OWN_CLUSTER) $(OWN_TILE) \
 		|| failed="$$failed ports_cluster"; \
-	bash scripts/scan/scan_shift.sh tile build/signoff/tile/layout/final.v || failed="$$failed scan_tile"; \
-	bash scripts/scan/scan_shift.sh cluster build/signoff/cluster/layout/final.v build/signoff/tile/layout/final.v \
+	bash scripts/scan/scan_shift.sh tile $(OWN_TILE)/layout/final.v || failed="$$failed scan_tile"; \
+	bash scripts/scan/scan_shift.sh cluster $(OWN_CLUSTER)/layout/final.v $(OWN_TILE)/layout/final.v \
 		|| failed="$$failed scan_cluster"; \
-	XCHECK_DIR=build/xcheck-final bash scripts/xcheck.sh --netlist build/signoff/cluster/layout/final.v \
-		build/signoff/tile/layout/final.v || failed="$$failed xcheck_final"; \
+	XCHECK_DIR=build/xcheck-final bash scripts/xcheck.sh --netlist $(OWN_CLUSTER)/layout/final.v \
+		$(OWN_TILE)/layout/final.v || failed="$$failed xcheck_final"; \
 	ODB=$(TILE_FINAL)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_share.tcl || failed="$$failed vt_share_tile"; \
 	ODB=$(CLUSTER_FINAL)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_share.tcl || failed="$$failed vt_share_cluster"; \
 	LEVEL=tile ODB=$(TILE_FINAL)/6_final.odb CONFIG=flow/tile/config.mk \
@@ -117,7 +121,7 @@ own-checks:
 	LEVEL=cluster ODB=$(CLUSTER_FINAL)/6_final.odb CONFIG=flow/cluster/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed="$$failed floorplan_cluster"; \
 	mkdir -p build/handoff; \
-	ODB=$(TILE_FINAL)/6_final.odb SDC=constraints/tile_func.sdc SPEF=build/signoff/tile/parasitics/SS.spef \
+	ODB=$(TILE_FINAL)/6_final.odb SDC=constraints/tile_func.sdc SPEF=$(OWN_TILE)/parasitics/SS.spef \
 		OUT=build/handoff/rf_table.rst openroad -exit -no_init -no_splash scripts/rf_table.tcl || failed="$$failed rf_table"; \
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
