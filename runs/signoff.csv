@@ -1,7 +1,7 @@
 name,figure,value
 cluster,bench_subsweep_cycles,41091
 cluster,bench_tiles,12
-cluster,cell_area_um2,7935.25
+cluster,cell_area_um2,7987.33
 cluster,core_area_um2,203076
 cluster,die_area_um2,207008
 cluster,excepted_endpoints,40
@@ -13,7 +13,7 @@ cluster,power_mw,230.032
 cluster,setup_slack_ns,0.014409
 cluster,subsweep_budget,77091
 cluster,subsweep_cycles,41091
-cluster,synth_cells,42749
+cluster,synth_cells,42562
 cluster,timed_endpoints,43704
 cluster,wire_length_um,711156
 tile,cell_area_um2,4596.01
