@@ -316,3 +316,10 @@ the port check passes with 301.0 ps at worst (H3), and ``scan_en`` meets the ``s
 ps (H6), but that run's sign-off found the tree's cells without supplies, so H6 is not closed until the top
 is rebuilt. The hand-off readings (H5) and the budget reading of the top (H1, H2) ran on release 1.1's
 layouts only (``runs/cluster_run12.rst``, ``runs/handoff.rst``).
+
+Top run 14 (``runs/cluster_run14.rst``), built from an empty build folder with tile run 10, carries the fix of
+V1 and those of H3, H4 and H6. Its sign-off with the release bars passed (``SIGNOFF PASS cluster: 30
+passed``): gate-level simulation of every cluster run on the final netlist, the ``ecc_inject`` run with its
+re-arm cases among them (V1), the grid and IR drop checks with the ``scan_en`` tree's cells on their
+supplies (H6), and the own checks, with port slew 288.2 ps at worst (H3) and the floorplan check (H4). The
+hand-off readings (H5) and the budget reading of the top (H1, H2) have not run on its layout.

@@ -597,10 +597,10 @@ Some checks were not done in full.
   other windows were not run.
 - lvs traced the GDS's metal and vias to the cells' pins and extracted no devices, because the kit has no
   LVS deck. The top's lvs traced the tiles to their pins only and took the banks as their LEF pins.
-- The figures of this note come from release 1.1 (tile run 7, top runs 10 and 11) unless they name run 12
-  or 13. Release 1.2 is not signed off. Tile run 9, built from an empty folder for it, passed sign-off with
-  the release bars and the new budgets. Top run 13, built with it, had not reached its final stage when
-  this note was written (``runs/cluster_run13.rst``), and a sign-off run of top run 12's layout and timing
-  checks had failed on port register skew (58.3 ps against 55.6 ps) and on the supplies of the ``scan_en``
-  tree's cells, which the flow now connects (``runs/cluster_run12.rst``). The views, the budget reading
-  and the abutted path have not been read on a release 1.2 top.
+- The figures of this note come from release 1.1 (tile run 7, top runs 10 and 11) unless they name a later
+  run. Release 1.2 was built as tile run 10 and top run 14 (``runs/cluster_run14.rst``): the tile passed
+  sign-off with the release bars and the new budgets, and the top passed
+  sign-off with the release bars (setup +8.1 ps at SS, hold +11.8 ps at FF, port register skew 41.4 ps),
+  and the own checks passed on both. The hand-off views, the budget reading
+  (``make handoff``, ``make handoff-read``) and the abutted path (``make pass-abutted``) have not been run
+  on release 1.2's layouts.

@@ -75,16 +75,18 @@ figures differ from those below by less than 0.1 ps of slack (3 ps for ``scan_en
 from empty at that commit has not been run.
 
 Release 1.2, which changes the block's boundary for chip integration and mends the INJ_CTRL re-arming in
-``gup_regs`` (design review V1), is in progress and not signed off. Its tile budgets are derived under Port
-budgets (Tile port budgets). Tile run 9, built from an empty build folder for release 1.2, passed sign-off
-under the release bars with the figures of tile run 8 (setup +32.9 ps at SS, hold +15.9 ps at FF). Top run
-13, built from the same folder (``runs/cluster_run13.rst``), carries the pass-through pins placed by bit,
-the pass-through output buffers at their pins, the 320 ps slew limit on the top's design, the ``scan_en``
-buffer tree with its supplies joined, the band level in the channels above the tile rows and the third ECO
-round's 30 ps window, and it had not reached its final stage when this was written. Top run 12, which had
-the same flow without the last three, failed its sign-off on port register skew (58.3 ps against 55.6 ps,
-the pass-through stage-1 registers above tile row 1) and on the supplies of the ``scan_en`` tree's cells
-(``runs/cluster_run12.rst``). The table below gives release 1.1's figures.
+``gup_regs`` (design review V1), was built from an empty build folder on one machine as tile run 10 and
+top run 14 (``runs/cluster_run14.rst``), with the flow inputs of commit 14ea6a9, by the steps of ``make
+signoff`` run one at a time so that the top's record could be renewed in a run of its own before its
+release sign-off (commit 9fc285d). Its tile budgets are derived under Port budgets (Tile port budgets).
+Tile run 10 passed sign-off under the release bars with the figures of tile runs 8 and 9 (setup +32.9 ps at
+SS, hold +15.9 ps at FF). Top run 14 carries the pass-through pins placed by bit, the pass-through output
+buffers at their pins, the 320 ps slew limit on the top's design, the ``scan_en`` buffer tree with its
+supplies joined, the band level in the channels above the tile rows and the third ECO round's 30 ps window;
+its release sign-off gave ``SIGNOFF PASS cluster: 30 passed`` with the record compared (setup
++8.1 ps at SS, hold +11.8 ps at FF, port register skew 41.4 ps, IR drop 1.73%), and the own checks passed.
+Release 1.2 has no tag, because its steps were run one at a time rather than by one ``make signoff``. The table below gives release 1.1's figures; release 1.2's are in the run record and the
+README.
 
 .. list-table:: Release figures
    :header-rows: 1
@@ -142,7 +144,8 @@ sign-off read 54.6 ps. The tree step now gives every channel above a tile row a 
 leaves hang on level buffers outside it. In top run 12 the late registers were those of the channel above
 row 1 (58.3 ps), whose leaves hang on level buffers 10 to 20 um away in their own channel (top run 13), so
 the band level does not reach them, and the third ECO round now moves every port register beyond 30 ps of
-the mean (40 ps before).
+the mean (40 ps before). In top run 14 that round moved thirteen of them from one leaf to two leaves 2 to 4
+um away, and sign-off read 41.4 ps of port register skew at SS.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
 reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
