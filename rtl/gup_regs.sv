@@ -164,26 +164,29 @@ module gup_regs
   assign inj_mask = {inj_ctrl_word[6:0], inj_mask_word};
 
   // Injection arming
-  // The banks see an arming one cycle late and report its write one cycle late, so an injection of the old
-  // arming can report up to two cycles after a new INJ_CTRL write. Its done clears the arming only when no
-  // INJ_CTRL write was taken in that cycle or the one before, and every bank is disarmed for one cycle after
-  // the write, so that the bank of a new arming starts with its taken flag clear.
+  // The banks see an arming one cycle late and report its write one cycle late. A done clears the arming
+  // whose write it reports unless an INJ_CTRL write with byte strobe 3 (a new arming or disarming) was taken
+  // in that cycle or the one before. Every bank is disarmed for one cycle after any INJ_CTRL write, so that
+  // the bank of a new arming or of a new bank field starts with its taken flag clear, and in the cycle after a
+  // done that clears the arming, so that no bank acts on an arming that has been used.
   logic inj_ctrl_write;
   logic inj_ctrl_update;
-  logic inj_ctrl_updated;
+  logic inj_ctrl_written;
+  logic inj_clear;
 
   assign inj_ctrl_write = write_hit && offset == REG_INJ_CTRL && access_wstrb[3];
   assign inj_ctrl_update = write_hit && offset == REG_INJ_CTRL && (access_wstrb[3] || access_wstrb[1]);
+  assign inj_clear = inj_done && !inj_ctrl_written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inj_armed <= 1'b0;
-      inj_ctrl_updated <= 1'b0;
+      inj_ctrl_written <= 1'b0;
     end else begin
-      inj_ctrl_updated <= inj_ctrl_update;
+      inj_ctrl_written <= inj_ctrl_write;
       if (inj_ctrl_write) begin
         inj_armed <= access_wdata[31];
-      end else if (inj_done && !inj_ctrl_updated) begin
+      end else if (inj_clear) begin
         inj_armed <= 1'b0;
       end
     end
@@ -194,7 +197,7 @@ module gup_regs
       inj_armed_bank <= '0;
     end else begin
       for (int k = 0; k < BANKS; k++) begin
-        inj_armed_bank[k] <= inj_armed && !inj_ctrl_update && inj_ctrl_word[11:8] == 4'(k);
+        inj_armed_bank[k] <= inj_armed && !inj_ctrl_update && !inj_clear && inj_ctrl_word[11:8] == 4'(k);
       end
     end
   end
