@@ -732,7 +732,9 @@ statement that the order is free.
    * - SEED_COMMIT while busy
      - Refused, STATUS.SEED_REFUSED set. Writes of SEED_TILE and SEED0 to SEED3 only change the registers.
    * - INJ_CTRL write and the injected write in one cycle
-     - The host write wins, so a new arming is never cleared by the old injection.
+     - A write with byte strobe 3 wins, so a new arming is never cleared by the old injection. A write of
+       the bank field alone (byte strobe 1) is no new arming. The arming then flips the old bank's word if
+       that write comes first, or else the first write to the new bank, and never both.
    * - START while busy or during DUMP, DUMP while busy, ABORT while idle
      - Ignored. START and ABORT in one write while idle start a run. START and DUMP in one write while
        idle are taken as a START, and the DUMP is ignored. ABORT during a DUMP is ignored.

@@ -148,15 +148,20 @@ the mean (40 ps before). In top run 14 that round moved thirteen of them from on
 um away, and sign-off read 41.4 ps of port register skew at SS.
 
 RTL freeze is declared with the full pass of both levels (top run E2). From here on an RTL change needs a
-reason from a report, a review or a failing test. Three have been made since. The crossings check of E2
-called for a release synchronizer of ``clk`` on the divider's clear (``reset/rst_n: s_axi_aresetn to
+reason from a report, a review or a failing test. Five have been made since. The crossings check of E2 called
+for a release synchronizer of ``clk`` on the divider's clear (``reset/rst_n: s_axi_aresetn to
 u_clkrst.divider: stage 1 of 2 (u_clkrst.divider) must feed one flip-flop of its own clock and nothing
 else``), which run 5 carries. The four-state reset run on run 5 then failed (``395 samples, 395 unknown``)
 because the core left reset before the AXI front end's first clock edge, and the core's reset synchronizers
-now wait for the divider. The RTL comparison of run 5 then found one output that differs (``outputs: 1 of
-562 outputs differ from the RTL: drain_data[227]``): the drain output register had no reset, every beat type
+now wait for the divider. The RTL comparison of run 5 then found one output that differs (``outputs: 1 of 562
+outputs differ from the RTL: drain_data[227]``): the drain output register had no reset, every beat type
 writes a 1 to that bit, and synthesis made it a constant. The core reset now clears ``drain_data``, and the
-cluster bench checks that it reads zero while the core is in reset. Top runs 6 to 9 are built from that RTL.
+cluster bench checks that it reads zero while the core is in reset. Top runs 6 to 13 are built from that RTL.
+The fourth (commit a87be78, design review V1) kept a new INJ_CTRL arming from being cleared by the done of the
+old injection, and top run 14 carries it. The fifth (commit e1f9293, design review V2) makes that done clear
+the arming it used unless ARM itself was written since, and disarms every bank in the cycle after such a done,
+so that a write of the bank field alone never makes one arming flip two words. Top run 15 is built from that
+RTL.
 
 Function
 ========
@@ -1488,7 +1493,11 @@ INJ_CTRL re-arm cases take 33,900. All eleven tile runs pass in tile run 3, in 0
        once it is in force, in the next row when ARM reads 1 after this one, and no other word may be
        flipped. The bench accepts one place in the row at which the second arming takes over, the same for
        every case and moving one word pair a cycle of offset, and lets the first arming end up to one pair
-       either side of it.
+       either side of it. Then the bank field alone is written (byte strobe 1) 4 cycles before to 4 cycles
+       after the LOAD beat's handshake, on row 1 with the armed bank's word in each of the three elements,
+       naming the bank of the next element or the armed bank again (54 cases). Each arming must flip
+       exactly one word, either the armed bank's first word of the row or the first write to the named bank
+       once the field is in force, and ARM must read 0 after the next row.
    * - ``beta0_zero_seed``
      - beta = 0 and an all-zero seed on tile 0, results bit-exact, ZERO_SEED set. Then every tile gets a seed
        with a single bit set (tile 11 has bit 29 of x), tile 7's first link cancels exactly in a staple, and

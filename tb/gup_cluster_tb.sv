@@ -1674,6 +1674,71 @@ module gup_cluster_tb;
                                                          new_bank, offset));
   endtask
 
+  // INJ_CTRL bank field rewritten alone (byte strobe 1, ARM untouched) around the injected write of a LOAD
+  // row of a rotation 0 link, on row 1 (banks 3 to 5). Case n names the bank of the next element of the row
+  // (n below FIELD_CASES / 2) or the armed bank again. Its armed element is n / FIELD_OFFSETS mod 3.
+  localparam int FIELD_OFFSETS = 9;
+  localparam int FIELD_EARLIEST = -4;
+  localparam int FIELD_CASES = 2 * 3 * FIELD_OFFSETS;
+
+  int field_row_link [FIELD_CASES];
+  int field_next_link [FIELD_CASES];
+  bit field_armed_after_row [FIELD_CASES];
+
+  function automatic int field_old_bank(input int index);
+    return 3 + index / FIELD_OFFSETS % 3;
+  endfunction
+
+  function automatic int field_new_bank(input int index);
+    int element = index / FIELD_OFFSETS % 3;
+    return index < FIELD_CASES / 2 ? 3 + (element + 1) % 3 : 3 + element;
+  endfunction
+
+  // Words that may take the one flip, numbered as in rearm_outcome: the armed bank's first word of the row,
+  // if the injection comes before the field write, or else the first write to the named bank once the
+  // field is in force, which is its re or im in the row or its re in the next row
+  function automatic logic [11:0] field_allowed(input int index);
+    int old_element = field_old_bank(index) - 3;
+    int new_element = field_new_bank(index) - 3;
+    logic [11:0] allowed = '0;
+    allowed[2 * old_element] = 1'b1;
+    allowed[2 * new_element] = 1'b1;
+    allowed[2 * new_element + 1] = 1'b1;
+    allowed[6 + 2 * new_element] = 1'b1;
+    return allowed;
+  endfunction
+
+  // Arming, a LOAD row with the field write placed around it, then the next row over the named bank
+  task automatic field_one(input int index);
+    int old_bank = field_old_bank(index);
+    int new_bank = field_new_bank(index);
+    int offset = FIELD_EARLIEST + index % FIELD_OFFSETS;
+    logic [31:0] value;
+    longint load_cycle;
+    longint write_cycle;
+
+    reg_write(INJ_CTRL, {1'b1, 19'd0, 4'(old_bank), 8'h0});
+    expect_reg(INJ_CTRL, 32'h8000_0f7f, {1'b1, 19'd0, 4'(old_bank), 8'h0}, "arming before the field write");
+
+    host.strobe = 4'b0010;
+    place_write(INJ_CTRL, {20'd0, 4'(new_bank), 8'h0}, fabric.load_beat(field_row_link[index], 1), offset, load_cycle,
+                write_cycle);
+    host.strobe = 4'b1111;
+    check(write_cycle - load_cycle == offset, $sformatf("INJ_CTRL handshake %0d cycles after the LOAD beat's, not %0d",
+                                                        write_cycle - load_cycle, offset));
+    wait_cycles(16);
+    reg_read(INJ_CTRL, value);
+    check(value[11:0] == {4'(new_bank), 8'h0}, $sformatf("INJ_CTRL reads %h after the field write for bank %0d", value,
+                                                         new_bank));
+    field_armed_after_row[index] = value[31];
+
+    fabric.queue_beat(fabric.load_beat(field_next_link[index], 1));
+    fabric.wait_fill_idle(100);
+    wait_cycles(16);
+    expect_reg(INJ_CTRL, 32'h8000_0000, 32'h0, $sformatf("ARM after the next write to bank %0d, field written at offset %0d",
+                                                         new_bank, offset));
+  endtask
+
   // The interface gives no cycle for a LOAD row's writes after its beat, and a register write takes effect
   // only about two cycles after its handshake, so the bench does not fix where the re-arm falls in the row.
   // It accepts any place that moves by one pair for each cycle of offset, the same for every kind of case
@@ -1699,8 +1764,14 @@ module gup_cluster_tb;
       rearm_row_link[n] = rotation_zero_link(2 * n);
       rearm_next_link[n] = rotation_zero_link(2 * n + 1);
     end
+    /* verilator unroll_disable */
+    for (int n = 0; n < FIELD_CASES; n++) begin
+      field_row_link[n] = rotation_zero_link(2 * REARM_CASES + 2 * n);
+      field_next_link[n] = rotation_zero_link(2 * REARM_CASES + 2 * n + 1);
+    end
     rearm_calibrate(rearm_row_link[0]);
     for (int n = 0; n < REARM_CASES; n++) rearm_one(n / REARM_OFFSETS, REARM_EARLIEST + n % REARM_OFFSETS, n);
+    for (int n = 0; n < FIELD_CASES; n++) field_one(n);
 
     // one DUMP reads every flipped word back
     fabric.dump_flips.delete();
@@ -1730,6 +1801,31 @@ module gup_cluster_tb;
         end
       end
     end
+
+    // One arming and a field write give exactly one flip, and ARM reads 1 after the row only while that flip
+    // waits for the next row
+    /* verilator unroll_disable */
+    for (int n = 0; n < FIELD_CASES; n++) begin
+      logic [12:0] found = '0;
+      string what;
+      found[12] = field_armed_after_row[n];
+      /* verilator unroll_disable */
+      for (int w = 0; w < 12; w++) begin
+        int key = 18 * (w < 6 ? field_row_link[n] : field_next_link[n]) + 6 + w % 6;
+        if (fabric.dump_flips.exists(key)) begin
+          found[w] = 1'b1;
+          check(fabric.dump_flips[key] == REARM_MASK, $sformatf("word %0d of link %0d row 1 flipped by %h", w % 6, key / 18,
+                                                                fabric.dump_flips[key]));
+          fabric.dump_flips.delete(key);
+        end
+      end
+      what = $sformatf("field write, bank %0d then %0d, at offset %0d: %s", field_old_bank(n), field_new_bank(n),
+                       FIELD_EARLIEST + n % FIELD_OFFSETS, rearm_words(found));
+      $display("inj_rearm: %s", what);
+      check($countones(found[11:0]) == 1 && (found[11:0] & ~field_allowed(n)) == 12'd0 && found[12] == |found[11:6],
+            {what, ", not one flip of the armed bank's first word or of the named bank's first word in force"});
+    end
+
     foreach (fabric.dump_flips[key])
       fail($sformatf("word %0d of link %0d row %0d in bank %0d flipped by %h, which no arming asked for", key % 6, key / 18,
                      key % 18 / 6, word_bank(key / 18, key % 18 / 6, key % 6), fabric.dump_flips[key]));
@@ -1767,7 +1863,7 @@ module gup_cluster_tb;
       else $display("inj_rearm: %s", what);
     end
     check(best_fits == REARM_CASES, "no single place of the re-arm in the row fits every offset");
-    expected_checks = 3072 - 2 * REARM_CASES + 6 * REARM_CASES + 9 + 1;
+    expected_checks = 3072 - 2 * (REARM_CASES + FIELD_CASES) + 6 * REARM_CASES + 10 * FIELD_CASES + 9 + 1;
   endtask
 
   // Links that a case rewrites on top of the shared sublattice
