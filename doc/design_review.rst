@@ -287,6 +287,16 @@ been run is said to be so, and what is still open for the top is listed under St
        every bank is disarmed for the cycle after such a write.
      - ``+test=ecc_inject`` (re-arm cases, also ``+test=inj_rearm``), which fails in 5 of its 33 cases
        before the fix
+   * - V2
+     - The host writes the bank field of INJ_CTRL alone (byte strobe 1) while a LOAD row's injected write
+       is under way. The old injection's done was ignored after any INJ_CTRL write, so ARM stayed 1, and
+       the bank's taken flag fell in the disarmed cycle, so the same arming flipped a second word. A done
+       also armed the newly named bank for one cycle before it cleared the arming.
+     - medium
+     - A done clears the arming unless ARM itself was written in its cycle or the one before, and every
+       bank is disarmed in the cycle after such a done.
+     - ``+test=ecc_inject`` (field cases, also ``+test=inj_rearm``), which fails in 6 of its 54 cases
+       before the fix
 
 Status
 ======

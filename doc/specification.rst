@@ -1420,12 +1420,12 @@ The self-checking cluster testbench plays the fabric (the 4^4 sublattice placed 
 every halo position has its own data), the host over AXI4-Lite and both pass-through neighbours. It checks
 every drained LINK row bit-exactly against the model, every HALO_REQ against the staple lists of the
 sub-sweep, and the pass-through stream every cycle. Its vectors are generated for 12 tiles by
-``model/make_vectors.py`` and ``tests/make_corner_cases.py``. All twelve cluster runs pass in the bench run
-of commit 7c1ec47 with the testbench described here (``signoff run signoff/cluster.toml --only
-lock,design,bench``), in 102.5 s of simulation by sign-off's count, on a machine that ran a detailed route
-at 12 threads beside it, above the 40 s that sign-off asks of all runs together (41.5 s at commit 7da5a85
-on a shared machine). The workload takes 684,000 cycles and ``ecc_inject`` 181,500, of which the
-INJ_CTRL re-arm cases take 33,900. All eleven tile runs pass in tile run 3, in 0.26 s.
+``model/make_vectors.py`` and ``tests/make_corner_cases.py``. All twelve cluster runs pass in the bench run of
+commit c57b362 with the testbench described here (``signoff run signoff/cluster.toml --only
+lock,design,bench``), in 44 s of simulation by sign-off's count, on a machine that ran a detailed route at 12
+threads beside it, above the 40 s that sign-off asks of all runs together (41.5 s at commit 7da5a85 on a
+shared machine). The workload takes 684,000 cycles and ``ecc_inject`` 186,500, of which the INJ_CTRL re-arm
+and bank field cases take 38,900. All eleven tile runs pass in tile run 3, in 0.26 s.
 
 .. list-table:: Cluster runs
    :header-rows: 1

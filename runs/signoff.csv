@@ -13,7 +13,7 @@ cluster,power_mw,230.032
 cluster,setup_slack_ns,0.014409
 cluster,subsweep_budget,77091
 cluster,subsweep_cycles,41091
-cluster,synth_cells,42562
+cluster,synth_cells,42297
 cluster,timed_endpoints,43704
 cluster,wire_length_um,711156
 tile,cell_area_um2,4596.01

@@ -77,7 +77,7 @@ foreach inst $changed {
 }
 
 if {[llength $changed] == 0} {
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco4.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco4.rpt
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
@@ -120,7 +120,8 @@ if {[llength $changed] == 0} {
         }
     }
     puts "eco4: wires of $removed nets removed"
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco4.rpt
+    # Overflow left by the incremental route goes to the congestion report, as in the earlier rounds
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco4.rpt
 
     # The detailed route runs in a process of its own from this database (flow/cluster/eco_route.tcl)
     write_db $results/5_7_eco4_groute.odb

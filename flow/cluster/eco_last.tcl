@@ -671,7 +671,9 @@ foreach net [lsort -unique $touched_nets] {
     }
 }
 puts "eco3: wires of $removed nets removed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
+# Overflow left by the incremental route goes to the congestion report and the detailed route resolves it,
+# as in the first two rounds
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco3.rpt
 
 # The detailed route runs in a process of its own from this database (flow/cluster/eco_route.tcl)
 write_db $results/5_6_eco3_groute.odb
