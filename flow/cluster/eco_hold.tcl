@@ -120,7 +120,7 @@ if {[llength $changed] == 0} {
         }
     }
     puts "eco4: wires of $removed nets removed"
-    # Overflow left by the incremental route goes to the congestion report, as in the earlier rounds
+    # Overflow left by the incremental route only warns (GRT-0115), as in the earlier rounds
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco4.rpt
 
     # The detailed route runs in a process of its own from this database (flow/cluster/eco_route.tcl)

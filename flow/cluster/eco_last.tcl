@@ -671,7 +671,7 @@ foreach net [lsort -unique $touched_nets] {
     }
 }
 puts "eco3: wires of $removed nets removed"
-# Overflow left by the incremental route goes to the congestion report and the detailed route resolves it,
+# Overflow left by the incremental route only warns (GRT-0115), and the detailed route resolves it,
 # as in the first two rounds
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco3.rpt
 
