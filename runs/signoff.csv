@@ -1,7 +1,7 @@
 name,figure,value
 cluster,bench_subsweep_cycles,41091
 cluster,bench_tiles,12
-cluster,cell_area_um2,7987.33
+cluster,cell_area_um2,8093.45
 cluster,core_area_um2,203076
 cluster,die_area_um2,207008
 cluster,excepted_endpoints,40

@@ -133,7 +133,7 @@ if {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)} {
 } else {
     # Top run 15 stopped here with GRT-0116 after the first round's repair. The guides come from an
     # incremental route of the changed nets alone, and the detailed route below routes every net again, so
-    # the overflow left goes to the congestion report and the detailed route resolves it.
+    # overflow left here only warns (GRT-0115) and the detailed route resolves it.
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
     # Every signal wire goes; the power grid stays
     set removed 0
