@@ -333,3 +333,8 @@ passed``): gate-level simulation of every cluster run on the final netlist, the 
 re-arm cases among them (V1), the grid and IR drop checks with the ``scan_en`` tree's cells on their
 supplies (H6), and the own checks, with port slew 288.2 ps at worst (H3) and the floorplan check (H4). The
 hand-off readings (H5) and the budget reading of the top (H1, H2) have not run on its layout.
+
+Top run 15 (``runs/cluster_run15.rst``), built on tile run 10, carries the fix of V2 as well. Its sign-off
+with the release bars at commit 3df3754 gave ``SIGNOFF PASS cluster: 30 passed`` with the record compared (19 figures), with gate-level simulation of the ``ecc_inject``
+run and its bank field cases (V2) on the final netlist. The hand-off readings (H5) and the budget reading
+of the top (H1, H2) have not run on its layout either.

@@ -601,6 +601,8 @@ Some checks were not done in full.
   run. Release 1.2 was built as tile run 10 and top run 14 (``runs/cluster_run14.rst``): the tile passed
   sign-off with the release bars and the new budgets, and the top passed
   sign-off with the release bars (setup +8.1 ps at SS, hold +11.8 ps at FF, port register skew 41.4 ps),
-  and the own checks passed on both. The hand-off views, the budget reading
-  (``make handoff``, ``make handoff-read``) and the abutted path (``make pass-abutted``) have not been run
-  on release 1.2's layouts.
+  and the own checks passed on both. Release 1.3 changes only the INJ_CTRL arming in ``gup_regs`` and was
+  laid out as top run 15 (``runs/cluster_run15.rst``) on the same tile: its release sign-off at commit
+  3df3754 gave ``SIGNOFF PASS cluster: 30 passed`` with the record compared (19 figures). The hand-off views, the budget reading (``make handoff``, ``make
+  handoff-read``) and the abutted path (``make pass-abutted``) have not been run on the layouts of
+  release 1.2 or 1.3.

@@ -768,12 +768,11 @@ statement that the order is free.
 Status
 ======
 
-The behaviour given here is that of the RTL. Release 1.1's ``make signoff`` at commit 1c56bc5 (tile run 7
-and top run 10) ran every run of the cluster bench and of the tile bench on the RTL, and again at gate level
-on each level's synthesized and final netlists, from three random starts and from all ones. Both levels
-passed (``SIGNOFF PASS tile: 28 passed``, ``SIGNOFF PASS cluster: 30 passed``). Since then the INJ_CTRL
-arming has changed in ``gup_regs`` (every bank is disarmed in the cycle after an INJ_CTRL write, and an
-injection's done no longer clears an arming written in its cycle or the one before), and the ``ecc_inject``
-run also arms INJ_CTRL again around an injected write. All twelve cluster runs pass on the RTL and bench of
-commit 7c1ec47 (``signoff run signoff/cluster.toml --only lock,design,bench``, 15 of 15 items, longest
-sub-sweep 41,091 cycles). The gate-level runs of that RTL belong to the sign-off of release 1.2.
+The behaviour given here is that of the RTL of release 1.3. An INJ_CTRL done clears the arming unless ARM
+was written (byte strobe 3) in its cycle or the one before, every bank is disarmed for one cycle after any
+INJ_CTRL write and after a done that clears the arming, and a write of the bank field alone is no new
+arming. Release 1.3's sign-off at commit 3df3754 (top run 15 on tile run 10) ran every run of the cluster
+bench on the RTL, and again at gate level on the top's synthesized and final netlists, with the
+``ecc_inject`` run's re-arm and bank field cases among them: ``SIGNOFF PASS cluster: 30 passed`` with the record compared (19 figures).
+The tile bench last ran at gate level in release 1.2's tile sign-off (tile run 10, ``SIGNOFF PASS tile: 28
+passed``), whose RTL and layout this release keeps.

@@ -85,8 +85,13 @@ buffers at their pins, the 320 ps slew limit on the top's design, the ``scan_en`
 supplies joined, the band level in the channels above the tile rows and the third ECO round's 30 ps window;
 its release sign-off gave ``SIGNOFF PASS cluster: 30 passed`` with the record compared (setup
 +8.1 ps at SS, hold +11.8 ps at FF, port register skew 41.4 ps, IR drop 1.73%), and the own checks passed.
-Release 1.2 has no tag, because its steps were run one at a time rather than by one ``make signoff``. The table below gives release 1.1's figures; release 1.2's are in the run record and the
-README.
+Release 1.2 has no tag, because its steps were run one at a time rather than by one ``make signoff``.
+
+Release 1.3 mends a second fault of the INJ_CTRL arming in ``gup_regs`` (design review V2, commit
+e1f9293) and changes nothing else in the design. The top was laid out again as top run 15
+(``runs/cluster_run15.rst``) on tile run 10, whose inputs are unchanged. Its release sign-off at commit
+3df3754 gave ``SIGNOFF PASS cluster: 30 passed`` with the record compared (19 figures), and the own checks passed. Release 1.3 has no tag either. The table
+below gives release 1.1's figures, and those of releases 1.2 and 1.3 are in the run records and the README.
 
 .. list-table:: Release figures
    :header-rows: 1

@@ -78,6 +78,12 @@ top 14 E1       ECO             +13.1      0            -5.1        n/a       n/
 top 14 E2       ECO             +8.5       0            -7.4        n/a       n/a     n/a
 top 14 E3       ECO             +8.1       0            +5.5        n/a       n/a     n/a
 top 14 E4       GDS, sign-off   +8.1       0            +11.8       n/a       0       7,987
+top 15 R10      detailed route  -51.9      -418.9       -37.0       0         0       n/a
+top 15 E1a      ECO, failed     n/a        n/a          n/a         n/a       n/a     n/a
+top 15 E1       ECO             -7.9       -7.9         -1.8        n/a       0       n/a
+top 15 E2       ECO             +13.1      0            +18.3       n/a       0       n/a
+top 15 E3       ECO             +13.2      0            +9.1        n/a       0       n/a
+top 15 E4       GDS, sign-off   +13.1      0            +10.1       n/a       0       8,093
 ==============  ==============  =========  ===========  ==========  ========  ======  ============
 
 Records: ``tile_run1.rst``, ``tile_run2.rst``, ``tile_run3.rst``, ``tile_run4.rst`` (rebuild from the committed files), ``cluster_synthesis.rst``,
@@ -96,5 +102,5 @@ give the ECO stage's own figures, and the E4 row sign-off's), ``cluster_run8.rst
 rebuilt on another new machine, and top run 8: trunks for far leaves in tree C10, the tree check, routing
 R6 and the ECO rounds; E1a is the incrementally routed first round, which stopped with the detailed
 router's crash; C10 gives corner_check's figures, R6 to E3 the ECO stages' own views, and the E4 row sign-off's; E3's DRC column counts its detailed router's closing markers, which E4's route removed). ``cluster_run9.rst`` (top run 9: run 8's database from its second ECO round, with the third and fourth rounds routed in processes of their own, the slew margin and ``scan_en`` timed in ``shift``; E3 gives the round's own view after its route, and the E4 row sign-off's). ``cluster_run10.rst`` (tile run 7 and top run 10: ``make signoff`` from an empty build folder at commit 1c56bc5, with the corrected cluster bench; the first build from empty at one commit to sign off both levels; tile 7 and top 10 E4 give sign-off's figures, and top 10 E2 and E3 the rounds' own views). ``cluster_run11.rst`` (top run 11: the pin check in front of the third and fourth rounds' routes, rebuilt from E3 on run 10's stamps; E3 gives the round's own view after its route, and the E4 row sign-off's). ``cluster_pin_access.rst`` traces the DRT-1231 stops of the ECO routes to wire ends on the router's box edges and adds a check of the pins at risk. ``cluster_eco_readings.rst`` traces the ECO rounds' cell counts, the wires that the repair deletes and the crash of run 8's incremental first round. ``handoff.rst`` records how the hand-off views were read. Pictures: ``tile_final.png`` (tile run 3),
-``cluster_run12.rst`` (tile run 8 with the tile budgets of release 1.2, and top run 12: pins placed by bit, output buffers at their pins, the design's slew limit, the ``scan_en`` tree, tree C11 and its check, routing R7 and the ECO rounds; C11 to E4 give the stages' own views, and the final row a sign-off run of the layout and timing checks only, which failed on port register skew and the supplies of the ``scan_en`` tree), ``cluster_run13.rst`` (tile run 9 and top run 13, release 1.2 from an empty build folder: the INJ_CTRL mend, the band level in every channel and the third round's 30 ps window; tile 9 gives sign-off's figures with the release bars, C12 and R8 the stages' own views, and the top was in its first ECO round's route), ``cluster_run14.rst`` (tile run 10 and top run 14, release 1.2 built from an empty build folder and carried to its sign-off: run 13's flow inputs; tile 10 and the top 14 final row give sign-off's figures with the release bars, R9 to E3 the stages' own views), ``cluster_run13_route.png`` (top run 13 after its detailed route), ``cluster_run14_final.png`` (top run 14, final), ``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 9, routed; run 10's final DEF is the same file). The register file table of tile run 3 is
+``cluster_run12.rst`` (tile run 8 with the tile budgets of release 1.2, and top run 12: pins placed by bit, output buffers at their pins, the design's slew limit, the ``scan_en`` tree, tree C11 and its check, routing R7 and the ECO rounds; C11 to E4 give the stages' own views, and the final row a sign-off run of the layout and timing checks only, which failed on port register skew and the supplies of the ``scan_en`` tree), ``cluster_run13.rst`` (tile run 9 and top run 13, release 1.2 from an empty build folder: the INJ_CTRL mend, the band level in every channel and the third round's 30 ps window; tile 9 gives sign-off's figures with the release bars, C12 and R8 the stages' own views, and the top was in its first ECO round's route), ``cluster_run14.rst`` (tile run 10 and top run 14, release 1.2 built from an empty build folder and carried to its sign-off: run 13's flow inputs; tile 10 and the top 14 final row give sign-off's figures with the release bars, R9 to E3 the stages' own views), ``cluster_run15.rst`` (top run 15, release 1.3: the INJ_CTRL bank field mend laid out on tile run 10; E1a is the first round's first attempt, which stopped on GRT-0116 in its incremental global route; R10 to E3 give the stages' own views, and the final row sign-off's), ``cluster_run13_route.png`` (top run 13 after its detailed route), ``cluster_run14_final.png`` (top run 14, final), ``cluster_run15_final.png`` (top run 15, final), ``cluster_placed.png`` (top run P7, macros and pins) and ``cluster_final.png`` (top run 9, routed; run 10's final DEF is the same file). The register file table of tile run 3 is
 ``rf_table.rst``.

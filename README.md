@@ -8,9 +8,9 @@ top streams each tile the links of its staples from the banks or, across the sub
 HBM fabric, and a 256-bit pass-through bus crosses the block in two register stages. The design is
 hardened in two levels, `tile` (`gup_tile`) and `cluster` (`gup_cluster`), on ASAP7 at 900 MHz.
 
-<img src="runs/cluster_run14_final.png" width="360" alt="Final top of run 14: 4 x 3 tiles above the nine banks">
+<img src="runs/cluster_run15_final.png" width="360" alt="Final top of run 15: 4 x 3 tiles above the nine banks">
 
-The picture shows the final top of run 14 (`runs/cluster_run14.rst`): the tile array above the banks, the
+The picture shows the final top of run 15 (`runs/cluster_run15.rst`): the tile array above the banks, the
 scheduler and crossbar between the bank groups, the pass-through groups in the three horizontal channels
 with their pins opposite each other on the west and east edges, and the other pins. Release 1.1's routed
 top is in `runs/cluster_final.png`, the routed tile in `runs/tile_final.png`.
@@ -26,38 +26,46 @@ pins placed by bit, output buffers at their pins with the 320 ps slew limit on t
 planned buffer tree, a band level of the clock tree in the channels above the tile rows, Liberty views held
 to the netlist, two new own checks), and it mends one RTL fault: a new INJ_CTRL arming could be cleared by
 the old injection or never fire (design review V1, commit a87be78). It was built from an empty build folder
-on one machine, with the flow inputs of commit 14ea6a9 (every later commit has the same): tile run 10 and
-top run 14 (`runs/cluster_run14.rst`), by the steps of `make signoff` run one at a time, because the top's
-recorded figures had to be renewed in a run of their own between its build and its release sign-off.
-Tile run 10 passed `signoff` with the release bars (28 checks, the record compared) with the figures of
-tile runs 8 and 9. Top run 14 passed `signoff` with the release bars: `SIGNOFF PASS cluster: 30 passed`, with the
-record compared (19 figures), in 2,513 s at 14 jobs. The top's recorded figures were renewed from run 14's layout
-at commit 9fc285d (synthesized cells and cell area, in runs of their own), and the top's release sign-off
-ran at that commit. The own checks of `make signoff` ran on the same sign-off netlists and parasitics
-(`own checks: PASS`, 1,912 s, beside the top's sign-off). The figures below come from those runs at commit 9fc285d, unless a row names another.
+as tile run 10 and top run 14 (`runs/cluster_run14.rst`), by the steps of `make signoff` run one at a time.
+Both levels passed `signoff` with the release bars and the record compared (top at commit 9fc285d), and the
+own checks passed. It has no tag.
 
-| target | specification | release 1.1 (tile run 7, top run 10) | release 1.2 (tile run 10, top run 14) | status |
-|---|---|---|---|---|
-| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, record compared | closed |
-| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, record compared (renewed at commit 9fc285d) | closed |
-| own checks | pass | `own checks: PASS` | `own checks: PASS` (flat timing with the tiles: setup +8.1 ps SS, hold +12.6 ps FF) | closed |
-| longest sub-sweep, 12 tiles | 42,000 cycles | 41,091 | 41,091 (sign-off bench) | met |
-| longest sub-sweep, 16 tiles | 30,000 cycles | not measured | 30,494 to 30,659 over four seeds (`make workload-tiles`, RTL of commit 705aaeb, the RTL of run 14); 29,873 at commit 4bf8cc3 | **missed** |
+**Release 1.3** mends a second INJ_CTRL fault (design review V2, commit e1f9293): a write of the bank field
+alone in the cycle of an injected write let one arming flip two words. The cluster bench now writes the
+field alone around an injected write in 54 cases, six of which flip two words on the RTL before the mend.
+The change was laid out once, as the new top run 15 from synthesis (`runs/cluster_run15.rst`), not as an
+ECO of run 14, so no ECO script or patch belongs to it, and every ECO round of the flow runs in it. The
+tile's inputs are unchanged, so tile run 10 and its release 1.2 sign-off stand for this release. Run 15's
+first ECO round stopped with GRT-0116 in the incremental global route after its repair, and every round's
+incremental global route may now end with overflow, which its detailed route resolves (commits 877ed20 and
+d7b500e). The top was built with `make cluster-final` in a build folder that held tile run 10, its record
+renewed in runs of their own (synthesized cells and cell area), and `signoff run signoff/cluster.toml
+--release -j 14` at commit 3df3754 gave `SIGNOFF PASS cluster: 30 passed` with the record compared (19 figures). The own checks of `make signoff` ran on the same sign-off
+folders (`own checks: PASS`). These steps of `make signoff` ran one at a time, so release 1.3 has no tag either. The
+figures below come from those runs unless a row names another.
+
+| target | specification | release 1.2 (tile run 10, top run 14) | release 1.3 (tile run 10, top run 15) | status |
+| --- | --- | --- | --- | --- |
+| tile sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record compared | tile run 10 stands (tile unchanged) | closed |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared (at commit 9fc285d) | SIGNOFF PASS, 30 checks, record compared (at commit 3df3754) | closed |
+| own checks | pass | `own checks: PASS` (flat timing with the tiles: setup +8.1 ps SS, hold +12.6 ps FF) | `own checks: PASS` (flat timing with the tiles: setup +13.1 ps SS, hold +10.1 ps FF) | closed |
+| longest sub-sweep, 12 tiles | 42,000 cycles | 41,091 (sign-off bench) | 41,091 (sign-off bench) | met |
+| longest sub-sweep, 16 tiles | 30,000 cycles | 30,494 to 30,659 over four seeds (`make workload-tiles`, RTL of commit 705aaeb, the RTL of run 14); 29,873 at commit 4bf8cc3 | not measured again (the INJ_CTRL mend does not touch the update path) | **missed** |
 | die area | tile 7,525 um2, top 207,010 um2 | 7,524.0 and 207,008.1 um2 | the same outlines | met |
-| core clock, tile | 1,111 ps at SS | setup +25.0 ps SS, hold +17.6 ps FF | setup +32.9 ps SS, hold +15.9 ps FF | closed |
-| core clock, top | 1,111 ps at SS | setup +14.4 ps SS, hold +10.5 ps FF (func), +7.5 ps FF (shift) | setup +8.1 ps SS, hold +11.8 ps FF (func), +11.8 ps FF (shift) | closed |
-| tile port budgets | fit the period on every wire at the tile edge | scan ports -144.0 ps setup (func), -2,034.3 ps (shift), up words -68.3 ps hold | tile meets them (worst +16.1 ps hold on `up_data`); the top's reading (`make handoff-read`) not run on run 14 (top run 11: worst +6.1 ps hold) | tile closed, top not read |
-| `scan_en` in shift | 4 ns budget | tile +5,553.6 ps, top +481.1 ps setup at SS | tile +556.6 ps (1 ns inside); top: sign-off's `shift` setup at SS +325.4 ps (worst `shift` path) at worst | closed |
-| pass-through pins | bit i of `pass_in` and `pass_out` at one height and layer | 254 of 257 pairs apart | 257 of 257 pairs in line (floorplan check of run 14) | closed |
-| port slew at SS | 320 ps, with BUFx4 driver and 10 fF | top 426.8 ps at `pass_out_data[82]` (own check, fails) | top 288.2 ps at `scan_out[5]`, tile 153.8 ps (own check, run 14) | closed |
-| port register skew | 55.6 ps at SS | top 54.6 ps | top 41.4 ps (run 12: 58.3 ps) | closed |
-| clock pin slew | 60 ps at TT | top 33.6 ps | top 45.2 ps | closed |
-| Liberty views against the netlist | within the stated tolerance | top +192.6 ps setup (`rst_n`), 98 ports without an arc | on release 1.1's layouts: tile -1.8 to +6.9 ps, top -20.1 to +4.4 ps, every port with arcs; not read on run 14 | not read on release 1.2's layouts |
-| abutted pass-through path | meet the period | not timed | +361.2 ps setup SS, +100.8 ps hold FF (top run 11); not run on run 14 | not read on release 1.2's layouts |
-| static IR drop | tile 1%, top 2% | tile 0.29%; top VDD 1.65%, VSS 1.74% | tile 0.26%; top 1.73% (12.1 mV) | met |
-| mutants | 85% of 30 | tile 90%, top 93.3% | tile 90%; top 93.3% (control 90%) | met |
-| coverage | 90% of lines and branches | tile 94.2% and 93.6%, top 95.8% and 93.9% | tile 94.2% and 93.6%; top 95.8% and 93.9% | met |
-| CI time | 20 minutes | 826 s at commit 75689da | 917 s at commit 3421d07 on an idle machine; 49 min 59 s at commit 705aaeb beside the layout run (passed) | not measured on an idle machine since 3421d07 |
+| core clock, tile | 1,111 ps at SS | setup +32.9 ps SS, hold +15.9 ps FF | the same tile | closed |
+| core clock, top | 1,111 ps at SS | setup +8.1 ps SS, hold +11.8 ps FF (func), +11.8 ps FF (shift) | setup +13.1 ps SS, hold +10.1 ps FF (func), +10.1 ps FF (shift) | closed |
+| tile port budgets | fit the period on every wire at the tile edge | tile meets them (worst +16.1 ps hold on `up_data`); the top's reading (`make handoff-read`) not run on run 14 (top run 11: worst +6.1 ps hold) | not read on run 15 | tile closed, top not read |
+| `scan_en` in shift | 4 ns budget | tile +556.6 ps (1 ns inside); top: sign-off's `shift` setup at SS +325.4 ps at worst | top: sign-off's `shift` setup at SS +441.9 ps at worst | closed |
+| pass-through pins | bit i of `pass_in` and `pass_out` at one height and layer | 257 of 257 pairs in line (floorplan check of run 14) | 257 of 257 pairs in line (floorplan check of run 15) | closed |
+| port slew at SS | 320 ps, with BUFx4 driver and 10 fF | top 288.2 ps at `scan_out[5]`, tile 153.8 ps (own check, run 14) | top 297.6 ps at `scan_out[3]`, tile 153.8 ps (own check, run 15) | closed |
+| port register skew | 55.6 ps at SS | top 41.4 ps (run 12: 58.3 ps) | top 34.8 ps | closed |
+| clock pin slew | 60 ps at TT | top 45.2 ps | top 29.0 ps | closed |
+| Liberty views against the netlist | within the stated tolerance | on release 1.1's layouts: tile -1.8 to +6.9 ps, top -20.1 to +4.4 ps, every port with arcs; not read on run 14 | not read on run 15 | not read on the layouts of releases 1.2 and 1.3 |
+| abutted pass-through path | meet the period | +361.2 ps setup SS, +100.8 ps hold FF (top run 11); not run on run 14 | not run on run 15 | not read on the layouts of releases 1.2 and 1.3 |
+| static IR drop | tile 1%, top 2% | tile 0.26%; top 1.73% (12.1 mV) | tile 0.26%; top 1.73% (12.1 mV) | met |
+| mutants | 85% of 30 | tile 90%; top 93.3% (control 90%) | tile 90%; top 93.3% (control 90%) | met |
+| coverage | 90% of lines and branches | tile 94.2% and 93.6%; top 95.8% and 93.9% | tile 94.2% and 93.6%; top 95.8% and 93.9% | met |
+| CI time | 20 minutes | 917 s at commit 3421d07 on an idle machine; 49 min 59 s at commit 705aaeb beside the layout run (passed) | not timed (the landing at commit e1f3d87 passed CI in 1,087 s) | not measured on an idle machine since 3421d07 |
 
 ## What is closed and what is open
 
@@ -77,6 +85,10 @@ Closed since release 1.1 (figures from the runs named):
 - INJ_CTRL re-arming (design review V1): fixed in `gup_regs`; the `ecc_inject` run re-arms around an
   injected write in 33 cases and failed in 5 of them before the fix. The change was laid out once, as the
   new top run 14, not as an ECO of release 1.1's layout, so no ECO script or patch belongs to it.
+- INJ_CTRL bank field written alone at an injected write (design review V2): fixed in `gup_regs` (commit
+  e1f9293); the `ecc_inject` run writes the field alone around an injected write in 54 cases, six of which
+  flipped two words before the fix. The change was laid out once, as the new top run 15, not as an ECO of
+  run 14, so no ECO script or patch belongs to it, and every ECO round of the flow ran in it.
 - Interface and specification: CYCLES, DONE and WAIT_GO as the design behaves, and the open points on AXI
   turns, SWEEPS = 0, LOAD across a core reset, START with DUMP, the end of a DUMP, write strobes, INJ_CTRL
   banks 9 to 15 and the sign of beta.
@@ -86,15 +98,24 @@ Closed since release 1.1 (figures from the runs named):
   every channel above a tile row and the third ECO round's 30 ps window, which moved thirteen pass-through
   stage-1 registers above tile row 1 to leaves near the mean.
 - The `scan_en` tree's supplies: the grid check and the IR drop (1.73% at worst, limit 2%) pass on run 14.
+- Top of release 1.3 (top run 15): setup +13.1 ps at SS, hold +10.1 ps at FF, port register skew 34.8 ps, 8,093.4
+  um2 of cells, 723,816 um of wire, 229.5 mW at TT, drc and lvs clean.
 - Flow time: from an empty folder to the end of the top's sign-off the build took about 6 hours on 15 cores
   with nothing else running (tile 54 minutes, top 4 hours 18 minutes from its floorplan, top sign-off 42
-  minutes), `runs/cluster_run14.rst`.
+  minutes), `runs/cluster_run14.rst`. Top run 15 took 4 hours 59 minutes (44 minutes of it idle after the first round's stop) from its synthesis to its final stage.
 Open:
 - Release 1.2 has no tag. Its build ran the steps of `make signoff` one at a time, from one empty build
   folder, with the top's record renewed in runs of its own between the top's build and its sign-off (commit
   9fc285d); one `make signoff` from an empty folder at one commit, which a release asks for, has not run.
+- Release 1.3 has no tag either: the top was built by `make cluster-final`, its record renewed in runs of its
+  own, and its release sign-off and the own checks run after it, on tile run 10 (commits e1f9293 to 3df3754).
 - `make handoff`, `make handoff-read` (the Liberty views against the netlist and the top's reading of the
-  tile budgets) and `make pass-abutted` have not run on release 1.2's layouts.
+  tile budgets) and `make pass-abutted` have not run on the layouts of releases 1.2 and 1.3.
+- The overflow that top run 15's first ECO round left in its incremental global route was not measured,
+  since that route writes no congestion report; the round's detailed route closed with 0 violations.
+- INJ_CTRL: every bank is disarmed for one cycle after any INJ_CTRL write, so a write to the armed bank in
+  that cycle is not flipped, and the arming then waits for a later write (bank field cases at offset 0).
+  The bench's check that ARM reads 0 after the next row did not fail on the RTL before the fix.
 - CI has not been timed on an idle machine since commit 3421d07.
 - The 16-tile target is missed: the workload bench built with 16 tiles gives 30,494 to 30,659 cycles
   against 30,000. Commit 9119c8f's up path costs about 650 cycles a sub-sweep at 16 tiles (specification,
@@ -102,7 +123,8 @@ Open:
 - The drc check runs its deck on a sample of the die's windows (429 of 2,142 at the top), as `signoff` does
   at this size.
 
-RTL freeze is declared. Release 1.2 changes the RTL once, in `gup_regs` (commit a87be78).
+RTL freeze is declared. Releases 1.2 and 1.3 each change the RTL once, in `gup_regs` (commits a87be78 and
+e1f9293).
 
 ## Tools
 
